@@ -1,0 +1,402 @@
+Interface specification
+=======================
+
+The velocity-filter bank integrator ``vfb`` takes one sweep of radar video at a time, one range
+cell per beat, and for each cell updates eight velocity hypotheses from the prior integrated map.
+It returns the eight updated bytes as one 64-bit record and streams the largest of them with its
+hypothesis index. This document specifies what is seen at the ports and at the registers of the
+ring, fully enough to verify the block from. Where two requests can meet on one address or
+resource, the outcome is given, or it is stated that the order is free.
+
+All rules below are for the main mode (``func``, with ``scan_en`` and ``scan_mode`` low). Numbers
+are decimal unless written in hexadecimal (``0x1f``). A clock edge means a rising edge.
+
+Ports
+-----
+
+Every input is registered next to its pin and every output comes from a register next to its pin.
+
+=====================  =====  ======  ======================================================
+port                   dir    width   use
+=====================  =====  ======  ======================================================
+clk                    in     1       core clock, 125 MHz
+clk_ring               in     1       register ring clock, 25 MHz, asynchronous to clk
+rst_n                  in     1       core reset, active low, asynchronous
+rst_ring_n             in     1       ring reset, active low, asynchronous
+scan_en                in     1       scan shift enable
+scan_mode              in     1       test mode: reset synchronizers bypassed
+scan_in                in     8       scan chain inputs
+scan_out               out    8       scan chain outputs
+ring_in_data           in     8       ring bytes from the previous node
+ring_in_start          in     1       first byte of a frame on ring_in_data
+ring_out_data          out    8       ring bytes to the next node
+ring_out_start         out    1       first byte of a frame on ring_out_data
+video_tdata            in     8       log amplitude of one range cell
+video_tuser            in     10      azimuth of the sweep (read on its first beat)
+video_tvalid           in     1
+video_tready           out    1
+video_tlast            in     1       last cell of a sweep (cell 1023)
+prior_tdata            in     64      prior record: byte h is hypothesis h
+prior_tuser            in     1       first beat of a restarted prior line
+prior_tvalid           in     1
+prior_tready           out    1
+prior_tlast            in     1       last cell of a prior line
+prior_restart          out    1       request to restart the prior stream
+prior_restart_line     out    10      azimuth of the line that the restart must begin with
+rec_tdata              out    64      updated record: byte h is hypothesis h
+rec_tvalid             out    1
+rec_tlast              out    1       record of cell 1023
+det_tdata              out    16      detection: maximum and its hypothesis index
+det_tvalid             out    1
+det_tlast              out    1       detection of cell 1023
+=====================  =====  ======  ======================================================
+
+The record and detection streams have no TREADY. The map store and the plot extractor must take
+a beat in every cycle in which TVALID is high.
+
+Clocks and resets
+-----------------
+
+``clk`` clocks the whole core. ``clk_ring`` clocks the ring node and its side of the crossing. The
+two clocks have no phase relation.
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer of its own
+clock. A reset is said to *end* at the second rising edge of its clock after the reset input
+rises. From that edge on the domain runs. No port of a domain accepts a transfer while the domain
+is in reset or before the edge after the reset ends.
+
+Minimum reset lengths:
+
+============  ==========================  =========================================================
+reset         minimum assertion           reason
+============  ==========================  =========================================================
+rst_n         8 clk cycles (64 ns)        the memory enables are cleared by a copy of the reset that
+                                          is synchronized on both edges and takes two clk cycles;
+                                          the other four cycles are margin for the clock gates
+rst_ring_n    4 clk_ring cycles (160 ns)  the ring's own synchronizers take two cycles; the core
+                                          finishes a write that was in the crossing within four clk
+                                          cycles, long before the ring can take another frame
+============  ==========================  =========================================================
+
+A core reset (rst_n alone):
+
+* clears the sweep sequencer, the prior loader, every window slot's state, the pipeline's valid
+  bits, the sticky error flags, and all three configuration sets (pending, next and the one in use)
+  to zero;
+* keeps the contents of the reciprocal table, the sine/cosine table and the window banks; an SRAM
+  access that was started at the edge before the reset is completed, because the SRAM control
+  registers have no asynchronous reset;
+* drives video_tready, prior_tready, prior_restart, rec_tvalid and det_tvalid low from the
+  reset's assertion until the reset ends;
+* makes the ring refuse every write (no acknowledge) while it lasts and for two clk_ring cycles
+  after it ends (the synchronizer tail of the ring's copy of the core reset);
+* does not cancel a write that the ring acknowledged before the reset. That write is performed in
+  the core after the reset ends, or it was performed before the reset and is performed once more.
+  Every write is idempotent, so either outcome gives the same state.
+
+After a core reset the sequencer discards video up to and including the next beat with
+video_tlast high, and then starts a sweep train (see Video stream). The loader discards prior
+beats until a restart has been requested and its first beat has arrived (see Prior stream).
+
+A ring reset (rst_ring_n alone):
+
+* clears the ring node, its frame decoder and the ring's side of the crossing;
+* drives ring_out_start low and ring_out_data to zero while it lasts; frames that were inside the
+  node are lost;
+* does not change the core's state. A write that was in the crossing is either performed or not
+  performed, but never performed with other data or at another address, because the held address
+  and data registers have no reset. If it was acknowledged, the ring master must send it again
+  after a ring reset;
+* after the reset ends, the node acts only on frames whose first byte it samples at or after the
+  edge after the reset ended.
+
+Both resets together behave as the two alone.
+
+Video stream
+------------
+
+A sweep is 1024 beats, cells 0 to 1023 in order, with video_tlast high on cell 1023 only.
+video_tuser carries the sweep's azimuth a (0 to 1023, 1024 lines per turn, clockwise from north)
+and is read only on the first beat of a sweep. The block expects consecutive azimuths: after sweep
+a it predicts a + 1 (modulo 1024).
+
+Normal operation
+  A sweep train starts with a first sweep whose beat waits at the port with video_tready low. The
+  sequencer reads video_tuser of the waiting beat (which AXI4-Stream holds stable), requests the
+  prior lines (see Prior stream), computes the geometry, waits for the window lines and fetches
+  the first words. Only then does video_tready rise and the beat is accepted as cell 0 of sweep
+  a. The sweeps after it run back to back at one cell per cycle.
+
+Throughput
+  When the video and the prior stream are both offered without bubbles from the start of a train,
+  video_tready is high in every cycle after the first beat of the train, and the block accepts
+  one cell per cycle across sweep boundaries. The prior stream then runs about one line ahead of
+  the video, held off by the hand-over rules below. Under other timing the block can stall either
+  stream at any beat, but every result is the same.
+
+Framing errors
+  TLAST is checked on every beat. A *video framing error* is a beat with video_tlast high at a
+  cell other than 1023, or a beat at cell 1023 with video_tlast low.
+
+  * The erroneous beat itself is processed as its cell and gives a record.
+  * If the error was a missing TLAST, the beats that follow are discarded (accepted with
+    video_tready high, no record) up to and including the next beat with video_tlast high.
+  * The sticky flag VFRAME is set, and a new sweep train starts with the next beat.
+
+Azimuth errors
+  An *azimuth error* is a first beat of a sweep, other than the first sweep of a train, whose
+  video_tuser differs from the predicted azimuth. The beat has been accepted before the compare.
+  The whole sweep is dropped: its first beat gives no record, its other beats are discarded up to
+  and including the next beat with video_tlast high, the sticky flag AZIM is set, and a new sweep
+  train starts with the next beat. A train therefore always runs on the lines that the map store
+  sent for it.
+
+Prior framing errors
+  see Prior stream. They end the train in progress as well: the video beats of the sweep in
+  progress that are accepted from two cycles after the faulty prior beat onwards are discarded up
+  to and including the next beat with video_tlast high, and a new train starts with the next beat.
+  Records of the sweep in progress that were produced before that are not guaranteed to be
+  correct, because the window may hold the faulty line.
+
+When video_tready falls
+  video_tready comes from a register. So that not one beat too many is accepted, its next value
+  is computed from video_tvalid and video_tlast at the pins (through the input logic, not through
+  the input registers): video_tready is low in the cycle after a beat with video_tlast high is
+  accepted whenever the following beat must wait (the end of a discard, the end of a sweep that
+  ends a train, and the end of a sweep after which the next sweep is not yet ready).
+
+Prior stream
+------------
+
+The map store sends the prior integrated map one line after another, 1024 beats a line, cells 0 to
+1023, prior_tlast high on cell 1023. Byte h of prior_tdata is hypothesis h's value at that cell.
+The stream carries no azimuth. The lines must be consecutive, starting at the line that the last
+restart asked for.
+
+Restart
+  At the start of every sweep train the block asks for the lines a − 1, a, a + 1, ... where a is
+  the azimuth read from the waiting video beat. It drives prior_restart_line = a − 1 (modulo 1024)
+  and raises prior_restart. Both hold until the beat that answers the request is accepted, and
+  prior_restart falls in the cycle after it. The map store must then send line a − 1 from cell 0,
+  with prior_tuser high on that first beat and low on every other beat. It may end its current
+  line early to do so. While a restart is pending the loader accepts and discards every beat
+  whose prior_tuser is low. A beat with prior_tuser high while no restart is pending is taken as
+  an ordinary beat.
+
+  After a core reset, and after a prior framing error, the loader accepts and discards prior
+  beats until the next restart has been requested and answered.
+
+Hand-over
+  The eight banks hold four lines each. During sweep a three of them hold lines a − 1, a and a + 1,
+  and the fourth receives line a + 2. When sweep a ends, the slot of line a − 1 receives line a + 3.
+  Hand-over is word by word: a prior beat of line a + 3 is held off (prior_tready low) while the
+  eight-cell word that it belongs to is still needed by sweep a in some bank. A beat of line a + 4
+  is held off until sweep a + 1 has started. A sweep is held off (video_tready low) while a word
+  that it needs has not yet been written.
+
+Prior framing errors
+  A beat with prior_tlast high at a cell other than 1023, or a cell 1023 with prior_tlast low, is a
+  *prior framing error*. The sticky flag PFRAME is set, the loader discards until the next restart
+  is answered, and the video train in progress ends (see Video stream).
+
+Records and detections
+----------------------
+
+Every video beat that is processed (not discarded) gives exactly one record and one detection, in
+order, at a fixed latency of 14 clk cycles: if the beat is accepted at edge t, rec_tvalid and
+det_tvalid are high, with the beat's results, for the edge t + 14. The latency is the same in every
+cycle, at sweep boundaries, at train starts and under stalls. Discarded beats give neither.
+
+==============  ===================================================================
+field           value
+==============  ===================================================================
+rec_tdata       byte h (bits 8h + 7 to 8h) is y of hypothesis h for this cell
+rec_tlast       high for the record of cell 1023
+det_tdata[7:0]  the largest of the eight bytes of the record
+det_tdata[10:8] its hypothesis index; of equal values the lowest index wins
+det_tdata[15:11]  zero (reserved)
+det_tlast       high for the detection of cell 1023
+==============  ===================================================================
+
+Arithmetic
+----------
+
+Every product is rounded to nearest with ties up: ``round(v / 2^k) = (v + 2^(k-1)) >> k`` with an
+arithmetic (floor) shift. All widths below are wide enough that no intermediate value overflows for
+any register or table contents.
+
+Geometry, once per sweep, for azimuth a and each hypothesis h
+  The sine/cosine table entry ``i`` (0 to 255) holds ``S = bits[15:0]`` and ``C = bits[31:16]``,
+  both signed 16-bit with 14 fraction bits, written by software as sin(2 pi i / 1024) and
+  cos(2 pi i / 1024). With ``q = a[9:8]`` and ``i = a[7:0]``, and negation in 17 bits:
+
+  ===  ========  ========
+  q    sin(a)    cos(a)
+  ===  ========  ========
+  0    S         C
+  1    C         −S
+  2    −S        −C
+  3    −C        S
+  ===  ========  ========
+
+  With the displacements e (east) and n (north), signed 12-bit with 6 fraction bits in range cells
+  per scan:
+
+  * ``d = round(e·sin(a) / 2^14) + round(n·cos(a) / 2^14)``, the radial shift, signed 15-bit with
+    6 fraction bits;
+  * ``c = round(e·cos(a) / 2^14) − round(n·sin(a) / 2^14)``, the cross-range coefficient, signed
+    15-bit with 6 fraction bits.
+
+Per cell r (0 to 1023), for each hypothesis
+  * Reciprocal: the reciprocal table entry ``r >> 1`` holds R(2k) in bits [15:0] and R(2k + 1) in
+    bits [31:16], unsigned 16-bit with 10 fraction bits (software writes 1024 / (2 pi r), saturated
+    to 0xffff).
+  * Angular shift: ``s = clamp(round(c·R(r) / 2^10), −63, 64)``, in 1/64 line. The clamp keeps the
+    position within the window, −63/64 to +1 line (a 6-bit weight cannot reach the far line of the
+    last pair).
+  * Azimuth position ``pa = −s`` (−64 to 63): line pair base ``la = pa >> 6`` (−1 or 0), weight
+    ``wa = pa & 63``. The pair is lines ``a + la`` and ``a + la + 1``.
+  * Range position ``pr = 64·r − d``: ``ir = pr >> 6``, weight ``wr = pr & 63``. The samples are the
+    prior values at cells ir and ir + 1 of each line of the pair; a cell outside 0 to 1023 reads as
+    zero.
+  * Range interpolation, for each line of the pair, with A at ir and B at ir + 1:
+    ``v = A + round(wr·(B − A) / 2^6)``.
+  * Azimuth interpolation, with v0 from line a + la and v1 from line a + la + 1:
+    ``p = v0 + round(wa·(v1 − v0) / 2^6)``.
+  * Recursive average with the new amplitude x (video_tdata) and the sweep's gain g (unsigned 8-bit,
+    a fraction g/256): ``y = p + round(g·(x − p) / 2^8)``, saturated to 0 to 255.
+
+  The results v, p and y lie within 0 to 255 by construction, so the saturation never acts on
+  legal inputs; it is kept because the requirements fix it.
+
+The displacements and the gain used by sweep a are those of the configuration set from which
+sweep a's geometry was computed (see Configuration).
+
+Register ring
+-------------
+
+The ring is a daisy chain of nodes on clk_ring. This block is one node. Every frame passes through
+the node with a delay of 8 clk_ring cycles: a byte sampled on ring_in_data at edge t is driven on
+ring_out_data, possibly modified, from just after edge t + 8, and ring_in_start likewise onto
+ring_out_start. The ring cannot stall.
+
+Frame
+  A frame is 8 bytes on consecutive cycles. Byte 0 comes with ring_in_start high, and bytes 1 to 7
+  with ring_in_start low. A frame cut short by a new ring_in_start is passed on unchanged and not
+  acted on. Between frames ring_in_start is low, and idle bytes are passed on unchanged.
+
+  ====  ===========  =====================================================================
+  byte  bits         field
+  ====  ===========  =====================================================================
+  0     7            ack: set by the addressed node when it takes the frame
+  0     6            done: set by the addressed node
+  0     5:0          hop: nodes still to pass before the addressed one
+  1     7:6          op: 1 write, 2 read, 0 and 3 no operation
+  1     5:4          space: 0 registers, 1 reciprocal table, 2 sine/cosine table, 3 none
+  1     3:0          address bits 11:8
+  2     7:0          address bits 7:0
+  3..6  7:0          data bits 31:24, 23:16, 15:8, 7:0
+  7     7:0          reserved, passed on unchanged
+  ====  ===========  =====================================================================
+
+Node
+  * done high: the frame is passed on unchanged.
+  * done low and hop not zero: the frame is passed on with hop decreased by one.
+  * done low and hop zero: the node is addressed. It sets done, carries out the operation if it
+    can, and sets ack only if it did. For a read it replaces bytes 3 to 6 with the read data. A
+    frame with op 0 or 3, or space 3, is only marked done.
+
+Acknowledge rule
+  A write is taken, and acknowledged, only when all of these hold when its byte 0 is sent on:
+
+  * the ring is out of reset, and the frame's byte 0 was sampled at or after the edge after the
+    ring reset ended;
+  * the ring's copy of the core reset is released, including its two-cycle tail;
+  * no earlier write is still in the crossing;
+  * the address exists (see Registers);
+  * for a write to space 0 other than STATUS, no committed set is waiting to be copied
+    (COMMITTED in STATUS is low).
+
+  A read is taken for STATUS only. Writes and reads that are refused leave the frame with ack low,
+  and the ring master must send them again. A taken write reaches the core within 5 clk cycles
+  after the clk_ring edge at which its byte 0 is driven onto ring_out_data, and a table write is in its table within 12 clk cycles.
+
+Registers (space 0)
+  ========  =========  ======================================================================
+  address   name       contents
+  ========  =========  ======================================================================
+  0 to 7    DISP_h     bits 11:0 east displacement e, bits 27:16 north displacement n, of
+                       hypothesis h, into the pending set (write only)
+  8         GAIN       bits 7:0 gain g, into the pending set (write only)
+  9         COMMIT     any data: marks the pending set committed (write only)
+  16        STATUS     read: bit 0 VFRAME, bit 1 AZIM, bit 2 PFRAME (sticky error flags),
+                       bit 3 COMMITTED (a committed set waits to be copied), bit 4 CORE_RESET
+                       (the ring's copy of the core reset), other bits zero. Write: each of bits
+                       0 to 2 written as one clears its flag
+  ========  =========  ======================================================================
+
+  The flags in STATUS are read through synchronizers, so a read shows a flag two to three clk_ring
+  cycles after it changed in the core. A flag that is set in the same clk cycle as a STATUS write
+  clears it stays set.
+
+Tables (spaces 1 and 2)
+  Space 1 addresses 0 to 511 are the reciprocal table and space 2 addresses 0 to 255 the
+  sine/cosine table, with the entry formats of Arithmetic. Other addresses in these spaces do not
+  exist. Tables can only be written.
+
+Configuration
+-------------
+
+There are three configuration sets of eight displacement pairs and a gain: pending, next and the
+one in use by the sweep in progress. Ring writes go to the pending set. A write to COMMIT marks it
+committed. At a *copy point* a committed set is copied to the next set and the mark is cleared.
+The copy points are:
+
+* the acceptance of the first beat of every sweep; the geometry of the following sweep is then
+  computed from the next set;
+* the start of a train, when the waiting beat's azimuth is read; the geometry of the train's first
+  sweep is then computed from the next set.
+
+A sweep uses the displacements and the gain of the set from which its geometry was computed, so
+displacements and gain change together, on a sweep boundary. A commit takes part in a copy point
+at edge tc if its byte 0 was driven onto ring_out_data at a clk_ring edge at least 6 clk cycles
+before tc, and not if it was driven after tc. In between, either is allowed.
+
+While a committed set waits for its copy point, writes to DISP, GAIN and COMMIT are refused, so the
+set that is copied is exactly the one that was committed.
+
+Where requests meet
+-------------------
+
+====================================  ===========================================================
+requests                              outcome
+====================================  ===========================================================
+ring write and sweep reads of a       the reads have priority and the write waits for a free port
+table                                 cycle (at most 4 clk cycles). A read in the window between
+                                      the write's acknowledgement and 12 clk cycles after its byte 0
+                                      was driven on may return the old or the new entry; later
+                                      reads return the new entry.
+prior write and sweep reads in one    they never meet on one word: the hand-over rules above hold
+bank                                  off the one that would. Their order on the port is free and
+                                      does not change any result.
+commit and geometry computation       the geometry always uses the next set as it was at the copy
+                                      point that started it; a commit during the computation waits
+                                      for the next copy point.
+commit and further pending writes     refused while the committed set waits (see Configuration).
+stall at a sweep start                the first beat of a sweep may wait at the port (video_tready
+                                      low) for the window; its copy point is the cycle in which it
+                                      is accepted.
+STATUS write and flag set             the set wins.
+video and prior errors in one cycle   both flags are set; one new train follows.
+restart request and a beat with       the beat with prior_tuser high that is accepted while the
+prior_tuser high                      restart is pending is the first beat of line a − 1.
+====================================  ===========================================================
+
+Scan
+----
+
+In ``shift`` mode (scan_en and scan_mode high) the flip-flops form eight chains, shifted at
+25 MHz: chain 0 holds the clk_ring flip-flops, chains 1 to 7 the clk ones, from scan_in[k] to
+scan_out[k]. scan_mode high bypasses both reset synchronizers, so the tester drives the resets
+directly. In ``func`` mode both inputs are held low. The RTL ties scan_out low; the chains are
+stitched in the layout.
