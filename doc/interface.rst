@@ -14,7 +14,10 @@ are decimal unless written in hexadecimal (``0x1f``). A clock edge means a risin
 Ports
 -----
 
-Every input is registered next to its pin and every output comes from a register next to its pin.
+Every data and handshake input is registered next to its pin, and every output comes from a
+register next to its pin. The one exception is the video_tready register, whose next value also
+sees video_tvalid and video_tlast at the pins (see Video stream). Clocks, resets and the scan
+controls are not registered.
 
 =====================  =====  ======  ======================================================
 port                   dir    width   use
@@ -65,14 +68,15 @@ clock. A reset is said to *end* at the second rising edge of its clock after the
 rises. From that edge on the domain runs. No port of a domain accepts a transfer while the domain
 is in reset or before the edge after the reset ends.
 
-Minimum reset lengths:
+Both clocks must run during either reset, because the memory enables and the synchronizers are
+cleared on clock edges. Minimum reset lengths:
 
 ============  ==========================  =========================================================
 reset         minimum assertion           reason
 ============  ==========================  =========================================================
 rst_n         8 clk cycles (64 ns)        the memory enables are cleared by a copy of the reset that
                                           is synchronized on both edges and takes two clk cycles;
-                                          the other four cycles are margin for the clock gates
+                                          the other six cycles are margin
 rst_ring_n    4 clk_ring cycles (160 ns)  the ring's own synchronizers take two cycles; the core
                                           finishes a write that was in the crossing within four clk
                                           cycles, long before the ring can take another frame
@@ -83,13 +87,14 @@ A core reset (rst_n alone):
 * clears the sweep sequencer, the prior loader, every window slot's state, the pipeline's valid
   bits, the sticky error flags, and all three configuration sets (pending, next and the one in use)
   to zero;
-* keeps the contents of the reciprocal table, the sine/cosine table and the window banks; an SRAM
+* keeps the contents of the reciprocal table, the sine/cosine table and the window banks (the
+  tables are undefined at power-up until the ring master has written them); an SRAM
   access that was started at the edge before the reset is completed, because the SRAM control
   registers have no asynchronous reset;
 * drives video_tready, prior_tready, prior_restart, rec_tvalid and det_tvalid low from the
   reset's assertion until the reset ends;
-* makes the ring refuse every write (no acknowledge) while it lasts and for two clk_ring cycles
-  after it ends (the synchronizer tail of the ring's copy of the core reset);
+* makes the ring refuse every write (no acknowledge) from its assertion until the second clk_ring
+  edge after rst_n rises (the release of the ring's own copy of the core reset);
 * does not cancel a write that the ring acknowledged before the reset. That write is performed in
   the core after the reset ends, or it was performed before the reset and is performed once more.
   Every write is idempotent, so either outcome gives the same state.
@@ -152,8 +157,9 @@ Azimuth errors
   sent for it.
 
 Prior framing errors
-  see Prior stream. They end the train in progress as well: the video beats of the sweep in
-  progress that are accepted from two cycles after the faulty prior beat onwards are discarded up
+  See Prior stream. They end the train in progress as well: the video beats of the sweep in
+  progress that are accepted at or after the second clk edge after the one that accepted the faulty
+prior beat are discarded up
   to and including the next beat with video_tlast high, and a new train starts with the next beat.
   Records of the sweep in progress that were produced before that are not guaranteed to be
   correct, because the window may hold the faulty line.
@@ -177,7 +183,8 @@ Restart
   At the start of every sweep train the block asks for the lines a − 1, a, a + 1, ... where a is
   the azimuth read from the waiting video beat. It drives prior_restart_line = a − 1 (modulo 1024)
   and raises prior_restart. Both hold until the beat that answers the request is accepted, and
-  prior_restart falls in the cycle after it. The map store must then send line a − 1 from cell 0,
+  prior_restart falls in the cycle after it. While prior_restart is low, prior_restart_line keeps
+  its last value. The map store must then send line a − 1 from cell 0,
   with prior_tuser high on that first beat and low on every other beat. It may end its current
   line early to do so. While a restart is pending the loader accepts and discards every beat
   whose prior_tuser is low. A beat with prior_tuser high while no restart is pending is taken as
@@ -196,8 +203,10 @@ Hand-over
 
 Prior framing errors
   A beat with prior_tlast high at a cell other than 1023, or a cell 1023 with prior_tlast low, is a
-  *prior framing error*. The sticky flag PFRAME is set, the loader discards until the next restart
-  is answered, and the video train in progress ends (see Video stream).
+  *prior framing error*. TLAST is checked only on beats that the loader keeps, not on discarded
+  ones. The sticky flag PFRAME is set, the loader discards until the next restart is answered, and
+  the video train in progress ends (see Video stream). If the error comes while a train is still
+  waiting for its first video beat, the block raises prior_restart again for the same line.
 
 Records and detections
 ----------------------
@@ -207,16 +216,16 @@ order, at a fixed latency of 14 clk cycles: if the beat is accepted at edge t, r
 det_tvalid are high, with the beat's results, for the edge t + 14. The latency is the same in every
 cycle, at sweep boundaries, at train starts and under stalls. Discarded beats give neither.
 
-==============  ===================================================================
-field           value
-==============  ===================================================================
-rec_tdata       byte h (bits 8h + 7 to 8h) is y of hypothesis h for this cell
-rec_tlast       high for the record of cell 1023
-det_tdata[7:0]  the largest of the eight bytes of the record
-det_tdata[10:8] its hypothesis index; of equal values the lowest index wins
+================  =================================================================
+field             value
+================  =================================================================
+rec_tdata         byte h (bits 8h + 7 to 8h) is y of hypothesis h for this cell
+rec_tlast         high for the record of cell 1023
+det_tdata[7:0]    the largest of the eight bytes of the record
+det_tdata[10:8]   its hypothesis index; of equal values the lowest index wins
 det_tdata[15:11]  zero (reserved)
-det_tlast       high for the detection of cell 1023
-==============  ===================================================================
+det_tlast         high for the detection of cell 1023
+================  =================================================================
 
 Arithmetic
 ----------
@@ -317,9 +326,11 @@ Acknowledge rule
   * for a write to space 0 other than STATUS, no committed set is waiting to be copied
     (COMMITTED in STATUS is low).
 
-  A read is taken for STATUS only. Writes and reads that are refused leave the frame with ack low,
+  A read is taken for STATUS only, whenever the ring is out of reset and the frame's byte 0 was
+  sampled after the ring reset ended, also during a core reset and while a write is crossing. Writes and reads that are refused leave the frame with ack low,
   and the ring master must send them again. A taken write reaches the core within 5 clk cycles
-  after the clk_ring edge at which its byte 0 is driven onto ring_out_data, and a table write is in its table within 12 clk cycles.
+  after the clk_ring edge at which its byte 0 is driven onto ring_out_data, and a table write is
+  in its table within 12 clk cycles.
 
 Registers (space 0)
   ========  =========  ======================================================================

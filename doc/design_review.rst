@@ -1,0 +1,160 @@
+Design review
+=============
+
+The block's design was reviewed against the requirements by working concrete cases through it:
+traffic, errors and resets, and the area, timing and power budgets. Each row below is one failing
+case that the review could show, with its fix in the design and the run that covers it. Rows R1 to
+R14 come from the review of the first plan. Rows S1 to S6 come from a second reading of the
+plan against the requirements. They were found by reading alone, and their fixes changed the
+stream and crossing rules.
+
+Bench runs are named by their plusargs (``test=workload`` and so on), and each covers its cases
+once it passes. A layout or gate-level run that has not been made yet is marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 14 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - In back-to-back traffic the first beat of the next sweep, and with registered TUSER and
+       TREADY the one after it, is accepted before its azimuth is compared. Recomputing the
+       geometry then would break the fixed latency, and the window would still hold the wrong
+       lines.
+     - Serious, wrong records or a broken latency
+     - Consecutive azimuths are required. Only the first sweep of a train waits with video_tready
+       low and reads the azimuth of the waiting beat. A later mismatch is an azimuth error (S2).
+     - ``test=framing``, ``test=workload``
+   * - R2
+     - A core reset at cell 300 makes the next beat count as cell 0. Every later azimuth still
+       matches, so all later records are 301 cells off for good.
+     - Serious, silent and lasting
+     - TLAST is checked on every beat. After a core reset or a TLAST mismatch the sequencer
+       discards up to the next TLAST and starts a new train, and the prior stream restarts on
+       request (S1).
+     - ``test=reset_core``, ``test=framing``
+   * - R3
+     - The next sweep's geometry is computed about 35 cycles before the boundary, so a
+       displacement write near the end of a sweep lands in another sweep than a gain write, and
+       with the asynchronous ring clock the sweep varies from run to run.
+     - Serious, results not repeatable
+     - Writes go to a pending set that COMMIT marks. The set is copied at a copy point, and
+       displacements and gain change together on a sweep boundary, with a stated window in which
+       either sweep is allowed.
+     - ``test=commit``
+   * - R4
+     - An angular shift of −1 line needs the pair (a + 1, a + 2), and line a + 2 is still loading,
+       or else a weight of 64. At short range a cross-range speed of 8 cells per scan clamps a
+       whole sweep, so the case is common.
+     - Serious, wrong records in normal use
+     - The shift is clamped to −63/64 and +1 line.
+     - ``test=edges``
+   * - R5
+     - The ring could not refuse a write. A table write sent during a core reset is lost with
+       nothing to show it, and a frame that starts just after a ring reset can be decoded shifted.
+     - Serious, lost or false writes unseen
+     - Every frame carries an acknowledge bit that is set only when the write is taken. None is
+       given during either reset and its tail or while a write is crossing, and the node acts only
+       on frames whose first byte it saw after the release.
+     - ``test=ring``, ``test=reset_core``, ``test=reset_ring``
+   * - R6
+     - Eight turned banks with 100 µm strips and a 440 µm west region need 2,771 µm against a core
+       of 2,710 µm, before halos. Widening the core misses 62% utilization.
+     - Serious, the floorplan does not fit
+     - Banks mirrored in pairs around a shared 150 µm strip and tables stacked in a 300 µm west
+       region give a row of 2,491 µm. The width equation and the least cell area for it are in the
+       design specification, Floorplan.
+     - first floorplan run with the floorplan check (open)
+   * - R7
+     - Gating a lane's clock while no cell is in flight also stops the line-buffer and parameter
+       loads during the wait at a train start.
+     - Minor, every train start shows it at once
+     - The lane's enable also covers those loads.
+     - ``test=reset_core`` and ``test=reset_both`` on the synthesized netlist with the clock gates
+       in place (open)
+   * - R8
+     - The latency count started lane work before the far lanes had the beat, so the true latency
+       was larger than stated.
+     - Minor, still inside the bound
+     - The broadcast stages are counted. The latency is 14 cycles, stages S0 to S13.
+     - every bench run, which prints the latency and fails if it is not constant or over 16
+   * - R9
+     - No rule chose between equal maxima, and ties are normal, for example while every prior is
+       zero.
+     - Minor, only the index is affected
+     - The lowest hypothesis index wins.
+     - ``test=edges``
+   * - R10
+     - Soft blockages over the strips push the read-capture registers away from the DOUT pins and
+       use up most of the 0.5 ns left on the read path.
+     - Minor, a layout setting
+     - Blockages go only in the back-to-back gaps, and the strip registers are placed by region.
+     - placed timing (open)
+   * - R11
+     - 64 of the 68 VDD! shapes of a turned bank lie in a 38.8 µm band along its pin side. A regular
+       TopMetal1 pitch missed that band on three banks in a worked example.
+     - Minor, found by the grid check
+     - A macro grid puts one VDD and one VSS strap over the band of every SRAM.
+     - grid and IR drop per bank (open)
+   * - R12
+     - The SRAM input setup and hold were understated. The slow Liberty asks for up to 0.97 ns of
+       setup and 1.38 ns of hold at its largest slews.
+     - Minor, a timing margin
+     - The clock slew at the SRAM clock pins is kept under 0.2 ns, and hold repair keeps a margin.
+     - SRAM pin timing and clock slew (open)
+   * - R13
+     - A reset edge inside an SRAM input's hold window can corrupt a stored word.
+     - Minor, needs a reset during a write
+     - The SRAM address and data registers have no reset, and the enables are cleared by a
+       synchronized copy of the reset (see S5).
+     - ``test=reset_core``, reset during a table write
+   * - R14
+     - Port budgets count from the mean clock arrival, and the detection registers sit in the
+       corner farthest from the clock pin.
+     - Minor, a layout check
+     - Port registers must stay within the specification's skew bound of the mean.
+     - sign-off clock check on port registers (open)
+   * - S1
+     - After a framing error or a core reset the prior window can restart on the wrong line for
+       good, because the block has no way to ask the map store to go back.
+     - Serious, silent and lasting
+     - The block requests a restart with the wanted line (prior_restart, prior_restart_line). The
+       map store marks the first beat with prior_tuser, and the loader discards only until that
+       mark.
+     - ``test=framing``, ``test=reset_core``, ``test=prior_error``
+   * - S2
+     - A skipped sweep leaves every later sweep one line off, with no further error.
+     - Serious, silent and lasting
+     - An azimuth mismatch drops the sweep and starts a new train, with the prior stream requested
+       at the next sweep's azimuth minus one.
+     - ``test=framing``
+   * - S3
+     - Writes after a commit can change the committed set before it is copied.
+     - Serious, a set that was never committed is used
+     - Writes to DISP, GAIN and COMMIT are refused while a committed set waits.
+     - ``test=commit``
+   * - S4
+     - With TLAST and TREADY both registered, the block accepts one beat too many when a train
+       restarts after a TLAST.
+     - Minor, one beat at a train start, seen at once by the bench
+     - The D input of the video_tready register sees video_tvalid and video_tlast at the pins.
+     - ``test=framing``, ``test=reset_core``
+   * - S5
+     - The asynchronous reset of an SRAM enable can cut an access short inside the macro's hold
+       window.
+     - Serious, a stored word can be corrupted
+     - The SRAM control registers have no asynchronous reset. They are cleared through D by a copy
+       of the reset that is synchronized on both edges.
+     - ``test=reset_core`` with a reset during a table write, then the gate-level and timing runs
+       (open)
+   * - S6
+     - A ring reset alone can create a false register write when a toggle request and the reset's
+       copy arrive apart.
+     - Minor, needs a ring reset in one cycle of a transfer
+     - The crossing is a four-phase level handshake, so a reset only lowers the request. The held
+       address and data have no reset.
+     - ``test=reset_ring``, a reset in each cycle of a transfer

@@ -1,0 +1,149 @@
+Integration notes
+=================
+
+``vfb`` is one hard macro of the chip, a 3:2 rectangle with a core of about 2.7 mm by 1.8 mm at its
+planned size. Its four streams leave the north edge, and its clocks, scan and ring ports the west
+edge. It works with the map store, which sends prior records and takes updated records, with the
+video source, with the plot extractor and with the register ring. These notes give what the chip
+must do for it. The ports and the register ring are defined bit for bit in the interface
+specification.
+
+Map store
+---------
+
+The map store feeds the block's window from the prior stream and writes the updated map back from
+the record stream.
+
+* A prior line is 1024 beats, cells 0 to 1023, with prior_tlast high on cell 1023 only. Byte h of
+  prior_tdata is hypothesis h.
+* Lines follow one another in azimuth order (modulo 1024), starting at the line that the last
+  restart asked for. The stream carries no azimuth, so the order is the only link.
+* When prior_restart rises, the map store must send line prior_restart_line from cell 0, with
+  prior_tuser high on that first beat and low on every other beat. It may cut its current line
+  short to do so. prior_restart stays high until that beat is accepted.
+* The block holds prior_tready low while the words that a beat would replace are still in use,
+  so the prior stream runs at most about one line ahead of the video and waits while the video
+  waits. A train needs three whole lines (3,072 beats) before its first video beat.
+* The record stream has no TREADY. The record of the video beat accepted at edge t is valid at
+  edge t + 14, and the map store must take a beat in every cycle in which rec_tvalid is high. The
+  records of sweep a form the new line a, with rec_tlast on cell 1023.
+* A video beat that the block discards gives no record, so rec_tvalid is low at t + 14 and the
+  map store has nothing to write for that cell.
+
+Video source and plot extractor
+-------------------------------
+
+A sweep is 1024 beats with video_tlast on cell 1023 only. video_tuser carries the azimuth and must
+stay stable while a first beat waits, as AXI4-Stream requires. The azimuths must be consecutive. A
+sweep that breaks the order is dropped, and a new train starts with the sweep after it, which costs
+the time to load three prior lines. With both streams offered without bubbles the block takes one
+beat per cycle across sweep boundaries.
+
+The detection stream has no TREADY either. The extractor must take a beat in every cycle in which
+det_tvalid is high, at the same latency of 14 cycles as the record. det_tdata[7:0] is the largest
+byte of the record, det_tdata[10:8] its hypothesis index (the lowest index wins a tie), and
+det_tdata[15:11] is zero. det_tlast marks cell 1023.
+
+Register ring master
+--------------------
+
+The block is one node of the ring on clk_ring. It passes every frame on 8 clk_ring cycles later
+and sets ack in byte 0 only for a frame that it has taken. The ring master must follow these
+rules.
+
+* Repeat every frame that comes back with ack low. A refusal is normal during either reset, while
+  an earlier write is still crossing into the core, and while a committed set waits.
+* After power-up, write both tables in full (512 reciprocal and 256 sine/cosine entries) and a
+  configuration set with its COMMIT before the first video. The tables hold undefined data until
+  then.
+* To change the configuration, write DISP_0 to DISP_7 and GAIN, then COMMIT. Further writes to
+  these registers are refused until the set has been copied at the next copy point (COMMITTED in
+  STATUS low again). The sweep that first uses the new set is given in the interface
+  specification, Configuration.
+* After a core reset, reload DISP, GAIN and COMMIT. A core reset clears all three configuration
+  sets and the flags, and with zero displacements and gain the records repeat the prior map. The tables keep
+  their contents. CORE_RESET in STATUS shows the ring's copy of the core reset.
+* After a ring reset, send again the last write that was acknowledged before it, because it may
+  not have been performed. Frames inside the node during the reset are lost. Every write is
+  idempotent, so a repeat does no harm.
+* Table writes during traffic are allowed. A cell that reads the entry between the write's
+  acknowledge and 12 clk cycles after its first byte left the node may use the old or the new
+  value. To keep every record exact, a table is rewritten between trains, or with the values it
+  already holds.
+* The sticky flags VFRAME, AZIM and PFRAME are cleared by writing one to their bits in STATUS.
+  A STATUS read shows a flag two to three clk_ring cycles after it changes.
+
+Clocks and resets
+-----------------
+
+* clk runs at 125 MHz and clk_ring at 25 MHz, with no phase relation between them. In scan shift
+  both run at 25 MHz.
+* The block is closed with 0.24 ns of setup and 0.05 ns of hold uncertainty on each clock. The
+  chip's jitter at the clock pins must stay within that.
+* rst_n must stay low for at least 8 clk cycles (64 ns), and rst_ring_n for at least 4 clk_ring
+  cycles (160 ns). Either can be asserted alone, and both together act as each alone. Both may be
+  asserted and released asynchronously.
+* The clock of a domain must run while its reset is low, because the SRAM enables and the
+  synchronizers are cleared on clock edges.
+* A domain accepts no transfer before the third edge of its clock after its reset rises.
+* In scan_mode the reset synchronizers are bypassed, so the tester drives the resets directly.
+
+Port timing
+-----------
+
+The port budgets are given in the design specification, Timing budget. They count from the mean
+clock arrival at the block's port registers, which the block's timing views give as its clock
+latency. Every stream input of the block goes to a register next to its pin, and every output
+comes from one, so the chip's own registers at the other end should be close to the block's pins.
+The budgets assume that each input is driven by a cell as strong as sg13g2_buf_4 and that each
+output drives no more than 20 fF.
+
+Power
+-----
+
+The block's VDD and VSS pins are the vertical TopMetal1 straps of its grid, 2.2 µm wide in pairs
+about 79 µm apart. The chip joins them from its own TopMetal2 straps with TopVia2 where they
+cross. We assume TopMetal2 VDD/VSS pairs running east-west over the block at a pitch of 100 µm,
+and the block's drop figure is computed with its feed points at those crossings. A wider pitch
+needs that figure again.
+
+Static IR drop adds up across levels. The block's figure covers only the drop from the TopMetal2
+crossings down to its cells, and the chip's drop down to those straps comes on top of it. The
+limit of 3% per rail is therefore shared between the levels, and the chip must keep the sum at the
+block's cells within it. The block's grid is planned for well under 1%.
+
+The block draws nothing on TopMetal2. Where the chip's TopMetal2 lines are wider than 5 µm and run
+side by side for more than 50 µm, they must stand at least 5 µm apart (the kit's TM2.bR), in
+straps and rings over the block too.
+
+Pins and routing
+----------------
+
+==========  ==============================================================================
+edge        ports, in order
+==========  ==============================================================================
+north       from the west: video, then for each hypothesis 0 to 7 its prior byte beside its
+            record byte, then the stream controls, then the detections
+west        from the north: clocks and resets, scan, ring, above the tables
+==========  ==============================================================================
+
+The full pin order is in the design specification, Pins, and is delivered with the views. Inside
+the block signals use Metal1 to Metal5 and the grid uses TopMetal1, so the chip routes over the
+block on TopMetal2 only. The block's LEF, written from its layout, carries no antenna figures for
+its pins. The chip should therefore place an antenna diode (sg13g2_antennanp) beside each input of
+the block and beside each gate that an output of the block drives.
+
+Scan
+----
+
+The block has eight scan chains, from scan_in[k] to scan_out[k]. Chain 0 holds the clk_ring
+flip-flops and chains 1 to 7 the clk ones. They shift at 25 MHz with scan_en and scan_mode high,
+and every scan port has 18 ns of the 40 ns period on each side. In functional operation both
+inputs are held low. The chain lengths are given with the views once the chains are stitched.
+
+Views
+-----
+
+The block is handed over as GDS, LEF, Liberty views at the slow, typical and fast corners, the
+netlist, SPEF, an SDC for each mode, the pin order and the routed database. None of them has been
+made yet.

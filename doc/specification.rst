@@ -1,0 +1,448 @@
+Design specification
+====================
+
+The velocity-filter bank integrator ``vfb`` is a hard macro of the small-target marine radar
+processor, built in IHP SG13G2 and closed at 125 MHz. For every polar cell of a new scan it updates
+eight velocity hypotheses. Each hypothesis reads its prior integrated map at the place where a
+target with that velocity would have been one scan earlier, interpolates it bilinearly and
+averages it recursively with the new amplitude. The block returns the eight updated bytes as one
+64-bit record to the map store and streams the largest byte with its hypothesis index to the plot
+extractor. It takes one range cell per cycle, and every record leaves exactly 14 cycles after its
+video beat.
+
+The ports, the register ring and the arithmetic are defined bit for bit in the interface
+specification. These notes describe how the block is built and refer to it for the exact rules.
+
+Units and data flow
+-------------------
+
+====================  ====================  ===========  ===================================================
+unit                  instance              clock        job
+====================  ====================  ===========  ===================================================
+sweep sequencer       ``u_sequencer``       clk          accepts video, counts cells, checks TLAST and
+                                                         TUSER, starts trains, issues copy points
+geometry unit         ``u_geometry``        clk, gated   reads the sine/cosine table once a sweep and
+                                                         computes d and c of every hypothesis
+reciprocal reader     ``u_recip``           clk          reads the reciprocal table ahead of the beats and
+                                                         presents R(r) of the next cell
+prior loader          ``u_loader``          clk          accepts prior records, answers restarts, gathers
+                                                         each hypothesis's bytes into words
+window bank (8)       ``g_hyp[h].u_bank``   clk          one 512x64 SRAM with its controller and line buffer
+lane (8)              ``g_hyp[h].u_lane``   clk, gated   angular shift, sample select, bilinear
+                                                         interpolation, recursive average, saturation
+reducer               ``u_reducer``         clk          packs the record, finds the maximum and its index,
+                                                         drives ``rec_*`` and ``det_*``
+register node         ``u_ring``            clk_ring     pass-through, frame decoding, acknowledge, ring
+                                                         side of the crossing, STATUS read-back
+register file         ``u_regs``            clk          core side of the crossing, configuration sets,
+                                                         sticky flags, table write requests
+reset synchronizers   ``u_core_reset``,     both         release of each reset in its own clock
+                      ``u_mem_reset``,
+                      ``u_ring_reset``
+====================  ====================  ===========  ===================================================
+
+A video beat that the sequencer accepts is registered with its cell number, its sweep tag and the
+reciprocal R(r) that the reciprocal reader holds ready for it. Two broadcast stages carry it east
+along the lanes. Each lane turns the sweep's cross-range coefficient and R(r) into an angular
+shift, picks four samples of the prior map from its bank's line buffer, interpolates them and
+averages the result with the new amplitude. The reducer collects the eight bytes into the record
+and the detection.
+
+Prior records arrive as 64-bit beats, one byte per hypothesis. The loader passes byte h to bank h,
+where eight consecutive cells form one word that is written into the slot receiving that line.
+
+Configuration travels over the register ring on clk_ring. Frames are decoded in ``u_ring`` and
+cross into ``u_regs``, which keeps the pending set and the next set. At each copy point the
+geometry unit computes the next sweep's radial shifts and cross-range coefficients from the next
+set, and the lanes take them with the sweep's gain.
+
+LANES sets the number of lanes. The accepted range is 4 to 8, and below 8 each lane would serve
+two hypotheses with two cycles a cell. We build LANES = 8 only, with one lane per hypothesis, and
+the two-hypothesis lane is not built.
+
+Arithmetic
+----------
+
+The exact rules, with every width and rounding, are in the interface specification, Arithmetic.
+The reference model and the RTL follow them bit for bit. Every product is rounded to nearest with
+ties up by adding half an LSB before an arithmetic shift, and nothing after a multiply in the same
+stage is more than that rounding add.
+
+==============  =====================================  ==========================================
+quantity        format                                 made in
+==============  =====================================  ==========================================
+e, n            signed 12-bit, 6 fraction bits         ring registers DISP_h
+sin(a), cos(a)  signed 16-bit, 14 fraction bits        sine/cosine table, quadrant map in 17 bits
+d, c            signed 15-bit, 6 fraction bits         geometry unit, once a sweep
+R(r)            unsigned 16-bit, 10 fraction bits      reciprocal table
+s               1/64 line, clamped to −63 to 64        lane, S3 and S4
+wr, wa          6 bits                                 lane, S4
+g               unsigned 8-bit fraction of 256         ring register GAIN
+v, p, y         0 to 255                               lane, S6 to S9
+==============  =====================================  ==========================================
+
+==============================  ============  ================================================
+product                         operand bits  where
+==============================  ============  ================================================
+e·sin, n·cos, e·cos, n·sin      12 × 17       geometry unit, two shared multipliers,
+                                              32 products a sweep
+c·R(r)                          15 × 16       lane, S3
+wr·(B − A), one for each line   6 × 9         lane, S6
+wa·(v1 − v0)                    6 × 9         lane, S7
+g·(x − p)                       8 × 9         lane, S8
+==============================  ============  ================================================
+
+The angular shift is clamped to −63/64 and +1 line because a 6-bit weight cannot reach the far
+line of the last pair. The clamp is common in practice (a cross-range speed of 8 cells per
+scan already clamps a whole sweep), so it is tested at both edges.
+
+Memories and window slots
+-------------------------
+
+==========================  ================================  ================  ======================================
+instance                    macro                             size (µm)         contents and address
+==========================  ================================  ================  ======================================
+``g_hyp[h].u_bank.u_sram``  RM_IHPSG13_1P_512x64_c2_bm_bist   784.48 × 191.34   four prior lines of hypothesis h at
+                                                                                {slot[1:0], word[6:0]}, byte j of
+                                                                                word w is cell 8w + j
+``u_recip.u_sram``          RM_IHPSG13_1P_512x32_c2_bm_bist   416.64 × 191.34   entry k holds R(2k) in [15:0] and
+                                                                                R(2k + 1) in [31:16]
+``u_geometry.u_sram``       RM_IHPSG13_1P_256x32_c2_bm_bist   416.64 × 118.78   entry i holds sin in [15:0] and cos
+                                                                                in [31:16] of i·2π/1024
+==========================  ================================  ================  ======================================
+
+Every SRAM sits behind a wrapper (``u_sram``, with the macro as ``u_macro``) that is wiring only.
+The BIST inputs are tied inactive, A_DLY is tied to 1 and A_BM to all ones. Address and enables are
+registered at one edge and the read data is captured at the next, straight into a register with no
+logic in between.
+
+The registers that drive an SRAM's enables (men, wen, ren) have no asynchronous reset. They are
+cleared through their D input by ``rst_mem_n``, a copy of the core reset that is asserted two clk
+edges after rst_n falls and released with the core reset. An access started at the edge before the
+reset therefore completes, and no reset edge can fall inside the macro's hold window. The address
+and data registers have no reset at all.
+
+Window slots
+  A bank holds four line slots of 128 words. During sweep a three slots hold lines a − 1, a and
+  a + 1, and the fourth receives line a + 2 from the prior stream. When sweep a ends, the slot of
+  line a − 1 is retired and receives line a + 3. Hand-over is word by word, so the prior stream
+  can run up to about one line ahead of the video without stalling it. The loader holds a prior
+  beat off while the word it belongs to is still needed, and the sequencer holds a sweep off while
+  a word it needs has not been written. The rules as seen at the ports are in the interface
+  specification, Prior stream.
+
+Port schedule
+  The range position r − d advances by one cell per beat, so each of the three window lines needs
+  a new word every eight cells. In every eight cycles a bank does three prefetch reads and one
+  write of a gathered prior word, which leaves four cycles free. Near the end of a sweep the free
+  cycles fetch the first two words of each line of the next sweep, so that sweeps run back to
+  back. Prefetched words go into the line buffer, from which the lane takes its four samples.
+
+Train start
+  After a reset or an error the sequencer starts a new train. It holds video_tready low, reads the
+  azimuth a of the waiting beat, makes a copy point, starts the geometry and asks the map store
+  for line a − 1 (prior_restart). The beat is accepted once lines a − 1, a and a + 1 are in the
+  banks, the geometry is done, the first words are fetched and the reciprocal reader is ready.
+  With the prior stream offered without bubbles this takes a little over 3,072 cycles.
+
+Errors
+  A framing error on either stream ends the train. So does an azimuth that differs from the
+  prediction a + 1, because the first beat of that sweep was accepted before the compare and the
+  window holds lines that do not match it. The whole sweep is dropped, and the next train starts at
+  the following sweep with the prior stream requested at that sweep's azimuth minus one.
+
+Configuration
+  Ring writes fill the pending set, and COMMIT marks it. At a copy point the committed set moves
+  to the next set, from which the geometry unit computes the following sweep. While a committed
+  set waits, writes to DISP, GAIN and COMMIT are refused, so the set that is copied is exactly the
+  one that was committed. Two sweeps are in flight at a boundary, so d, c and g travel with the
+  cell by its sweep tag, and each lane holds two parameter sets.
+
+Pipeline and latency
+--------------------
+
+The latency is fixed and counts from the edge t at which a video beat is accepted. Stage Sk
+registers load at edge t + k. The bank and reciprocal reads are prefetched, so no SRAM access lies
+on the per-cell path.
+
+===========  ==========  =====================================================================
+stage        unit        work
+===========  ==========  =====================================================================
+S0           sequencer   input registers: amplitude, cell number, sweep tag, R(r), valid
+S1, S2       broadcast   two register stages along the lanes, the second with one copy for each
+                         pair of lanes
+S3           lane        c·R(r)
+S4           lane        rounding and clamp of s, line pair, weights wa and wr, sample cells
+S5           lane        four samples from the line buffer, zero outside cells 0 to 1023
+S6           lane        range interpolation on both lines of the pair
+S7           lane        azimuth interpolation
+S8           lane        recursive average with the sweep's gain
+S9           lane        saturation, lane output register
+S10 to S12   reducer     maximum tree and index, record bytes carried alongside
+S13          reducer     output registers next to the ``rec_*`` and ``det_*`` pins
+===========  ==========  =====================================================================
+
+S13 is loaded at edge t + 13, so the map store and the extractor sample the record and the
+detection at edge t + 14. The latency is 14 cycles against the bound of 16, and it is the same at
+sweep boundaries, at train starts and under stalls. Discarded beats carry a cleared valid bit
+through the same stages.
+
+Clocks and resets
+-----------------
+
+=========  ==============  =========  =========  =========================================
+clock      source          func       shift      clocks
+=========  ==============  =========  =========  =========================================
+clk        port clk        8.0 ns     40.0 ns    everything except the register node
+clk_ring   port clk_ring   40.0 ns    40.0 ns    ``u_ring`` and the ring side of the crossing
+=========  ==============  =========  =========  =========================================
+
+The two clocks are asynchronous. Writes cross from clk_ring to clk by a four-phase level
+handshake. The ring side raises ``req`` when it takes a write and holds the operation, space,
+address and data in registers that have no reset. The core synchronizes ``req`` in two flip-flops,
+performs the write and raises ``ack``. The ring side lowers ``req`` once its synchronized copy of
+``ack`` is high, and the core lowers ``ack`` when ``req`` is low again. A new write is taken only
+when ``req`` and the synchronized ``ack`` are both low. Because the request is a level, a reset of
+either side can only lower it, and a write is then performed once, twice or not at all, but never
+with other data. The sticky flags and COMMITTED reach the ring through two-flop synchronizers.
+
+The crossing paths carry a set_max_delay of 8 ns with -ignore_clock_latency and a
+set_false_path -hold in both directions. The 8 ns bound lets the held data settle at least one clk
+cycle before the core samples it, two edges after its synchronizer first sees the request. No
+clock groups are declared.
+
+Both resets are active low, asserted asynchronously and released through a two-stage synchronizer
+in their own clock. In scan_mode the synchronizers are bypassed so that the tester drives the
+resets directly.
+
+==================  ===================  ==========  ==================================================
+synchronizer        output               clock       clears
+==================  ===================  ==========  ==================================================
+``u_core_reset``    ``rst_core_n``       clk         the core and its side of the crossing
+``u_mem_reset``     ``rst_mem_n``        clk         the SRAM enables through D, asserted two edges late
+``u_ring_reset``    ``rst_ring_sync_n``  clk_ring    the register node and its side of the crossing
+in ``u_ring``       ring copy of rst_n   clk_ring    no state, blocks the acknowledge during a core
+                                                     reset and its tail
+==================  ===================  ==========  ==================================================
+
+What each reset alone does, and its minimum length, are given in the interface specification,
+Clocks and resets.
+
+Clock gates use sg13g2_slgcp_1 behind a wrapper, with the test enable driven by scan_en. They gate:
+
+* each lane, enabled while a cell is in flight or a line-buffer word or sweep parameter is loaded
+* the geometry unit outside its computation, while its result registers hold their values
+* the ring's frame decoder between frames (the pass-through stage runs always)
+
+The two modes are ``func``, with scan_en and scan_mode held at 0 by case analysis, and ``shift``,
+with both held at 1, both clocks at 40 ns and 18 ns of budget on every port.
+
+Planned size
+------------
+
+We plan the block at about 95,000 placed cells at LANES = 8 and will correct this after trial
+synthesis. The floorplan below is derived from the planned cell area A_cell in this table.
+
+==========================  ============  ===========
+item                        cells         area
+==========================  ============  ===========
+standard cells, LANES = 8   95,000        1.70 mm²
+8 banks                     8 macros      1.201 mm²
+reciprocal table            1 macro       0.080 mm²
+sine/cosine table           1 macro       0.049 mm²
+==========================  ============  ===========
+
+The macro area A_macro is 1.330 mm², from the sizes in the kit's LEF. No synthesis or layout run
+has been made yet, and every size and budget below is derived by hand from the kit's LEF and
+Liberty views.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle with the long edge to the north, where the four streams enter and
+leave.
+
+* The eight banks stand in a row along the south edge of the core, turned by 90 degrees so that
+  they are 191.34 µm wide and 784.48 µm tall, with hypothesis 0 at the west.
+* They are mirrored in pairs (0 and 1, 2 and 3, 4 and 5, 6 and 7) so that the two banks of a pair
+  face one shared strip with their pins. The strip holds both banks' address, write-data, enable
+  and read-capture registers, placed by region.
+* Neighbouring pairs stand back to back with a 20 µm gap that carries a soft placement blockage.
+  No blockage covers a strip.
+* The north band above the banks holds the lanes and line buffers, each lane in its own bank's
+  column under its own prior and record pins, so that a lane's bytes reach the north edge without
+  crossing another lane.
+* The reducer runs east along the band from lane to lane and ends at the detection pins in the
+  north-east corner. The east margin beyond bank 7 holds its last stages and the stream-control
+  registers.
+* The west region holds both tables, turned and stacked in its south part with their pins facing
+  east, the sine/cosine table lowest and the reciprocal table 20 µm above it. Above them stand the
+  sequencer, the geometry unit, the reciprocal reader, the register node and file and the reset
+  logic, next to the west-edge pins and the video pins.
+* Every macro has a halo of 5 µm. It is kept small on the pin side so that the capture registers
+  stand close to the DOUT pins.
+* The die adds 9.6 µm (20 sites) to the core at the west and east and 7.56 µm (two rows) at the
+  south and north, which holds the pins.
+
+The main sizes follow from the cell area, the macro sizes and the strip.
+
+====================  ======================================================  ==============
+quantity              derivation                                              planned value
+====================  ======================================================  ==============
+core area             (A_cell + A_macro) / 0.62                               4.887 mm²
+core height H         square root of (core area / 1.5)                        1,805 µm
+core width W          1.5 × H                                                 2,708 µm
+strip, least width    2 × 0.02 mm² / (0.62 × 784.48 µm) + 2 × 5 µm of halo    92 µm
+strip width           least width with room for the pins' wiring              150 µm
+west region           191.34 µm (wider table) + 2 × 5 µm of halo + about      300 µm
+                      100 µm of registers beside its pins
+bank row              300 + 4 × (2 × 191.34 + 150) + 3 × 20                   2,491 µm
+east margin           W − bank row                                            217 µm
+north band height     H − 784.48 − 5                                          1,015 µm
+table stack           2 × 416.64 + 20                                         853 µm
+column of one lane    (2 × 191.34 + 150 + 20) / 2                             276 µm
+====================  ======================================================  ==============
+
+The strip logic is about 0.02 mm² a bank. It has 140 registers (9 address, 64 write data,
+3 enables and 64 read capture) of about 64 µm² each as scan flip-flops, with their multiplexers
+and buffers.
+
+The banks fix the row's width, so the outline holds the row only while W is at least the row's
+width. At 62% that needs A_cell ≥ 0.62 × 2,491² / 1.5 − A_macro, or about 1.23 mm² of cells. Below
+that the strips narrow first, towards their least width of 92 µm, which keeps the same
+arrangement down to about 0.78 mm² of cells. The outline is fixed at RTL freeze from the measured
+cell area.
+
+Signals route on Metal1 to Metal5. The macros block Metal1 to Metal4 only, so Metal5 over the
+banks carries signals.
+
+Power grid
+----------
+
+The grid has Metal1 rails along the rows, horizontal Metal5 straps and vertical TopMetal1 straps.
+The block's VDD and VSS pins are its TopMetal1 straps. Nothing of the block is drawn on TopMetal2,
+which belongs to the chip.
+
+====================  ==========  =======  =================================  =======================
+layer                 direction   width    VDD/VSS pair pitch                 where
+====================  ==========  =======  =================================  =======================
+Metal1                horizontal  0.44 µm  7.56 µm (two rows)                 every row
+Metal5                horizontal  2.0 µm   37.8 µm (ten rows)                 the rows
+TopMetal1             vertical    2.2 µm   about 79 µm, a seventh of the      whole core, block pins
+                                           bank pair pitch
+TopMetal1 macro grid  vertical    5.0 µm   one pair over the periphery band   every SRAM
+                                           and two over the array
+====================  ==========  =======  =================================  =======================
+
+The TopMetal1 pitch divides the bank pair pitch (552.68 µm at a 150 µm strip), and the straps are
+placed so that one pair stands over each back-to-back gap. The short rows in the gaps are fed only
+through that pair.
+
+The SRAMs' supply pins (VDD!, VDDARRAY! and VSS!) are on Metal4 and run upright in the macro's own
+frame, so they run east-west once the macro is turned. Metal5 straps would run beside them and
+never cross them, so the SRAMs are reached from TopMetal1 by stacked vias through Metal5. Of the
+68 VDD! shapes of a bank, 64 are short and lie in a band 38.8 µm wide along the pin side, which
+feeds the periphery. The regular pitch of about 79 µm can miss that band, so each SRAM has a macro
+grid with one VDD and one VSS strap over its band, found from the macro's pin geometry, and two
+further pairs over its array for VDDARRAY! and VSS!.
+
+The static IR drop limit is 3% of the supply per rail. The block is fed at the crossings of its
+TopMetal1 straps with the chip's TopMetal2 straps, whose assumed pitch is given in the integration
+notes, Power. The chip's drop down to those straps adds to the block's, so we plan the block's grid
+for well under 1% and leave the rest to the chip. A hand estimate at an assumed 50 mA/mm² (twice
+the average of an assumed 150 mW) gives under 0.1 mV along a Metal1 rail or a Metal5 strap and
+about as much through a via stack, far inside that share. The figure of record will come from the
+sign-off drop run, read per bank, which has not been made yet.
+
+Pins
+----
+
+All stream ports are on the north edge, in the map store's order from west to east. The pins of
+hypothesis h are centred over bank h, so that every lane reaches its own pins within its column.
+
+======  ====================================================================  ======================
+order   pins                                                                  place
+======  ====================================================================  ======================
+1       video_tdata[7:0], video_tuser[9:0], video_tvalid, video_tlast,        over the west region
+        video_tready
+2 to 9  for h = 0 to 7, prior_tdata[8h+7:8h] and then rec_tdata[8h+7:8h]      over bank h's column
+10      prior_tvalid, prior_tready, prior_tlast, prior_tuser, prior_restart,  east margin
+        prior_restart_line[9:0], rec_tvalid, rec_tlast
+11      det_tdata[15:0], det_tvalid, det_tlast                                north-east corner
+======  ====================================================================  ======================
+
+The north pins stand at a pitch of 2.88 µm, each group centred over the column it serves. The west
+edge holds the clocks, resets, scan and ring ports at a pitch of 2.52 µm, from north to south in
+this order: clk, clk_ring, rst_n, rst_ring_n, scan_en, scan_mode, scan_in[0] to scan_in[7],
+scan_out[0] to scan_out[7], ring_in_start, ring_in_data[0] to [7], ring_out_start and
+ring_out_data[0] to [7]. The group is centred on the part of the west edge above the tables, next
+to the control logic. The north pins are on Metal4 and the west pins on Metal3. The block has 184
+pins on the north edge and 40 on the west edge.
+
+Timing budget
+-------------
+
+A stage has the 8.0 ns period less 0.24 ns of setup uncertainty and the 5% late derate, which
+leaves about 7.4 ns for the logic and wire of a full-length path. Each stage holds at most one
+multiply.
+
+SRAM read path
+  The 512-word macros' clock-to-output is 6.3 to 6.7 ns in the slow Liberty, and the 256-word
+  macro's 5.0 to 5.4 ns. At 6.6 ns with the late derate, 8.0 − 0.24 − 6.93 = 0.83 ns is left for
+  the wire and the capture register's setup of 0.2 to 0.35 ns, or about 0.5 ns of wire. Read data
+  therefore goes straight into capture registers in the strip next to the DOUT pins. These
+  registers may be clocked a little later than the macro.
+
+SRAM inputs
+  The slow Liberty asks for up to 0.97 ns of setup and up to 1.38 ns of hold at its largest slews,
+  and the fast one for up to 0.64 ns of hold. The inputs come from strip registers over short
+  wires, the clock slew at the SRAM clock pins is kept under 0.2 ns at the slow corner, and hold
+  repair keeps a margin of 0.1 ns.
+
+Ports
+  The budgets count from the mean clock arrival at the registers, so every port register must stay
+  within the specification's skew bound of that mean. The detection registers in the north-east
+  corner are the farthest from the clock pin and are checked first. Minimum delays are 0.1 ns on
+  inputs and 0 ns on outputs. Every port is driven by sg13g2_buf_4 and loaded with 20 fF. The
+  resets are asynchronous and bounded by a set_max_delay of 8 ns instead.
+
+=================================================  ===================  ===============================
+ports                                              outside delay        left inside the block
+=================================================  ===================  ===============================
+video_* and prior_* inputs                         3.2 ns               4.56 ns, pin to register
+rec_*                                              3.6 ns               4.16 ns, register to pin
+det_*, video_tready, prior_tready, prior_restart,  4.0 ns               3.76 ns, register to pin
+prior_restart_line
+ring_*                                             18 ns on clk_ring    21.76 ns
+scan ports in func (chain 0 on clk_ring)           3.2 ns in, 4.0 out   4.56 ns in, 3.76 ns out
+every port in shift                                18 ns                21.76 ns
+=================================================  ===================  ===============================
+
+Every input is registered next to its pin and every output comes from a register next to its pin.
+The video_tready register is the one exception on the input side. Its D input also sees
+video_tvalid and video_tlast at the pins, so that path has the 4.56 ns of an input and must stay
+shallow. No path runs combinationally from TUSER to TREADY.
+
+Long wires
+  The amplitude, cell number and R(r) travel about 2 mm from the sequencer to the last lane pair.
+  The two broadcast stages split that distance, so that no stage drives more than about 1.2 mm.
+  The stream-control pins at the east end are about 2.4 mm from the sequencer, and every path
+  between them runs register to register in a full cycle.
+
+Fanout and clock tree
+  The SDC limits fanout to 24 per signal net, and the library's limit of 8 binds the flow, the
+  clock tree included. Each clock has one tree from its pin. The SRAM clock pins and their strip
+  registers are balanced together, and the lane clock gates sit at the root of their lane's
+  branch.
+
+Scan
+----
+
+In shift mode the flip-flops form eight chains, shifted at 25 MHz from scan_in[k] to scan_out[k].
+Chain 0 holds the clk_ring flip-flops and chains 1 to 7 the clk ones, balanced in length. No chain
+mixes the two clocks, so no lockup latch is needed. The scan flip-flops are swapped in after the
+floorplan and stitched by location after a first global placement. No chain ends on the first
+stage of a synchronizer. scan_en drives the clock gates' test enable and the scan multiplexers
+through its own buffer tree, and scan_mode bypasses both reset synchronizers. The RTL declares the
+scan ports and ties scan_out low until the chains are stitched. A scan shift simulation through
+every chain checks the stitched netlist.
