@@ -1,0 +1,237 @@
+Core microarchitecture
+======================
+
+The core turns one accepted video beat into one record and one detection, 14 clock cycles later, at
+one beat per cycle. Eight window banks feed eight lanes, one per hypothesis. The sweep sequencer
+admits a beat only when every bank already holds the words that the beat will read, so no stage
+after the input register ever stalls. The prior loader writes the banks word by word and holds
+the prior stream off only where a word is still needed.
+
+These notes cover the bank controller, the lanes, the loader and the sequencer. The geometry unit,
+the reciprocal reader, the reducer and the register ring are described with their own sources.
+
+Pipeline
+--------
+
+A beat accepted at edge t is in stage Sk after edge t + k. Each stage holds at most one multiply.
+
+=====  ====================  ==============================================================
+stage  unit                  work
+=====  ====================  ==============================================================
+S0     sequencer             input registers at the pins, cell count, TLAST and TUSER checks
+S1     sequencer             beat register: valid, sweep tag, cell 1023, cell bits 2 to 0,
+                             amplitude and R(r) from the reciprocal reader
+S2     top                   one copy of the beat per pair of lanes
+S3     lane, bank            c·R(r) (15 x 16 bits); the bank registers the cell for its queues
+S4     lane, bank            round, clamp and azimuth weight; the bank selects six samples
+S5     lane                  four samples of the line pair
+S6     lane                  range interpolation of both lines
+S7     lane                  azimuth interpolation
+S8     lane                  recursive average
+S9     lane                  saturation, lane output register
+S10    reducer               record delay, first level of the maximum tree
+S11    reducer               second level
+S12    reducer               third level
+S13    reducer               output registers at the pins
+=====  ====================  ==============================================================
+
+The products are written as one sum with the rounding constant and the scaled first operand (for
+example ``64·A + 32 + wr·(B − A)``), so each of S6 to S8 has one multiplier array and one carry
+chain. The c·R(r) product of S3 has the whole stage to itself.
+
+Two sweeps are in flight at a boundary, so every parameter travels by sweep tag (the sweep index
+modulo 2). A lane holds two sets of c, the range weight ``(−d) & 63`` and the gain. A bank holds two
+sets of ``k = floor(−d / 64)`` with the sweep index they belong to.
+
+Window bank
+-----------
+
+Slots and addresses
+~~~~~~~~~~~~~~~~~~~
+
+Lines are numbered from the last restart, line 0 being a − 1 of the train's first sweep. Line L
+lives in slot L mod 4, at address ``{slot, word}`` with word = cell >> 3. Sweep σ of the train (the
+first sweep is 1) uses lines σ − 1, σ and σ + 1.
+
+For cell r of a sweep with offset k, the read position is ``ir = r + k`` and the range weight is the
+same for every cell. The position therefore moves one cell per beat, and each line needs a new word
+every eight beats. A sweep reads words m to m + 128 of each line, with ``m = k >> 3``. Words outside
+0 to 127 read as zero.
+
+Read queues
+~~~~~~~~~~~
+
+A bank has three read queues, one per role: role 0 reads line σ − 1, role 1 line σ and role 2 line
+σ + 1. Each queue is a shift register of six 64-bit words. The head holds the word of ir, and the
+word after it is needed only when ``ir mod 8 = 7``. The consumer at S3 selects byte o = (r + k) mod 8
+of the head and byte o + 1, which may be byte 0 of the next word, for all three roles. It pops one
+word when o = 7, and one more after cell 1023, which leaves the first word of the next sweep at the
+head.
+
+Each role fetches its sweep's 129 words in order and then moves on to the next sweep as soon as
+that sweep's parameters are loaded. The words of the next sweep thus follow the last words of the
+current one in the same queue, and the sweep boundary needs no second buffer and no bubble.
+
+A role may fetch when its queue has room (words present plus words in flight below six), its
+parameters are loaded, and the word has been written: the word's line-space position
+``{line, word}`` must be below the loader's count of written words. Words outside the line are
+pushed as zeros without a macro access.
+
+Port schedule
+~~~~~~~~~~~~~
+
+The macro has one port. Per eight beats at full rate a bank needs three reads and one write.
+
+* The write has priority. It goes in the cycle in which its eighth byte arrives, so the loader
+  never waits and the gather register needs no second copy.
+* The reads rotate among the requesting roles. A zero word needs no port and may be granted
+  beside a write.
+* A read decided in cycle c loads the port registers at c + 1, the macro reads at c + 2, the
+  capture register takes the data at c + 3 and the queue at c + 4.
+
+The capture register is the only load on the macro's output. The enable, write and read registers
+have no asynchronous reset and are cleared through their D input by the memory reset. Address and
+data registers have no reset.
+
+Progress reports
+~~~~~~~~~~~~~~~~
+
+Each bank reports two positions, and the top keeps the lowest of the eight in two register stages.
+Within a train both only grow, so the delayed copies are always on the safe side. A train start
+sets both to the empty train.
+
+=========  ========  ===========================================================================
+report     bits      meaning
+=========  ========  ===========================================================================
+limit      12        ``{sweep mod 4, cell}`` of the last cell whose words are fetched or in flight
+                     in every role; a role at word f covers cells up to ``8·f − k − 2``
+release    11        ``{line mod 16, word}`` up to which role 0 has fetched its line; words below
+                     m are released at once, words above m + 128 when the role finishes
+=========  ========  ===========================================================================
+
+Line buffer depth
+~~~~~~~~~~~~~~~~~
+
+The limit reaches the sequencer three edges after the bank state that made it, and the accepted
+beat reaches the consumer four edges after acceptance. The consumer is then about eight cells
+behind the newest limit. At the sweep boundary a queue holds up to three words of the old sweep
+and must also hold the first words of the new one, so that the limit already covers the new
+sweep's first cells when the old sweep's last beat is taken. Six words per queue give at least 15
+cells of the new sweep at that point, and the refill then runs at up to seven reads per eight
+cycles. In simulation four words per queue lost the beat-per-cycle rate at sweep boundaries and
+five kept it for the configurations tried, so six leave one word of margin.
+
+Hand-over
+---------
+
+The loader gathers eight beats into a word and writes the same word address in all eight banks at
+once. A prior beat of line L may enter when both hold:
+
+* L is at most three lines ahead of the latest started sweep S (line S + 3 is written during sweep
+  S, line S + 4 waits until sweep S + 1 has started);
+* word (L − 4, w) lies below the lowest release report, so role 0 has fetched it in every bank.
+
+Role 0 alone decides, because line S − 1 is also read by role 1 of sweep S − 1 and role 2 of
+sweep S − 2, and both have fetched all their words before the first beat of sweep S can be
+accepted. A word leaves the bank's concern once it is in a queue, so the loader writes behind role
+0's fetch pointer rather than behind the video. With the prior stream offered without bubbles it
+settles about three lines ahead of the video and never holds the video up.
+
+The ready register of the prior port looks at prior_tvalid at the pin. It is computed for the beat
+at the pin and for the one after it, so a beat that would have to wait is never taken.
+
+Prior loader
+------------
+
+=========  ============================================================================
+mode       behaviour
+=========  ============================================================================
+DISCARD    after reset and after a prior framing error: every beat is taken and dropped
+PENDING    a restart is requested: beats with prior_tuser low are dropped, the first beat
+           with prior_tuser high that was taken while prior_restart was high is cell 0 of
+           line 0
+LOADING    beats are checked against TLAST, gathered and written, subject to the hand-over
+=========  ============================================================================
+
+prior_restart rises with the request and falls at the edge at which its answer is taken, so it is
+low in the cycle after that handshake. A framing error sets PFRAME and returns to DISCARD. It also
+ends the video train, except when a restart is requested in the same cycle, because the error then
+belongs to a stream that is already abandoned.
+
+Sweep sequencer
+---------------
+
+Modes
+~~~~~
+
+=========  ===================================================================================
+mode       behaviour
+=========  ===================================================================================
+DISCARD    after reset, a missing TLAST, an azimuth error or a prior framing error: beats are
+           taken and dropped up to and including the next beat with TLAST
+IDLE       video_tready low; waits for a beat at the port and for 12 cycles without a taken beat
+PREP       the train start: restart and geometry requested, waiting for the window
+RUN        beats are taken while the banks cover them
+=========  ===================================================================================
+
+Train start
+~~~~~~~~~~~
+
+The waiting beat's TUSER is read from its input register when IDLE moves to PREP. That cycle is a
+copy point, and it also requests the prior restart at a − 1, restarts the reciprocal reader, empties
+the bank queues and clears the progress reports. The geometry starts one cycle later. PREP raises
+video_tready when all of these hold:
+
+* the geometry of sweep 1 is loaded into the lanes and banks;
+* lines 0, 1 and 2 are complete (the loader's written count has reached line 3);
+* the limit covers cell 31 of sweep 1, so the queues are full before the beats flow;
+* the reciprocal reader's head is ready;
+* 15 cycles have passed since the start.
+
+The 12 idle cycles before a start let the previous train's cells leave the queues and the lanes,
+because the start empties the queues.
+
+Running
+~~~~~~~
+
+The first beat of every sweep is a copy point, and the geometry of the next sweep starts one
+cycle later at the predicted azimuth. Its result is loaded into the sweep-tag set no earlier than
+12 cycles after the sweep began, when the sweep that used the same set has left the lanes.
+
+video_tready is a register whose D input sees video_tvalid and video_tlast at the pins. For the beat
+at the pin and for the one after it, the sequencer compares the position with the lowest limit and
+chooses by the pin's handshake. After a beat with TLAST it falls when the next sweep is not yet
+covered, at an early TLAST and at the end of a discard. It stays high after a missing TLAST because
+the discard follows. TUSER reaches it only through its input register and the azimuth compare.
+
+Errors
+~~~~~~
+
+=========================  ===============================================================
+event                      action
+=========================  ===============================================================
+early TLAST                the beat is processed, VFRAME is set, IDLE follows
+missing TLAST              cell 1023 is processed, VFRAME is set, DISCARD follows
+azimuth error              the first beat is dropped, AZIM is set, DISCARD follows (IDLE if
+                           that beat carries TLAST, which also sets VFRAME)
+prior framing error        beats taken from two cycles after the faulty prior beat go to
+                           DISCARD, in PREP and RUN alike
+=========================  ===============================================================
+
+The first beat of an azimuth error is a copy point like every other first beat, but it starts no
+geometry.
+
+Clock gates
+-----------
+
+Every lane has one gate. It is enabled while a valid bit is set anywhere from its S2 input to S9,
+and when a parameter set is loaded. Every bank has one gate for the capture register, the queues
+and the sample registers. It is enabled while a cell is at S3 or a read is in the last two fetch
+stages. Role state, port registers and the gather register run on the free clock.
+
+Size
+----
+
+A trial synthesis at the slow corner with an 8 ns clock (4 threads, no layout) gave about 93,400
+cells, 16,400 of them registers, with 0.05 ns of estimated slack on the c·R(r) product of S3. The
+read queues hold 9,216 of the registers (8 banks, 3 roles, 6 words of 64 bits).

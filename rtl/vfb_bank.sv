@@ -1,0 +1,430 @@
+// Window bank of one hypothesis with its line slots, read queues and prior write port.
+module vfb_bank (
+  input  logic            clk,
+  input  logic            rst_core_n,
+  input  logic            rst_mem_n,
+  input  logic            scan_en,
+
+  input  logic            flush,           // train start
+  input  logic            param_load,
+  input  logic [3:0]      param_sweep,
+  input  logic [14:0]     param_d,
+
+  input  logic            beat_valid,      // S2
+  input  logic            beat_tag,
+  input  logic            beat_end,        // cell 1023
+  input  logic [2:0]      beat_cell,       // cell bits 2:0
+
+  input  logic            wr_valid,        // prior byte
+  input  logic            wr_commit,       // last byte of a word
+  input  logic [3:0]      wr_line,
+  input  logic [6:0]      wr_word,
+  input  logic [7:0]      wr_byte,
+  input  logic [10:0]     written,         // words written, line-space count
+
+  output logic [2:0][7:0] sample_a,        // S4, cell ir of lines a-1, a, a+1
+  output logic [2:0][7:0] sample_b,        // S4, cell ir+1
+  output logic [11:0]     limit,           // last sweep cell covered by fetched words
+  output logic [10:0]     release_pos      // line-space words no longer needed
+);
+
+  // Queue depth per window line: two words under the read position and four ahead,
+  // enough to cover the bank report delay and the first words of the next sweep.
+  localparam int DEPTH = 6;
+
+  // SWEEP PARAMETERS
+  // Two sets, indexed by the sweep tag, because two sweeps are in flight at a boundary.
+  logic [1:0]             param_valid;
+  logic [1:0][3:0]        param_id;
+  logic [1:0][9:0]        param_k;         // floor(-d / 64)
+  logic [15:0]            param_negated;
+
+  assign param_negated = 16'd0 - {param_d[14], param_d};
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      param_valid <= 2'b00;
+      param_id <= '0;
+      param_k <= '0;
+    end else if (flush) begin
+      param_valid <= 2'b00;
+    end else if (param_load) begin
+      param_valid[param_sweep[0]] <= 1'b1;
+      param_id[param_sweep[0]] <= param_sweep;
+      param_k[param_sweep[0]] <= param_negated[15:6];
+    end
+  end
+
+  // ROLE STATE
+  // Role r reads line sweep - 1 + r of its sweep, words m to m + 128 with m = k >> 3.
+  logic [2:0][3:0]        role_sweep;
+  logic [2:0]             role_armed;
+  logic [2:0][8:0]        role_word;       // next word to fetch, signed
+  logic [2:0][2:0]        role_count;      // words in the queue
+  logic [2:0][2:0]        role_reserved;   // words in the queue or in flight
+
+  logic [2:0]             role_tag;
+  logic [2:0]             role_params;
+  logic [2:0][9:0]        role_k;
+  logic [2:0][8:0]        role_first;
+  logic [2:0][8:0]        role_last;
+  logic [2:0]             role_pending;
+  logic [2:0]             role_done;
+  logic [2:0]             role_zero;
+  logic [2:0][3:0]        role_line;
+  logic [2:0][10:0]       role_lag;
+  logic [2:0]             role_readable;
+  logic [2:0]             role_request;
+
+  for (genvar r = 0; r < 3; r++) begin : g_role_view
+    assign role_tag[r] = role_sweep[r][0];
+    assign role_params[r] = param_valid[role_tag[r]] & (param_id[role_tag[r]] == role_sweep[r]);
+    assign role_k[r] = param_k[role_tag[r]];
+    assign role_first[r] = {{2{role_k[r][9]}}, role_k[r][9:3]};
+    assign role_last[r] = role_first[r] + 9'd128;
+    assign role_pending[r] = role_armed[r] & ($signed(role_word[r]) <= $signed(role_last[r]));
+    assign role_done[r] = role_armed[r] & ($signed(role_word[r]) > $signed(role_last[r]));
+    assign role_zero[r] = role_word[r][8] | role_word[r][7];
+    assign role_line[r] = role_sweep[r] + 4'(r) - 4'd1;
+    assign role_lag[r] = written - {role_line[r], role_word[r][6:0]};
+    assign role_readable[r] = role_zero[r] | ((role_lag[r] != 11'd0) & ~role_lag[r][10]);
+    assign role_request[r] = role_pending[r] & role_readable[r] & (role_reserved[r] < 3'(DEPTH));
+  end
+
+  // PORT SCHEDULE
+  // The prior write takes the port in the cycle its word is complete, so the loader
+  // never waits. Words outside the line need no port and may go beside a write.
+  logic                   write_now;
+  logic [2:0]             eligible;
+  logic [2:0]             grant;
+  logic                   grant_valid;
+  logic                   grant_zero;
+  logic [8:0]             grant_address;
+  logic                   read_now;
+  logic [1:0]             rotation;        // role with the first claim
+
+  assign write_now = wr_valid & wr_commit;
+
+  for (genvar r = 0; r < 3; r++) begin : g_eligible
+    assign eligible[r] = role_request[r] & (role_zero[r] | ~write_now) & ~flush;
+  end
+
+  always_comb begin
+    grant = 3'b000;
+    case (rotation)
+      2'd1: begin
+        if (eligible[1]) begin
+          grant = 3'b010;
+        end else if (eligible[2]) begin
+          grant = 3'b100;
+        end else if (eligible[0]) begin
+          grant = 3'b001;
+        end
+      end
+      2'd2: begin
+        if (eligible[2]) begin
+          grant = 3'b100;
+        end else if (eligible[0]) begin
+          grant = 3'b001;
+        end else if (eligible[1]) begin
+          grant = 3'b010;
+        end
+      end
+      default: begin
+        if (eligible[0]) begin
+          grant = 3'b001;
+        end else if (eligible[1]) begin
+          grant = 3'b010;
+        end else if (eligible[2]) begin
+          grant = 3'b100;
+        end
+      end
+    endcase
+  end
+
+  always_comb begin
+    grant_address = 9'd0;
+    for (int r = 0; r < 3; r++) begin
+      if (grant[r]) begin
+        grant_address = {role_line[r][1:0], role_word[r][6:0]};
+      end
+    end
+  end
+
+  assign grant_valid = |grant;
+  assign grant_zero = |(grant & role_zero);
+  assign read_now = grant_valid & ~grant_zero;
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      rotation <= 2'd0;
+    end else if (grant[0]) begin
+      rotation <= 2'd1;
+    end else if (grant[1]) begin
+      rotation <= 2'd2;
+    end else if (grant[2]) begin
+      rotation <= 2'd0;
+    end
+  end
+
+  // WRITE GATHER
+  logic [55:0]            gather;
+
+  always_ff @(posedge clk) begin
+    if (wr_valid) begin
+      gather <= {wr_byte, gather[55:8]};
+    end
+  end
+
+  // MEMORY
+  logic                   sram_men;
+  logic                   sram_wen;
+  logic                   sram_ren;
+  logic [8:0]             sram_addr;
+  logic [63:0]            sram_din;
+  logic [63:0]            sram_dout;
+
+  always_ff @(posedge clk) begin
+    sram_men <= rst_mem_n & (write_now | read_now);
+    sram_wen <= rst_mem_n & write_now;
+    sram_ren <= rst_mem_n & read_now;
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_now) begin
+      sram_addr <= {wr_line[1:0], wr_word};
+      sram_din <= {wr_byte, gather};
+    end else if (read_now) begin
+      sram_addr <= grant_address;
+    end
+  end
+
+  vfb_sram_512x64 u_sram (
+    .clk (clk),
+    .men (sram_men),
+    .wen (sram_wen),
+    .ren (sram_ren),
+    .addr(sram_addr),
+    .din (sram_din),
+    .dout(sram_dout)
+  );
+
+  // FETCH PIPELINE
+  // Stage 1 holds the port registers, stage 2 the macro access, stage 3 the capture.
+  logic [3:1]             fetch_valid;
+  logic [3:1][1:0]        fetch_role;
+  logic [3:1]             fetch_zero;
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      fetch_valid <= 3'b000;
+      fetch_role <= '0;
+      fetch_zero <= 3'b000;
+    end else begin
+      fetch_valid <= {fetch_valid[2:1] & {2{~flush}}, grant_valid};
+      fetch_role <= {fetch_role[2:1], {grant[2], grant[1]}};
+      fetch_zero <= {fetch_zero[2:1], grant_zero};
+    end
+  end
+
+  // CONSUMER AT S3
+  logic                   cell_valid;
+  logic                   cell_tag;
+  logic                   cell_end;
+  logic [2:0]             cell_low;
+  logic [2:0]             offset;
+  logic [2:0]             offset_next;
+  logic                   word_step;
+  logic [1:0]             pop;
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      cell_valid <= 1'b0;
+      cell_tag <= 1'b0;
+      cell_end <= 1'b0;
+      cell_low <= 3'd0;
+    end else begin
+      cell_valid <= beat_valid;
+      cell_tag <= beat_tag;
+      cell_end <= beat_end;
+      cell_low <= beat_cell;
+    end
+  end
+
+  // The read position ir = r + k advances one cell per beat, so only its low bits
+  // are needed here. The queue head always holds the word of ir.
+  assign offset = cell_low + param_k[cell_tag][2:0];
+  assign offset_next = offset + 3'd1;
+  assign word_step = (offset == 3'd7);
+  assign pop = cell_valid ? 2'(word_step) + 2'(cell_end) : 2'd0;
+
+  // QUEUES
+  logic                   queue_clk;
+  logic                   queue_enable;
+  logic [63:0]            capture;
+  logic [63:0]            push_data;
+  logic [2:0]             push;
+  logic [2:0][DEPTH-1:0][63:0] entry;
+
+  assign queue_enable = cell_valid | fetch_valid[2] | fetch_valid[3];
+
+  vfb_clock_gate u_queue_gate (
+    .clk      (clk),
+    .enable   (queue_enable),
+    .scan_en  (scan_en),
+    .gated_clk(queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    capture <= sram_dout;
+  end
+
+  assign push_data = fetch_zero[3] ? 64'd0 : capture;
+
+  for (genvar r = 0; r < 3; r++) begin : g_queue
+    assign push[r] = fetch_valid[3] & (fetch_role[3] == 2'(r)) & ~flush;
+
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+      logic [63:0] shifted;
+      logic        load;
+
+      if (i + 2 < DEPTH) begin : g_deep
+        assign shifted = (pop == 2'd2) ? entry[r][i + 2] : (pop == 2'd1) ? entry[r][i + 1] : entry[r][i];
+      end else if (i + 1 < DEPTH) begin : g_next
+        assign shifted = (pop == 2'd1) ? entry[r][i + 1] : entry[r][i];
+      end else begin : g_top
+        assign shifted = entry[r][i];
+      end
+
+      assign load = push[r] & (3'(i) == role_count[r] - 3'(pop));
+
+      always_ff @(posedge queue_clk) begin
+        if (load) begin
+          entry[r][i] <= push_data;
+        end else begin
+          entry[r][i] <= shifted;
+        end
+      end
+    end
+  end
+
+  // SAMPLES TO S4
+  always_ff @(posedge queue_clk) begin
+    for (int r = 0; r < 3; r++) begin
+      sample_a[r] <= entry[r][0][8 * offset +: 8];
+      if (word_step) begin
+        sample_b[r] <= entry[r][1][7:0];
+      end else begin
+        sample_b[r] <= entry[r][0][8 * offset_next +: 8];
+      end
+    end
+  end
+
+  // ROLE UPDATE
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      role_sweep <= {3{4'd1}};
+      role_armed <= 3'b000;
+      role_word <= '0;
+      role_count <= '0;
+      role_reserved <= '0;
+    end else if (flush) begin
+      role_sweep <= {3{4'd1}};
+      role_armed <= 3'b000;
+      role_count <= '0;
+      role_reserved <= '0;
+    end else begin
+      for (int r = 0; r < 3; r++) begin
+        if (!role_armed[r] && role_params[r]) begin
+          role_armed[r] <= 1'b1;
+          role_word[r] <= role_first[r];
+        end else if (role_done[r]) begin
+          role_armed[r] <= 1'b0;
+          role_sweep[r] <= role_sweep[r] + 4'd1;
+        end else if (grant[r]) begin
+          role_word[r] <= role_word[r] + 9'd1;
+        end
+        role_count[r] <= role_count[r] - 3'(pop) + 3'(push[r]);
+        role_reserved[r] <= role_reserved[r] - 3'(pop) + 3'(grant[r]);
+      end
+    end
+  end
+
+  // PROGRESS REPORTS
+  // A cell r is covered once the word of r + k + 1 is fetched or in flight, that is
+  // r <= 8 * word - k - 2. Both reports only grow, so a delayed copy is safe.
+  logic [2:0][11:0]       role_cover;
+  logic [2:0][11:0]       role_limit;
+  logic [11:0]            limit_next;
+  logic [7:0]             released_words;
+  logic [10:0]            release_next;
+
+  for (genvar r = 0; r < 3; r++) begin : g_cover
+    logic [11:0] reach;
+
+    assign reach = {role_word[r], 3'b000} - {{2{role_k[r][9]}}, role_k[r]} - 12'd2;
+
+    always_comb begin
+      if ($signed(reach) < -12'sd1) begin
+        role_cover[r] = 12'hfff;
+      end else if ($signed(reach) > 12'sd1023) begin
+        role_cover[r] = 12'd1023;
+      end else begin
+        role_cover[r] = reach;
+      end
+    end
+
+    assign role_limit[r] = {role_sweep[r][1:0], 10'd0} + (role_armed[r] ? role_cover[r] : 12'hfff);
+  end
+
+  always_comb begin
+    limit_next = role_limit[0];
+    if ((role_limit[1] - limit_next) >= 12'd2048) begin
+      limit_next = role_limit[1];
+    end
+    if ((role_limit[2] - limit_next) >= 12'd2048) begin
+      limit_next = role_limit[2];
+    end
+  end
+
+  always_comb begin
+    if (!role_armed[0] || role_word[0][8]) begin
+      released_words = 8'd0;
+    end else if (role_done[0] || $signed(role_word[0]) > 9'sd128) begin
+      released_words = 8'd128;
+    end else begin
+      released_words = role_word[0][7:0];
+    end
+  end
+
+  assign release_next = {role_sweep[0] - 4'd1, 7'd0} + {3'd0, released_words};
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      limit <= 12'd1023;
+      release_pos <= 11'd0;
+    end else if (flush) begin
+      limit <= 12'd1023;
+      release_pos <= 11'd0;
+    end else begin
+      limit <= limit_next;
+      release_pos <= release_next;
+    end
+  end
+
+  // CHECKS
+  // A cell only reads words that are in its queue.
+  consume_fetched : assert property (@(posedge clk) disable iff (!rst_core_n)
+    cell_valid |-> (role_count[0] > 3'(word_step)) && (role_count[1] > 3'(word_step)) && (role_count[2] > 3'(word_step)));
+
+  // A prior word never lands on a word that a role has yet to fetch from the old line.
+  for (genvar r = 0; r < 3; r++) begin : g_write_check
+    write_after_fetch : assert property (@(posedge clk) disable iff (!rst_core_n)
+      write_now && role_armed[r] && (role_line[r][1:0] == wr_line[1:0]) && (role_line[r] != wr_line)
+      |-> ($signed({2'b00, wr_word}) < $signed(role_word[r])) || ($signed({2'b00, wr_word}) > $signed(role_last[r])));
+  end
+
+  queue_bound : assert property (@(posedge clk) disable iff (!rst_core_n)
+    (role_reserved[0] <= 3'(DEPTH)) && (role_reserved[1] <= 3'(DEPTH)) && (role_reserved[2] <= 3'(DEPTH)));
+
+endmodule
