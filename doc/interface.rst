@@ -205,8 +205,9 @@ Prior framing errors
   A beat with prior_tlast high at a cell other than 1023, or a cell 1023 with prior_tlast low, is a
   *prior framing error*. TLAST is checked only on beats that the loader keeps, not on discarded
   ones. The sticky flag PFRAME is set, the loader discards until the next restart is answered, and
-  the video train in progress ends (see Video stream). If the error comes while a train is still
-  waiting for its first video beat, the block raises prior_restart again for the same line.
+  the video train in progress ends (see Video stream). The same rule holds between sweeps and
+  while a train waits for its first beat: the next sweep that arrives is then discarded, and a new
+  train starts after it.
 
 Records and detections
 ----------------------
