@@ -1,0 +1,98 @@
+ifndef LAYOUT_RUN
+include tools/tools.mk
+endif
+
+FLOW_BUILD ?= build/flow
+FLOW_THREADS ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv rtl/mem/*.sv))
+FUNC_SDC := constraints/vfb_func.sdc
+SHIFT_SDC := constraints/vfb_shift.sdc
+IMAGE_TOOL ?= openroad
+export FLOW_BUILD FLOW_THREADS PLATFORM_DIR SRAM_DIR
+
+.PHONY: synth floorplan scan pdn place report flow-check FORCE
+.DELETE_ON_ERROR:
+
+synth: $(FLOW_BUILD)/synth/vfb.v
+floorplan: $(FLOW_BUILD)/floorplan/vfb.odb
+scan: $(FLOW_BUILD)/scan/vfb.odb
+pdn: $(FLOW_BUILD)/pdn/vfb.odb
+place: $(FLOW_BUILD)/place/vfb.odb
+report: $(FLOW_BUILD)/report/done
+
+# CONTENT STAMPS
+# A stamp file is rewritten only when the hash of its inputs and command changes, so make sees a new date
+# only then.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define timed_stage
+	@echo "== $(1)"
+	@start=$$(date +%s); { $(2) ; } > $(FLOW_BUILD)/$(1)/$(1).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/$(1).log; exit 1; }; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" > $(FLOW_BUILD)/$(1)/runtime.txt
+	@cat $(FLOW_BUILD)/$(1)/runtime.txt
+endef
+
+LAYOUT_COMMON := flow/setup.tcl $(FUNC_SDC)
+
+# SYNTHESIS
+$(FLOW_BUILD)/synth/inputs.sha: FORCE
+	$(call content_stamp,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC),$(SYNTH_RUN) $(RTL_FILES))
+
+$(FLOW_BUILD)/synth/vfb.v: $(FLOW_BUILD)/synth/inputs.sha
+	$(call timed_stage,synth,$(SYNTH_RUN) $(FLOW_BUILD)/synth $(FUNC_SDC) $(RTL_FILES))
+
+# FLOORPLAN
+$(FLOW_BUILD)/floorplan/inputs.sha: $(FLOW_BUILD)/synth/vfb.v FORCE
+	$(call content_stamp,$< $(LAYOUT_COMMON) flow/floorplan.tcl,$(LAYOUT_RUN))
+
+$(FLOW_BUILD)/floorplan/vfb.odb: $(FLOW_BUILD)/floorplan/inputs.sha
+	$(call timed_stage,floorplan,FLOW_SDC=$(FUNC_SDC) $(LAYOUT_RUN) flow/floorplan.tcl)
+
+# SCAN
+$(FLOW_BUILD)/scan/inputs.sha: $(FLOW_BUILD)/floorplan/vfb.odb FORCE
+	$(call content_stamp,$< $(LAYOUT_COMMON) flow/scan.tcl,$(LAYOUT_RUN))
+
+$(FLOW_BUILD)/scan/vfb.odb: $(FLOW_BUILD)/scan/inputs.sha
+	$(call timed_stage,scan,FLOW_SDC=$(FUNC_SDC) $(LAYOUT_RUN) flow/scan.tcl)
+
+# POWER GRID
+$(FLOW_BUILD)/pdn/inputs.sha: $(FLOW_BUILD)/scan/vfb.odb FORCE
+	$(call content_stamp,$< $(LAYOUT_COMMON) flow/pdn.tcl,$(LAYOUT_RUN))
+
+$(FLOW_BUILD)/pdn/vfb.odb: $(FLOW_BUILD)/pdn/inputs.sha
+	$(call timed_stage,pdn,FLOW_SDC=$(FUNC_SDC) $(LAYOUT_RUN) flow/pdn.tcl)
+
+# PLACEMENT
+$(FLOW_BUILD)/place/inputs.sha: $(FLOW_BUILD)/pdn/vfb.odb FORCE
+	$(call content_stamp,$< $(LAYOUT_COMMON) flow/place.tcl,$(LAYOUT_RUN))
+
+$(FLOW_BUILD)/place/vfb.odb: $(FLOW_BUILD)/place/inputs.sha
+	$(call timed_stage,place,FLOW_SDC=$(FUNC_SDC) $(LAYOUT_RUN) flow/place.tcl)
+
+# REPORTS
+# Placed timing in both modes at the slow corner, the floorplan check and a picture from the DEF.
+$(FLOW_BUILD)/report/inputs.sha: $(FLOW_BUILD)/place/vfb.odb FORCE
+	$(call content_stamp,$< $(FLOW_BUILD)/place/vfb.def $(LAYOUT_COMMON) $(SHIFT_SDC) flow/report.tcl \
+	  flow/check_floorplan.tcl flow/image.tcl,$(LAYOUT_RUN) $(IMAGE_TOOL))
+
+$(FLOW_BUILD)/report/done: $(FLOW_BUILD)/report/inputs.sha
+	$(call timed_stage,report,FLOW_MODE=func FLOW_SDC=$(FUNC_SDC) $(LAYOUT_RUN) flow/report.tcl && \
+	  FLOW_MODE=shift FLOW_SDC=$(SHIFT_SDC) $(LAYOUT_RUN) flow/report.tcl && \
+	  FLOW_CHECK_DB=$(FLOW_BUILD)/place/vfb.odb FLOW_SDC=$(FUNC_SDC) $(LAYOUT_RUN) flow/check_floorplan.tcl && \
+	  QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_BUILD)/place/vfb.def IMAGE_PNG=$(FLOW_BUILD)/report/vfb.png \
+	  IMAGE_WIDTH=800 $(IMAGE_TOOL) -no_init -no_splash -exit flow/image.tcl)
+	@cat $(FLOW_BUILD)/report/timing_func.txt $(FLOW_BUILD)/report/timing_shift.txt
+	@touch $@
+
+# The floorplan check alone, on any database: make flow-check FLOW_CHECK_DB=..
+flow-check:
+	FLOW_CHECK_DB=$(or $(FLOW_CHECK_DB),$(FLOW_BUILD)/place/vfb.odb) FLOW_SDC=$(FUNC_SDC) $(LAYOUT_RUN) \
+	  flow/check_floorplan.tcl
+
+FORCE:
