@@ -66,7 +66,8 @@ A bank has three read queues, one per role: role 0 reads line σ − 1, role 1 l
 word after it is needed only when ``ir mod 8 = 7``. The consumer at S3 selects byte o = (r + k) mod 8
 of the head and byte o + 1, which may be byte 0 of the next word, for all three roles. It pops one
 word when o = 7, and one more after cell 1023, which leaves the first word of the next sweep at the
-head.
+head. Because the pop selects every entry, o and the pop are computed from the S2 beat and
+registered with the cell.
 
 Each role fetches its sweep's 129 words in order and then moves on to the next sweep as soon as
 that sweep's parameters are loaded. The words of the next sweep thus follow the last words of the
@@ -74,8 +75,16 @@ current one in the same queue, and the sweep boundary needs no second buffer and
 
 A role may fetch when its queue has room (words present plus words in flight below six), its
 parameters are loaded, and the word has been written: the word's line-space position
-``{line, word}`` must be below the loader's count of written words. Words outside the line are
-pushed as zeros without a macro access.
+``{line, word}`` must be below the count of written words. Words outside the line are pushed as
+zeros without a macro access.
+
+The port decision and the limit are the deepest logic in the bank, so they start from registers.
+Each role keeps k of its set, whether it has words left, the sum ``8·f − k − 2`` and whether its
+word is written. These registers are loaded with the values that the role will have in the next
+cycle (from its arming, its grant, the count's next value and, for k, the parameter load and the
+tag change), so they equal what the set select and the compares would give. A set is never loaded
+while a role that stays armed uses it, which the sequencer's load rule ensures and an assertion
+checks. The flush masks the chosen role after the rotation, because it comes from the sequencer.
 
 Port schedule
 ~~~~~~~~~~~~~
@@ -84,6 +93,10 @@ The macro has one port. Per eight beats at full rate a bank needs three reads an
 
 * The write has priority. It goes in the cycle in which its eighth byte arrives, so the loader
   never waits and the gather register needs no second copy.
+* The loader's decision to keep a beat, the beat's position and its byte are registered in every
+  bank, at the same edge as the loader's own registers, together with the bank's own count of
+  written words. The wires across the die then end at a register beside the macro, and the write
+  keeps the cycle it had with one shared copy.
 * The reads rotate among the requesting roles. A zero word needs no port and may be granted
   beside a write.
 * A read decided in cycle c loads the port registers at c + 1, the macro reads at c + 2, the
@@ -108,6 +121,9 @@ limit      12        ``{sweep mod 4, cell}`` of the last cell whose words are fe
 release    11        ``{line mod 16, word}`` up to which role 0 has fetched its line; words below
                      m are released at once, words above m + 128 when the role finishes
 =========  ========  ===========================================================================
+
+The limit clamps each role's registered sum and takes the lowest of the three roles with the
+three compares side by side. Of equal positions the lower role is kept.
 
 Line buffer depth
 ~~~~~~~~~~~~~~~~~

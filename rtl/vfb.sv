@@ -244,12 +244,9 @@ module vfb #(
 
   // PRIOR LOADER
   logic [10:0]      release_pos;
-  logic             wr_valid;
-  logic             wr_commit;
-  logic [3:0]       wr_line;
-  logic [6:0]       wr_word;
-  logic [7:0][7:0]  wr_data;
-  logic [10:0]      written;
+  logic             prior_store;
+  logic [13:0]      prior_position;
+  logic [7:0][7:0]  prior_data;
 
   vfb_prior_loader u_loader (
     .clk               (clk),
@@ -268,12 +265,9 @@ module vfb #(
     .lines_ready       (lines_ready),
     .train_abort       (train_abort),
     .err_pframe        (err_pframe),
-    .wr_valid          (wr_valid),
-    .wr_commit         (wr_commit),
-    .wr_line           (wr_line),
-    .wr_word           (wr_word),
-    .wr_data           (wr_data),
-    .written           (written)
+    .beat_store        (prior_store),
+    .beat_position     (prior_position),
+    .beat_data         (prior_data)
   );
 
   // BEAT BROADCAST AT S2
@@ -315,28 +309,25 @@ module vfb #(
     logic [2:0][7:0] sample_b;
 
     vfb_bank u_bank (
-      .clk        (clk),
-      .rst_core_n (rst_core_n),
-      .rst_mem_n  (rst_mem_n),
-      .scan_en    (scan_en),
-      .flush      (train_start),
-      .param_load (param_load),
-      .param_sweep(param_sweep),
-      .param_d    (geo_d[h]),
-      .beat_valid (pair_valid[h / 2]),
-      .beat_tag   (pair_tag[h / 2]),
-      .beat_end   (pair_end[h / 2]),
-      .beat_cell  (pair_cell[h / 2]),
-      .wr_valid   (wr_valid),
-      .wr_commit  (wr_commit),
-      .wr_line    (wr_line),
-      .wr_word    (wr_word),
-      .wr_byte    (wr_data[h]),
-      .written    (written),
-      .sample_a   (sample_a),
-      .sample_b   (sample_b),
-      .limit      (bank_limit[h]),
-      .release_pos(bank_release[h])
+      .clk           (clk),
+      .rst_core_n    (rst_core_n),
+      .rst_mem_n     (rst_mem_n),
+      .scan_en       (scan_en),
+      .flush         (train_start),
+      .param_load    (param_load),
+      .param_sweep   (param_sweep),
+      .param_d       (geo_d[h]),
+      .beat_valid    (pair_valid[h / 2]),
+      .beat_tag      (pair_tag[h / 2]),
+      .beat_end      (pair_end[h / 2]),
+      .beat_cell     (pair_cell[h / 2]),
+      .prior_store   (prior_store),
+      .prior_position(prior_position),
+      .prior_byte    (prior_data[h]),
+      .sample_a      (sample_a),
+      .sample_b      (sample_b),
+      .limit         (bank_limit[h]),
+      .release_pos   (bank_release[h])
     );
 
     vfb_lane u_lane (

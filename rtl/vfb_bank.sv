@@ -15,12 +15,9 @@ module vfb_bank (
   input  logic            beat_end,        // cell 1023
   input  logic [2:0]      beat_cell,       // cell bits 2:0
 
-  input  logic            wr_valid,        // prior byte
-  input  logic            wr_commit,       // last byte of a word
-  input  logic [3:0]      wr_line,
-  input  logic [6:0]      wr_word,
-  input  logic [7:0]      wr_byte,
-  input  logic [10:0]     written,         // words written, line-space count
+  input  logic            prior_store,     // loader keeps a prior beat, before the restart mask
+  input  logic [13:0]     prior_position,  // its line and cell
+  input  logic [7:0]      prior_byte,
 
   output logic [2:0][7:0] sample_a,        // S4, cell ir of lines a-1, a, a+1
   output logic [2:0][7:0] sample_b,        // S4, cell ir+1
@@ -37,21 +34,75 @@ module vfb_bank (
   logic [1:0]             param_valid;
   logic [1:0][3:0]        param_id;
   logic [1:0][9:0]        param_k;         // floor(-d / 64)
+  logic [1:0][11:0]       param_offset;    // -k - 2
   logic [15:0]            param_negated;
+  logic [11:0]            offset_new;
 
+  // -floor(-d / 64) - 2 equals floor((d - 65) / 64), so the offset takes one adder.
   assign param_negated = 16'd0 - {param_d[14], param_d};
+  assign offset_new = 12'(($signed({param_d[14], param_d}) - 16'sd65) >>> 6);
 
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       param_valid <= 2'b00;
       param_id <= '0;
       param_k <= '0;
+      param_offset <= {2{12'hffe}};
     end else if (flush) begin
       param_valid <= 2'b00;
     end else if (param_load) begin
       param_valid[param_sweep[0]] <= 1'b1;
       param_id[param_sweep[0]] <= param_sweep;
       param_k[param_sweep[0]] <= param_negated[15:6];
+      param_offset[param_sweep[0]] <= offset_new;
+    end
+  end
+
+  // k mod 8 of each set in the next cycle, for the consumer's registers
+  logic [1:0][2:0]        set_phase;
+
+  for (genvar t = 0; t < 2; t++) begin : g_set_phase
+    logic set_load;
+
+    assign set_load = param_load & ~flush & (param_sweep[0] == 1'(t));
+    assign set_phase[t] = set_load ? param_negated[8:6] : param_k[t][2:0];
+  end
+
+  // PRIOR WRITE COPY
+  // The loader's decision is registered here, at the same edge as the loader's own
+  // registers, so the broadcast across the die ends next to the macro and the port
+  // schedule is unchanged. The restart mask is the flush.
+  logic                   wr_valid;        // prior byte
+  logic                   wr_commit;       // last byte of a word
+  logic [3:0]             wr_line;
+  logic [6:0]             wr_word;
+  logic [7:0]             wr_byte;
+  logic [10:0]            written;         // words written, line-space count
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      wr_valid <= 1'b0;
+      wr_commit <= 1'b0;
+    end else begin
+      wr_valid <= prior_store & ~flush;
+      wr_commit <= prior_store & ~flush & (prior_position[2:0] == 3'd7);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wr_line <= prior_position[13:10];
+    wr_word <= prior_position[9:3];
+    wr_byte <= prior_byte;
+  end
+
+  // A flush drops the count, including a word committed in the same cycle.
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      written <= 11'd0;
+    end else if (flush) begin
+      written <= 11'd0;
+    end else begin
+      written <= written + 11'(wr_commit);
     end
   end
 
@@ -68,11 +119,11 @@ module vfb_bank (
   logic [2:0][9:0]        role_k;
   logic [2:0][8:0]        role_first;
   logic [2:0][8:0]        role_last;
-  logic [2:0]             role_pending;
+  logic [2:0]             role_pending;    // armed with words left to fetch
   logic [2:0]             role_done;
   logic [2:0]             role_zero;
   logic [2:0][3:0]        role_line;
-  logic [2:0][10:0]       role_lag;
+  logic [2:0]             role_written;    // the word is written, valid while armed
   logic [2:0]             role_readable;
   logic [2:0]             role_request;
 
@@ -82,12 +133,10 @@ module vfb_bank (
     assign role_k[r] = param_k[role_tag[r]];
     assign role_first[r] = {{2{role_k[r][9]}}, role_k[r][9:3]};
     assign role_last[r] = role_first[r] + 9'd128;
-    assign role_pending[r] = role_armed[r] & ($signed(role_word[r]) <= $signed(role_last[r]));
-    assign role_done[r] = role_armed[r] & ($signed(role_word[r]) > $signed(role_last[r]));
+    assign role_done[r] = role_armed[r] & ~role_pending[r];
     assign role_zero[r] = role_word[r][8] | role_word[r][7];
     assign role_line[r] = role_sweep[r] + 4'(r) - 4'd1;
-    assign role_lag[r] = written - {role_line[r], role_word[r][6:0]};
-    assign role_readable[r] = role_zero[r] | ((role_lag[r] != 11'd0) & ~role_lag[r][10]);
+    assign role_readable[r] = role_zero[r] | role_written[r];
     assign role_request[r] = role_pending[r] & role_readable[r] & (role_reserved[r] < 3'(DEPTH));
   end
 
@@ -96,6 +145,7 @@ module vfb_bank (
   // never waits. Words outside the line need no port and may go beside a write.
   logic                   write_now;
   logic [2:0]             eligible;
+  logic [2:0]             choice;          // before the flush
   logic [2:0]             grant;
   logic                   grant_valid;
   logic                   grant_zero;
@@ -106,37 +156,41 @@ module vfb_bank (
   assign write_now = wr_valid & wr_commit;
 
   for (genvar r = 0; r < 3; r++) begin : g_eligible
-    assign eligible[r] = role_request[r] & (role_zero[r] | ~write_now) & ~flush;
+    assign eligible[r] = role_request[r] & (role_zero[r] | ~write_now);
   end
 
+  // The flush arrives late from the sequencer, so it masks the choice and does not
+  // enter the rotation.
+  assign grant = choice & {3{~flush}};
+
   always_comb begin
-    grant = 3'b000;
+    choice = 3'b000;
     case (rotation)
       2'd1: begin
         if (eligible[1]) begin
-          grant = 3'b010;
+          choice = 3'b010;
         end else if (eligible[2]) begin
-          grant = 3'b100;
+          choice = 3'b100;
         end else if (eligible[0]) begin
-          grant = 3'b001;
+          choice = 3'b001;
         end
       end
       2'd2: begin
         if (eligible[2]) begin
-          grant = 3'b100;
+          choice = 3'b100;
         end else if (eligible[0]) begin
-          grant = 3'b001;
+          choice = 3'b001;
         end else if (eligible[1]) begin
-          grant = 3'b010;
+          choice = 3'b010;
         end
       end
       default: begin
         if (eligible[0]) begin
-          grant = 3'b001;
+          choice = 3'b001;
         end else if (eligible[1]) begin
-          grant = 3'b010;
+          choice = 3'b010;
         end else if (eligible[2]) begin
-          grant = 3'b100;
+          choice = 3'b100;
         end
       end
     endcase
@@ -145,7 +199,7 @@ module vfb_bank (
   always_comb begin
     grant_address = 9'd0;
     for (int r = 0; r < 3; r++) begin
-      if (grant[r]) begin
+      if (choice[r]) begin
         grant_address = {role_line[r][1:0], role_word[r][6:0]};
       end
     end
@@ -229,40 +283,40 @@ module vfb_bank (
 
   // CONSUMER AT S3
   logic                   cell_valid;
-  logic                   cell_tag;
-  logic                   cell_end;
-  logic [2:0]             cell_low;
   logic [2:0]             offset;
   logic [2:0]             offset_next;
   logic                   word_step;
   logic [1:0]             pop;
+  logic [2:0]             beat_offset;
+  logic                   beat_step;
+
+  // The read position ir = r + k advances one cell per beat, so only its low bits
+  // are needed here. The queue head always holds the word of ir. The offset, the
+  // word step and the pop are registered with the cell, from the set as it will be,
+  // because the pop selects every queue entry.
+  assign beat_offset = beat_cell + set_phase[beat_tag];
+  assign beat_step = (beat_offset == 3'd7);
 
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       cell_valid <= 1'b0;
-      cell_tag <= 1'b0;
-      cell_end <= 1'b0;
-      cell_low <= 3'd0;
+      offset <= 3'd0;
+      word_step <= 1'b0;
+      pop <= 2'd0;
     end else begin
       cell_valid <= beat_valid;
-      cell_tag <= beat_tag;
-      cell_end <= beat_end;
-      cell_low <= beat_cell;
+      offset <= beat_offset;
+      word_step <= beat_step;
+      pop <= beat_valid ? 2'(beat_step) + 2'(beat_end) : 2'd0;
     end
   end
 
-  // The read position ir = r + k advances one cell per beat, so only its low bits
-  // are needed here. The queue head always holds the word of ir.
-  assign offset = cell_low + param_k[cell_tag][2:0];
   assign offset_next = offset + 3'd1;
-  assign word_step = (offset == 3'd7);
-  assign pop = cell_valid ? 2'(word_step) + 2'(cell_end) : 2'd0;
 
   // QUEUES
   logic                   queue_clk;
   logic                   queue_enable;
   logic [63:0]            capture;
-  logic [63:0]            push_data;
   logic [2:0]             push;
   logic [2:0][DEPTH-1:0][63:0] entry;
 
@@ -279,14 +333,14 @@ module vfb_bank (
     capture <= sram_dout;
   end
 
-  assign push_data = fetch_zero[3] ? 64'd0 : capture;
-
   for (genvar r = 0; r < 3; r++) begin : g_queue
     assign push[r] = fetch_valid[3] & (fetch_role[3] == 2'(r)) & ~flush;
 
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
       logic [63:0] shifted;
       logic        load;
+      logic        load_zero;
+      logic        load_capture;
 
       if (i + 2 < DEPTH) begin : g_deep
         assign shifted = (pop == 2'd2) ? entry[r][i + 2] : (pop == 2'd1) ? entry[r][i + 1] : entry[r][i];
@@ -298,9 +352,16 @@ module vfb_bank (
 
       assign load = push[r] & (3'(i) == role_count[r] - 3'(pop));
 
+      // The zero flag joins each entry's own load select rather than the shared push
+      // data, which would give it a fanout of the whole queue.
+      assign load_zero = load & fetch_zero[3];
+      assign load_capture = load & ~fetch_zero[3];
+
       always_ff @(posedge queue_clk) begin
-        if (load) begin
-          entry[r][i] <= push_data;
+        if (load_zero) begin
+          entry[r][i] <= 64'd0;
+        end else if (load_capture) begin
+          entry[r][i] <= capture;
         end else begin
           entry[r][i] <= shifted;
         end
@@ -350,40 +411,115 @@ module vfb_bank (
     end
   end
 
+  // ROLE COPIES
+  // Each role keeps whether it has words left, the coverage sum 8 * word - k - 2 and
+  // whether its word is written, in registers loaded with the values of the next
+  // cycle. The port schedule and the limit then start from registers instead of the
+  // word compares and the count compare.
+  logic [2:0][11:0]       role_reach;      // 8 * word - k - 2, valid while armed
+  logic [10:0]            written_count;   // next count, flush aside
+
+  function automatic logic in_sweep(input logic [8:0] word, input logic [6:0] first);
+    logic [8:0] last;
+    last = {{2{first[6]}}, first} + 9'd128;
+    return $signed(word) <= $signed(last);
+  endfunction
+
+  function automatic logic below_count(input logic [3:0] line, input logic [6:0] word, input logic [10:0] count);
+    logic [10:0] lag;
+    lag = count - {line, word};
+    return (lag != 11'd0) & ~lag[10];
+  endfunction
+
+  assign written_count = written + 11'(wr_commit);
+
+  // A role that stays armed keeps its tag, its line and its set, and either arms at
+  // its first word or moves on by its grant. The set of an armed role is never loaded
+  // (checked below), so the next values take the set as it is. The sum and the
+  // written flag are only read while armed, so they ignore the flush.
+  for (genvar r = 0; r < 3; r++) begin : g_role_next
+    logic [8:0] word_after;
+
+    assign word_after = role_word[r] + 9'd1;
+
+    always_ff @(posedge clk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        role_pending[r] <= 1'b0;
+        role_reach[r] <= 12'd0;
+        role_written[r] <= 1'b0;
+      end else begin
+        if (flush || role_done[r]) begin
+          role_pending[r] <= 1'b0;
+        end else if (!role_armed[r]) begin
+          role_pending[r] <= role_params[r] & in_sweep(role_first[r], param_k[role_tag[r]][9:3]);
+        end else if (choice[r]) begin
+          role_pending[r] <= in_sweep(word_after, param_k[role_tag[r]][9:3]);
+        end else begin
+          role_pending[r] <= in_sweep(role_word[r], param_k[role_tag[r]][9:3]);
+        end
+
+        if (!role_armed[r]) begin
+          role_reach[r] <= {role_first[r], 3'b000} + param_offset[role_tag[r]];
+          role_written[r] <= below_count(role_line[r], role_first[r][6:0], written_count);
+        end else if (choice[r]) begin
+          role_reach[r] <= {word_after, 3'b000} + param_offset[role_tag[r]];
+          role_written[r] <= below_count(role_line[r], word_after[6:0], written_count);
+        end else begin
+          role_reach[r] <= {role_word[r], 3'b000} + param_offset[role_tag[r]];
+          role_written[r] <= below_count(role_line[r], role_word[r][6:0], written_count);
+        end
+      end
+    end
+  end
+
   // PROGRESS REPORTS
   // A cell r is covered once the word of r + k + 1 is fetched or in flight, that is
   // r <= 8 * word - k - 2. Both reports only grow, so a delayed copy is safe.
-  logic [2:0][11:0]       role_cover;
   logic [2:0][11:0]       role_limit;
   logic [11:0]            limit_next;
+  logic                   below_1_0;
+  logic                   below_2_0;
+  logic                   below_2_1;
+  logic                   take_2;
   logic [7:0]             released_words;
   logic [10:0]            release_next;
 
+  // The clamp to -1 and 1023 leaves three cases, so the sweep is added to the top
+  // bits alone. A role that is not armed covers up to the end of the sweep before.
   for (genvar r = 0; r < 3; r++) begin : g_cover
-    logic [11:0] reach;
+    logic [1:0] sweep_before;
 
-    assign reach = {role_word[r], 3'b000} - {{2{role_k[r][9]}}, role_k[r]} - 12'd2;
+    assign sweep_before = role_sweep[r][1:0] - 2'd1;
 
     always_comb begin
-      if ($signed(reach) < -12'sd1) begin
-        role_cover[r] = 12'hfff;
-      end else if ($signed(reach) > 12'sd1023) begin
-        role_cover[r] = 12'd1023;
+      if (!role_armed[r] || role_reach[r][11]) begin
+        role_limit[r] = {sweep_before, 10'h3ff};
+      end else if (role_reach[r][10]) begin
+        role_limit[r] = {role_sweep[r][1:0], 10'h3ff};
       end else begin
-        role_cover[r] = reach;
+        role_limit[r] = {role_sweep[r][1:0], role_reach[r][9:0]};
       end
     end
-
-    assign role_limit[r] = {role_sweep[r][1:0], 10'd0} + (role_armed[r] ? role_cover[r] : 12'hfff);
   end
 
+  // Lowest of the three modulo 4096, with the three compares side by side. Of equal
+  // positions the lower role is kept.
+  function automatic logic below(input logic [11:0] first, input logic [11:0] second);
+    return (first - second) >= 12'd2048;
+  endfunction
+
+  assign below_1_0 = below(role_limit[1], role_limit[0]);
+  assign below_2_0 = below(role_limit[2], role_limit[0]);
+  assign below_2_1 = below(role_limit[2], role_limit[1]);
+  assign take_2 = below_1_0 ? below_2_1 : below_2_0;
+
   always_comb begin
-    limit_next = role_limit[0];
-    if ((role_limit[1] - limit_next) >= 12'd2048) begin
-      limit_next = role_limit[1];
-    end
-    if ((role_limit[2] - limit_next) >= 12'd2048) begin
+    if (take_2) begin
       limit_next = role_limit[2];
+    end else if (below_1_0) begin
+      limit_next = role_limit[1];
+    end else begin
+      limit_next = role_limit[0];
     end
   end
 
@@ -422,6 +558,25 @@ module vfb_bank (
     write_after_fetch : assert property (@(posedge clk) disable iff (!rst_core_n)
       write_now && role_armed[r] && (role_line[r][1:0] == wr_line[1:0]) && (role_line[r] != wr_line)
       |-> ($signed({2'b00, wr_word}) < $signed(role_word[r])) || ($signed({2'b00, wr_word}) > $signed(role_last[r])));
+  end
+
+  // The cell and role copies equal what the set select and the compares give.
+  offset_of_cell : assert property (@(posedge clk) disable iff (!rst_core_n)
+    $past(rst_core_n) |-> (offset == 3'($past(beat_cell) + param_k[$past(beat_tag)][2:0]))
+      && (pop == (cell_valid ? 2'(offset == 3'd7) + 2'($past(beat_end)) : 2'd0)));
+
+  for (genvar r = 0; r < 3; r++) begin : g_copy_check
+    set_kept : assert property (@(posedge clk) disable iff (!rst_core_n)
+      param_load && !flush && (param_sweep[0] == role_tag[r]) |-> (role_armed[r] ? role_done[r] : !role_params[r]));
+
+    pending_of_word : assert property (@(posedge clk) disable iff (!rst_core_n)
+      role_pending[r] == (role_armed[r] && ($signed(role_word[r]) <= $signed(role_last[r]))));
+
+    reach_of_word : assert property (@(posedge clk) disable iff (!rst_core_n)
+      role_armed[r] |-> role_reach[r] == {role_word[r], 3'b000} - {{2{role_k[r][9]}}, role_k[r]} - 12'd2);
+
+    written_of_word : assert property (@(posedge clk) disable iff (!rst_core_n)
+      role_armed[r] |-> role_written[r] == below_count(role_line[r], role_word[r][6:0], written));
   end
 
   queue_bound : assert property (@(posedge clk) disable iff (!rst_core_n)

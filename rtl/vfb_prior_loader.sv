@@ -20,12 +20,9 @@ module vfb_prior_loader (
   output logic            train_abort,
   output logic            err_pframe,
 
-  output logic            wr_valid,
-  output logic            wr_commit,
-  output logic [3:0]      wr_line,
-  output logic [6:0]      wr_word,
-  output logic [7:0][7:0] wr_data,
-  output logic [10:0]     written          // words written since the restart
+  output logic            beat_store,      // beat kept this cycle, before the restart mask
+  output logic [13:0]     beat_position,   // its line and cell
+  output logic [7:0][7:0] beat_data
 );
 
   typedef enum logic [1:0] {
@@ -77,7 +74,8 @@ module vfb_prior_loader (
   assign line_beat = accepted & (mode == LOADING);
   assign cell_end = (position[9:0] == 10'd1023);
   assign framing_error = line_beat & (in_last != cell_end);
-  assign store = (first_beat | (line_beat & ~framing_error)) & ~restart_request;
+  assign beat_store = first_beat | (line_beat & ~framing_error);
+  assign store = beat_store & ~restart_request;
 
   always_comb begin
     if (restart_request) begin
@@ -168,20 +166,21 @@ module vfb_prior_loader (
   end
 
   // WRITE STREAM TO THE BANKS
+  // Every bank registers its own copy of the stored beat from these, at the same edge
+  // as the count below, so the wires across the die end at a register next to each
+  // macro. The restart mask is applied there with the bank's flush.
+  logic        word_done;
+  logic [10:0] written;                    // words written since the restart
+
+  assign beat_position = position;
+  assign beat_data = in_data;
+
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      wr_valid <= 1'b0;
-      wr_commit <= 1'b0;
+      word_done <= 1'b0;
     end else begin
-      wr_valid <= store;
-      wr_commit <= store & (position[2:0] == 3'd7);
+      word_done <= store & (position[2:0] == 3'd7);
     end
-  end
-
-  always_ff @(posedge clk) begin
-    wr_line <= position[13:10];
-    wr_word <= position[9:3];
-    wr_data <= in_data;
   end
 
   // A restart drops the count, including a word committed in the same cycle.
@@ -193,7 +192,7 @@ module vfb_prior_loader (
       written <= 11'd0;
       lines_ready <= 1'b0;
     end else begin
-      written <= written + 11'(wr_commit);
+      written <= written + 11'(word_done);
       lines_ready <= ~written[10] & (written[9:7] >= 3'd3);
     end
   end
