@@ -9,6 +9,7 @@ SIGNOFF_OUT ?= build/signoff
 include tools/tools.mk
 include model/cases.mk
 include flow/flow.mk
+include tools/equiv.mk
 
 .PHONY: all test function early equiv ci clean picture
 
