@@ -110,12 +110,17 @@ module vfb_tb;
   int error_count;
   bit verbose;
 
-  function automatic void fail(string message);
+  // finish_run reports through count_error, so the two never call each other.
+  function automatic void count_error(string message);
     error_count++;
     if (error_count <= MAX_REPORTED)
       $display("%0.1f ns: ERROR %s", $realtime, message);
     if (error_count == MAX_REPORTED)
       $display("%0.1f ns: further errors are counted only", $realtime);
+  endfunction
+
+  function automatic void fail(string message);
+    count_error(message);
     if (error_count == 20 * MAX_REPORTED) finish_run();
   endfunction
 
@@ -1567,8 +1572,8 @@ module vfb_tb;
                    records_checked, records_value_checked, trains_started, sweeps_completed, beats_discarded));
     note($sformatf("ring: %0d acknowledged, %0d refused, %0d lost; %0d commits copied",
                    ring_acks, ring_refusals, ring_lost, commits_taken));
-    if (latency_worst > LATENCY_BOUND) fail($sformatf("latency %0d exceeds %0d cycles", latency_worst, LATENCY_BOUND));
-    if (records_checked == 0) fail("no record was checked");
+    if (latency_worst > LATENCY_BOUND) count_error($sformatf("latency %0d exceeds %0d cycles", latency_worst, LATENCY_BOUND));
+    if (records_checked == 0) count_error("no record was checked");
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", error_count);
     $finish;
