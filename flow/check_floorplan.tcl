@@ -27,6 +27,7 @@ set tables {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set placed_area [expr {$placed_area + $area}]
   if {![$master isBlock]} continue
   set macro_area [expr {$macro_area + $area}]
@@ -197,7 +198,7 @@ proc scan_step {net out_port} {
         if {!$inverted} {
           lappend found $inst
         }
-      } elseif {[string match sg13g2_buf_* $master]} {
+      } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
         lappend queue [[$inst findITerm X] getNet] $inverted
       } elseif {[string match sg13g2_inv_* $master]} {
         lappend queue [[$inst findITerm Y] getNet] [expr {!$inverted}]
@@ -262,6 +263,7 @@ foreach bterm [$block getBTerms] {
 }
 check {$pins_ok} "signal pins on Metal1 to Metal5, supply pins on TopMetal1"
 set signal_wires_ok 1
+set decoder [odb::dbWireDecoder]
 set top_metal2 0
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
@@ -273,8 +275,9 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    foreach {layer} [lmap shape [odb::dbWire_getShapes $wire] { [$shape getTechLayer] getName }] {
-      if {[[$tech findLayer $layer] getRoutingLevel] > [$top_signal getRoutingLevel]} {
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      if {[[$decoder getLayer] getRoutingLevel] > [$top_signal getRoutingLevel]} {
         set signal_wires_ok 0
       }
     }
