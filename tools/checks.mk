@@ -1,0 +1,177 @@
+# The project's own checks on the final layout, included by the top Makefile.
+# None of them builds the layout: each one reads the final views as they stand and fails when one is missing.
+
+PYTHON ?= python3
+CHECKS_BUILD ?= build/checks
+CHECKS_THREADS ?= 4
+CHECKS_FINAL ?= $(FLOW_BUILD)/final
+CHECKS_DB ?= $(CHECKS_FINAL)/vfb.odb
+CHECKS_NETLIST ?= $(CHECKS_FINAL)/vfb.v
+CHECKS_SPEF ?= $(CHECKS_FINAL)/vfb.spef
+CHECKS_GDS ?= $(CHECKS_FINAL)/vfb.gds
+CHECKS_FUNC_SDC ?= $(FUNC_SDC)
+CHECKS_SHIFT_SDC ?= $(SHIFT_SDC)
+CHECKS_CORNERS := slow typ fast
+CHECKS_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECKS_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CHECKS_STDCELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+CHECKS_SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CHECKS_SRAM_MODELS := $(addprefix $(CHECKS_SRAM_VERILOG)/,RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+
+CHECKS := check-scan check-xprop check-clock-slew check-port-clocks check-topmetal2 check-latency \
+  check-floorplan-final
+
+.PHONY: own-checks $(CHECKS)
+
+# Prints the check's one summary line with its run time, and exits with its status.
+define check_result
+	end=$$(date +%s); \
+	echo "$(1): $$( [ $$status -eq 0 ] && echo PASS || echo FAIL ) $$summary ($$((end - start)) s)"; \
+	exit $$status
+endef
+
+define need_files
+	for file in $(1); do \
+	  [ -f $$file ] || { status=1; summary="missing $$file"; }; \
+	done
+endef
+
+# GATE-LEVEL SIMULATION
+# The simulator's Verilator mode builds the netlist two-state, with cell models written from the kit's Liberty by
+# Yosys. Liberty has no function for the clock gates, so their models are the project's own.
+GATE_SIM ?= $(SIM_TOOL) verilate
+GATE_SIM_OPTIONS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+  -j $(CHECKS_THREADS)
+GATE_SIM_FILES = $(CHECKS_BUILD)/gates/cells.v checks/clock_gates.v $(CHECKS_NETLIST) $(CHECKS_SRAM_MODELS)
+
+$(CHECKS_BUILD)/gates/cells.v: $(CHECKS_LIBERTY)
+	@mkdir -p $(@D)
+	@yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
+
+# SCAN SHIFT
+check-scan: $(CHECKS_BUILD)/gates/cells.v
+	@start=$$(date +%s); status=0; summary=""; out=$(CHECKS_BUILD)/scan; mkdir -p $$out; \
+	$(call need_files,$(CHECKS_NETLIST)); \
+	if [ $$status -eq 0 ]; then \
+	  if ! $(PYTHON) checks/scan_chains.py $(CHECKS_NETLIST) --args $$out/chains.args --report $$out/chains.rpt \
+	      > $$out/chains.log 2>&1; then \
+	    status=1; summary="chains: $$(tail -1 $$out/chains.rpt)"; \
+	  elif ! $(GATE_SIM) $(GATE_SIM_OPTIONS) --top-module scan_tb -Mdir $$out/obj checks/scan_tb.sv \
+	      $(GATE_SIM_FILES) > $$out/build.log 2>&1; then \
+	    status=1; summary="the scan bench does not build, see $$out/build.log"; \
+	  else \
+	    $$out/obj/Vscan_tb $$(cat $$out/chains.args) > $$out/run.log 2>&1; \
+	    grep -q "^SCAN PASS" $$out/run.log || status=1; \
+	    summary="$$(grep -h 'scan flops on' $$out/chains.rpt), longest $$(grep -o 'length[0-9]*=[0-9]*' \
+	      $$out/chains.args | cut -d= -f2 | sort -n | tail -1) cycles; $$(grep -h '^SCAN' $$out/run.log || \
+	      echo 'no result, see '$$out/run.log)"; \
+	  fi; \
+	fi; \
+	$(call check_result,check-scan)
+
+# FOUR-STATE RUN
+# The RTL and the final netlist run the same bench. The netlist takes the kit's cell models without their
+# timing, and the SRAM models start with unknown contents in both runs.
+check-xprop:
+	@start=$$(date +%s); status=0; summary=""; out=$(CHECKS_BUILD)/xprop; mkdir -p $$out; \
+	$(call need_files,$(CHECKS_NETLIST)); \
+	printf '%s\n' $(CHECKS_SRAM_MODELS) checks/clock_gates.v $(CHECKS_RTL) checks/xprop_tb.sv > $$out/rtl.f; \
+	printf '%s\n' $(CHECKS_STDCELL_VERILOG)/sg13g2_udp.v $(CHECKS_STDCELL_VERILOG)/sg13g2_stdcell.v \
+	  $(CHECKS_SRAM_MODELS) $(CHECKS_NETLIST) checks/xprop_tb.sv > $$out/netlist.f; \
+	for view in rtl netlist; do \
+	  [ -f $(CHECKS_NETLIST) ] || [ $$view = rtl ] || continue; \
+	  $(SIM_RUN) -DFUNCTIONAL -nospecify -f $$out/$$view.f --top xprop_tb --seed 1 --threads $(CHECKS_THREADS) \
+	    > $$out/$$view.log 2>&1 || status=1; \
+	  grep -q "^XPROP PASS" $$out/$$view.log || status=1; \
+	  summary="$$summary$$view: $$(grep -h '^XPROP' $$out/$$view.log || echo 'no result')"; \
+	  unknown="$$(grep -h ' unknown in ' $$out/$$view.log | cut -d' ' -f1 | tr '\n' ' ')"; \
+	  summary="$$summary$${unknown:+ ($${unknown% })}; "; \
+	done; \
+	summary="$${summary%; }"; \
+	$(call check_result,check-xprop)
+
+# CLOCK TREE SLEW AND PORT REGISTER CLOCKS
+# One session for each mode and corner, each with one corner's Liberty loaded. Each report ends in figure lines,
+# of which the worst is summarized.
+check-clock-slew check-port-clocks check-floorplan-final: LAYOUT_THREADS = $(CHECKS_THREADS)
+
+check-clock-slew check-port-clocks:
+	@start=$$(date +%s); status=0; summary=""; script=$(subst -,_,$(subst check-,,$@)); out=$(CHECKS_BUILD)/$$script; \
+	mkdir -p $$out; rm -f $$out/*.rpt; \
+	$(call need_files,$(CHECKS_DB) $(CHECKS_SPEF)); \
+	if [ $$status -eq 0 ]; then \
+	  for mode in func shift; do \
+	    sdc=$$([ $$mode = func ] && echo $(CHECKS_FUNC_SDC) || echo $(CHECKS_SHIFT_SDC)); \
+	    for corner in $(CHECKS_CORNERS); do \
+	      CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DB=$(CHECKS_DB) CHECK_SDC=$$sdc CHECK_SPEF=$(CHECKS_SPEF) \
+	        CHECK_OUT=$$out $(LAYOUT_RUN) checks/$$script.tcl > $$out/$${mode}_$$corner.log 2>&1 \
+	        || { status=1; summary="$$summary$$mode $$corner failed, "; }; \
+	    done; \
+	  done; \
+	  figures=$$(cat $$out/*.rpt 2>/dev/null | grep '^figure'); \
+	  if [ $@ = check-clock-slew ]; then \
+	    summary="$$summary$$(echo "$$figures" | awk '$$2 == "sram" && $$3 > worst {worst = $$3; where = $$4 " " $$5 " " $$6} \
+	      $$2 == "tree" && $$3 > tree {tree = $$3; at = $$5 " " $$6} $$2 == "limit" && $$3 != "none" {limits++} \
+	      END {printf "SRAM clock pins worst %.3f ns (at most 0.2) at %s, clock tree worst %.3f ns (%s), %s", \
+	      worst, where, tree, at, limits ? "the SDC clock path limit applied" : "no -clock_path limit in the SDC"}')"; \
+	  else \
+	    summary="$$summary$$(echo "$$figures" | awk '{ratio = $$3 / $$4; if (ratio >= worst) {worst = ratio; \
+	      line = sprintf("%s %s %s skew %.3f ns of %.3f at %s, %d registers, insertion %.3f ns", $$5, $$6, $$7, \
+	      $$3, $$4, $$10, $$8, $$9)}} END {print "worst " line}')"; \
+	  fi; \
+	fi; \
+	$(call check_result,$@)
+
+# TOPMETAL2 SPACING
+check-topmetal2:
+	@start=$$(date +%s); status=0; summary=""; out=$(CHECKS_BUILD)/topmetal2; mkdir -p $$out; \
+	$(call need_files,$(CHECKS_GDS)); \
+	if [ $$status -eq 0 ]; then \
+	  $(PYTHON_EXE) checks/topmetal2.py $(CHECKS_GDS) --report $$out/topmetal2.rpt > $$out/run.log 2>&1 || status=1; \
+	  shapes="$$(head -1 $$out/topmetal2.rpt 2>/dev/null | cut -d, -f1 | cut -d' ' -f2-)"; \
+	  violations="$$(sed -n 3p $$out/topmetal2.rpt 2>/dev/null | cut -d'(' -f1 | sed 's/ *$$//')"; \
+	  summary="$$shapes, $$violations"; \
+	  [ -s $$out/topmetal2.rpt ] || summary="no result, see $$out/run.log"; \
+	fi; \
+	$(call check_result,check-topmetal2)
+
+# LATENCY ON THE FINAL NETLIST
+check-latency: $(CHECKS_BUILD)/gates/cells.v
+	@start=$$(date +%s); status=0; summary=""; out=$(CHECKS_BUILD)/latency; mkdir -p $$out; \
+	$(call need_files,$(CHECKS_NETLIST)); \
+	if [ $$status -eq 0 ]; then \
+	  if ! $(GATE_SIM) $(GATE_SIM_OPTIONS) --top-module vfb_tb -Mdir $$out/obj tb/vfb_tb_model.sv tb/vfb_tb.sv \
+	      $(GATE_SIM_FILES) > $$out/build.log 2>&1; then \
+	    status=1; summary="the bench does not build, see $$out/build.log"; \
+	  else \
+	    $$out/obj/Vvfb_tb +test=workload +period_ns=8 > $$out/run.log 2>&1; \
+	    summary="$$($(PYTHON) checks/latency.py $$out/run.log)" || status=1; \
+	    summary="$${summary#PASS }"; summary="$${summary#FAIL }"; \
+	  fi; \
+	fi; \
+	$(call check_result,check-latency)
+
+# FLOORPLAN CHECK ON THE FINAL DATABASE
+check-floorplan-final:
+	@start=$$(date +%s); status=0; summary=""; out=$(CHECKS_BUILD)/floorplan_final; mkdir -p $$out; \
+	$(call need_files,$(CHECKS_DB)); \
+	if [ $$status -eq 0 ]; then \
+	  FLOW_THREADS=$(CHECKS_THREADS) FLOW_CHECK_DB=$(CHECKS_DB) FLOW_SDC=$(FUNC_SDC) \
+	    $(LAYOUT_RUN) flow/check_floorplan.tcl > $$out/run.log 2>&1 || status=1; \
+	  summary="$$(grep -c '^pass' $$out/run.log) passed, $$(grep -c '^FAIL' $$out/run.log) failed"; \
+	  grep -q ' failed$$' $$out/run.log || summary="$$summary, stopped: $$(grep -h -m1 '^Error' $$out/run.log | cut -c1-90)"; \
+	  failing="$$(grep -h '^FAIL' $$out/run.log | sed 's/^FAIL  //' | head -3 | tr '\n' ';' | sed 's/;/; /g')"; \
+	  summary="$$summary$${failing:+; first: $${failing%; }}"; \
+	fi; \
+	$(call check_result,check-floorplan-final)
+
+# ALL CHECKS
+# Every check runs even when an earlier one fails.
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
