@@ -10,6 +10,7 @@ include tools/tools.mk
 include model/cases.mk
 include flow/flow.mk
 include tools/equiv.mk
+include tools/checks.mk
 
 .PHONY: all test function early equiv ci clean picture
 
