@@ -12,7 +12,7 @@ SHIFT_SDC := constraints/vfb_shift.sdc
 IMAGE_TOOL ?= openroad
 export FLOW_BUILD FLOW_THREADS PLATFORM_DIR SRAM_DIR
 
-.PHONY: synth floorplan scan pdn place report flow-check FORCE
+.PHONY: synth floorplan scan pdn place report cts route eco final gds flow-check FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_BUILD)/synth/vfb.v
@@ -21,6 +21,11 @@ scan: $(FLOW_BUILD)/scan/vfb.odb
 pdn: $(FLOW_BUILD)/pdn/vfb.odb
 place: $(FLOW_BUILD)/place/vfb.odb
 report: $(FLOW_BUILD)/report/done
+cts: $(FLOW_BUILD)/cts/vfb.odb
+route: $(FLOW_BUILD)/route/vfb.odb
+eco: $(FLOW_BUILD)/eco/vfb.odb
+final: $(FLOW_BUILD)/final/vfb.def
+gds: $(FLOW_BUILD)/final/vfb.gds
 
 # CONTENT STAMPS
 # A stamp file is rewritten only when the hash of its inputs and command changes, so make sees a new date
@@ -39,6 +44,7 @@ define timed_stage
 endef
 
 LAYOUT_COMMON := flow/setup.tcl $(FUNC_SDC)
+ROUTED_COMMON := $(LAYOUT_COMMON) flow/corners.tcl
 
 # SYNTHESIS
 $(FLOW_BUILD)/synth/inputs.sha: FORCE
@@ -74,6 +80,50 @@ $(FLOW_BUILD)/place/inputs.sha: $(FLOW_BUILD)/pdn/vfb.odb FORCE
 
 $(FLOW_BUILD)/place/vfb.odb: $(FLOW_BUILD)/place/inputs.sha
 	$(call timed_stage,place,FLOW_SDC=$(FUNC_SDC) $(LAYOUT_RUN) flow/place.tcl)
+
+# CLOCK TREE
+$(FLOW_BUILD)/cts/inputs.sha: $(FLOW_BUILD)/place/vfb.odb FORCE
+	$(call content_stamp,$< $(ROUTED_COMMON) flow/cts.tcl,$(LAYOUT_RUN))
+
+$(FLOW_BUILD)/cts/vfb.odb: $(FLOW_BUILD)/cts/inputs.sha
+	$(call timed_stage,cts,FLOW_SDC=$(FUNC_SDC) $(LAYOUT_RUN) flow/cts.tcl)
+	@cat $(FLOW_BUILD)/cts/timing.txt
+
+# ROUTING
+$(FLOW_BUILD)/route/inputs.sha: $(FLOW_BUILD)/cts/vfb.odb FORCE
+	$(call content_stamp,$< $(ROUTED_COMMON) flow/route.tcl,$(LAYOUT_RUN))
+
+$(FLOW_BUILD)/route/vfb.odb: $(FLOW_BUILD)/route/inputs.sha
+	$(call timed_stage,route,FLOW_SDC=$(FUNC_SDC) $(LAYOUT_RUN) flow/route.tcl)
+	@cat $(FLOW_BUILD)/route/timing_global.txt $(FLOW_BUILD)/route/timing.txt
+
+# ECO ON THE ROUTED DATABASE
+$(FLOW_BUILD)/eco/inputs.sha: $(FLOW_BUILD)/route/vfb.odb FORCE
+	$(call content_stamp,$< $(ROUTED_COMMON) flow/eco.tcl,$(LAYOUT_RUN))
+
+$(FLOW_BUILD)/eco/vfb.odb: $(FLOW_BUILD)/eco/inputs.sha
+	$(call timed_stage,eco,FLOW_SDC=$(FUNC_SDC) $(LAYOUT_RUN) flow/eco.tcl)
+	@cat $(FLOW_BUILD)/eco/timing.txt
+
+# FINAL DATABASE, NETLIST AND PARASITICS
+$(FLOW_BUILD)/final/inputs.sha: $(FLOW_BUILD)/eco/vfb.odb FORCE
+	$(call content_stamp,$< $(ROUTED_COMMON) flow/finish.tcl,$(LAYOUT_RUN))
+
+$(FLOW_BUILD)/final/vfb.def: $(FLOW_BUILD)/final/inputs.sha
+	$(call timed_stage,final,FLOW_SDC=$(FUNC_SDC) $(LAYOUT_RUN) flow/finish.tcl)
+	@cat $(FLOW_BUILD)/final/timing.txt
+
+# GDS
+# The routed DEF is streamed with the cells' and the SRAMs' own layouts.
+STDCELL_GDS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+GDS_PYTHON ?= $(PYTHON_EXE)
+export STDCELL_GDS
+
+$(FLOW_BUILD)/gds/inputs.sha: $(FLOW_BUILD)/final/vfb.def FORCE
+	$(call content_stamp,$< flow/gds.py,$(GDS_PYTHON))
+
+$(FLOW_BUILD)/final/vfb.gds: $(FLOW_BUILD)/gds/inputs.sha
+	$(call timed_stage,gds,GDS_DEF=$(FLOW_BUILD)/final/vfb.def GDS_OUT=$@ $(GDS_PYTHON) flow/gds.py)
 
 # REPORTS
 # Placed timing in both modes at the slow corner, the floorplan check and a picture from the DEF.

@@ -1,0 +1,57 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build/place/vfb.odb
+source [file join [file dirname [info script]] corners.tcl]
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_dont_use $flow_dont_use
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set block [ord::get_db_block]
+
+# CLOCK TREE
+# The library allows a fanout of 8, on clock nets too. The slew aim keeps the SRAM clock pins well under the
+# 0.2 ns that their setup and hold tables were read at.
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 -sink_clustering_size 8 \
+  -max_slew 0.15 -max_skew 0.2
+
+# A clock net of a few registers can be left without a tree, which sign-off refuses, so each one gets a buffer.
+proc is_repeater {iterm} {
+  string match {sg13g2_[bi][un][fv]_*} [[[$iterm getInst] getMaster] getName]
+}
+set mended 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+  set repeaters [llength [lmap iterm [concat $loads $drivers] { expr {[is_repeater $iterm] ? 1 : [continue]} }]]
+  if {$repeaters || ![llength $loads] || [llength $loads] > 10} continue
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name clock_leaf -net_name clock_leaf
+  incr mended
+}
+utl::info FLW 30 "$mended small clock nets buffered"
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the mean arrival at the registers, which the constraints find once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 3
+report_clock_latency -digits 3
+
+# TIMING REPAIR
+# The SRAM inputs ask for much hold at their slow tables, so every end keeps 0.1 ns of hold in hand.
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+
+# SRAM CLOCK PINS
+estimate_parasitics -placement
+file mkdir $build/cts
+report_sram_clocks $build/cts/sram_clocks.rpt
+
+save_stage cts
+report_stage cts
