@@ -12,21 +12,38 @@ include flow/flow.mk
 include tools/equiv.mk
 include tools/checks.mk
 
-.PHONY: all test function early equiv ci clean picture
+.PHONY: all function early flow-results final-check layout-checks signoff ci clean picture
 
-all: place
+all: gds
 
 # FUNCTION
 function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # CONSTRAINTS ON THE PLACED DESIGN
 early: $(FLOW_BUILD)/place/vfb.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place/vfb.def --out $(SIGNOFF_OUT)/early
 
+# ROUTED LAYOUT
+# Router markers and negative slack fail unless signoff/pending lists them.
+flow-results: $(FLOW_BUILD)/final/vfb.def
+	$(PYTHON) checks/flow_results.py $(FLOW_BUILD)/final signoff/pending
+
+final-check: $(FLOW_BUILD)/final/vfb.def
+	$(MAKE) --no-print-directory flow-check FLOW_CHECK_DB=$(FLOW_BUILD)/final/vfb.odb
+
+layout-checks: $(FLOW_BUILD)/final/vfb.gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only placement,macros,grid --out $(SIGNOFF_OUT)/layout
+
+# SIGN-OFF
+# The whole sign-off command, then the project's own checks of what it does not measure.
+signoff: $(FLOW_BUILD)/final/vfb.gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/vfb -j 8; status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one fails, and the summary line counts them.
-CI_STEPS := check-cases test-model function place flow-check early equiv
+CI_STEPS := check-cases test-model function place early final flow-results final-check layout-checks equiv
 
 ci:
 	@passed=0; failed=0; failures=""; \
