@@ -13,9 +13,9 @@ file mkdir $build/route
 
 # GLOBAL ROUTE
 # Metal2 is kept clear for pin access, since a crowded Metal2 slows detailed routing most.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal2 0.35
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
 global_route -congestion_report_file $build/route/congestion.rpt -guide_file $build/route/first.guide
 estimate_parasitics -global_routing
 report_stage route _global
