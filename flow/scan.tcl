@@ -86,15 +86,30 @@ proc first_stage {inst domain} {
   return 0
 }
 
-# A chain never ends on the first stage of a synchronizer, since its output would then leave the block.
+# A flop without reset has its reset pin tied high.
+proc has_reset {inst} {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    return 0
+  }
+  foreach driver [[$pin getNet] getITerms] {
+    if {[$driver isOutputSignal] && ![string match *tie* [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A chain never ends on the first stage of a synchronizer, since its output would then leave the block. It ends on a
+# flop with a reset, so that scan_out is known from reset on in the functional mode too.
 proc safe_end {chain domain} {
   for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
-    if {![first_stage [lindex $chain $i] $domain]} {
+    if {![first_stage [lindex $chain $i] $domain] && [has_reset [lindex $chain $i]]} {
       set last [lindex $chain $i]
       return [concat [lreplace $chain $i $i] [list $last]]
     }
   }
-  error "every flop of a $domain chain is a synchronizer's first stage"
+  error "no flop of a $domain chain has a reset and is not a synchronizer's first stage"
 }
 
 set chains [list [safe_end [snake $ring_flops] ring]]
