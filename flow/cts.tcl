@@ -12,8 +12,10 @@ set block [ord::get_db_block]
 # The library allows a fanout of 8, on clock nets too. The slew aim keeps the SRAM clock pins well under the
 # 0.2 ns that their setup and hold tables were read at.
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# A leaf of the geometry unit's gated clock spread over 380 um and reached 197 ps of slew at the typical corner,
+# against sign-off's 150 ps, so leaves are kept within 60 um and the sink slew is aimed lower.
 clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 -sink_clustering_size 8 \
-  -max_slew 0.15 -max_skew 0.2
+  -sink_clustering_max_diameter 60 -max_sink_slew 0.15 -max_slew 0.15 -max_skew 0.2
 
 # A clock net of a few registers can be left without a tree, which sign-off refuses, so each one gets a buffer.
 proc is_repeater {iterm} {
@@ -42,7 +44,7 @@ report_clock_latency -digits 3
 
 # TIMING REPAIR
 # The SRAM inputs ask for much hold at their slow tables, so every end keeps 0.1 ns of hold in hand.
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
 detailed_placement

@@ -5,6 +5,9 @@ source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+# Sign-off's slow corner with maximum RC read the slew of long nets up to 1.6 times the flow's figure (2.83 against
+# 1.73 ns on one scan net), so the flow holds every slew to 1.4 ns, 56% of the library's limit of 2.507 ns.
+set_max_transition 1.4 [current_design]
 source $platform/setRC.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
 set_dont_use $flow_dont_use
@@ -15,7 +18,8 @@ file mkdir $build/eco
 # Each round extracts, repairs what fails, routes the changed nets again and keeps the round only if it gained.
 # Routing took the SRAM data inputs from 0.1 ns to 0.05 ns of hold at the fast corner, and the sign-off
 # extraction reads about 25 ps less there, so the hold margin of the clock tree stage is asked for again.
-repair_routed_timing -rounds 3 -setup_margin 0.02 -hold_margin 0.1 -route_args {-or_seed 1}
+repair_routed_timing -rounds 3 -setup_margin 0.02 -hold_margin 0.1 -design_args {-slew_margin 20 -cap_margin 20} \
+  -route_args {-or_seed 1}
 
 # LAST ROUTER MARKERS
 finish_route

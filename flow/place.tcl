@@ -15,7 +15,9 @@ global_placement -timing_driven -density 0.60
 # ELECTRICAL REPAIR
 # The scan enable is under case analysis in this mode, and its tree is built all the same.
 estimate_parasitics -placement
-repair_design -case_ports
+# Sign-off extracts the slow corner with maximum RC, about 11% above the flow's estimate, so slew and load
+# are repaired with a margin.
+repair_design -case_ports -slew_margin 20 -cap_margin 20
 
 # DETAILED PLACEMENT
 detailed_placement
