@@ -168,19 +168,49 @@ module vfb_tb;
     end
   endfunction
 
-  // An error flag may take up to ten clk cycles to be set after its beat
+  // An error flag may take up to ten clk cycles to be set after its beat. Every set is
+  // kept, even of a flag that is already set, because a later STATUS clear may fall
+  // before it.
   function automatic void flag_raise(int flag, real when);
-    if (flag_now(flag) != 1) flag_push(flag, when, when + 10.0 * period_ns, 1);
+    flag_push(flag, when, when + 10.0 * period_ns, 1);
   endfunction
 
+  // A change to the value that the flag already has leaves a read certain
   function automatic int flag_expect(int flag, real window_low, real window_high);
     int value;
     value = flag_base[flag];
     for (int k = 0; k < flag_changes[flag].size(); k++) begin
       if (flag_changes[flag][k].high < window_low) value = flag_changes[flag][k].value;
-      else if (flag_changes[flag][k].low <= window_high) return 2;
+      else if (flag_changes[flag][k].low <= window_high && flag_changes[flag][k].value != value) return 2;
     end
     return value;
+  endfunction
+
+  // STATUS write clearing a flag. The write reaches the core within five clk cycles of
+  // byte 0, and a set in the same clk cycle wins, so a set that may land in that span
+  // leaves either value and a set after it leaves the flag set.
+  function automatic void flag_clear(int flag, real drive_time);
+    change_t later[$];
+    change_t last;
+    real arrival;
+    int value;
+    arrival = drive_time + 5.0 * period_ns;
+    while (flag_changes[flag].size() > 0 && flag_changes[flag][flag_changes[flag].size() - 1].low > drive_time) begin
+      last = flag_changes[flag][flag_changes[flag].size() - 1];
+      later.push_front(last);
+      void'(flag_changes[flag].pop_back());
+    end
+    value = 0;
+    if (flag_changes[flag].size() > 0) begin
+      last = flag_changes[flag][flag_changes[flag].size() - 1];
+      if (last.value != 0 && last.high >= drive_time - period_ns) value = 2;
+    end
+    if (flag_now(flag) != 0 || value != 0) flag_push(flag, drive_time, arrival + period_ns, value);
+    for (int k = 0; k < later.size(); k++) begin
+      last = later[k];
+      if (last.value == 1 && last.low <= arrival) last.value = 2;
+      flag_push(flag, last.low, last.high, last.value);
+    end
   endfunction
 
   // RESET TRACKING
@@ -294,6 +324,7 @@ module vfb_tb;
   int beats_discarded;
   int azimuth_errors;
   int framing_errors;
+  real framing_error_time;
   int golden_next;     // golden index of the next train's first sweep, or -1
   bit golden_active;
 
@@ -424,6 +455,8 @@ module vfb_tb;
   int ring_acks;
   int ring_refusals;
   int ring_lost;
+  int status_read_value;
+  int status_read_expect[5];
   longint last_frame_edge;
 
   typedef struct {
@@ -444,7 +477,7 @@ module vfb_tb;
   // CORE RESET
   // ======================================================================
 
-  always @(negedge rst_n) begin
+  always @(negedge rst_n) if (!scan_mode) begin
     checks_on = 1'b1;
     core_in_reset = 1'b1;
     core_release_edges = 0;
@@ -462,7 +495,7 @@ module vfb_tb;
   end
 
   always @(posedge rst_n) begin
-    if (checks_on) begin
+    if (checks_on && !scan_mode) begin
       core_rise_time = $realtime;
       flag_push(F_CORE_RESET, $realtime, $realtime + 5.0 * RING_PERIOD, 0);
     end
@@ -507,7 +540,7 @@ module vfb_tb;
   // RING RESET
   // ======================================================================
 
-  always @(negedge rst_ring_n) begin
+  always @(negedge rst_ring_n) if (!scan_mode) begin
     checks_on = 1'b1;
     ring_in_reset = 1'b1;
     ring_release_edges = 0;
@@ -519,7 +552,7 @@ module vfb_tb;
       fail("ring outputs not cleared right after ring reset assertion");
   end
 
-  always @(posedge rst_ring_n) ring_rise_time = $realtime;
+  always @(posedge rst_ring_n) if (!scan_mode) ring_rise_time = $realtime;
 
   // Frames inside the node are lost, and an acknowledged write may have to be sent again
   function automatic void ring_reset_master();
@@ -803,6 +836,7 @@ module vfb_tb;
       sequencer_state = S_DISCARD;
     end else if (video_tlast === 1'b1) begin
       framing_errors++;
+      framing_error_time = $realtime;
       flag_raise(F_VFRAME, $realtime);
       train_end_cycle = cycle;
       begin_train();
@@ -854,7 +888,10 @@ module vfb_tb;
           flag_raise(F_AZIM, $realtime);
           if (commit_open && commit_time <= $realtime && commit_first_possible > $realtime)
             commit_first_possible = $realtime;
+          // TLAST on this first beat is at cell 0, so it is a framing error as well
           if (video_tlast === 1'b1) begin
+            framing_errors++;
+            flag_raise(F_VFRAME, $realtime);
             train_end_cycle = cycle;
             begin_train();
           end else begin
@@ -1092,6 +1129,8 @@ module vfb_tb;
     end
     if (ring_out_data[7:5] !== 3'd0) fail($sformatf("STATUS reserved bits set: %h", ring_out_data));
     for (int flag = 0; flag < 5; flag++) decision.expect_bits[flag] = status_expect(flag, decision.drive_time);
+    status_read_value = int'(ring_out_data);
+    status_read_expect = decision.expect_bits;
     for (int flag = 0; flag < 5; flag++) begin
       if (decision.expect_bits[flag] == 2) continue;
       if (decision.expect_bits[flag] == 1) status_checked_one[flag]++;
@@ -1248,16 +1287,7 @@ module vfb_tb;
         end
       end
     end else if (address == 16) begin
-      for (int flag = 0; flag < 3; flag++) begin
-        if (data[flag] && flag_now(flag) != 0) begin
-          int value;
-          value = 0;
-          if (flag_changes[flag].size() > 0 &&
-              flag_changes[flag][flag_changes[flag].size() - 1].high >= drive_time - period_ns)
-            value = 2;
-          flag_push(flag, drive_time, drive_time + 6.0 * period_ns, value);
-        end
-      end
+      for (int flag = 0; flag < 3; flag++) if (data[flag]) flag_clear(flag, drive_time);
     end
   endfunction
 
@@ -1737,6 +1767,41 @@ module vfb_tb;
     if (sweeps_completed != count) fail($sformatf("%0d of %0d sweeps completed", sweeps_completed, count));
     note($sformatf("%0d prior beats with prior_tuser high outside a restart", spurious_beats));
     wait_ring_quiet();
+    tables_between_trains(first, count);
+  endtask
+
+  // Table entries changed between two trains, and a new train on the changed entries.
+  // The model's tables change only once every record of the old train is checked.
+  task automatic tables_between_trains(int first, int count);
+    int restart;
+    int changed;
+    push_sweep((first + count) & 1023, 0, 1);
+    wait_video_drained();
+    restart = (first + 1) & 1023;
+    changed = 0;
+    for (int k = 0; k < 512; k++) begin
+      if (chance(25)) begin
+        recip[k] = random32();
+        ring_write(1, k, recip[k], K_TABLE);
+        changed++;
+      end
+    end
+    for (int i = 0; i < 3; i++) begin
+      int entry;
+      entry = (restart + i) & 255;
+      sincos[entry] = sincos_entry((entry + random_between(16, 1000)) & 1023);
+      ring_write(2, entry, sincos[entry], K_TABLE);
+    end
+    wait_ring_quiet();
+    wait_cycles(20);
+    note($sformatf("%0d reciprocal entries and 3 sine/cosine entries changed before the train at azimuth %0d",
+                   changed, restart));
+    store_bubble = 0;
+    video_bubble = 0;
+    push_sweep(restart, 1023, 1024);
+    push_sweep((restart + 1) & 1023, 1023, 1024);
+    wait_video_drained();
+    if (sweeps_completed != count + 2) fail($sformatf("%0d of 2 sweeps on the changed tables completed", sweeps_completed - count));
   endtask
 
   task automatic test_reset_core();
@@ -1873,6 +1938,34 @@ module vfb_tb;
     wait_ring_quiet();
   endtask
 
+  // Scan mode with the resets driven straight through the bypassed synchronizers.
+  // Either reset still clears its outputs as soon as it is asserted.
+  task automatic scan_reset_phase();
+    scan_mode = 1'b1;
+    wait_cycles(4);
+    #2;
+    for (int round = 0; round < 3; round++) begin
+      rst_n = 1'b0;
+      #0.5;
+      if (video_tready !== 1'b0 || prior_tready !== 1'b0 || prior_restart !== 1'b0 ||
+          rec_tvalid !== 1'b0 || det_tvalid !== 1'b0)
+        fail("stream controls not low right after core reset assertion in scan mode");
+      #(2.0 * period_ns);
+      rst_ring_n = 1'b0;
+      #0.5;
+      if (ring_out_start !== 1'b0 || ring_out_data !== 8'd0)
+        fail("ring outputs not cleared right after ring reset assertion in scan mode");
+      #(RING_PERIOD);
+      rst_n = 1'b1;
+      #(RING_PERIOD);
+      rst_ring_n = 1'b1;
+      wait_ring_cycles(3 + round * 4);
+      #3;
+    end
+    scan_mode = 1'b0;
+    note("scan mode with direct resets done");
+  endtask
+
   task automatic test_reset_both();
     int first;
     config_t set;
@@ -1890,6 +1983,9 @@ module vfb_tb;
     wait_ring_quiet();
     wild_inputs = 1'b1;
     wait_cycles(300);
+    #3;
+    scan_reset_phase();
+    wait_cycles(100);
     #3;
     wild_inputs = 1'b0;
     video_tvalid = 1'b0;
@@ -1935,11 +2031,25 @@ module vfb_tb;
     push_sweep((first + 10) & 1023, 1023, 1024);
     push_sweep((first + 11) & 1023, 1023, 1024);
     wait_video_drained();
-    if (azimuth_errors != 2) fail($sformatf("%0d azimuth errors seen, expected 2", azimuth_errors));
-    if (framing_errors != 2) fail($sformatf("%0d framing errors seen, expected 2", framing_errors));
-    if (trains_started != 5) fail($sformatf("%0d trains started, expected 5", trains_started));
+    ring_status_clear(7);
+    wait_ring_quiet();
+    wait_ring_cycles(10);
     ring_status_read();
     wait_ring_quiet();
+    wait_ring_cycles(8);
+    // Wrong azimuth on a one-beat sweep, which ends the train at once
+    push_sweep((first + 40) & 1023, 0, 1);
+    push_sweep((first + 12) & 1023, 1023, 1024);
+    push_sweep((first + 13) & 1023, 1023, 1024);
+    wait_video_drained();
+    if (azimuth_errors != 3) fail($sformatf("%0d azimuth errors seen, expected 3", azimuth_errors));
+    if (framing_errors != 3) fail($sformatf("%0d framing errors seen, expected 3", framing_errors));
+    if (trains_started != 6) fail($sformatf("%0d trains started, expected 6", trains_started));
+    ring_status_read();
+    wait_ring_quiet();
+    wait_ring_cycles(8);
+    if (status_checked_zero[F_VFRAME] == 0 || status_checked_one[F_VFRAME] == 0 || status_checked_one[F_AZIM] == 0)
+      fail("VFRAME and AZIM were not both seen set after the one-beat sweep");
   endtask
 
   // Commit whose byte 0 is driven near a given cell of the sweep in progress
@@ -2044,6 +2154,45 @@ module vfb_tb;
     if (sweeps_completed != 7) fail($sformatf("%0d of 7 sweeps completed", sweeps_completed));
   endtask
 
+  // A STATUS clear of VFRAME with an early TLAST near its arrival, moved by one clk cycle
+  // from trial to trial, so that some trial puts the clear and the set into one cycle
+  task automatic clear_against_error(int azimuth);
+    int checked_set;
+    int checked_clear;
+    checked_set = 0;
+    checked_clear = 0;
+    for (int trial = 0; trial < 10; trial++) begin
+      int offset;
+      int index;
+      real drive_time;
+      offset = (trial == 0) ? -12 : (trial == 9) ? 7 : trial - 4;
+      push_sweep(azimuth, 1023, 1024);
+      wait_cell(120);
+      wait_ring_quiet();
+      @(posedge clk_ring);
+      #0.1;
+      // Byte 0 is sampled at the next ring edge and driven on eight edges later
+      drive_time = $realtime - 0.1 + 9.0 * RING_PERIOD;
+      ring_status_clear(1);
+      index = int'(9.0 * RING_PERIOD / period_ns) + offset;
+      video_q[index].last = 1'b1;
+      while (video_q.size() > index + 1) void'(video_q.pop_back());
+      wait_video_drained();
+      wait_cycles(40);
+      ring_status_read();
+      wait_ring_quiet();
+      wait_ring_cycles(8);
+      if (status_read_expect[F_VFRAME] == 1) checked_set++;
+      if (status_read_expect[F_VFRAME] == 0) checked_clear++;
+      if (verbose)
+        note($sformatf("error beat %0.1f ns after the clear's byte 0: VFRAME %0d, expected %0d",
+                       framing_error_time - drive_time, status_read_value & 1, status_read_expect[F_VFRAME]));
+    end
+    note($sformatf("STATUS clear against a new error: %0d trials left VFRAME set, %0d cleared, the rest either",
+                   checked_set, checked_clear));
+    if (checked_set == 0 || checked_clear == 0) fail("the clear-against-error trials checked no outcome of one kind");
+  endtask
+
   task automatic test_ring();
     int first;
     config_t set;
@@ -2135,6 +2284,7 @@ module vfb_tb;
     ring_status_read();
     wait_ring_quiet();
     wait_video_drained();
+    clear_against_error((first + 12) & 1023);
 
     // STATUS reads and writes during a core reset, and right after it
     ring_status_read();
