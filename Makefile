@@ -12,7 +12,7 @@ include flow/flow.mk
 include tools/equiv.mk
 include tools/checks.mk
 
-.PHONY: all function early flow-results final-check layout-checks signoff ci clean picture
+.PHONY: all function early flow-results final-check layout-checks signoff ci clean picture feed-points
 
 all: gds
 
@@ -63,3 +63,8 @@ clean:
 # The committed picture is the placed layout, reduced to a small palette image.
 picture: $(FLOW_BUILD)/report/done
 	convert $(FLOW_BUILD)/report/vfb.png -resize 640x -colors 32 PNG8:runs/placed.png
+
+# SUPPLY FEED POINTS
+# The sign-off drop is computed with the block fed where the chip's TopMetal2 straps cross its own.
+feed-points: $(FLOW_BUILD)/final/vfb.def
+	$(PYTHON) signoff/feed_points.py $(FLOW_BUILD)/final/vfb.def signoff/vfb.power.toml

@@ -1,10 +1,13 @@
-include = "signoff/vfb.limits.toml"
+include = ["signoff/vfb.limits.toml", "signoff/vfb.power.toml"]
 design = "design.json"
 
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth/vfb.v"
-def = "build/flow/final/vfb.def"
-gds = "build/flow/final/vfb.gds"
+synth = "$layout/synth/vfb.v"
+def = "$layout/final/vfb.def"
+gds = "$layout/final/vfb.gds"
 
 [[mode]]
 name = "func"
