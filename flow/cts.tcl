@@ -44,6 +44,8 @@ report_clock_latency -digits 3
 
 # TIMING REPAIR
 # The SRAM inputs ask for much hold at their slow tables, so every end keeps 0.1 ns of hold in hand.
+# Slews over 0.8 ns sit on long nets behind weak buffers, which the sign-off's extraction reads far slower.
+set_max_transition 0.8 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1

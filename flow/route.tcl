@@ -6,8 +6,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 # Sign-off's slow corner with maximum RC read the slew of long nets up to 1.6 times the flow's figure (2.83 against
-# 1.73 ns on one scan net), so the flow holds every slew to 1.4 ns, 56% of the library's limit of 2.507 ns.
-set_max_transition 1.4 [current_design]
+# 1.73 ns on one scan net), and weak buffers on long nets lost up to 0.5 ns of setup against the flow's figure
+# (run vfb-2), so the flow holds every slew to 0.8 ns on global routes.
+set_max_transition 0.8 [current_design]
 source $platform/setRC.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
 set_dont_use $flow_dont_use
