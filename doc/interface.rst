@@ -154,7 +154,9 @@ Azimuth errors
   The whole sweep is dropped: its first beat gives no record, its other beats are discarded up to
   and including the next beat with video_tlast high, the sticky flag AZIM is set, and a new sweep
   train starts with the next beat. A train therefore always runs on the lines that the map store
-  sent for it.
+  sent for it. A first beat with a wrong azimuth and video_tlast high is both an azimuth error and
+  a video framing error: AZIM and VFRAME are set, the beat gives no record, and a new train starts
+  with the next beat.
 
 Prior framing errors
   See Prior stream. They end the train in progress as well: the video beats of the sweep in
