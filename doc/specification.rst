@@ -240,21 +240,23 @@ with both held at 1, both clocks at 40 ns and 18 ns of budget on every port.
 Planned size
 ------------
 
-We plan the block at about 95,000 placed cells at LANES = 8 and will correct this after trial
-synthesis. The floorplan below is derived from the planned cell area A_cell in this table.
+The requirements plan about 95,000 placed cells at LANES = 8. Trial synthesis at LANES = 8 gave
+100,921 cells (run place-1), and the design as laid out now holds 103,054 synthesized and
+121,737 placed cells (run vfb-1). A lane count below eight would make a cell take two cycles,
+which the throughput of one cell per cycle forbids, so LANES stays 8 and the planned size is
+corrected to about 103,000 synthesized cells. The floorplan below is derived from the cell area
+A_cell of synthesis, which the floorplan script reads from the netlist.
 
 ==========================  ============  ===========
 item                        cells         area
 ==========================  ============  ===========
-standard cells, LANES = 8   95,000        1.70 mm²
+standard cells, LANES = 8   103,054       1.65 mm²
 8 banks                     8 macros      1.201 mm²
 reciprocal table            1 macro       0.080 mm²
 sine/cosine table           1 macro       0.049 mm²
 ==========================  ============  ===========
 
-The macro area A_macro is 1.330 mm², from the sizes in the kit's LEF. No synthesis or layout run
-has been made yet, and every size and budget below is derived by hand from the kit's LEF and
-Liberty views.
+The macro area A_macro is 1.330 mm², from the sizes in the kit's LEF.
 
 Floorplan
 ---------
@@ -284,21 +286,22 @@ leave.
 * The die adds 9.6 µm (20 sites) to the core at the west and east and 7.56 µm (two rows) at the
   south and north, which holds the pins.
 
-The main sizes follow from the cell area, the macro sizes and the strip.
+The main sizes follow from the cell area, the macro sizes and the strip. The values are those of
+the synthesized netlist of commit 9d24b56, A_cell = 1.653 mm², which the floorplan script read.
 
 ====================  ======================================================  ==============
-quantity              derivation                                              planned value
+quantity              derivation                                              value
 ====================  ======================================================  ==============
-core area             (A_cell + A_macro) / 0.62                               4.887 mm²
-core height H         square root of (core area / 1.5)                        1,805 µm
-core width W          1.5 × H                                                 2,708 µm
+core area             (A_cell + A_macro) / 0.62                               4.814 mm²
+core height H         square root of (core area / 1.5)                        1,792 µm
+core width W          1.5 × H                                                 2,687 µm
 strip, least width    2 × 0.02 mm² / (0.62 × 784.48 µm) + 2 × 5 µm of halo    92 µm
 strip width           least width with room for the pins' wiring              150 µm
 west region           191.34 µm (wider table) + 2 × 5 µm of halo + about      300 µm
                       100 µm of registers beside its pins
 bank row              300 + 4 × (2 × 191.34 + 150) + 3 × 20                   2,491 µm
-east margin           W − bank row                                            217 µm
-north band height     H − 784.48 − 5                                          1,015 µm
+east margin           W − bank row                                            196 µm
+north band height     H − 784.48 − 5                                          1,002 µm
 table stack           2 × 416.64 + 20                                         853 µm
 column of one lane    (2 × 191.34 + 150 + 20) / 2                             276 µm
 ====================  ======================================================  ==============
