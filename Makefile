@@ -61,8 +61,11 @@ clean:
 
 # PICTURE
 # The committed picture is the placed layout, reduced to a small palette image.
-picture: $(FLOW_BUILD)/report/done
+picture: $(FLOW_BUILD)/report/done $(FLOW_BUILD)/final/vfb.def
 	convert $(FLOW_BUILD)/report/vfb.png -resize 640x -colors 32 PNG8:runs/placed.png
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_BUILD)/final/vfb.def IMAGE_PNG=$(FLOW_BUILD)/final/vfb.png IMAGE_WIDTH=800 \
+	  $(IMAGE_TOOL) -no_init -no_splash -exit flow/image.tcl
+	convert $(FLOW_BUILD)/final/vfb.png -resize 640x -colors 32 PNG8:runs/routed.png
 
 # SUPPLY FEED POINTS
 # The sign-off drop is computed with the block fed where the chip's TopMetal2 straps cross its own.

@@ -9,7 +9,8 @@ plan against the requirements. They were found by reading alone, and their fixes
 stream and crossing rules.
 
 Bench runs are named by their plusargs (``test=workload`` and so on), and each covers its cases
-once it passes. A layout or gate-level run that has not been made yet is marked open.
+once it passes. Layout and gate-level results are from the whole sign-off run vfb-3 (commit
+c550bc0), whose record is in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -68,14 +69,15 @@ once it passes. A layout or gate-level run that has not been made yet is marked 
      - Banks mirrored in pairs around a shared 150 µm strip and tables stacked in a 300 µm west
        region give a row of 2,491 µm. The width equation and the least cell area for it are in the
        design specification, Floorplan.
-     - first floorplan run with the floorplan check (open)
+     - the floorplan check on the placed and final databases: every macro inside the core in its
+       planned orientation, 83 items pass (vfb-3)
    * - R7
      - Gating a lane's clock while no cell is in flight also stops the line-buffer and parameter
        loads during the wait at a train start.
      - Minor, every train start shows it at once
      - The lane's enable also covers those loads.
-     - ``test=reset_core`` and ``test=reset_both`` on the synthesized netlist with the clock gates
-       in place (open)
+     - ``test=reset_core`` and ``test=reset_both`` on the synthesized and the final netlist with
+       the clock gates in place, from three random starts and all ones (sign-off gatesim, vfb-3)
    * - R8
      - The latency count started lane work before the far lanes had the beat, so the true latency
        was larger than stated.
@@ -93,19 +95,23 @@ once it passes. A layout or gate-level run that has not been made yet is marked 
        use up most of the 0.5 ns left on the read path.
      - Minor, a layout setting
      - Blockages go only in the back-to-back gaps, and the strip registers are placed by region.
-     - placed timing (open)
+     - placed and routed timing: the read-capture paths are the worst setup paths of the routed
+       design, +0.505 ns in the flow, and the sign-off's setup slack is +0.353 ns (vfb-3)
    * - R11
      - 64 of the 68 VDD! shapes of a turned bank lie in a 38.8 µm band along its pin side. A regular
        TopMetal1 pitch missed that band on three banks in a worked example.
      - Minor, found by the grid check
      - A macro grid puts one VDD and one VSS strap over the band of every SRAM.
-     - grid and IR drop per bank (open)
+     - sign-off grid check (every SRAM supply pin reached) and the drop at each SRAM from its
+       voltage files: at most 0.78 mV (0.065%) at bank 4 (vfb-3)
    * - R12
      - The SRAM input setup and hold were understated. The slow Liberty asks for up to 0.97 ns of
        setup and 1.38 ns of hold at its largest slews.
      - Minor, a timing margin
      - The clock slew at the SRAM clock pins is kept under 0.2 ns, and hold repair keeps a margin.
-     - SRAM pin timing and clock slew (open)
+     - setup at slow and hold at fast on every SRAM pin within the sign-off's slack (hold +0.047 ns
+       worst of the design); clock slew at the SRAM clock pins at most 0.057 ns (own clock-slew
+       check, vfb-3)
    * - R13
      - A reset edge inside an SRAM input's hold window can corrupt a stored word.
      - Minor, needs a reset during a write
@@ -117,7 +123,7 @@ once it passes. A layout or gate-level run that has not been made yet is marked 
        corner farthest from the clock pin.
      - Minor, a layout check
      - Port registers must stay within the specification's skew bound of the mean.
-     - sign-off clock check on port registers (open)
+     - sign-off clock check on port registers: 0.179 ns against 0.5 ns (vfb-3)
    * - S1
      - After a framing error or a core reset the prior window can restart on the wrong line for
        good, because the block has no way to ask the map store to go back.
@@ -149,8 +155,9 @@ once it passes. A layout or gate-level run that has not been made yet is marked 
      - Serious, a stored word can be corrupted
      - The SRAM control registers have no asynchronous reset. They are cleared through D by a copy
        of the reset that is synchronized on both edges.
-     - ``test=reset_core`` with a reset during a table write, then the gate-level and timing runs
-       (open)
+     - ``test=reset_core`` with a reset during a table write, on the RTL and on both netlists (vfb-3).
+       The asynchronous reset's timing against the SRAM hold window is not checked by static timing,
+       because the control registers have no asynchronous reset to time
    * - S6
      - A ring reset alone can create a false register write when a toggle request and the reset's
        copy arrive apart.

@@ -61,9 +61,10 @@ Coverage and mutants
 --------------------
 
 The sign-off coverage check (lines and branches of the RTL over all runs) and its mutant check
-both pass. In the run of the last bench change, 835 of 843 lines and 325 of 329 branches were
+both pass. In the whole sign-off run vfb-3, 835 of 843 lines and 325 of 329 branches were
 covered, and 27 of 30 drawn mutants and 18 of 20 control mutants were caught, one of each draw
-proved equivalent.
+proved equivalent. The bench also passes on the synthesized and the final netlist from three
+random starts and from all ones (gatesim, vfb-3).
 
 The uncovered code is the saturation of the recursive average, which the specification shows
 can never act, and two arbitration branches of the bank port (``vfb_bank.sv`` at its second and
@@ -103,8 +104,8 @@ Known weaknesses
 Own checks of the final layout
 ------------------------------
 
-``make own-checks`` runs these on ``build/flow/final``. Each was seen to fail on a deliberately
-bad input.
+``make own-checks`` runs these on ``build/flow/final``; all seven pass on the layout of vfb-3.
+Each was seen to fail on a deliberately bad input.
 
 ==================  ==============================================================================
 check               what it measures

@@ -2,13 +2,29 @@ Runs
 ====
 
 One row per run that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
-and 0.24 ns setup uncertainty; before the clock tree, clocks are ideal.
+and 0.24 ns setup uncertainty, hold at the fast corner; before the clock tree, clocks are ideal.
+Rows marked "flow" are the flow's own figures with its nominal extraction; "sign-off" rows are
+the sign-off command's, on its own extraction at maximum RC.
 
-=============  ========  =============  ===========  =========  ==========  ========  ======  ==========================
-run            commit    stage reached  WNS clk ns   TNS ns     hold ns     overflow  DRC     area
-=============  ========  =============  ===========  =========  ==========  ========  ======  ==========================
-trial-synth    260021f   synthesis      not timed    n/a        n/a         n/a       n/a     1.590 mm² cells, 100,921
-place-1        47259e1   placement      −0.148       −0.473     −0.690      n/a       n/a     1.916 mm² placed, 69.0%
-=============  ========  =============  ===========  =========  ==========  ========  ======  ==========================
+============  ========  ===================  ==========  ======  ==========  ==========  ======  ==========================
+run           commit    stage reached        WNS ns      TNS ns  hold ns     overflow    DRC     area
+============  ========  ===================  ==========  ======  ==========  ==========  ======  ==========================
+trial-synth   260021f   synthesis            not timed   n/a     n/a         n/a         n/a     1.590 mm² cells, 100,921
+place-1       47259e1   placement            −0.148      −0.473  −0.690      n/a         n/a     1.916 mm² placed, 69.0%
+place-2       1e42955   placement            +0.493      0       not read    n/a         n/a     103,064 cells
+route-1       47259e1   routed (flow)        +0.563      0       +0.100      adjusted    0       1.976 mm², 70.1%
+                                                                             only
+full-1        47259e1   sign-off             +0.492      0       +0.026      none        0       SIGNOFF FAIL, bench did
+                                                                                                 not build
+vfb-1         9d24b56   sign-off             +0.152      0       +0.053      none        0       2.049 mm², 70.2%; FAIL:
+                                                                                                 slew, clock slew
+vfb-2         2265ebb   sign-off (stopped)   −0.221      −0.256  +0.047      none        0       FAIL: setup on two queue
+                                                                                                 entries
+vfb-3         c550bc0   sign-off             +0.353      0       +0.047      none        0       2.125 mm², 71.8%;
+                                                                                                 SIGNOFF PASS
+============  ========  ===================  ==========  ======  ==========  ==========  ======  ==========================
 
-Records: trial synthesis and first placement (place-1).
+Records: ``place-1.rst`` (trial synthesis and first placement), ``vfb-1.rst`` (routing and the
+first whole sign-off), ``vfb-2.rst`` (setup lost to slow long nets), ``vfb-3.rst`` (the passing
+run, with excerpts of its report). ``signoff.csv`` holds the figures of vfb-3, written by the
+sign-off command's ``--record``.
