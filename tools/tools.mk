@@ -13,3 +13,10 @@ LAYOUT_RUN = $(LAYOUT_TOOL) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
 # Simulation and equivalence
 SIM_RUN = $(SIM_TOOL) sim
 EQUIV_RUN = $(EQUIV_TOOL) --config
+
+# Every tool that the flow and the checks call must be on PATH.
+.PHONY: tools-present
+tools-present:
+	@for tool in signoff $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) verilator openroad yosys klayout; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
