@@ -385,6 +385,10 @@ pins on the north edge and 40 on the west edge.
 Timing budget
 -------------
 
+The block has one level with no hardened partition inside it, so its timing is flat: the flow and
+the sign-off time every path from register to register and from port to register on the whole
+routed layout, with the SRAMs by their Liberty views.
+
 A stage has the 8.0 ns period less 0.24 ns of setup uncertainty and the 5% late derate, which
 leaves about 7.4 ns for the logic and wire of a full-length path. Each stage holds at most one
 multiply.

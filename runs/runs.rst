@@ -24,6 +24,9 @@ vfb-3         c550bc0   sign-off             +0.353      0       +0.047      non
                                                                                                  SIGNOFF PASS
 ============  ========  ===================  ==========  ======  ==========  ==========  ======  ==========================
 
+A clean clone of commit 8ee10ca ran the CI command ``bash .ci/run`` (``make ci``) in 13 minutes:
+``ci: 10 passed, 0 failed`` (run ``ci-1``).
+
 Records: ``place-1.rst`` (trial synthesis and first placement), ``vfb-1.rst`` (routing and the
 first whole sign-off), ``vfb-2.rst`` (setup lost to slow long nets), ``vfb-3.rst`` (the passing
 run, with excerpts of its report). ``signoff.csv`` holds the figures of vfb-3, written by the
