@@ -103,3 +103,22 @@ Own checks
   check-latency: PASS latency 14 cycles, constant, at most 16 (79 s)
   check-floorplan-final: PASS 83 passed, 0 failed (2 s)
   7 passed, 0 failed
+
+SRAM clocks
+-----------
+
+The flow's final report (``build/flow/final/sram_clocks.rpt``, nominal extraction, slow corner):
+every read-capture register is clocked after its SRAM, by 0.015 to 0.101 ns, and the slew at
+every SRAM clock pin is at most 0.057 ns::
+
+  SRAM                                       slew ns  clock ns   capture - SRAM
+  g_hyp[0].u_bank.u_sram.u_macro               0.040     2.070            0.077
+  g_hyp[1].u_bank.u_sram.u_macro               0.038     2.044            0.041
+  g_hyp[2].u_bank.u_sram.u_macro               0.038     2.127            0.015
+  g_hyp[3].u_bank.u_sram.u_macro               0.038     2.123            0.033
+  g_hyp[4].u_bank.u_sram.u_macro               0.038     2.033            0.033
+  g_hyp[5].u_bank.u_sram.u_macro               0.057     2.050            0.026
+  g_hyp[6].u_bank.u_sram.u_macro               0.038     2.027            0.101
+  g_hyp[7].u_bank.u_sram.u_macro               0.039     2.061            0.038
+  u_geometry.u_sram.u_macro                    0.038     2.081            0.030
+  u_recip.u_sram.u_macro                       0.040     2.061            0.056
