@@ -10,9 +10,10 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv rtl/mem/*.sv))
 FUNC_SDC := constraints/vfb_func.sdc
 SHIFT_SDC := constraints/vfb_shift.sdc
 IMAGE_TOOL ?= openroad
-export FLOW_BUILD FLOW_THREADS PLATFORM_DIR SRAM_DIR
+VIEWS_BUILD ?= build/views
+export FLOW_BUILD FLOW_THREADS PLATFORM_DIR SRAM_DIR VIEWS_BUILD
 
-.PHONY: synth floorplan scan pdn place report cts route eco final gds flow-check FORCE
+.PHONY: synth floorplan scan pdn place report cts route eco final gds views flow-check FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_BUILD)/synth/vfb.v
@@ -26,6 +27,7 @@ route: $(FLOW_BUILD)/route/vfb.odb
 eco: $(FLOW_BUILD)/eco/vfb.odb
 final: $(FLOW_BUILD)/final/vfb.def
 gds: $(FLOW_BUILD)/final/vfb.gds
+views: $(VIEWS_BUILD)/views.rpt
 
 # CONTENT STAMPS
 # A stamp file is rewritten only when the hash of its inputs and command changes, so make sees a new date
@@ -124,6 +126,40 @@ $(FLOW_BUILD)/gds/inputs.sha: $(FLOW_BUILD)/final/vfb.def FORCE
 
 $(FLOW_BUILD)/final/vfb.gds: $(FLOW_BUILD)/gds/inputs.sha
 	$(call timed_stage,gds,GDS_DEF=$(FLOW_BUILD)/final/vfb.def GDS_OUT=$@ $(GDS_PYTHON) flow/gds.py)
+
+# HAND-OFF VIEWS
+# The abstract, one timing model for each corner, each in a session of its own, and copies of the final netlist,
+# parasitics and constraints. The GDS stays with the final stage.
+VIEWS_CORNERS := slow typ fast
+VIEWS_FINAL := $(addprefix $(FLOW_BUILD)/final/vfb.,odb v spef sdc)
+
+define views_step
+	@echo "== views $(1)"
+	@mkdir -p $(VIEWS_BUILD); start=$$(date +%s); \
+	  { $(2) ; } > $(VIEWS_BUILD)/$(1).log 2>&1 || { tail -20 $(VIEWS_BUILD)/$(1).log; exit 1; }; \
+	  echo "views $(1) $$(( $$(date +%s) - start )) s" | tee -a $(VIEWS_BUILD)/$(1).log
+endef
+
+$(VIEWS_BUILD)/inputs.sha: $(FLOW_BUILD)/final/vfb.def FORCE
+	$(call content_stamp,$< $(VIEWS_FINAL) $(FUNC_SDC) flow/abstract.tcl flow/views.tcl flow/check_views.tcl,$(LAYOUT_RUN))
+
+$(VIEWS_BUILD)/vfb.v $(VIEWS_BUILD)/vfb.spef $(VIEWS_BUILD)/vfb.sdc: $(VIEWS_BUILD)/%: $(VIEWS_BUILD)/inputs.sha
+	cp $(FLOW_BUILD)/final/$* $@
+
+# The timing models are written without the input drivers, which would add their delay to every arc.
+$(VIEWS_BUILD)/vfb_model.sdc: $(VIEWS_BUILD)/inputs.sha
+	sed '/^set_driving_cell/d' $(FUNC_SDC) > $@
+
+$(VIEWS_BUILD)/vfb.lef: $(VIEWS_BUILD)/inputs.sha
+	$(call views_step,abstract,$(LAYOUT_RUN) flow/abstract.tcl)
+
+$(VIEWS_BUILD)/vfb_%.lib: $(VIEWS_BUILD)/inputs.sha $(VIEWS_BUILD)/vfb_model.sdc
+	$(call views_step,$*,VIEWS_CORNER=$* $(LAYOUT_RUN) flow/views.tcl)
+
+$(VIEWS_BUILD)/views.rpt: $(VIEWS_BUILD)/vfb.lef $(VIEWS_CORNERS:%=$(VIEWS_BUILD)/vfb_%.lib) \
+  $(VIEWS_BUILD)/vfb.v $(VIEWS_BUILD)/vfb.spef $(VIEWS_BUILD)/vfb.sdc
+	$(call views_step,check,$(LAYOUT_RUN) flow/check_views.tcl)
+	@cat $@
 
 # REPORTS
 # Placed timing in both modes at the slow corner, the floorplan check and a picture from the DEF.
