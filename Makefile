@@ -14,7 +14,7 @@ include tools/checks.mk
 
 .PHONY: all function early flow-results final-check layout-checks signoff ci clean picture feed-points
 
-all: gds
+all: gds views
 
 # FUNCTION
 function:
@@ -43,7 +43,7 @@ signoff: $(FLOW_BUILD)/final/vfb.gds
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one fails, and the summary line counts them.
-CI_STEPS := check-cases test-model function place early final flow-results final-check layout-checks equiv
+CI_STEPS := check-cases test-model function place early final flow-results final-check layout-checks equiv views
 
 ci:
 	@passed=0; failed=0; failures=""; \
