@@ -19,7 +19,8 @@ The specification is in `doc/`: `specification.rst` (the design, floorplan and c
 **Signed off at commit c550bc0**: the whole sign-off run `vfb-3` ended SIGNOFF PASS (29 checks
 passed; frozen, rebuilt, levels, faults and record not applicable), and all seven own checks passed
 on that layout. The record is `runs/vfb-3.rst`, with the figures in `runs/signoff.csv`. The
-commits after c550bc0 change documents, run records and the picture target only.
+commits after c550bc0 add documents, run records, the hand-off views and CI steps; none changes
+the RTL, the constraints or a layout stage, so the layout that make builds is the one signed off.
 
 ## Targets and results
 
