@@ -22,6 +22,7 @@ vfb-2         2265ebb   sign-off (stopped)   −0.221      −0.256  +0.047     
                                                                                                  entries
 vfb-3         c550bc0   sign-off             +0.353      0       +0.047      none        0       2.125 mm², 71.8%;
                                                                                                  SIGNOFF PASS
+drc-extra     c550bc0   DRC, extra rules     n/a         n/a     n/a         n/a         0       69 min, clean
 ============  ========  ===================  ==========  ======  ==========  ==========  ======  ==========================
 
 A clean clone of commit 8ee10ca ran the CI command ``bash .ci/run`` (``make ci``) in 13 minutes:

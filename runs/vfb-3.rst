@@ -69,7 +69,9 @@ mutants                         27 of 30, control 18 of 20
 ==============================  ======================================
 
 Notes printed by the run: the kit's DRC extra rules were not run (``decks.extra_rules`` is false
-by default in a design of over 10,000 cells); the SRAMs are the kit's black boxes in DRC and LVS;
+in signoff/vfb.toml, as at a release of over 10,000 cells). A DRC run of their own on the same GDS
+(``drc-extra``: a copy of the configuration with ``extra_rules = true``, ``--only drc``) passed in
+69 minutes with no marker; density rules were not checked; the SRAMs are the kit's black boxes in DRC and LVS;
 the activity for power comes from a run without cell delays, so glitch power is left out; the
 shift mode was not searched for crossings.
 

@@ -58,6 +58,7 @@ names = ["det_tdata[11]", "det_tdata[12]", "det_tdata[13]", "det_tdata[14]", "de
 reason = "reserved bits of the detection, held at zero by the interface specification"
 
 # DECKS
-# The first whole run leaves out the kit's extra rules, as a release run of this size does.
+# The kit's extra rules take over an hour at this size, so the whole run leaves them out, as a release run of
+# this size does; a DRC run of its own with them (run drc-extra) found nothing.
 [decks]
 extra_rules = false

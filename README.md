@@ -46,7 +46,7 @@ design has one level, so its timing is flat.
 | pins | north and west edges in the stated order | 83 of 83 items pass | own check-floorplan-final |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | met; no TopMetal2 shape | routing, own check-topmetal2 |
 | IR drop | at most 3% per rail | VDD 0.065%, VSS 0.062% | ir, fed at the assumed TopMetal2 crossings |
-| DRC, LVS | clean, no waiver | clean (the kit's main rules; the extra rules were not run) | drc, lvs |
+| DRC, LVS | clean, no waiver | clean; the kit's extra rules clean in a DRC run of their own (drc-extra) | drc, lvs |
 | equivalence | final netlist equal to the RTL | proved | equiv, rtl |
 | scan | eight chains | 17,351 flops shift through all chains | own check-scan |
 | size | about 95,000 placed cells planned | 103,054 synthesized, 128,685 placed (LANES = 8) | size, placement |
@@ -79,7 +79,7 @@ Open:
 
 - The planned size: the specification's limits plan 190,000 cells, twice the requirements'
   95,000, and the design holds 103,054 synthesized cells; listed in `signoff/pending`.
-- The kit's DRC extra rules were not run (the sign-off leaves them out above 10,000 cells).
+- The kit's density rules were not run: the block has no metal fill, which is left to the chip.
 - Five mutants survive; `doc/verification.rst` gives the reason for each, and the known weaknesses
   of the bench.
 - The IR figure rests on the assumed TopMetal2 pitch of the integration notes.
