@@ -9,7 +9,6 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # MODE
 # Scan shift and the reset bypass are held off, so that only the functional paths are timed.
 set_case_analysis 0 [get_ports scan_en]
-# Scan shift and the reset bypass are held off, so that only the functional paths are timed.
 set_case_analysis 0 [get_ports scan_mode]
 
 # ON-CHIP VARIATION

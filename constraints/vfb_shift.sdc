@@ -8,7 +8,6 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # MODE
 # The chains shift and the reset synchronizers are bypassed, as the tester drives them in this mode.
 set_case_analysis 1 [get_ports scan_en]
-# The chains shift and the reset synchronizers are bypassed, as the tester drives them in this mode.
 set_case_analysis 1 [get_ports scan_mode]
 
 # ON-CHIP VARIATION
