@@ -57,17 +57,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=golden",
+      "+test=golden,edges",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=reset_core",
-      "+test=reset_ring",
+      "+test=reset_core,reset_ring",
       "+test=reset_both",
-      "+test=framing",
+      "+test=framing,prior_error",
       "+test=commit",
-      "+test=edges",
       "+test=ring",
-      "+test=prior_error"
+      "+test=reset_crossing",
+      "+test=ring_phase",
+      "+test=table_traffic"
     ]
   },
   "spec": "doc/specification.rst",

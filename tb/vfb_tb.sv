@@ -6,7 +6,7 @@ module vfb_tb;
   // RUN SETTINGS
   localparam int LATENCY = 14;
   localparam int LATENCY_BOUND = 16;
-  localparam real RING_PERIOD = 40.0;
+  localparam real RING_NOMINAL = 40.0;
   localparam real NEVER = 1.0e18;
   localparam int MAX_REPORTED = 40;
 
@@ -14,6 +14,7 @@ module vfb_tb;
   int seed;
   real period_ns;
   real ring_phase_ns;
+  real ring_period;
 
   // DUT PORTS
   logic        clk;
@@ -276,6 +277,7 @@ module vfb_tb;
     feed.commit = -1;
     feed.low = low;
     feed.high = high;
+    if (commit_uncertain) fail("bench: a copy point while a replayed commit is uncertain");
     if (commit_open) begin
       feed.new_set = commit_set;
       feed.commit = commit_id;
@@ -305,6 +307,9 @@ module vfb_tb;
     int golden;
     longint unchecked_from;
     int records;
+    real geometry_low;    // the sine/cosine entry is read between these two times
+    real geometry_high;
+    int sincos_mask;      // sine/cosine values that the sweep's records still agree with
   } sweep_t;
 
   sweep_t sweeps[int];
@@ -330,6 +335,7 @@ module vfb_tb;
 
   typedef struct {
     longint accept_cycle;
+    real accept_time;
     int sweep;
     int range_cell;
     int amplitude;
@@ -466,11 +472,165 @@ module vfb_tb;
 
   acked_t ring_recent_acked[$];
 
+  // Taken writes by the position of byte 0's clk_ring edge within the clk cycle, in eighths
+  int crossing_phases[8];
+
+  function automatic int phase_bin(real when);
+    real offset;
+    offset = when - period_ns / 2.0;
+    offset = offset - period_ns * $floor(offset / period_ns);
+    return int'($floor(offset * 8.0 / period_ns)) & 7;
+  endfunction
+
   // SINE AND COSINE ENTRIES THAT THE RUN LOADS
   bit sincos_needed[256];
 
   function automatic void need_azimuths(int first, int count);
     for (int k = -1; k <= count; k++) sincos_needed[(first + k) & 255] = 1'b1;
+  endfunction
+
+  // TABLE CHANGES
+  // A write that changes an entry may be seen by reads from the edge that drives its byte 0
+  // on, and is certain 12 clk cycles later. The model's tables hold the newest values, and
+  // each change is kept long enough for the sweeps that may still read around it.
+  localparam int T_PLAIN = 0;    // no change near the read
+  localparam int T_OLD = 1;      // read before a change, old value required
+  localparam int T_NEW = 2;      // read after a recent change, new value required
+  localparam int T_EITHER = 3;
+
+  typedef struct {
+    int space;
+    int entry;
+    int unsigned old_value;
+    int unsigned new_value;
+    real low;
+    real high;
+  } table_change_t;
+
+  table_change_t table_changes[$];
+  int recip_reads[4];
+  int sincos_reads[4];
+  int recip_distinct[4];   // reads whose record the other value would have changed
+  int sincos_distinct[4];
+
+  function automatic int unsigned table_value(int space, int entry);
+    return (space == 1) ? recip[entry] : sincos[entry];
+  endfunction
+
+  function automatic void table_write_seen(int space, int entry, logic [31:0] data, real drive_time);
+    table_change_t change;
+    if (table_value(space, entry) == data) return;
+    change.space = space;
+    change.entry = entry;
+    change.old_value = table_value(space, entry);
+    change.new_value = data;
+    change.low = drive_time;
+    change.high = drive_time + 12.0 * period_ns;
+    table_changes.push_back(change);
+    if (space == 1) recip[entry] = data;
+    else sincos[entry] = data;
+    while (table_changes.size() > 0 && table_changes[0].high < $realtime - 100000.0) void'(table_changes.pop_front());
+  endfunction
+
+  // Values that a read between low and high may return, oldest first
+  function automatic void table_candidates(int space, int entry, real low, real high,
+                                           output int unsigned values[4], output int count, output int kind,
+                                           output int unsigned other);
+    bit first;
+    first = 1'b1;
+    count = 1;
+    values[0] = table_value(space, entry);
+    other = values[0];
+    kind = T_PLAIN;
+    foreach (table_changes[k]) begin
+      if (table_changes[k].space != space || table_changes[k].entry != entry) continue;
+      if (first) values[0] = table_changes[k].old_value;
+      first = 1'b0;
+      if (table_changes[k].high < low) begin
+        count = 1;
+        values[0] = table_changes[k].new_value;
+        other = table_changes[k].old_value;
+        kind = (table_changes[k].high >= low - 20000.0) ? T_NEW : T_PLAIN;
+      end else if (table_changes[k].low <= high) begin
+        if (count < 4) values[count++] = table_changes[k].new_value;
+        kind = T_EITHER;
+      end else begin
+        if (kind != T_EITHER) begin
+          kind = T_OLD;
+          other = table_changes[k].new_value;
+        end
+        break;
+      end
+    end
+  endfunction
+
+  function automatic logic [63:0] record_with(int azimuth, int range_cell, int amplitude, config_t set,
+                                              int unsigned recip_entry, int unsigned sincos_entry);
+    int unsigned saved_recip;
+    int unsigned saved_sincos;
+    logic [63:0] word;
+    saved_recip = recip[range_cell >> 1];
+    saved_sincos = sincos[azimuth & 255];
+    recip[range_cell >> 1] = recip_entry;
+    sincos[azimuth & 255] = sincos_entry;
+    word = record(azimuth, range_cell, amplitude, set);
+    recip[range_cell >> 1] = saved_recip;
+    sincos[azimuth & 255] = saved_sincos;
+    return word;
+  endfunction
+
+  // WRITES IN THE CROSSING AT A CORE RESET
+  // The ring holds its request until its synchronizer has sampled the core's acknowledge, and
+  // a core reset clears that acknowledge. A write whose byte 0 was driven on less than one
+  // clk_ring cycle before the reset therefore stands and is performed after the reset ends.
+  // One driven more than a clk_ring cycle and a clk cycle before it was performed within five
+  // clk cycles, its acknowledge was sampled at the next clk_ring edge, and the reset clears it
+  // like any earlier write. A ring reset may drop the request.
+  typedef struct {
+    int address;
+    logic [31:0] data;
+    real drive_time;
+    bit certain;
+  } crossing_write_t;
+
+  crossing_write_t recent_writes[$];
+  crossing_write_t replay_q[$];
+  bit commit_uncertain;
+
+  function automatic void plan_replays();
+    foreach (recent_writes[k]) begin
+      crossing_write_t write;
+      real age;
+      write = recent_writes[k];
+      age = $realtime - write.drive_time;
+      if (age < ring_period) begin
+        replay_q.push_back(write);
+      end else if (age <= ring_period + period_ns) begin
+        write.certain = 1'b0;
+        replay_q.push_back(write);
+      end
+    end
+    recent_writes.delete();
+  endfunction
+
+  function automatic void apply_replays();
+    crossing_write_t write;
+    while (replay_q.size() > 0) begin
+      write = replay_q.pop_front();
+      if (write.address <= 8) begin
+        if (write.certain) apply_config_write(write.address, write.data, $realtime);
+        else pending_known[write.address] = 1'b0;
+      end else if (write.address == 9) begin
+        if (write.certain && pending_known == 9'h1ff && !commit_uncertain && !commit_open) begin
+          apply_config_write(9, write.data, $realtime);
+        end else if (!commit_open) begin
+          commit_uncertain = 1'b1;
+          flag_push(F_COMMITTED, $realtime, $realtime + 6.0 * period_ns, 2);
+        end
+      end
+      write.drive_time = $realtime;
+      recent_writes.push_back(write);
+    end
   endfunction
 
   // ======================================================================
@@ -497,7 +657,7 @@ module vfb_tb;
   always @(posedge rst_n) begin
     if (checks_on && !scan_mode) begin
       core_rise_time = $realtime;
-      flag_push(F_CORE_RESET, $realtime, $realtime + 5.0 * RING_PERIOD, 0);
+      flag_push(F_CORE_RESET, $realtime, $realtime + 5.0 * ring_period, 0);
     end
   end
 
@@ -512,17 +672,19 @@ module vfb_tb;
     train_waited = 1'b0;
     throughput_armed = 1'b0;
     pending_set = zero_set();
-    pending_known = '0;
+    pending_known = '1;
     next_set = zero_set();
     if (commit_open) commit_open = 1'b0;
+    commit_uncertain = 1'b0;
     commit_certain_time = $realtime;
     next_feed.mode = 0;
     next_feed.old_set = zero_set();
     next_feed.new_set = zero_set();
     next_feed.commit = -1;
     for (int flag = 0; flag < 4; flag++) flag_push(flag, $realtime, $realtime + period_ns, 0);
-    flag_push(F_CORE_RESET, $realtime, $realtime + 2.0 * RING_PERIOD, 1);
+    flag_push(F_CORE_RESET, $realtime, $realtime + 2.0 * ring_period, 1);
     store_inject = 0;
+    plan_replays();
   endfunction
 
   // Ring acknowledge as far as the core reset decides it: 0 refused, 1 taken, 2 either
@@ -530,9 +692,9 @@ module vfb_tb;
     if (core_fall_time > drive_time) begin
       return 1;
     end
-    if (drive_time < core_fall_time + RING_PERIOD) return 2;
-    if (core_rise_time == NEVER || drive_time <= core_end_time + RING_PERIOD) return 0;
-    if (drive_time >= core_rise_time + 6.0 * RING_PERIOD) return 1;
+    if (drive_time < core_fall_time + ring_period) return 2;
+    if (core_rise_time == NEVER || drive_time <= core_end_time + ring_period) return 0;
+    if (drive_time >= core_rise_time + 6.0 * ring_period) return 1;
     return 2;
   endfunction
 
@@ -556,8 +718,10 @@ module vfb_tb;
 
   // Frames inside the node are lost, and an acknowledged write may have to be sent again
   function automatic void ring_reset_master();
+    foreach (recent_writes[k]) recent_writes[k].certain = 1'b0;
+    foreach (replay_q[k]) replay_q[k].certain = 1'b0;
     foreach (ring_recent_acked[k]) begin
-      if (ring_recent_acked[k].drive_time >= $realtime - 8.0 * RING_PERIOD)
+      if (ring_recent_acked[k].drive_time >= $realtime - 8.0 * ring_period)
         ring_retry_q.push_back(ring_recent_acked[k].frame);
     end
     ring_recent_acked.delete();
@@ -573,7 +737,7 @@ module vfb_tb;
 
   task automatic run_ring_clock();
     #(ring_phase_ns);
-    forever #(RING_PERIOD / 2.0) clk_ring = ~clk_ring;
+    forever #(ring_period / 2.0) clk_ring = ~clk_ring;
   endtask
 
   // ======================================================================
@@ -600,6 +764,7 @@ module vfb_tb;
           ends_now = 1'b1;
           core_end_time = $realtime;
           core_end_cycle = cycle;
+          apply_replays();
         end
       end else begin
         core_release_edges = 0;
@@ -646,10 +811,6 @@ module vfb_tb;
 
   function automatic void check_one_record(expect_t item, int latency);
     sweep_t sweep;
-    logic [63:0] want_old;
-    logic [63:0] want_new;
-    bit old_ok;
-    bit new_ok;
     bit check_value;
     records_checked++;
     if (latency_seen < 0) latency_seen = latency;
@@ -664,31 +825,87 @@ module vfb_tb;
     sweep.records++;
     check_value = item.accept_cycle < sweep.unchecked_from;
     if (check_value) begin
+      int unsigned recip_values[4];
+      int unsigned sincos_values[4];
+      int recip_count;
+      int sincos_count;
+      int recip_kind;
+      int sincos_kind;
+      int unsigned recip_other;
+      int unsigned sincos_other;
+      int set_mask;
+      int matched_sets;
+      int matched_sincos;
+      int matched_set;
+      int matched_index;
+      logic [63:0] want;
+      logic [63:0] first_want;
+      bit have_want;
       records_value_checked++;
       if (sweep.feed.mode == 2 && commit_new_seen.exists(sweep.feed.commit)) sweep.mask &= 2;
-      want_old = record(sweep.azimuth, item.range_cell, item.amplitude, sweep.feed.old_set);
-      want_new = (sweep.feed.mode == 0) ? want_old :
-                 record(sweep.azimuth, item.range_cell, item.amplitude, sweep.feed.new_set);
-      old_ok = (rec_tdata === want_old) && (det_tdata === detection(want_old));
-      new_ok = (rec_tdata === want_new) && (det_tdata === detection(want_new));
-      case (sweep.feed.mode)
-        0: if (!old_ok) report_mismatch(sweep, item, want_old);
-        1: if (!new_ok) report_mismatch(sweep, item, want_new);
-        default: begin
-          int mask;
-          mask = sweep.mask & {new_ok, old_ok};
-          if (mask == 0) begin
-            report_mismatch(sweep, item, (sweep.mask == 1) ? want_old : want_new);
-            $display("    either set was allowed for this sweep (commit window), mask %0d", sweep.mask);
-          end else begin
-            sweep.mask = mask;
-            if (mask == 2) begin
-              commit_new_seen[sweep.feed.commit] = 1'b1;
-              if (commit_open && commit_id == sweep.feed.commit) commit_taken(sweep.feed.low, sweep.feed.high);
+      set_mask = (sweep.feed.mode == 0) ? 1 : (sweep.feed.mode == 1) ? 2 : sweep.mask;
+
+      // Every allowed configuration set and table value
+      table_candidates(1, item.range_cell >> 1, item.accept_time, item.accept_time,
+                       recip_values, recip_count, recip_kind, recip_other);
+      table_candidates(2, sweep.azimuth & 255, sweep.geometry_low, sweep.geometry_high,
+                       sincos_values, sincos_count, sincos_kind, sincos_other);
+      matched_sets = 0;
+      matched_sincos = 0;
+      matched_set = 0;
+      matched_index = 0;
+      first_want = '0;
+      have_want = 1'b0;
+      for (int set = 0; set < 2; set++) begin
+        if (!set_mask[set]) continue;
+        for (int i = 0; i < sincos_count; i++) begin
+          if (!sweep.sincos_mask[i]) continue;
+          for (int j = 0; j < recip_count; j++) begin
+            want = record_with(sweep.azimuth, item.range_cell, item.amplitude,
+                               set ? sweep.feed.new_set : sweep.feed.old_set, recip_values[j], sincos_values[i]);
+            if (!have_want) first_want = want;
+            have_want = 1'b1;
+            if (rec_tdata === want && det_tdata === detection(want)) begin
+              matched_sets |= 1 << set;
+              matched_sincos |= 1 << i;
+              matched_set = set;
+              matched_index = i;
             end
           end
         end
-      endcase
+      end
+
+      if (matched_sets == 0) begin
+        report_mismatch(sweep, item, first_want);
+        if (sweep.feed.mode == 2)
+          $display("    either set was allowed for this sweep (commit window), mask %0d", sweep.mask);
+        if (recip_count > 1 || sincos_count > 1)
+          $display("    %0d reciprocal and %0d sine/cosine values were allowed (table write window)",
+                   recip_count, sincos_count);
+      end else begin
+        sweep.sincos_mask &= matched_sincos;
+        if (sweep.feed.mode == 2) begin
+          sweep.mask = matched_sets;
+          if (matched_sets == 2) begin
+            commit_new_seen[sweep.feed.commit] = 1'b1;
+            if (commit_open && commit_id == sweep.feed.commit) commit_taken(sweep.feed.low, sweep.feed.high);
+          end
+        end
+      end
+      // Exact reads around a change, and whether the other value would have shown
+      recip_reads[recip_kind]++;
+      if (item.range_cell == 1023) sincos_reads[sincos_kind]++;
+      if (matched_sets != 0 && (recip_kind == T_OLD || recip_kind == T_NEW)) begin
+        want = record_with(sweep.azimuth, item.range_cell, item.amplitude,
+                           matched_set ? sweep.feed.new_set : sweep.feed.old_set, recip_other, sincos_values[matched_index]);
+        if (want !== rec_tdata) recip_distinct[recip_kind]++;
+      end
+      if (matched_sets != 0 && (sincos_kind == T_OLD || sincos_kind == T_NEW)) begin
+        want = record_with(sweep.azimuth, item.range_cell, item.amplitude,
+                           matched_set ? sweep.feed.new_set : sweep.feed.old_set, recip_values[0], sincos_other);
+        if (want !== rec_tdata) sincos_distinct[sincos_kind]++;
+      end
+
       if (sweep.golden >= 0) begin
         if ({det_tdata, rec_tdata} !== golden_expect[sweep.golden * 1024 + item.range_cell])
           fail($sformatf("golden case %s sweep %0d cell %0d: got %h expected %h",
@@ -799,7 +1016,7 @@ module vfb_tb;
     end
   endfunction
 
-  function automatic void start_sweep(int azimuth, feed_t feed);
+  function automatic void start_sweep(int azimuth, feed_t feed, real geometry_low);
     sweep_t sweep;
     sweep_total++;
     current_sweep = sweep_total;
@@ -813,6 +1030,9 @@ module vfb_tb;
     end
     sweep.unchecked_from = 64'h7fffffffffffffff;
     sweep.records = 0;
+    sweep.geometry_low = geometry_low;
+    sweep.geometry_high = $realtime;
+    sweep.sincos_mask = 15;
     sweeps[current_sweep] = sweep;
     if (verbose) note($sformatf("sweep %0d at azimuth %0d starts, set mode %0d of commit %0d", current_sweep, azimuth, feed.mode, feed.commit));
     sequencer_azimuth = azimuth;
@@ -822,6 +1042,7 @@ module vfb_tb;
   function automatic void process_beat(int range_cell);
     expect_t item;
     item.accept_cycle = cycle;
+    item.accept_time = $realtime;
     item.sweep = current_sweep;
     item.range_cell = range_cell;
     item.amplitude = int'(video_tdata);
@@ -866,7 +1087,7 @@ module vfb_tb;
           fail($sformatf("train at azimuth %0d runs on a restart at line %0d", video_tuser, restart_line));
         trains_started++;
         feed = copy_point((train_wait_time == NEVER) ? $realtime : train_wait_time - period_ns, $realtime);
-        start_sweep(int'(video_tuser), feed);
+        start_sweep(int'(video_tuser), feed, feed.low);
         next_feed = copy_point($realtime, $realtime);
         last_copy_time = $realtime;
         last_copy_train = 1'b1;
@@ -878,7 +1099,7 @@ module vfb_tb;
         if (int'(video_tuser) == predicted_azimuth) begin
           feed_t feed;
           feed = next_feed;
-          start_sweep(predicted_azimuth, feed);
+          start_sweep(predicted_azimuth, feed, last_copy_time);
           next_feed = copy_point($realtime, $realtime);
           last_copy_time = $realtime;
           last_copy_train = 1'b0;
@@ -1194,7 +1415,10 @@ module vfb_tb;
                                op, space, address, data, drive_time, ring_out_data[7], expect_ack));
     if (decision.acked) begin
       ring_acks++;
-      if (op == 1) perform_write(space, address, data, drive_time);
+      if (op == 1) begin
+        crossing_phases[phase_bin(drive_time)]++;
+        perform_write(space, address, data, drive_time);
+      end
       if (op == 2) decision.status_read = 1'b1;
     end else begin
       ring_refusals++;
@@ -1207,8 +1431,8 @@ module vfb_tb;
     real low;
     real high;
     int value;
-    low = drive_time - 4.0 * RING_PERIOD - period_ns;
-    high = drive_time + 7.0 * RING_PERIOD;
+    low = drive_time - 4.0 * ring_period - period_ns;
+    high = drive_time + 7.0 * ring_period;
     value = flag_expect(flag, low, high);
     if (flag == F_COMMITTED && commit_open) begin
       if (commit_first_possible <= high) value = 2;
@@ -1239,17 +1463,43 @@ module vfb_tb;
   endfunction
 
   function automatic int commit_allows(real drive_time);
+    if (commit_uncertain) return 2;
     if (commit_open) begin
       if (commit_first_possible < drive_time) return 2;
       if (sequencer_state == S_TRAIN && train_wait_time < drive_time) return 2;
       return 0;
     end
-    if (drive_time >= commit_certain_time + 4.0 * RING_PERIOD) return 1;
+    if (drive_time >= commit_certain_time + 4.0 * ring_period) return 1;
     return 2;
   endfunction
 
   function automatic void perform_write(int space, int address, logic [31:0] data, real drive_time);
-    if (space != 0) return;
+    crossing_write_t write;
+    if (space != 0) begin
+      table_write_seen(space, address, data, drive_time);
+      return;
+    end
+    write.address = address;
+    write.data = data;
+    write.drive_time = drive_time;
+    write.certain = 1'b1;
+    // Decided during a core reset that fell after byte 0, so performed once it ends
+    if (core_in_reset) begin
+      replay_q.push_back(write);
+      return;
+    end
+    while (recent_writes.size() > 0 && recent_writes[0].drive_time < drive_time - 10.0 * ring_period)
+      void'(recent_writes.pop_front());
+    recent_writes.push_back(write);
+    apply_config_write(address, data, drive_time);
+  endfunction
+
+  function automatic void apply_config_write(int address, logic [31:0] data, real drive_time);
+    // Taken, so COMMITTED was low and a replayed commit did not happen or was copied
+    if (address <= 9 && commit_uncertain) begin
+      commit_uncertain = 1'b0;
+      flag_push(F_COMMITTED, drive_time, drive_time, 0);
+    end
     // A configuration write is taken only once the committed set has been copied
     if (address <= 9 && commit_open) begin
       commit_new_seen[commit_id] = 1'b1;
@@ -1490,7 +1740,7 @@ module vfb_tb;
   task automatic wait_commit_copied();
     longint limit;
     limit = cycle + 200000;
-    while (commit_open || $realtime < commit_certain_time + 5.0 * RING_PERIOD) begin
+    while (commit_open || $realtime < commit_certain_time + 5.0 * ring_period) begin
       @(posedge clk);
       if (cycle > limit) begin
         fail("committed set never copied");
@@ -1559,7 +1809,7 @@ module vfb_tb;
 
   task automatic ring_reset_pulse(int cycles);
     rst_ring_n = 1'b0;
-    #(cycles * RING_PERIOD);
+    #(cycles * ring_period);
     rst_ring_n = 1'b1;
   endtask
 
@@ -1573,7 +1823,7 @@ module vfb_tb;
         rst_n = 1'b1;
       end
       begin
-        #(4.0 * RING_PERIOD);
+        #(4.0 * ring_period);
         rst_ring_n = 1'b1;
       end
     join
@@ -1593,6 +1843,45 @@ module vfb_tb;
     ring_write_set(set);
     ring_commit();
     wait_ring_quiet();
+  endtask
+
+  // Between two tests of one run: traffic drained, settings and counts back to their
+  // defaults. The next test's own resets bring the block back to its start.
+  task automatic next_test();
+    wait_video_drained();
+    wait_ring_quiet();
+    wait_ring_cycles(10);
+    video_bubble = 0;
+    video_hold = 1'b0;
+    video_random_user = 1'b0;
+    store_bubble = 0;
+    store_hold = 1'b0;
+    store_spurious = 0;
+    store_delay_low = 0;
+    store_delay_high = 0;
+    ring_random_idle = 1'b0;
+    golden_active = 1'b0;
+    golden_next = -1;
+    trains_started = 0;
+    sweeps_completed = 0;
+    beats_discarded = 0;
+    azimuth_errors = 0;
+    framing_errors = 0;
+    prior_errors = 0;
+    restarts_answered = 0;
+    spurious_beats = 0;
+    for (int flag = 0; flag < 5; flag++) begin
+      status_checked_one[flag] = 0;
+      status_checked_zero[flag] = 0;
+    end
+    for (int i = 0; i < 256; i++) sincos_needed[i] = 1'b0;
+    vfb_tb_model::prior_offset = 0;
+    vfb_tb_model::video_offset = 0;
+    vfb_tb_model::flat_first = -1;
+    vfb_tb_model::flat_last = -1;
+    vfb_tb_model::flat_value = 0;
+    table_changes.delete();
+    build_tables();
   endtask
 
   function automatic void finish_run();
@@ -1955,9 +2244,9 @@ module vfb_tb;
       #0.5;
       if (ring_out_start !== 1'b0 || ring_out_data !== 8'd0)
         fail("ring outputs not cleared right after ring reset assertion in scan mode");
-      #(RING_PERIOD);
+      #(ring_period);
       rst_n = 1'b1;
-      #(RING_PERIOD);
+      #(ring_period);
       rst_ring_n = 1'b1;
       wait_ring_cycles(3 + round * 4);
       #3;
@@ -2172,9 +2461,9 @@ module vfb_tb;
       @(posedge clk_ring);
       #0.1;
       // Byte 0 is sampled at the next ring edge and driven on eight edges later
-      drive_time = $realtime - 0.1 + 9.0 * RING_PERIOD;
+      drive_time = $realtime - 0.1 + 9.0 * ring_period;
       ring_status_clear(1);
-      index = int'(9.0 * RING_PERIOD / period_ns) + offset;
+      index = int'(9.0 * ring_period / period_ns) + offset;
       video_q[index].last = 1'b1;
       while (video_q.size() > index + 1) void'(video_q.pop_back());
       wait_video_drained();
@@ -2206,7 +2495,7 @@ module vfb_tb;
     rst_n = 1'b0;
     rst_ring_n = 1'b0;
     for (int k = 0; k < 6; k++) ring_write(0, 8, 32'(k), K_CONFIG);
-    #(4.0 * RING_PERIOD + 3.0);
+    #(4.0 * ring_period + 3.0);
     rst_ring_n = 1'b1;
     wait_cycles(150);
     #3;
@@ -2352,14 +2641,324 @@ module vfb_tb;
     wait_ring_quiet();
   endtask
 
+  // Displacements small enough that the angular shift of most hypotheses stays inside its
+  // clamp, so that a changed reciprocal or sine/cosine entry shows in the records. A gain of at
+  // most one half keeps the prior's share of each record.
+  function automatic config_t probe_set();
+    config_t set;
+    for (int h = 0; h < 8; h++) begin
+      if (h < 5) begin
+        set.east[h] = random_between(-6, 6);
+        set.north[h] = random_between(-6, 6);
+      end else begin
+        set.east[h] = random_between(-64, 64);
+        set.north[h] = random_between(-64, 64);
+      end
+    end
+    set.gain = random_between(16, 128);
+    return set;
+  endfunction
+
+  function automatic int unsigned changed_sincos(int entry);
+    return sincos_entry((entry + random_between(16, 1000)) & 1023);
+  endfunction
+
+  function automatic int unsigned changed_recip(int entry);
+    int unsigned value;
+    value = random32();
+    if (value == recip[entry]) value = ~value;
+    return value;
+  endfunction
+
+  // Byte 0 of the frame that the ring master sends next, pushed just after a clk_ring edge
+  // into a quiet ring, is driven on ten edges later
+  function automatic real next_drive_time();
+    return $realtime - 2.0 + 10.0 * ring_period;
+  endfunction
+
+  // CORE RESET ACROSS A TRANSFER
+  // rst_n at its minimum length, asserted offset clk cycles after the first clk edge at or
+  // after the clk_ring edge that drives byte 0 of the next frame, plus 2 ns
+  task automatic reset_across_next_frame(int offset, output real drive_time);
+    longint sent;
+    real first_edge;
+    sent = last_frame_edge;
+    while (last_frame_edge == sent) @(posedge clk_ring);
+    drive_time = $realtime + 8.0 * ring_period;
+    first_edge = period_ns / 2.0 + period_ns * $ceil((drive_time - period_ns / 2.0) / period_ns);
+    #(first_edge + 2.0 + offset * period_ns - $realtime);
+    core_reset_pulse(8);
+  endtask
+
+  task automatic test_reset_crossing();
+    localparam int FIRST_OFFSET = -12;
+    localparam int LAST_OFFSET = 40;
+    localparam int SINCOS_TRIALS = 6;
+    int first;
+    int base;
+    int outcome[3];
+    int refused;
+    int visible;
+    int unsigned old_recip[int];
+    int sincos_offsets[SINCOS_TRIALS];
+    config_t set;
+    real drive_time;
+    first = random_below(1024);
+    need_azimuths(first, SINCOS_TRIALS + 1);
+    bring_up();
+    ring_random_idle = 1'b1;
+
+    // A commit crossing into the core, reset in each clk cycle from twelve before its byte 0
+    // is driven on to forty after, when its acknowledge is back and the crossing idle.
+    // COMMITTED afterwards shows whether the commit was performed after the reset.
+    outcome = '{0, 0, 0};
+    refused = 0;
+    for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+      int refusals;
+      if (commit_open || commit_uncertain) begin
+        @(posedge clk);
+        #2;
+        core_reset_pulse(8);
+      end
+      wait_ring_quiet();
+      wait_ring_cycles(4);
+      refusals = ring_refusals;
+      ring_commit();
+      reset_across_next_frame(offset, drive_time);
+      wait_ring_quiet();
+      if (ring_refusals != refusals) refused++;
+      wait_ring_cycles(4);
+      ring_status_read();
+      wait_ring_quiet();
+      wait_ring_cycles(8);
+      outcome[status_read_expect[F_COMMITTED]]++;
+      if (verbose)
+        note($sformatf("commit with reset %0d clk cycles after byte 0: COMMITTED %0d, expected %0d",
+                       offset, status_read_value[F_COMMITTED], status_read_expect[F_COMMITTED]));
+    end
+    note($sformatf("commit against a core reset: %0d refused, COMMITTED %0d times required set, %0d times required clear, %0d times either",
+                   refused, outcome[1], outcome[0], outcome[2]));
+    if (refused == 0 || outcome[0] == 0 || outcome[1] == 0)
+      fail("the commit trials did not reach a refusal, a replay and a completed write");
+    @(posedge clk);
+    #2;
+    core_reset_pulse(8);
+
+    // Reciprocal and sine/cosine writes with new values, reset the same way. Every write
+    // must be in its table afterwards, and no other entry changed.
+    base = random_below(512);
+    for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+      int entry;
+      entry = (base + 5 * (offset - FIRST_OFFSET)) & 511;
+      old_recip[entry] = recip[entry];
+      wait_ring_quiet();
+      wait_ring_cycles(4);
+      ring_write(1, entry, changed_recip(entry), K_TABLE);
+      reset_across_next_frame(offset, drive_time);
+    end
+    sincos_offsets = '{-3, 0, 2, 5, 12, 17};
+    for (int k = 0; k < SINCOS_TRIALS; k++) begin
+      int entry;
+      entry = (first + k) & 255;
+      wait_ring_quiet();
+      wait_ring_cycles(4);
+      ring_write(2, entry, changed_sincos(entry), K_TABLE);
+      reset_across_next_frame(sincos_offsets[k], drive_time);
+    end
+    wait_ring_quiet();
+
+    // Records of one train over every changed entry
+    wait_cycles(20);
+    set = probe_set();
+    configure(set);
+    visible = 0;
+    foreach (old_recip[entry]) begin
+      bit shows;
+      shows = 1'b0;
+      for (int k = 0; k < SINCOS_TRIALS; k++) begin
+        int azimuth;
+        azimuth = (first + k) & 1023;
+        for (int range_cell = 2 * entry; range_cell < 2 * entry + 2; range_cell++)
+          if (record_with(azimuth, range_cell, video_value(azimuth, range_cell), set, old_recip[entry], sincos[azimuth & 255]) !==
+              record(azimuth, range_cell, video_value(azimuth, range_cell), set)) shows = 1'b1;
+      end
+      if (shows) visible++;
+    end
+    note($sformatf("%0d of %0d changed reciprocal entries change a record of the check train", visible, old_recip.size()));
+    if (visible < old_recip.size() / 2) fail("too few changed reciprocal entries show in the records");
+    push_junk(1);
+    for (int k = 0; k < SINCOS_TRIALS; k++) push_sweep((first + k) & 1023, 1023, 1024);
+    wait_video_drained();
+    if (sweeps_completed != SINCOS_TRIALS) fail($sformatf("%0d of %0d sweeps completed", sweeps_completed, SINCOS_TRIALS));
+  endtask
+
+  // TABLE WRITES UNDER TRAFFIC
+  // Reciprocal writes aimed at the cells that the video reaches around byte 0, and a
+  // sine/cosine write for each sweep placed before its geometry is computed, while it is
+  // computed, or after the sweep has started
+  localparam int SINCOS_LATE = 0;
+  localparam int SINCOS_EARLY = 1;
+  localparam int SINCOS_MIDDLE = 2;
+
+  task automatic table_writes_during_traffic(int first, int count, int sincos_plan[8]);
+    bit sincos_done[8];
+    for (int j = 0; j < 8; j++) sincos_done[j] = 1'b0;
+    while (!video_done) begin
+      int j;
+      int entry;
+      @(posedge clk_ring);
+      #2;
+      if (!ring_quiet() || sequencer_state != S_SWEEP) continue;
+      j = (sequencer_azimuth - first) & 1023;
+      if (j + 2 < count && !sincos_done[j + 2] && sincos_plan[j + 2] == SINCOS_EARLY &&
+          sequencer_cell >= 100 && sequencer_cell < 800) begin
+        entry = (first + j + 2) & 255;
+        ring_write(2, entry, changed_sincos(entry), K_TABLE);
+        sincos_done[j + 2] = 1'b1;
+      end else if (j + 1 < count && !sincos_done[j + 1] && sincos_plan[j + 1] == SINCOS_MIDDLE &&
+                   sequencer_cell >= 300 && sequencer_cell < 700) begin
+        entry = (first + j + 1) & 255;
+        ring_write(2, entry, changed_sincos(entry), K_TABLE);
+        sincos_done[j + 1] = 1'b1;
+      end else if (j < count && !sincos_done[j] && sincos_plan[j] == SINCOS_LATE &&
+                   sequencer_cell >= 40 && sequencer_cell < 900) begin
+        entry = (first + j) & 255;
+        ring_write(2, entry, changed_sincos(entry), K_TABLE);
+        sincos_done[j] = 1'b1;
+      end else if (chance(75)) begin
+        int range_cell;
+        // Cell that the video reaches when byte 0 is driven on, then moved by up to 24 cells
+        range_cell = sequencer_cell + int'((next_drive_time() - $realtime) / period_ns) + random_between(-24, 24);
+        if (range_cell < 0 || range_cell > 1023) continue;
+        ring_write(1, range_cell >> 1, changed_recip(range_cell >> 1), K_TABLE);
+      end else begin
+        entry = random_below(512);
+        ring_write(1, entry, changed_recip(entry), K_TABLE);
+      end
+      wait_ring_cycles(random_between(0, 6));
+    end
+  endtask
+
+  task automatic test_table_traffic();
+    localparam int COUNT = 7;
+    int first;
+    int sincos_plan[8];
+    first = random_below(1024);
+    need_azimuths(first, COUNT + 1);
+    sincos_plan = '{SINCOS_LATE, SINCOS_MIDDLE, SINCOS_EARLY, SINCOS_LATE, SINCOS_EARLY, SINCOS_MIDDLE, SINCOS_LATE, SINCOS_LATE};
+    bring_up();
+    configure(probe_set());
+    ring_random_idle = 1'b1;
+    push_junk(1);
+    for (int k = 0; k < COUNT; k++) push_sweep((first + k) & 1023, 1023, 1024);
+    video_done = 1'b0;
+    fork
+      table_writes_during_traffic(first, COUNT, sincos_plan);
+      begin
+        wait_video_drained();
+        video_done = 1'b1;
+      end
+    join
+    wait_ring_quiet();
+    if (sweeps_completed != COUNT) fail($sformatf("%0d of %0d sweeps completed", sweeps_completed, COUNT));
+    note($sformatf("reciprocal reads next to a change: %0d before it (%0d differ with the new value), %0d after it (%0d differ with the old value), %0d inside its window",
+                   recip_reads[T_OLD], recip_distinct[T_OLD], recip_reads[T_NEW], recip_distinct[T_NEW], recip_reads[T_EITHER]));
+    note($sformatf("sine/cosine sweeps next to a change: %0d before it, %0d after it, %0d inside its window (%0d and %0d records differ with the other value)",
+                   sincos_reads[T_OLD], sincos_reads[T_NEW], sincos_reads[T_EITHER], sincos_distinct[T_OLD], sincos_distinct[T_NEW]));
+    if (recip_distinct[T_OLD] == 0 || recip_distinct[T_NEW] == 0 || recip_reads[T_EITHER] == 0)
+      fail("no reciprocal read before and after a change that would show the other value, or none inside a window");
+    if (sincos_distinct[T_OLD] == 0 || sincos_distinct[T_NEW] == 0 || sincos_reads[T_EITHER] == 0)
+      fail("no sine/cosine sweep before and after a change that would show the other value, or none inside a window");
+  endtask
+
+  // CROSSING PHASE
+  // With clk_ring slightly off 40 ns, byte 0 of successive writes meets clk at every phase.
+  // Configuration sets, commits near the copy points, changed table entries and STATUS
+  // reads and clears run across the crossing while the video runs back to back.
+  task automatic phase_ring_activity(int first, int count);
+    while (!video_done) begin
+      @(posedge clk_ring);
+      #2;
+      if (!ring_quiet()) continue;
+      // No commit in the last sweep, which has no copy point after it
+      if (!commit_open && sequencer_state == S_SWEEP && sequencer_cell < 400 &&
+          ((sequencer_azimuth - first) & 1023) < count - 1 && chance(50)) begin
+        int lead;
+        ring_write_set(random_set());
+        wait_ring_quiet();
+        // Commit so that its byte 0 is driven on a few clk cycles either side of the copy point
+        lead = random_between(-4, 12);
+        while (!video_done && ((sequencer_azimuth - first) & 1023) < count - 1 && !(sequencer_state == S_SWEEP &&
+               1024 - sequencer_cell - (next_drive_time() - $realtime) / period_ns <= lead)) begin
+          @(posedge clk_ring);
+          #2;
+        end
+        if (!video_done && ((sequencer_azimuth - first) & 1023) < count - 1) ring_commit();
+      end else begin
+        case (random_below(6))
+          0: ring_status_read();
+          1: ring_status_clear(random_between(1, 7));
+          2: begin
+            int entry;
+            entry = (sequencer_azimuth + 2) & 255;
+            ring_write(2, entry, sincos[entry], K_TABLE);
+          end
+          default: begin
+            int entry;
+            entry = random_below(512);
+            ring_write(1, entry, changed_recip(entry), K_TABLE);
+          end
+        endcase
+      end
+      wait_ring_cycles(random_between(0, 4));
+    end
+  endtask
+
+  task automatic test_ring_phase();
+    localparam int COUNT = 8;
+    int first;
+    int sparse;
+    first = random_below(1024);
+    need_azimuths(first, COUNT + 1);
+    bring_up();
+    configure(probe_set());
+    ring_random_idle = 1'b1;
+    for (int k = 0; k < 8; k++) crossing_phases[k] = 0;
+    push_junk(1);
+    for (int k = 0; k < COUNT; k++) push_sweep((first + k) & 1023, 1023, 1024);
+    video_done = 1'b0;
+    fork
+      phase_ring_activity(first, COUNT);
+      begin
+        wait_video_drained();
+        video_done = 1'b1;
+      end
+    join
+    wait_ring_quiet();
+    if (sweeps_completed != COUNT) fail($sformatf("%0d of %0d sweeps completed", sweeps_completed, COUNT));
+    sparse = 0;
+    for (int k = 0; k < 8; k++) if (crossing_phases[k] < 4) sparse++;
+    note($sformatf("writes taken during traffic by phase of byte 0 in eighths of clk: %0d %0d %0d %0d %0d %0d %0d %0d",
+                   crossing_phases[0], crossing_phases[1], crossing_phases[2], crossing_phases[3],
+                   crossing_phases[4], crossing_phases[5], crossing_phases[6], crossing_phases[7]));
+    if (sparse > 0) fail($sformatf("%0d phases of the crossing saw fewer than 4 writes", sparse));
+  endtask
+
   // ======================================================================
   // MAIN
   // ======================================================================
 
+  // Each test of a run gets 3 ms of simulated time
+  real watchdog_deadline;
+
   task automatic watchdog();
-    #(3.0e6);
-    fail("watchdog: the run did not finish within 3 ms of simulated time");
-    finish_run();
+    forever begin
+      #(10000.0);
+      if ($realtime > watchdog_deadline) begin
+        fail("watchdog: a test did not finish within 3 ms of simulated time");
+        finish_run();
+      end
+    end
   endtask
 
   task automatic stall_watch();
@@ -2408,6 +3007,17 @@ module vfb_tb;
     commit_first_possible = NEVER;
     commit_certain_time = 0.0;
     commits_taken = 0;
+    commit_uncertain = 1'b0;
+    recent_writes.delete();
+    replay_q.delete();
+    table_changes.delete();
+    for (int k = 0; k < 4; k++) begin
+      recip_reads[k] = 0;
+      sincos_reads[k] = 0;
+      recip_distinct[k] = 0;
+      sincos_distinct[k] = 0;
+    end
+    for (int k = 0; k < 8; k++) crossing_phases[k] = 0;
     last_copy_time = -1.0;
     last_copy_train = 1'b0;
     sweep_total = 0;
@@ -2524,29 +3134,18 @@ module vfb_tb;
     prior_tlast = 1'b0;
   endfunction
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    verbose = $test$plusargs("verbose");
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.0;
-    random_state = 32'h9e3779b9 ^ (seed * 32'h85ebca6b) ^ 32'(test_name.len() * 7919);
-    for (int k = 0; k < test_name.len(); k++) random_state = random_state * 31 + 32'(test_name[k]);
+  // The random stream of each test depends only on its own name and the seed, so a test
+  // sees the same stimulus whether it runs alone or after another one
+  function automatic void seed_random(string name);
+    random_state = 32'h9e3779b9 ^ (seed * 32'h85ebca6b) ^ 32'(name.len() * 7919);
+    for (int k = 0; k < name.len(); k++) random_state = random_state * 31 + 32'(name[k]);
     if (random_state == 0) random_state = 1;
     void'(random32());
-    initialise();
-    ring_phase_ns = 1.3 + 2.0 * (random_state % 17) / 17.0 + 4.0 * (seed % 5);
-    build_tables();
-    vfb_tb_model::prior_offset = 0;
-    vfb_tb_model::video_offset = 0;
-    note($sformatf("test %s seed %0d, clk %0.3f ns, clk_ring 40 ns with phase %0.3f ns",
-                   test_name, seed, period_ns, ring_phase_ns));
-    fork
-      run_core_clock();
-      run_ring_clock();
-      watchdog();
-      stall_watch();
-    join_none
-    case (test_name)
+  endfunction
+
+  task automatic run_test(string name);
+    watchdog_deadline = $realtime + 3.0e6;
+    case (name)
       "workload": test_workload();
       "golden": test_golden();
       "random": test_random();
@@ -2558,8 +3157,56 @@ module vfb_tb;
       "edges": test_edges();
       "ring": test_ring();
       "prior_error": test_prior_error();
-      default: fail({"unknown test ", test_name});
+      "reset_crossing": test_reset_crossing();
+      "ring_phase": test_ring_phase();
+      "table_traffic": test_table_traffic();
+      default: fail({"unknown test ", name});
     endcase
+  endtask
+
+  initial begin
+    string names[$];
+    int from;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.0;
+    // The phase run drifts clk_ring against clk by 0.3 ns a cycle
+    if (!$value$plusargs("ring_period_ns=%f", ring_period))
+      ring_period = (test_name == "ring_phase") ? RING_NOMINAL + 0.3 : RING_NOMINAL;
+
+    // Several tests in one run, separated by commas
+    from = 0;
+    for (int k = 0; k <= test_name.len(); k++) begin
+      if (k == test_name.len() || test_name[k] == ",") begin
+        names.push_back(test_name.substr(from, k - 1));
+        from = k + 1;
+      end
+    end
+
+    seed_random(names[0]);
+    initialise();
+    ring_phase_ns = 1.3 + 2.0 * (random_state % 17) / 17.0 + 4.0 * (seed % 5);
+    build_tables();
+    vfb_tb_model::prior_offset = 0;
+    vfb_tb_model::video_offset = 0;
+    note($sformatf("test %s seed %0d, clk %0.3f ns, clk_ring %0.3f ns with phase %0.3f ns",
+                   test_name, seed, period_ns, ring_period, ring_phase_ns));
+    fork
+      run_core_clock();
+      run_ring_clock();
+      watchdog();
+      stall_watch();
+    join_none
+    foreach (names[k]) begin
+      if (k > 0) begin
+        next_test();
+        seed_random(names[k]);
+        void'(random32());
+        note({"next test ", names[k]});
+      end
+      run_test(names[k]);
+    end
     finish_run();
   end
 
