@@ -6,9 +6,11 @@ EQUIV_TOOL ?= eqcheck
 # Synthesis: $(SYNTH_RUN) OUT_DIR SDC RTL_FILES..
 SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 
-# Layout, one stage script a run
+# Layout, one stage script a run. The hooks hold the layout tool's own commands that the stage scripts call.
 LAYOUT_THREADS ?= 8
 LAYOUT_RUN = $(LAYOUT_TOOL) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
+LAYOUT_HOOKS ?= tools/layout_hooks.tcl
+export LAYOUT_HOOKS
 
 # Simulation and equivalence
 SIM_RUN = $(SIM_TOOL) sim
