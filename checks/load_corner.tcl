@@ -37,12 +37,27 @@ proc set_max_transition {args} {
   uplevel 1 [list sdc_set_max_transition {*}$args]
 }
 
-# DESIGN, CONSTRAINTS AND PARASITICS
+# DESIGN, PARASITICS AND CONSTRAINTS
+# The nominal parasitics are read with the corner's capacitance scale, as the sign-off reads them. Port budgets
+# count from the mean clock arrival, so the constraints come after the parasitics.
 read_db $::env(CHECK_DB)
+set nominal [open $::env(CHECK_SPEF)]
+set spef_text [read $nominal]
+close $nominal
+set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+if {![regsub {\*C_UNIT 1 PF} $spef_text "*C_UNIT $scale PF" spef_text]} {
+  error "no capacitance unit of 1 PF in $::env(CHECK_SPEF)"
+}
+set scaled_spef $::env(CHECK_OUT)/${mode}_$corner.spef
+set scaled [open $scaled_spef w]
+puts -nonewline $scaled $spef_text
+close $scaled
+unset spef_text
+read_spef $scaled_spef
+file delete $scaled_spef
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(CHECK_SPEF)
 
 proc report_line {file text} {
   puts $file $text

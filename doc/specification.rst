@@ -404,7 +404,7 @@ SRAM inputs
   The slow Liberty asks for up to 0.97 ns of setup and up to 1.38 ns of hold at its largest slews,
   and the fast one for up to 0.64 ns of hold. The inputs come from strip registers over short
   wires, the clock slew at the SRAM clock pins is kept under 0.2 ns at the slow corner, and hold
-  repair keeps a margin of 0.1 ns.
+  repair keeps a margin of 0.1 ns at these inputs until the design is routed.
 
 Ports
   The budgets count from the mean clock arrival at the registers, so every port register must stay
@@ -438,7 +438,9 @@ Long wires
 
 Fanout and clock tree
   The SDC limits fanout to 24 per signal net, and the library's limit of 8 binds the flow, the
-  clock tree included. Each clock has one tree from its pin. The SRAM clock pins and their strip
+  clock tree included. A register with a reset whose loads exceed that limit or spread over more
+  than 500 µm, and whose worst path lies within 0.5 ns of the worst slack after global placement,
+  is copied, and each copy drives one group of its loads. Each clock has one tree from its pin. The SRAM clock pins and their strip
   registers are balanced together, and the lane clock gates sit at the root of their lane's
   branch.
 
@@ -448,7 +450,11 @@ Scan
 In shift mode the flip-flops form eight chains, shifted at 25 MHz from scan_in[k] to scan_out[k].
 Chain 0 holds the clk_ring flip-flops and chains 1 to 7 the clk ones, balanced in length. No chain
 mixes the two clocks, so no lockup latch is needed. The scan flip-flops are swapped in after the
-floorplan and stitched by location after a first global placement. No chain ends on the first
+floorplan and stitched by location after a first global placement. Within chains 1 to 7 the
+flip-flops are taken one clock-gate branch at a time, each in a snake, and the ungated ones last,
+because a link between two branches sees the on-chip variation of both and often needs a hold
+buffer. Register copies made from placed timing join the chain right behind their register, so
+a chain may be longer than the others by the number of copies on it. No chain ends on the first
 stage of a synchronizer. scan_en drives the clock gates' test enable and the scan multiplexers
 through its own buffer tree, and scan_mode bypasses both reset synchronizers. The RTL declares the
 scan ports and ties scan_out low until the chains are stitched. A scan shift simulation through

@@ -9,9 +9,45 @@ define_scene slow -liberty [concat $platform/lib/sg13g2_stdcell_slow_1p08V_125C.
 define_scene fast -liberty [concat $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   [lmap sram $srams { string cat $sram_dir/lib/${sram}_fast_1p32V_m55C.lib }]]
 
+# PARASITICS AS SIGN-OFF EXTRACTS THEM
+# One nominal extraction with the kit's rules and the LEF's cut resistances, read at each corner with its
+# capacitance scale.
+proc read_corner_parasitics {nominal} {
+  set file [open $nominal]
+  set text [read $file]
+  close $file
+  foreach {scene scale} $::corner_cap_scale {
+    set scaled [file rootname $nominal]_$scene.spef
+    set out [open $scaled w]
+    puts -nonewline $out [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+    close $out
+    read_spef -corner $scene $scaled
+  }
+}
+
+proc extract_corner_parasitics {nominal} {
+  use_lef_cut_resistances
+  extract_parasitics -ext_model_file $::kit_rules
+  write_spef $nominal
+  read_corner_parasitics $nominal
+}
+
+# HOLD MARGIN AT THE SRAM INPUTS
+# The SRAM inputs ask for much hold at their slow tables, and routing took their data inputs up to 50 ps closer
+# to a miss than the clock tree stage's estimate, so hold repair keeps more in hand there than elsewhere. A
+# larger hold uncertainty on the SRAM clock pins (over the constraints' 0.05 ns) does that for the repair alone.
+proc sram_hold_pad {extra} {
+  set pins [get_pins -hierarchical */A_CLK]
+  if {$extra > 0} {
+    set_clock_uncertainty -hold [expr {0.05 + $extra}] $pins
+  } else {
+    unset_clock_uncertainty -hold $pins
+  }
+}
+
 # STAGE SUMMARY
 proc router_markers {report} {
-  detailed_route -check_only -output_drc $report
+  hook_router_markers $report
   set file [open $report]
   set count [regexp -all {violation type} [read $file]]
   close $file

@@ -3,19 +3,18 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build/place/vfb.odb
 source [file join [file dirname [info script]] corners.tcl]
 read_sdc $::env(FLOW_SDC)
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]
 set_dont_use $flow_dont_use
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block [ord::get_db_block]
 
 # CLOCK TREE
-# The library allows a fanout of 8, on clock nets too. The slew aim keeps the SRAM clock pins well under the
-# 0.2 ns that their setup and hold tables were read at.
+# The library allows a fanout of 8, on clock nets too. A leaf of the geometry unit's gated clock spread over
+# 380 um and reached 197 ps of slew at the typical corner, against sign-off's 150 ps, so leaves are kept within
+# 60 um.
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-# A leaf of the geometry unit's gated clock spread over 380 um and reached 197 ps of slew at the typical corner,
-# against sign-off's 150 ps, so leaves are kept within 60 um and the sink slew is aimed lower.
-clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 -max_sink_slew 0.15 -max_slew 0.15 -max_skew 0.2
+hook_clock_tree -buf_list $tree_buffers -root_buf sg13g2_buf_16 -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60
 
 # A clock net of a few registers can be left without a tree, which sign-off refuses, so each one gets a buffer.
 proc is_repeater {iterm} {
@@ -43,12 +42,13 @@ report_clock_skew -digits 3
 report_clock_latency -digits 3
 
 # TIMING REPAIR
-# The SRAM inputs ask for much hold at their slow tables, so every end keeps 0.1 ns of hold in hand.
-# Slews over 0.8 ns sit on long nets behind weak buffers, which the sign-off's extraction reads far slower.
-set_max_transition 0.8 [current_design]
-repair_design -slew_margin 20 -cap_margin 20
+# Routes run longer than the placement's estimate, so setup keeps 0.05 ns in hand, hold 0.03 ns and the SRAM
+# inputs 0.1 ns.
+repair_design
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.1
+sram_hold_pad 0.07
+repair_timing -hold -hold_margin 0.03
+sram_hold_pad 0
 detailed_placement
 check_placement -verbose
 

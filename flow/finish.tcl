@@ -2,11 +2,6 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build/eco/vfb.odb
 source [file join [file dirname [info script]] corners.tcl]
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
 file mkdir $build/final
 
 # FILLER CELLS
@@ -20,13 +15,8 @@ check_placement -verbose
 utl::info FLW 60 "router markers in the final layout: [router_markers $build/final/drc.rpt]"
 check_antennas -report_file $build/final/antenna.rpt
 
-# DATABASE, DEF AND NETLIST
+# DATABASE, DEF, NETLIST AND CONSTRAINTS
 save_stage final
 write_verilog -remove_cells $fillers $build/final/vfb.v
+read_sdc $::env(FLOW_SDC)
 write_sdc $build/final/vfb.sdc
-
-# PARASITICS
-extract_parasitics -for_timing
-write_spef $build/final/vfb.spef
-report_stage final
-report_sram_clocks $build/final/sram_clocks.rpt

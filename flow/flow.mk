@@ -13,13 +13,15 @@ IMAGE_TOOL ?= openroad
 VIEWS_BUILD ?= build/views
 export FLOW_BUILD FLOW_THREADS PLATFORM_DIR SRAM_DIR VIEWS_BUILD
 
-.PHONY: synth floorplan scan pdn place report cts route eco final gds views flow-check FORCE
+.PHONY: synth floorplan scan pdn global clone place report cts route eco final gds views flow-check FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_BUILD)/synth/vfb.v
 floorplan: $(FLOW_BUILD)/floorplan/vfb.odb
 scan: $(FLOW_BUILD)/scan/vfb.odb
 pdn: $(FLOW_BUILD)/pdn/vfb.odb
+global: $(FLOW_BUILD)/global/vfb.odb
+clone: $(FLOW_BUILD)/clone/vfb.odb
 place: $(FLOW_BUILD)/place/vfb.odb
 report: $(FLOW_BUILD)/report/done
 cts: $(FLOW_BUILD)/cts/vfb.odb
@@ -45,7 +47,7 @@ define timed_stage
 	@cat $(FLOW_BUILD)/$(1)/runtime.txt
 endef
 
-LAYOUT_COMMON := flow/setup.tcl $(FUNC_SDC)
+LAYOUT_COMMON := flow/setup.tcl flow/rc.tcl $(LAYOUT_HOOKS) $(FUNC_SDC)
 ROUTED_COMMON := $(LAYOUT_COMMON) flow/corners.tcl
 
 # SYNTHESIS
@@ -76,8 +78,23 @@ $(FLOW_BUILD)/pdn/inputs.sha: $(FLOW_BUILD)/scan/vfb.odb FORCE
 $(FLOW_BUILD)/pdn/vfb.odb: $(FLOW_BUILD)/pdn/inputs.sha
 	$(call timed_stage,pdn,FLOW_SDC=$(FUNC_SDC) $(LAYOUT_RUN) flow/pdn.tcl)
 
-# PLACEMENT
-$(FLOW_BUILD)/place/inputs.sha: $(FLOW_BUILD)/pdn/vfb.odb FORCE
+# GLOBAL PLACEMENT
+$(FLOW_BUILD)/global/inputs.sha: $(FLOW_BUILD)/pdn/vfb.odb FORCE
+	$(call content_stamp,$< $(LAYOUT_COMMON) flow/global_place.tcl,$(LAYOUT_RUN))
+
+$(FLOW_BUILD)/global/vfb.odb: $(FLOW_BUILD)/global/inputs.sha
+	$(call timed_stage,global,FLOW_SDC=$(FUNC_SDC) $(LAYOUT_RUN) flow/global_place.tcl)
+
+# REGISTER CLONING
+$(FLOW_BUILD)/clone/inputs.sha: $(FLOW_BUILD)/global/vfb.odb FORCE
+	$(call content_stamp,$< $(LAYOUT_COMMON) flow/clone.tcl,$(LAYOUT_RUN))
+
+$(FLOW_BUILD)/clone/vfb.odb: $(FLOW_BUILD)/clone/inputs.sha
+	$(call timed_stage,clone,FLOW_SDC=$(FUNC_SDC) $(LAYOUT_RUN) flow/clone.tcl)
+	@tail -3 $(FLOW_BUILD)/clone/clone.rpt
+
+# LEGAL PLACEMENT
+$(FLOW_BUILD)/place/inputs.sha: $(FLOW_BUILD)/clone/vfb.odb FORCE
 	$(call content_stamp,$< $(LAYOUT_COMMON) flow/place.tcl,$(LAYOUT_RUN))
 
 $(FLOW_BUILD)/place/vfb.odb: $(FLOW_BUILD)/place/inputs.sha
@@ -108,11 +125,17 @@ $(FLOW_BUILD)/eco/vfb.odb: $(FLOW_BUILD)/eco/inputs.sha
 	@cat $(FLOW_BUILD)/eco/timing.txt
 
 # FINAL DATABASE, NETLIST AND PARASITICS
+# The final parasitics are extracted by OpenROAD from the DEF, as the sign-off's are, and the routed timing is
+# reported on them.
+EXTRACT_TOOL ?= openroad
+EXTRACT_RUN = $(EXTRACT_TOOL) -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
 $(FLOW_BUILD)/final/inputs.sha: $(FLOW_BUILD)/eco/vfb.odb FORCE
-	$(call content_stamp,$< $(ROUTED_COMMON) flow/finish.tcl,$(LAYOUT_RUN))
+	$(call content_stamp,$< $(ROUTED_COMMON) flow/finish.tcl flow/extract.tcl flow/final_report.tcl,$(LAYOUT_RUN) $(EXTRACT_RUN))
 
 $(FLOW_BUILD)/final/vfb.def: $(FLOW_BUILD)/final/inputs.sha
-	$(call timed_stage,final,FLOW_SDC=$(FUNC_SDC) $(LAYOUT_RUN) flow/finish.tcl)
+	$(call timed_stage,final,FLOW_SDC=$(FUNC_SDC) $(LAYOUT_RUN) flow/finish.tcl && $(EXTRACT_RUN) flow/extract.tcl && \
+	  FLOW_SDC=$(FUNC_SDC) $(LAYOUT_RUN) flow/final_report.tcl)
 	@cat $(FLOW_BUILD)/final/timing.txt
 
 # GDS

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set mode $::env(FLOW_MODE)
 read_db $build/place/vfb.odb
 read_sdc $::env(FLOW_SDC)
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]
 estimate_parasitics -placement
 file mkdir $build/report
 

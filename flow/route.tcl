@@ -5,12 +5,9 @@ source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-# Sign-off's slow corner with maximum RC read the slew of long nets up to 1.6 times the flow's figure (2.83 against
-# 1.73 ns on one scan net), and weak buffers on long nets lost up to 0.5 ns of setup against the flow's figure
-# (run vfb-2), so the flow holds every slew to 0.8 ns on global routes.
-set_max_transition 0.8 [current_design]
-source $platform/setRC.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
+source [file join [file dirname [info script]] rc.tcl]
+use_lef_cut_resistances
+hook_extraction_rules $kit_rules
 set_dont_use $flow_dont_use
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 file mkdir $build/route
@@ -25,10 +22,15 @@ estimate_parasitics -global_routing
 report_stage route _global
 
 # REPAIR ON GLOBAL ROUTES
+# Estimates on global routes foretell the nominal extraction, which reads the worst setup 0.13 to 0.2 ns better,
+# and slew and load 12% lower, than sign-off at its slow corner (run record of the closure), so setup keeps
+# 0.15 ns and the limits 12% in hand. Hold keeps 0.03 ns, and 0.1 ns at the SRAM inputs.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.1
+repair_design -slew_margin 12 -cap_margin 12
+repair_timing -setup -setup_margin 0.15
+sram_hold_pad 0.07
+repair_timing -hold -hold_margin 0.03
+sram_hold_pad 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route/congestion_repaired.rpt
 
@@ -44,5 +46,5 @@ utl::info FLW 40 "router markers after detailed route: [router_markers $build/ro
 # ROUTED TIMING
 # Extraction drops the router's patches, so the database is written first.
 save_stage route
-extract_parasitics -for_timing
+extract_corner_parasitics $build/route/vfb.spef
 report_stage route

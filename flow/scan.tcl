@@ -112,8 +112,42 @@ proc safe_end {chain domain} {
   error "no flop of a $domain chain has a reset and is not a synchronizer's first stage"
 }
 
+# The clock gate or port that clocks a flop, through the netlist's buffers.
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
+    if {![llength $drivers]} {
+      return ""
+    }
+    set driver [lindex $drivers 0]
+    if {![string match {sg13g2_buf_*} [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# A link between flops behind different clock gates sees the on-chip variation of their unshared branches and
+# needed a hold buffer in about one case in twelve, a link within one branch almost never. So the core flops
+# are snaked within each gated branch in turn, and the ungated ones last, since a link from a gated flop into an
+# ungated one rarely needs a buffer.
+set branches {}
+foreach inst $core_flops {
+  dict lappend branches [clock_source $inst] $inst
+}
+set ordered $falling_flops
+foreach source [lsort [dict keys $branches]] {
+  if {$source ne ""} {
+    set ordered [concat $ordered [snake [dict get $branches $source]]]
+  }
+}
+if {[dict exists $branches ""]} {
+  set ordered [concat $ordered [snake [dict get $branches ""]]]
+}
+utl::info FLW 11 "core flops in [dict size $branches] clock branches"
+
 set chains [list [safe_end [snake $ring_flops] ring]]
-set ordered [concat $falling_flops [snake $core_flops]]
 set count [llength $ordered]
 for {set k 1} {$k < 8} {incr k} {
   set first [expr {($k - 1) * $count / 7}]
