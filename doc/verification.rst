@@ -193,8 +193,9 @@ Known weaknesses
 Own checks of the final layout
 ------------------------------
 
-``make own-checks`` runs these on ``build/flow/final``; all seven pass on the layout of vfb-3.
-Each was seen to fail on a deliberately bad input.
+``make own-checks`` runs these on ``build/flow/final``; all seven pass on the layout of vfb-3 and
+on that of the closure run. Each was seen to fail on a deliberately bad input. The timing checks
+read the final parasitics with the sign-off's capacitance scale at each corner.
 
 ==================  ==============================================================================
 check               what it measures
@@ -211,8 +212,17 @@ check-topmetal2     the kit's TopMetal2 spacing rule on the GDS; the block draws
 check-latency       the workload run of the bench on the final netlist, latency constant and at most
                     16 cycles
 check-floorplan-    utilization against 62%, the 3:2 outline, pin sides and order, macro
-final               orientation, scan chains and routing layers on the final database
+final               orientation, scan chains and routing layers on the final database; the clk
+                    chains are balanced to one flop once the register copies on each are
+                    counted out (seen to fail when the copies are renamed)
 ==================  ==============================================================================
+
+The equivalence check of the final netlist (``make equiv``) folds each register copy into its
+register before the comparison. The fold first shows that the copy has its register's cell type
+and that every input but the scan input comes from the same net through buffers or inverter pairs,
+and stops otherwise (seen to stop when one copy's D input was moved to another register's output).
+The comparison itself took 38 s with the copies folded; with them left in, it found no relation
+within its 18-minute budget, in both the replace and the settled mode.
 
 ``checks/flow_results.py`` holds the routed flow's own slack and router markers to zero unless
 ``signoff/pending`` lists them, and ``flow/check_floorplan.tcl`` holds the placed design to the
