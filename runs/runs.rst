@@ -3,8 +3,9 @@ Runs
 
 One row per run that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
 and 0.24 ns setup uncertainty, hold at the fast corner; before the clock tree, clocks are ideal.
-Rows marked "flow" are the flow's own figures with its nominal extraction; "sign-off" rows are
-the sign-off command's, on its own extraction at maximum RC.
+Rows marked "flow" are the flow's own figures (with its nominal extraction up to vfb-3, and with
+the sign-off's parasitics from closure-1 on); "sign-off" rows are the sign-off command's, on its
+own extraction at maximum RC.
 
 ============  ========  ===================  ==========  ======  ==========  ==========  ======  ==========================
 run           commit    stage reached        WNS ns      TNS ns  hold ns     overflow    DRC     area
@@ -23,6 +24,17 @@ vfb-2         2265ebb   sign-off (stopped)   −0.221      −0.256  +0.047     
 vfb-3         c550bc0   sign-off             +0.353      0       +0.047      none        0       2.125 mm², 71.8%;
                                                                                                  SIGNOFF PASS
 drc-extra     c550bc0   DRC, extra rules     n/a         n/a     n/a         n/a         0       69 min, clean
+corr0         c550bc0   slack, electrical    +0.353      0       +0.047      none        n/a     baseline of the flow's
+                                                                                                 correlation (flow +0.505)
+corr1         before    slack, electrical    +0.462      0       +0.067      none        n/a     FAIL: one buffer at 305 fF
+              b0f7cda                                                                            of 300 at slow
+corr2         before    slack, electrical    +0.321      0       +0.060      none        n/a     flow +0.321, +0.060
+              b0f7cda
+rec1          b0f7cda   sign-off, --record   +0.575      0       +0.091      none        0       2.031 mm², SIGNOFF PASS;
+                                                                                                 wrote signoff.csv
+corr3         b0f7cda   slack, electrical    +0.575      0       +0.091      none        n/a     flow +0.574, +0.091
+closure-1     fbd1c40   clean clone,         +0.575      0       +0.091      none        0       2.031 mm², 69.8%;
+                        make signoff                                                             SIGNOFF PASS, own 7/7
 ============  ========  ===================  ==========  ======  ==========  ==========  ======  ==========================
 
 A clean clone of commit 8ee10ca ran the CI command ``bash .ci/run`` (``make ci``) in 13 minutes:
@@ -30,5 +42,7 @@ A clean clone of commit 8ee10ca ran the CI command ``bash .ci/run`` (``make ci``
 
 Records: ``place-1.rst`` (trial synthesis and first placement), ``vfb-1.rst`` (routing and the
 first whole sign-off), ``vfb-2.rst`` (setup lost to slow long nets), ``vfb-3.rst`` (the passing
-run, with excerpts of its report). ``signoff.csv`` holds the figures of vfb-3, written by the
-sign-off command's ``--record``.
+run, with excerpts of its report), ``closure-1.rst`` (correlation with the sign-off, register
+copies, cell growth and the clean-checkout sign-off). ``signoff.csv`` holds the figures of rec1,
+written by the sign-off command's ``--record``; corr1 and corr2 ran on layouts of the flow's
+working state before commit b0f7cda, which that commit then changed.

@@ -16,41 +16,44 @@ The specification is in `doc/`: `specification.rst` (the design, floorplan and c
 
 ## Status
 
-**Signed off at commit c550bc0**: the whole sign-off run `vfb-3` ended SIGNOFF PASS (29 checks
-passed; frozen, rebuilt, levels, faults and record not applicable), and all seven own checks passed
-on that layout. The record is `runs/vfb-3.rst`, with the figures in `runs/signoff.csv`. The
-commits after c550bc0 add documents, run records, the hand-off views and CI steps; none changes
-the RTL, the constraints or a layout stage, so the layout that make builds is the one signed off.
+**Signed off at commit fbd1c40**: a clean clone of that commit ran `make signoff` (run
+`closure-1`), which rebuilt every stage, ended SIGNOFF PASS (29 checks passed; lock, frozen,
+rebuilt, levels and faults not applicable, the lock because the clone's folder holds no copy of
+the locked limits) with the die-area goal met, and passed all seven own checks. The record check
+compared the run with `runs/signoff.csv`, written by run `rec1` on the same layout. The record is
+`runs/closure-1.rst`; the earlier passing run `vfb-3` (commit c550bc0) is in `runs/vfb-3.rst`.
+The RTL has not changed since commit 1e42955.
 
 ## Targets and results
 
-All figures are from run `vfb-3` on commit c550bc0: the sign-off command's, or the own checks' where
-the source says so. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the stated
+All figures are from run `closure-1` on commit fbd1c40: the sign-off command's, or the own checks'
+where the source says so. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the stated
 uncertainty, hold also at the fast corner, on parasitics extracted from the routed layout. The
-design has one level, so its timing is flat.
+design has one level, so its timing is flat. The flow's own final timing agrees with the
+sign-off's to 1 ps on the same layout (run `corr3`).
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock | 125 MHz, setup uncertainty 240 ps | setup slack +0.353 ns | slack |
+| core clock | 125 MHz, setup uncertainty 240 ps | setup slack +0.575 ns | slack |
 | ring clock | 25 MHz, asynchronous | met in both modes | slack |
-| hold | uncertainty 50 ps, slow and fast | hold slack +0.047 ns (fast) | slack |
+| hold | uncertainty 50 ps, slow and fast | hold slack +0.091 ns (fast) | slack |
 | port budgets | in 3.2 ns; out 3.6 ns records, 4.0 ns detections and others; 18 ns ring | met | sdc, slack |
-| port registers | within the skew bound of the mean arrival | 0.179 ns of 0.5 ns | clocks |
-| modes | func, and scan shift at 25 MHz | both timed; shift setup slack +2.139 ns | slack |
-| throughput | one cell per cycle | 1000 beats per 1000 cycles | bench workload |
-| latency | constant, at most 16 cycles | 14 in every run; 14 on the final netlist | bench, own check-latency |
+| port registers | within the skew bound of the mean arrival | 0.078 ns of 0.5 ns | clocks |
+| modes | func, and scan shift at 25 MHz | both timed; shift setup slack +2.425 ns | slack |
+| throughput | one cell per cycle | 1000 beats per 1000 cycles | bench workload, goals |
+| latency | constant, at most 16 cycles | 14 in every run; 14 on the final netlist | bench, goals, own check-latency |
 | fanout | at most 24 per signal net | at most 8 | electrical |
-| clock slew | 150 ps at typical; 0.2 ns at the SRAM clock pins | 76.9 ps; 0.057 ns | clocks, own check-clock-slew |
-| outline | about 3:2 | core 2,686.56 x 1,791.72 um (1.50) | placement |
-| utilization | 62% | 62.0% at the floorplan, 71.8% placed | floorplan log, placement |
+| clock slew | 150 ps at typical; 0.2 ns at the SRAM clock pins | 76.7 ps; 0.066 ns | clocks, own check-clock-slew |
+| outline | about 3:2, die at most 4,900,000 um2 | core 2,686.56 x 1,791.72 um (1.50), die 4,888,875 um2 | placement, goals |
+| utilization | 62% | 62.0% at the floorplan, 69.8% placed | floorplan log, placement |
 | pins | north and west edges in the stated order | 83 of 83 items pass | own check-floorplan-final |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | met; no TopMetal2 shape | routing, own check-topmetal2 |
-| IR drop | at most 3% per rail | VDD 0.065%, VSS 0.062% | ir, fed at the assumed TopMetal2 crossings |
-| DRC, LVS | clean, no waiver | clean; the kit's extra rules clean in a DRC run of their own (drc-extra) | drc, lvs |
-| equivalence | final netlist equal to the RTL | proved | equiv, rtl |
-| scan | eight chains | 17,351 flops shift through all chains | own check-scan |
-| size | about 103,000 synthesized cells planned (specification), the sign-off's basis 190,000 | 103,054 synthesized, 128,685 placed (LANES = 8) | size, placement |
-| power | none | 72.1 mW at the workload | power |
+| IR drop | at most 3% per rail | VDD 0.090%, VSS 0.080% | ir, fed at the assumed TopMetal2 crossings |
+| DRC, LVS | clean, no waiver | clean; the kit's extra rules clean on vfb-3's layout (drc-extra) | drc, lvs |
+| equivalence | final netlist equal to the RTL | proved (register copies folded, see `doc/verification.rst`) | equiv, rtl, make equiv |
+| scan | eight chains | 17,359 flops (8 register copies among them) shift through all chains | own check-scan |
+| size | about 103,000 synthesized cells planned (specification), the sign-off's basis 190,000 | 103,054 synthesized, 119,708 placed (LANES = 8) | size, placement |
+| power | none | 63.5 mW at the workload | power |
 
 ## Building
 
@@ -63,7 +66,7 @@ bench. The IHP SG13G2 kit is read from `$PDK_ROOT` and the flow platform from `$
 |---|---|
 | `make` | synthesis to the merged GDS in `build/flow/`, and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) in `build/views/` |
 | `make ci` | the test command: model tests and golden cases, the bench with coverage and mutants, the flow through detailed routing, the early constraint check on the placed design, the routed slack and router markers, the floorplan check on the final database, the placement, macro and grid checks, the equivalence of the final netlist, and the hand-off views with their check |
-| `make signoff` | the whole sign-off and the own checks (about 30 minutes) |
+| `make signoff` | every stage from the committed files, the whole sign-off and the own checks (about 30 minutes) |
 | `make own-checks` | the project's own checks of the final layout |
 
 CI runs `.ci/run`, which installs what the checks need and calls `make ci`.
@@ -71,13 +74,21 @@ CI runs `.ci/run`, which installs what the checks need and calls `make ci`.
 ## Closed and open
 
 Closed: the RTL at full size with LANES = 8; the reference model and golden cases; the bench
-(twelve runs, coverage 99.1% of lines and 98.8% of branches, mutants 27 of 30 and 18 of 20);
-constraints for both modes; the flow from synthesis to GDS with scan, clock tree, routing and ECO;
-the whole sign-off and the own checks.
+(twelve runs, among them a core reset across a ring transfer, a sliding ring phase and table
+writes under traffic; coverage 99.1% of lines and 98.8% of branches, mutants 27 of 30 and 18 of
+20); constraints for both modes; the flow from synthesis to GDS with scan, register copies from
+placed timing, clock tree, routing and ECO, its timing correlated with the sign-off's; the whole
+sign-off from a clean checkout and the own checks.
 
 Open:
 
 - The kit's density rules were not run: the block has no metal fill, which is left to the chip.
+  The kit's extra DRC rules ran on vfb-3's layout only (drc-extra), not on the closure layout.
 - Five mutants survive; `doc/verification.rst` gives the reason for each, and the known weaknesses
-  of the bench.
+  of the bench. Among them: the interface specification's sentence on a write acknowledged before
+  a core reset does not hold for register writes, and the bench's `ring` run fails an assertion
+  of the window bank in the simulator's four-state mode, which was not examined.
 - The IR figure rests on the assumed TopMetal2 pitch of the integration notes.
+- The equivalence checker proves the final netlist only with each register copy folded into its
+  register after a structural check of the copy; with the copies in place it found no answer
+  within its budget.
