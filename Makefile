@@ -12,7 +12,7 @@ include flow/flow.mk
 include tools/equiv.mk
 include tools/checks.mk
 
-.PHONY: all function early flow-results final-check layout-checks signoff ci clean picture feed-points
+.PHONY: all function early flow-results final-check layout-checks signoff release ci clean picture feed-points
 
 all: gds views
 
@@ -39,6 +39,12 @@ layout-checks: $(FLOW_BUILD)/final/vfb.gds
 # The whole sign-off command, then the project's own checks of what it does not measure.
 signoff: $(FLOW_BUILD)/final/vfb.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/vfb -j 8; status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+# RELEASE
+# Every stage and view from the committed files, the sign-off under its release bars, and the own checks.
+release: $(FLOW_BUILD)/final/vfb.gds $(VIEWS_BUILD)/views.rpt
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release -j 8; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # CONTINUOUS INTEGRATION

@@ -93,7 +93,16 @@ Port timing
 
 The port budgets are given in the design specification, Timing budget. They count from the mean
 clock arrival at the block's port registers, which the block's timing views give as its clock
-latency. Every stream input of the block goes to a register next to its pin, and every output
+latency. On the final layout (run closure-1) that arrival is:
+
+=========  ========  ============  ============
+clock      slow      typical       fast
+=========  ========  ============  ============
+clk        1.959 ns  1.258 ns      0.856 ns
+clk_ring   0.949 ns  0.604 ns      0.410 ns
+=========  ========  ============  ============
+
+Every port register of clk lies within 0.078 ns of that mean, and of clk_ring within 0.010 ns. Every stream input of the block goes to a register next to its pin, and every output
 comes from one, so the chip's own registers at the other end should be close to the block's pins.
 The budgets assume that each input is driven by a cell as strong as sg13g2_buf_4 and that each
 output drives no more than 20 fF.
@@ -104,13 +113,28 @@ Power
 The block's VDD and VSS pins are the vertical TopMetal1 straps of its grid, 2.2 µm wide in pairs
 about 79 µm apart. The chip joins them from its own TopMetal2 straps with TopVia2 where they
 cross. We assume TopMetal2 VDD/VSS pairs running east-west over the block at a pitch of 100 µm,
-and the block's drop figure is computed with its feed points at those crossings. A wider pitch
-needs that figure again.
+VDD a quarter and VSS three quarters into each pitch, and the block's drop figure is computed with
+its feed points at those crossings (``signoff/feed_points.py``). The sign-off's static drop on
+the final layout at three pitches:
+
+===========  ===========  ===========  ===========
+pitch        VDD / VSS    VDD drop     VSS drop
+===========  ===========  ===========  ===========
+100 µm       792 / 792    0.090%       0.080%
+200 µm       396 / 396    0.098%       0.081%
+400 µm       220 / 176    0.124%       0.122%
+===========  ===========  ===========  ===========
+
+The block's own grid carries the current along its TopMetal1 straps, so the pitch of the chip's
+lines moves the figure little.
 
 Static IR drop adds up across levels. The block's figure covers only the drop from the TopMetal2
 crossings down to its cells, and the chip's drop down to those straps comes on top of it. The
 limit of 3% per rail is therefore shared between the levels, and the chip must keep the sum at the
-block's cells within it. The block's grid is planned for well under 1%.
+block's cells within it. We give the block a share of 0.5% (6 mV), so the chip keeps 2.5% (30 mV)
+down to the crossings. At 400 µm the block takes 0.12%, a quarter of its share, so every pitch up to
+400 µm keeps it within its share; wider pitches were not run. The figures come from the sign-off's
+drop check (runs closure-1 at 100 µm, ir200 and ir400) with the activity of the workload run.
 
 The block draws nothing on TopMetal2. Where the chip's TopMetal2 lines are wider than 5 µm and run
 side by side for more than 50 µm, they must stand at least 5 µm apart (the kit's TM2.bR), in
@@ -127,11 +151,22 @@ north       from the west: video, then for each hypothesis 0 to 7 its prior byte
 west        from the north: clocks and resets, scan, ring, above the tables
 ==========  ==============================================================================
 
-The full pin order is in the design specification, Pins, and is delivered with the views. Inside
-the block signals use Metal1 to Metal5 and the grid uses TopMetal1, so the chip routes over the
-block on TopMetal2 only. The block's LEF, written from its layout, carries no antenna figures for
-its pins. The chip should therefore place an antenna diode (sg13g2_antennanp) beside each input of
-the block and beside each gate that an output of the block drives.
+The full pin order is in the design specification, Pins, and is delivered with the views as
+``vfb_pins.csv`` (order along each edge, name, edge, layer, position and width), written from the
+final DEF. Inside the block signals use Metal1 to Metal5 and the grid uses TopMetal1, so the chip
+routes over the block on TopMetal2 only.
+
+The block's LEF gives each input pin the gate area behind it (ANTENNAGATEAREA, 0.18 to 1.63 µm²)
+and each output pin the diffusion area of its driver (ANTENNADIFFAREA, 0.71 to 1.41 µm²), with
+the partial metal areas inside the block. The chip's antenna check takes these figures in place of
+a diode beside every pin:
+
+* Every output drives at least 0.16 µm² of diffusion, which lifts the kit's cumulative ratio
+  limit on the net from 200 to 3200 or more, so nets from the block's outputs need no diode
+  for the block's sake.
+* An input's net is held to the cumulative ratio of 200 against its gate area until the chip's
+  driver joins it. Where the chip's wire to an input cannot meet that, the chip joins its driver
+  on a lower layer or places a diode (sg13g2_antennanp) beside the pin.
 
 Scan
 ----
@@ -139,11 +174,37 @@ Scan
 The block has eight scan chains, from scan_in[k] to scan_out[k]. Chain 0 holds the clk_ring
 flip-flops and chains 1 to 7 the clk ones. They shift at 25 MHz with scan_en and scan_mode high,
 and every scan port has 18 ns of the 40 ns period on each side. In functional operation both
-inputs are held low. The chain lengths are given with the views once the chains are stitched.
+inputs are held low. On the final layout chain 0 holds 142 flip-flops and chains 1 to 7 hold
+2,458 to 2,461, eight register copies among them, so a full load takes 2,461 shift cycles. Each
+chain ends on a flip-flop with a reset, so scan_out is known from reset on in the functional mode.
 
 Views
 -----
 
-The block is handed over as GDS, LEF, Liberty views at the slow, typical and fast corners, the
-netlist, SPEF, an SDC for each mode, the pin order and the routed database. None of them has been
-made yet.
+``make views`` builds every view into ``build/views/`` from the final layout, and checks them
+against each other (``views.rpt``: the LEF's pins and antenna figures, the timing models against
+the netlist's ports, the pin order against the design specification's order).
+
+=================  ====================  ==============================================================
+view               files                 notes
+=================  ====================  ==============================================================
+layout             ``vfb.gds``           the final layout with the kit's cells merged
+abstract           ``vfb.lef``           pins, obstructions and antenna figures
+timing models      ``vfb_slow.lib``      one corner a session, from the SDC without the input drivers
+                   ``vfb_typ.lib``
+                   ``vfb_fast.lib``
+netlist            ``vfb.v``             the final netlist without fill cells
+parasitics         ``vfb.spef``          nominal
+                   ``vfb_slow.spef``     capacitance scaled 1.12, 1.0 and 0.88, as the sign-off reads
+                   ``vfb_typ.spef``      each corner
+                   ``vfb_fast.spef``
+constraints        ``vfb.sdc``           func and shift, with the port budgets resolved on the final
+                   ``vfb_shift.sdc``     layout
+pin order          ``vfb_pins.csv``      written from the final DEF
+routed database    ``vfb.def``           DEF for any tool, and the database of the layout tool named in
+                   ``vfb.odb``           ``tools/README.rst``
+=================  ====================  ==============================================================
+
+The timing models rest on OpenROAD's extraction of the final layout with the kit's nominal rules,
+scaled per corner as the sign-off scales them, and on the kit's cell and SRAM Liberty at each
+corner.

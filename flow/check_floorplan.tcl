@@ -175,6 +175,22 @@ foreach name $west {
 check {$edge_ok} "[llength $west] pins on the west edge"
 check {$order_ok} "west pins in order from the north: clocks, resets, scan, ring"
 
+# PIN ORDER FILE
+# The pin order delivered with the views is read back against the same order.
+if {[info exists ::env(PIN_ORDER_FILE)]} {
+  set listing [open $::env(PIN_ORDER_FILE)]
+  set rows [lrange [split [string trim [read $listing]] \n] 1 end]
+  close $listing
+  set listed {north {} west {} south {} east {}}
+  foreach row $rows {
+    lassign [split $row ,] order name edge
+    dict lappend listed $edge $name
+  }
+  check {[dict get $listed north] eq $north && [dict get $listed west] eq $west && \
+    ![llength [dict get $listed south]] && ![llength [dict get $listed east]]} \
+    "pin order file lists [llength $rows] pins in the specification's order"
+}
+
 # SCAN CHAINS
 set ring_flops [lmap cell [all_registers -cells -clock [get_clocks clk_ring]] { get_full_name $cell }]
 # Repair may have put buffers or inverter pairs on the chain nets, so each step looks through them.

@@ -43,6 +43,21 @@ foreach mterm [$master getMTerms] {
     dict set lef_pins [$mterm getName] [string tolower [$mterm getIoType]]
   }
 }
+# Every input pin carries the gate area behind it and every output pin its driver's diffusion area.
+set lef_file [open $views/vfb.lef]
+set lef_text [read $lef_file]
+close $lef_file
+set without_figure {}
+foreach {all pin body} [regexp -all -inline {PIN (\S+)\n(.*?)\n\s*END \1\n} $lef_text] {
+  if {[regexp {USE (POWER|GROUND)} $body]} continue
+  set wanted [expr {[regexp {DIRECTION INPUT} $body] ? "ANTENNAGATEAREA" : "ANTENNADIFFAREA"}]
+  if {![regexp "$wanted (\[0-9.\]+) ;" $body -> area] || $area <= 0} {
+    lappend without_figure $pin
+  }
+}
+check {[llength $without_figure] == 0 && [dict size $lef_pins] > 0} \
+  "antenna figure on every signal pin ([llength $without_figure] without: [lrange $without_figure 0 4])"
+
 foreach supply {VDD VSS} {
   set layers [expr {[dict exists $supply_layers $supply] ? [dict keys [dict get $supply_layers $supply]] : "none"}]
   check {$layers eq "TopMetal1"} "supply pin $supply on TopMetal1 only (found $layers)"

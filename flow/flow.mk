@@ -151,10 +151,11 @@ $(FLOW_BUILD)/final/vfb.gds: $(FLOW_BUILD)/gds/inputs.sha
 	$(call timed_stage,gds,GDS_DEF=$(FLOW_BUILD)/final/vfb.def GDS_OUT=$@ $(GDS_PYTHON) flow/gds.py)
 
 # HAND-OFF VIEWS
-# The abstract, one timing model for each corner, each in a session of its own, and copies of the final netlist,
-# parasitics and constraints. The GDS stays with the final stage.
+# The abstract with antenna figures, one timing model for each corner, each in a session of its own, the pin
+# order, and copies of the final GDS, DEF, database, netlist, parasitics and constraints of both modes.
 VIEWS_CORNERS := slow typ fast
-VIEWS_FINAL := $(addprefix $(FLOW_BUILD)/final/vfb.,odb v spef sdc)
+VIEWS_FINAL := $(addprefix $(FLOW_BUILD)/final/vfb.,odb def gds v spef sdc)
+VIEWS_COPIES := $(addprefix $(VIEWS_BUILD)/vfb.,v spef sdc def odb gds)
 
 define views_step
 	@echo "== views $(1)"
@@ -164,10 +165,20 @@ define views_step
 endef
 
 $(VIEWS_BUILD)/inputs.sha: $(FLOW_BUILD)/final/vfb.def FORCE
-	$(call content_stamp,$< $(VIEWS_FINAL) $(FUNC_SDC) flow/abstract.tcl flow/views.tcl flow/check_views.tcl,$(LAYOUT_RUN))
+	$(call content_stamp,$< $(VIEWS_FINAL) $(FUNC_SDC) $(SHIFT_SDC) flow/abstract.tcl flow/views.tcl \
+	  flow/check_views.tcl flow/shift_sdc.tcl flow/pin_order.py flow/check_floorplan.tcl,$(LAYOUT_RUN))
 
-$(VIEWS_BUILD)/vfb.v $(VIEWS_BUILD)/vfb.spef $(VIEWS_BUILD)/vfb.sdc: $(VIEWS_BUILD)/%: $(VIEWS_BUILD)/inputs.sha
+$(VIEWS_COPIES): $(VIEWS_BUILD)/%: $(VIEWS_BUILD)/inputs.sha
 	cp $(FLOW_BUILD)/final/$* $@
+
+$(VIEWS_BUILD)/vfb_shift.sdc: $(VIEWS_BUILD)/inputs.sha
+	$(call views_step,shift_sdc,SHIFT_SDC=$(SHIFT_SDC) $(LAYOUT_RUN) flow/shift_sdc.tcl)
+
+# The pin order is read back by the floorplan check against the specification's order.
+$(VIEWS_BUILD)/vfb_pins.csv: $(VIEWS_BUILD)/inputs.sha
+	$(call views_step,pins,$(PYTHON) flow/pin_order.py $(FLOW_BUILD)/final/vfb.def $@.new && \
+	  PIN_ORDER_FILE=$@.new FLOW_CHECK_DB=$(FLOW_BUILD)/final/vfb.odb FLOW_SDC=$(FUNC_SDC) $(LAYOUT_RUN) \
+	  flow/check_floorplan.tcl && mv $@.new $@)
 
 # The timing models are written without the input drivers, which would add their delay to every arc.
 $(VIEWS_BUILD)/vfb_model.sdc: $(VIEWS_BUILD)/inputs.sha
@@ -179,8 +190,8 @@ $(VIEWS_BUILD)/vfb.lef: $(VIEWS_BUILD)/inputs.sha
 $(VIEWS_BUILD)/vfb_%.lib: $(VIEWS_BUILD)/inputs.sha $(VIEWS_BUILD)/vfb_model.sdc
 	$(call views_step,$*,VIEWS_CORNER=$* $(LAYOUT_RUN) flow/views.tcl)
 
-$(VIEWS_BUILD)/views.rpt: $(VIEWS_BUILD)/vfb.lef $(VIEWS_CORNERS:%=$(VIEWS_BUILD)/vfb_%.lib) \
-  $(VIEWS_BUILD)/vfb.v $(VIEWS_BUILD)/vfb.spef $(VIEWS_BUILD)/vfb.sdc
+$(VIEWS_BUILD)/views.rpt: $(VIEWS_BUILD)/vfb.lef $(VIEWS_CORNERS:%=$(VIEWS_BUILD)/vfb_%.lib) $(VIEWS_COPIES) \
+  $(VIEWS_BUILD)/vfb_shift.sdc $(VIEWS_BUILD)/vfb_pins.csv
 	$(call views_step,check,$(LAYOUT_RUN) flow/check_views.tcl)
 	@cat $@
 
