@@ -35,10 +35,13 @@ rec1          b0f7cda   sign-off, --record   +0.575      0       +0.091      non
 corr3         b0f7cda   slack, electrical    +0.575      0       +0.091      none        n/a     flow +0.574, +0.091
 closure-1     fbd1c40   clean clone,         +0.575      0       +0.091      none        0       2.031 mm², 69.8%;
                         make signoff                                                             SIGNOFF PASS, own 7/7
+ir200         1d12385   drop, 200 um feed    n/a         n/a     n/a         n/a         n/a     VDD 0.098%, VSS 0.081%
+ir400         1d12385   drop, 400 um feed    n/a         n/a     n/a         n/a         n/a     VDD 0.124%, VSS 0.122%
 ============  ========  ===================  ==========  ======  ==========  ==========  ======  ==========================
 
 A clean clone of commit 8ee10ca ran the CI command ``bash .ci/run`` (``make ci``) in 13 minutes:
-``ci: 10 passed, 0 failed`` (run ``ci-1``).
+``ci: 10 passed, 0 failed`` (run ``ci-1``). A clean clone of commit f7a29a2, with an empty HOME,
+ran it in 9 minutes: ``ci: 11 passed, 0 failed`` (run ``ci-2``).
 
 Records: ``place-1.rst`` (trial synthesis and first placement), ``vfb-1.rst`` (routing and the
 first whole sign-off), ``vfb-2.rst`` (setup lost to slow long nets), ``vfb-3.rst`` (the passing
