@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-``vfb`` is one hard macro of the chip, a 3:2 rectangle with a core of about 2.7 mm by 1.8 mm at its
-planned size. Its four streams leave the north edge, and its clocks, scan and ring ports the west
+``vfb`` is one hard macro of the chip, a 3:2 rectangle of 2,705.76 µm by 1,806.84 µm with a core of
+2,686.56 µm by 1,791.72 µm. Its four streams leave the north edge, and its clocks, scan and ring ports the west
 edge. It works with the map store, which sends prior records and takes updated records, with the
 video source, with the plot extractor and with the register ring. These notes give what the chip
 must do for it. The ports and the register ring are defined bit for bit in the interface
@@ -167,6 +167,19 @@ a diode beside every pin:
 * An input's net is held to the cumulative ratio of 200 against its gate area until the chip's
   driver joins it. Where the chip's wire to an input cannot meet that, the chip joins its driver
   on a lower layer or places a diode (sg13g2_antennanp) beside the pin.
+
+Fill and density
+----------------
+
+The block carries filler cells in every free site but no metal fill, and the kit's density rules
+were not run on it. The chip's fill must therefore bring the block's area to the kit's density
+limits on Metal1 to Metal5 and the active and poly layers, as it does for its own logic. The
+block's LEF closes Metal1 to TopMetal1 over its whole outline, so that fill must run on the merged
+layout with the block's GDS in place, where it sees the block's own wires, not on the abstract.
+Fill on TopMetal2 over the block is the chip's own, under the spacing rule above.
+Fill adds capacitance to the block's wires that its timing views do not hold; the block's setup
+slack of 0.575 ns at the slow corner and hold slack of 0.091 ns at the fast corner (run closure-1)
+are the room for it.
 
 Scan
 ----

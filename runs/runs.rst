@@ -37,15 +37,20 @@ closure-1     fbd1c40   clean clone,         +0.575      0       +0.091      non
                         make signoff                                                             SIGNOFF PASS, own 7/7
 ir200         1d12385   drop, 200 um feed    n/a         n/a     n/a         n/a         n/a     VDD 0.098%, VSS 0.081%
 ir400         1d12385   drop, 400 um feed    n/a         n/a     n/a         n/a         n/a     VDD 0.124%, VSS 0.122%
+release-      b0f7cda   sign-off, --release  +0.575      0       +0.091      none        0       SIGNOFF PASS, 30 checks
+probe         layout
+release-1.0   0bbea8c   clean clone,         +0.575      0       +0.091      none        0       SIGNOFF PASS, own 7/7
+                        make release
 ============  ========  ===================  ==========  ======  ==========  ==========  ======  ==========================
 
 A clean clone of commit 8ee10ca ran the CI command ``bash .ci/run`` (``make ci``) in 13 minutes:
 ``ci: 10 passed, 0 failed`` (run ``ci-1``). A clean clone of commit f7a29a2, with an empty HOME,
-ran it in 9 minutes: ``ci: 11 passed, 0 failed`` (run ``ci-2``).
+ran it in 9 minutes: ``ci: 11 passed, 0 failed`` (run ``ci-2``), and one of commit 0bbea8c
+the same in 9 minutes (run ``ci-3``).
 
-Records: ``place-1.rst`` (trial synthesis and first placement), ``vfb-1.rst`` (routing and the
-first whole sign-off), ``vfb-2.rst`` (setup lost to slow long nets), ``vfb-3.rst`` (the passing
-run, with excerpts of its report), ``closure-1.rst`` (correlation with the sign-off, register
-copies, cell growth and the clean-checkout sign-off). ``signoff.csv`` holds the figures of rec1,
-written by the sign-off command's ``--record``; corr1 and corr2 ran on layouts of the flow's
-working state before commit b0f7cda, which that commit then changed.
+Records: ``place-1.rst`` (trial synthesis and first placement), ``vfb-1.rst`` (routing and the first
+whole sign-off), ``vfb-2.rst`` (setup lost to slow long nets), ``vfb-3.rst`` (the passing run, with
+excerpts of its report), ``closure-1.rst`` (correlation with the sign-off, register copies, cell
+growth and the clean-checkout sign-off), ``release-1.0.rst`` (the release run). ``signoff.csv``
+holds the figures of rec1, written by the sign-off command's ``--record``; corr1 and corr2 ran on
+layouts of the flow's working state before commit b0f7cda, which that commit then changed.

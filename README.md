@@ -14,20 +14,11 @@ The specification is in `doc/`: `specification.rst` (the design, floorplan and c
 `interface.rst` (ports, streams, registers, resets), `integration.rst`, `design_review.rst`,
 `microarchitecture.rst` and `verification.rst`.
 
-## Status
-
-**Signed off at commit fbd1c40**: a clean clone of that commit ran `make signoff` (run
-`closure-1`), which rebuilt every stage, ended SIGNOFF PASS (29 checks passed; lock, frozen,
-rebuilt, levels and faults not applicable, the lock because the clone's folder holds no copy of
-the locked limits) with the die-area goal met, and passed all seven own checks. The record check
-compared the run with `runs/signoff.csv`, written by run `rec1` on the same layout. The record is
-`runs/closure-1.rst`; the earlier passing run `vfb-3` (commit c550bc0) is in `runs/vfb-3.rst`.
-The RTL has not changed since commit 1e42955.
-
 ## Targets and results
 
-All figures are from run `closure-1` on commit fbd1c40: the sign-off command's, or the own checks'
-where the source says so. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the stated
+All figures are from run `release-1.0` on commit 0bbea8c (the layout is byte-identical to that of
+run `closure-1` on commit fbd1c40): the sign-off command's, or the own checks' where the source
+says so. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the stated
 uncertainty, hold also at the fast corner, on parasitics extracted from the routed layout. The
 design has one level, so its timing is flat. The flow's own final timing agrees with the
 sign-off's to 1 ps on the same layout (run `corr3`).
@@ -55,30 +46,25 @@ sign-off's to 1 ps on the same layout (run `corr3`).
 | size | about 103,000 synthesized cells planned (specification), the sign-off's basis 190,000 | 103,054 synthesized, 119,708 placed (LANES = 8) | size, placement |
 | power | none | 63.5 mW at the workload | power |
 
-## Building
+## Release 1.0
 
-Required tools: the sign-off command `signoff`, and the synthesis, layout, simulation and
-equivalence tools listed with their versions in `tools/README.rst`, which also says which tool
-runs each step. OpenROAD and KLayout draw the pictures and merge the GDS, and Verilator builds the
-bench. The IHP SG13G2 kit is read from `$PDK_ROOT` and the flow platform from `$FLOW_HOME`.
+**Release 1.0 is commit 0bbea8c.** A clean clone of that commit ran `make release` (run
+`release-1.0`, record `runs/release-1.0.rst`): every stage and view rebuilt from the committed
+files, `signoff run --release` ended SIGNOFF PASS at level vfb (29 checks passed; lock, frozen,
+rebuilt, levels and faults not applicable, the lock because the clone's folder holds no copy of
+the locked limits), and all seven own checks passed. The same release run in the project's
+checkout on the same layout passed the lock check too (run `release-probe`, 30 checks). The
+layout is the one of the clean-checkout sign-off `closure-1` (commit fbd1c40, record
+`runs/closure-1.rst`), which also compared its figures with `runs/signoff.csv`. Commits after
+0bbea8c change only documents and run records.
 
-| command | what it does |
-|---|---|
-| `make` | synthesis to the merged GDS in `build/flow/`, and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) in `build/views/` |
-| `make ci` | the test command: model tests and golden cases, the bench with coverage and mutants, the flow through detailed routing, the early constraint check on the placed design, the routed slack and router markers, the floorplan check on the final database, the placement, macro and grid checks, the equivalence of the final netlist, and the hand-off views with their check |
-| `make signoff` | every stage from the committed files, the whole sign-off and the own checks (about 30 minutes) |
-| `make own-checks` | the project's own checks of the final layout |
-
-CI runs `.ci/run`, which installs what the checks need and calls `make ci`.
-
-## Closed and open
-
-Closed: the RTL at full size with LANES = 8; the reference model and golden cases; the bench
-(twelve runs, among them a core reset across a ring transfer, a sliding ring phase and table
-writes under traffic; coverage 99.1% of lines and 98.8% of branches, mutants 27 of 30 and 18 of
-20); constraints for both modes; the flow from synthesis to GDS with scan, register copies from
-placed timing, clock tree, routing and ECO, its timing correlated with the sign-off's; the whole
-sign-off from a clean checkout and the own checks.
+Closed: the RTL at full size with LANES = 8 (unchanged since commit 1e42955); the reference model
+and golden cases; the bench (twelve runs, among them a core reset across a ring transfer, a
+sliding ring phase and table writes under traffic; coverage 99.1% of lines and 98.8% of branches,
+mutants 27 of 30 and 18 of 20); constraints for both modes; the flow from synthesis to GDS with
+scan, register copies from placed timing, clock tree, routing and ECO, its timing correlated with
+the sign-off's to 1 ps; the whole sign-off from a clean checkout under the release bars and the
+own checks; the hand-off views and the integration notes.
 
 Open:
 
@@ -88,7 +74,38 @@ Open:
   of the bench. Among them: the interface specification's sentence on a write acknowledged before
   a core reset does not hold for register writes, and the bench's `ring` run fails an assertion
   of the window bank in the simulator's four-state mode, which was not examined.
-- The IR figure rests on the assumed TopMetal2 pitch of the integration notes.
+- The drop figure assumes the chip's TopMetal2 feed; the integration notes give it for pitches of
+  100 to 400 um (0.124% at most), and wider pitches were not run.
 - The equivalence checker proves the final netlist only with each register copy folded into its
   register after a structural check of the copy; with the copies in place it found no answer
   within its budget.
+
+Each view is built by `make views` into `build/views/` and checked there (`views.rpt`):
+
+| view | file | built by |
+|---|---|---|
+| layout | `vfb.gds` | `make gds`, copied by `make views` |
+| abstract with antenna figures | `vfb.lef` | `flow/abstract.tcl` |
+| timing models, slow, typical, fast | `vfb_slow.lib`, `vfb_typ.lib`, `vfb_fast.lib` | `flow/views.tcl`, one corner a session |
+| netlist | `vfb.v` | the final stage, copied |
+| parasitics, nominal and per corner | `vfb.spef`, `vfb_slow.spef`, `vfb_typ.spef`, `vfb_fast.spef` | `flow/extract.tcl`, scaled by `flow/views.tcl` |
+| constraints, func and shift | `vfb.sdc`, `vfb_shift.sdc` | the final stage and `flow/shift_sdc.tcl` |
+| pin order | `vfb_pins.csv` | `flow/pin_order.py`, read back by `flow/check_floorplan.tcl` |
+| routed database | `vfb.def`, `vfb.odb` | the final stage, copied |
+
+## Building
+
+Required tools: the sign-off command `signoff`, and the synthesis, layout, simulation and
+equivalence tools listed with their versions in `tools/README.rst`, which also says which tool
+runs each step. OpenROAD and KLayout draw the pictures and merge the GDS, and Verilator builds the
+bench. The IHP SG13G2 kit is read from `$PDK_ROOT` and the flow platform from `$FLOW_HOME`.
+
+| command | what it does |
+|---|---|
+| `make` | synthesis to the merged GDS in `build/flow/`, and the hand-off views in `build/views/` |
+| `make ci` | the test command: model tests and golden cases, the bench with coverage and mutants, the flow through detailed routing, the early constraint check on the placed design, the routed slack and router markers, the floorplan check on the final database, the placement, macro and grid checks, the equivalence of the final netlist, and the hand-off views with their check |
+| `make signoff` | every stage from the committed files, the whole sign-off and the own checks (about 30 minutes) |
+| `make release` | every stage and view from the committed files, the sign-off under its release bars and the own checks |
+| `make own-checks` | the project's own checks of the final layout |
+
+CI runs `.ci/run`, which installs what the checks need and calls `make ci`.
