@@ -12,6 +12,7 @@ CHECKS_GDS ?= $(CHECKS_FINAL)/vfb.gds
 CHECKS_FUNC_SDC ?= $(FUNC_SDC)
 CHECKS_SHIFT_SDC ?= $(SHIFT_SDC)
 CHECKS_CORNERS := slow typ fast
+BENCH_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("tb/bench.json"))["top"])')
 CHECKS_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CHECKS_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CHECKS_STDCELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -19,7 +20,7 @@ CHECKS_SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CHECKS_SRAM_MODELS := $(addprefix $(CHECKS_SRAM_VERILOG)/,RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 
-CHECKS := check-scan check-xprop check-clock-slew check-port-clocks check-topmetal2 check-latency \
+CHECKS := check-scan check-xprop check-bench-four-state check-clock-slew check-port-clocks check-topmetal2 check-latency \
   check-floorplan-final
 
 .PHONY: own-checks $(CHECKS)
@@ -90,6 +91,40 @@ check-xprop:
 	done; \
 	summary="$${summary%; }"; \
 	$(call check_result,check-xprop)
+
+# THE BENCH IN FOUR STATES
+# Every run of the bench, on the RTL and on the final netlist, four at a time. The sign-off runs the bench two-state,
+# where an unknown is never seen.
+BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ":") for a in json.load(open("tb/bench.json"))["plusargs"]))')
+BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("tb/bench.json"))["files"]))')
+
+check-bench-four-state:
+	@start=$$(date +%s); status=0; summary=""; out=$(CHECKS_BUILD)/bench_four_state; mkdir -p $$out; rm -f $$out/*.log; \
+	$(call need_files,$(CHECKS_NETLIST)); \
+	printf '%s\n' $(CHECKS_SRAM_MODELS) checks/clock_gates.v $(CHECKS_RTL) $(BENCH_FILES) > $$out/rtl.f; \
+	printf '%s\n' $(CHECKS_STDCELL_VERILOG)/sg13g2_udp.v $(CHECKS_STDCELL_VERILOG)/sg13g2_stdcell.v \
+	  $(CHECKS_SRAM_MODELS) $(CHECKS_NETLIST) $(BENCH_FILES) > $$out/netlist.f; \
+	index=0; for run in $(BENCH_RUNS); do \
+	  index=$$((index + 1)); \
+	  for view in rtl netlist; do echo "$$view $$index $$run"; done; \
+	done > $$out/runs.txt; \
+	while read -r view index run; do \
+	  echo "$(SIM_RUN) -DFUNCTIONAL -nospecify -f $$out/$$view.f --top $(BENCH_TOP) --timescale 1ns/1ps --seed 1 \
+	    --threads 2 $${run//:/ } > $$out/$$view.$$index.log 2>&1"; \
+	done < $$out/runs.txt | xargs -P 4 -I{} bash -c '{}' || true; \
+	for view in rtl netlist; do \
+	  total=0; passed=0; failing=""; \
+	  while read -r run_view index run; do \
+	    [ $$run_view = $$view ] || continue; total=$$((total + 1)); \
+	    if [ "$$(tail -n 1 $$out/$$view.$$index.log 2>/dev/null)" = "BENCH PASS" ] && \
+	       ! grep -q "ERROR" $$out/$$view.$$index.log; then passed=$$((passed + 1)); \
+	    else status=1; failing="$$failing $${run//:/ }"; fi; \
+	  done < $$out/runs.txt; \
+	  summary="$$summary$$view: $$passed of $$total runs passed$${failing:+ (failed:$$failing)}; "; \
+	done; \
+	[ -n "$(BENCH_RUNS)" ] || { status=1; summary="no runs in tb/bench.json; "; }; \
+	summary="$${summary%; }"; \
+	$(call check_result,check-bench-four-state)
 
 # CLOCK TREE SLEW AND PORT REGISTER CLOCKS
 # One session for each mode and corner, each with one corner's Liberty loaded. Each report ends in figure lines,
