@@ -49,7 +49,8 @@ release: $(FLOW_BUILD)/final/vfb.gds $(VIEWS_BUILD)/views.rpt
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one fails, and the summary line counts them.
-CI_STEPS := check-cases test-model function place early final flow-results final-check layout-checks equiv views
+CI_STEPS := check-cases test-model function place early final flow-results final-check check-bench-four-state layout-checks \
+  equiv views
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -86,7 +86,7 @@ A core reset (rst_n alone):
 
 * clears the sweep sequencer, the prior loader, every window slot's state, the pipeline's valid
   bits, the sticky error flags, and all three configuration sets (pending, next and the one in use)
-  to zero;
+  to zero, whatever was written to them before it;
 * keeps the contents of the reciprocal table, the sine/cosine table and the window banks (the
   tables are undefined at power-up until the ring master has written them); an SRAM
   access that was started at the edge before the reset is completed, because the SRAM control
@@ -95,9 +95,47 @@ A core reset (rst_n alone):
   reset's assertion until the reset ends;
 * makes the ring refuse every write (no acknowledge) from its assertion until the second clk_ring
   edge after rst_n rises (the release of the ring's own copy of the core reset);
-* does not cancel a write that the ring acknowledged before the reset. That write is performed in
-  the core after the reset ends, or it was performed before the reset and is performed once more.
-  Every write is idempotent, so either outcome gives the same state.
+* does not cancel a write that is still in the crossing. Such a write is performed in the core
+  after the reset ends (see Writes at a core reset).
+
+After a core reset the ring master writes DISP_0 to DISP_7, GAIN and COMMIT again once STATUS
+reads CORE_RESET low. A register write acknowledged shortly before the reset may stand after it,
+but the master cannot tell from the ring whether it does.
+
+Writes at a core reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+Let E be the clk_ring edge at which a write's byte 0 is driven onto ring_out_data with the ring's
+answer. The core performs a register write and acknowledges it at the third clk edge after E. A
+table write is acknowledged when its table port takes it, one clk cycle later when no sweep read
+holds the port. The ring samples the acknowledge at the clk_ring edge E plus one clk_ring cycle,
+and lowers its request two clk_ring cycles after that. The outcome of a write depends only on
+when rst_n falls against these edges, for a reset of at least the minimum length:
+
+===============================================  =================================================
+core reset                                       outcome
+===============================================  =================================================
+E lies between the fall of rst_n and the second  the write is refused (ack low) and the ring
+clk_ring edge after rst_n rises, that edge       master sends it again
+included
+rst_n falls at or after E, before the clk_ring   the write is performed after the reset ends (it
+E plus one clk_ring cycle                        may also have been performed before the reset).
+                                                 A register write stands after the reset, and a
+                                                 COMMIT sets COMMITTED
+rst_n falls after the clk_ring edge at E plus    the write was performed before the reset and is
+one clk_ring cycle                               not performed again. A register write is cleared
+                                                 by the reset, and a table entry keeps the written
+                                                 value
+===============================================  =================================================
+
+A table entry that was acknowledged therefore always holds the written value after the reset,
+whether the write was performed before it, after it or both times.
+
+At 125 MHz and 25 MHz, with n the number of clk edges from E to the fall of rst_n, a write
+acknowledged before the reset is performed after it for n from 0 to 4 and not for n of 6 or
+more. At n = 5 the clk_ring edge at E + 40 ns falls inside the clk cycle, and the outcome follows
+whether rst_n falls before or after it. When rst_n falls within a flip-flop's setup and hold
+window of one of these clk_ring edges, either outcome is possible.
 
 After a core reset the sequencer discards video up to and including the next beat with
 video_tlast high, and then starts a sweep train (see Video stream). The loader discards prior
@@ -357,6 +395,12 @@ Tables (spaces 1 and 2)
   Space 1 addresses 0 to 511 are the reciprocal table and space 2 addresses 0 to 255 the
   sine/cosine table, with the entry formats of Arithmetic. Other addresses in these spaces do not
   exist. Tables can only be written.
+
+  Both tables must be written in full before the first train. At the first beat of every sweep
+  the geometry reads the sine/cosine entry of the predicted azimuth (the sweep's azimuth plus one),
+  also when the next sweep will not come with that azimuth. An unwritten entry then gives an
+  unknown result that is discarded when the train restarts, but a four-state simulation carries
+  it into registers that no valid beat reads.
 
 Configuration
 -------------

@@ -66,7 +66,7 @@ ring            ring                        acknowledges during each reset and b
                                             read and clear, a clear moved across a new error, refused
                                             addresses, cut-short frames, other nodes
 reset_crossing  reset_crossing              core reset alone at its minimum length, asserted in each clk
-                                            cycle from 12 before to 40 after the clk_ring edge that drives
+                                            cycle from 20 before to 40 after the clk_ring edge that drives
                                             byte 0 of a COMMIT on, then of a write that changes a
                                             reciprocal entry, and at six points of writes that change
                                             sine/cosine entries; COMMITTED after every reset, and one train
@@ -82,22 +82,26 @@ table_traffic   table_traffic               reciprocal entries changed while the
 ==============  ==========================  ===============================================================
 
 Core reset across a transfer
-  A write in the crossing is performed after a core reset only while the ring's request stands.
-  The ring lowers it once its synchronizer has sampled the acknowledge, which the core raises
-  within five clk cycles of byte 0 and which the reset clears. The bench therefore expects, for a
-  reset asserted at its minimum length:
-
-  * before byte 0 is driven on: the write is refused, and the repeat is taken after the reset;
-  * less than one clk_ring cycle after byte 0: the write is performed after the reset ends
-    (COMMITTED set afterwards);
-  * more than one clk_ring cycle and one clk cycle after byte 0: the write was performed before
-    the reset, and the reset clears it like any earlier register write (COMMITTED clear);
-  * in between: either.
+  The bench holds every write to the rule of the interface specification, Writes at a core
+  reset, with the clk_ring edge E at which byte 0 is driven on known from its own clocks. A
+  write is refused when E falls within the ring's copy of the core reset, up to the second
+  clk_ring edge after rst_n rises. A write taken at E and met by the reset before E plus one
+  clk_ring cycle is performed after the reset ends; met later, it was performed before the reset
+  and a register write is cleared by it. After the reset the core performs it again only if it
+  samples the ring's request before the request falls, two clk_ring cycles after the acknowledge
+  was seen, and the bench works that out from the reset's end too. Both outcomes are taken only
+  within 0.25 ns of a deciding edge, and reset_crossing places its resets at least 0.5 ns away
+  from clk_ring edges, so each of its trials has one outcome and the run fails on a trial that
+  has none. A write taken while a write repeated after the reset may still be crossing is
+  accepted with either answer up to six clk_ring cycles after rst_n rises.
 
   A table write holds its new value afterwards in every case, and no other entry changes. With
-  seed 1, 12 commits were refused and repeated, 5 were performed again after the reset, 35 were
-  cleared by it and one fell in the window. All 53 changed reciprocal entries showed in the
-  records of the check train.
+  seed 1 (clk_ring phase 5.4 ns), 18 commits were refused and repeated, 25 were performed after
+  the reset (resets up to 4 clk cycles after the first clk edge following byte 0), 36 were
+  cleared by it and none had two outcomes. All 61 changed reciprocal entries showed in the
+  records of the check train. Runs with seeds 2 to 5, outside the sign-off's set, passed too. Seed
+  2 (phase 9.9 ns, where the clk_ring edge falls late in the clk cycle) moves the boundary one
+  clk cycle earlier, as the specification gives.
 
 Table writes under traffic
   A cell reads its reciprocal at the edge that accepts its beat, where the design specification
@@ -130,11 +134,44 @@ instead of a level held until the request falls            edges, the request ne
                                                            ring_phase at 40 ns failed only its phase count
 a reciprocal write is acknowledged in a cycle in which a   table_traffic (records with the old entry after
 read holds the table port, and is lost                     the window), ring_phase
+COMMITTED kept across a core reset                         reset_crossing (the next DISP and COMMIT writes
+                                                           are refused where the bench expects them taken)
+a table write performed again after a core reset carries   reset_crossing (records of the check train); a
+other data (bits 7:0 and 23:16 inverted)                   change of bits 0 and 16 alone was not seen
+the ring's copy of the core reset released one clk_ring    reset_crossing (a COMMIT driven on at the second
+edge early                                                 clk_ring edge after rst_n rises is
+                                                           acknowledged); the bench before the exact rule
+                                                           and the resets from 20 clk cycles before byte 0
+                                                           passed on this copy
 =========================================================  =================================================
 
-The twelve runs take about 6 s together on an idle machine. They pass in the simulator's
-four-state mode too, except ring, in which the window bank's ``offset_of_cell`` assertion fails
-from 349 µs on.
+The last three rows were planted for the exact rule of Writes at a core reset. The unknown-output
+check of the bench (below) was seen to fail on a copy of the bench that forces rec_tdata bit 3
+unknown for one valid cycle, ring_out_data bit 6 for 100 ns, and video_tready for 10 ns.
+
+The twelve runs take about 6 s together on an idle machine.
+
+Four-state runs
+  The sign-off runs the bench two-state, where an unknown value is never seen. ``make
+  check-bench-four-state`` runs all twelve in the simulator's four-state mode on the RTL and on
+  the final netlist (kit cell models without timing), four at a time, in about 20 s. In this
+  mode the bench also fails on an unknown stream control, ring output or prior_restart_line once a
+  reset has ended, and on an unknown bit of a record or detection while its valid is high.
+
+  Before release 1.0.1 the ring run failed the window bank's ``offset_of_cell`` assertion from
+  349 µs on, on the RTL only. The cause was the bench. Its last sweeps repeat azimuth
+  first + 12, and at the first beat of each the geometry reads the sine/cosine entry of the
+  predicted azimuth first + 13, which the run had not written. The unwritten SRAM word made the
+  geometry result unknown, and the next parameter load put it into ``param_k`` of sweep tag 1 in
+  every bank. Each repeated azimuth was an azimuth error, so the train restarted and no beat of
+  that set was processed. The bank's offset register follows the idle beat tag in every cycle,
+  so it carried the unknown while ``cell_valid`` was low, and the assertion, which compares the
+  offset without that qualifier, failed for 24 cycles until the next load of tag 1 cleared it. A
+  monitor over the whole run saw no unknown on any bank's fetch, queue, port or limit controls,
+  and none at the block's ports. The interface specification already asks for both tables to
+  be written in full before the first train, and now says why. The ring run writes the entry of
+  first + 13 as well. With that line reverted the ring run fails on the RTL again (192 assertion
+  failures, none on the netlist, which holds no assertions).
 
 Coverage and mutants
 --------------------
@@ -177,11 +214,6 @@ Known weaknesses
 * A STATUS clear and a new error in the same clk cycle: the bench checks the trials on either
   side exactly, but accepts either result for the one trial that may fall in the same cycle,
   because the specification bounds both delays only from above.
-* The interface specification says that a write acknowledged before a core reset is performed
-  after it, or was performed before it and is performed once more, but not up to when. The bench
-  takes the boundary from the handshake of the design specification and accepts either outcome
-  for one clk cycle after it. A register write whose acknowledge the ring has sampled is
-  performed once, before the reset, which then clears it, so the sentence does not hold for it.
 * The sine/cosine entry of a sweep may be read anywhere between the copy point that starts its
   geometry and its first beat, so a write that lands in that span, about one sweep, is accepted
   with either value. The read cycle itself is not checked.
@@ -189,12 +221,19 @@ Known weaknesses
   accepts the beat, which a design that let a prefetched entry outlive the write window would
   fail while meeting a reading by SRAM access.
 * reset_crossing runs clk_ring at 40 ns, so each reset offset is tried at one phase of clk.
+* reset_crossing's check train did not show a repeated table write whose data differed in bits 0
+  and 16 alone (see the planted faults), because the records of those cells round the change
+  away.
+* A write taken after a core reset while a write repeated after it may still be crossing is
+  accepted with either answer for six clk_ring cycles.
+* The four-state netlist runs have no assertions, so an unknown inside the netlist is seen only
+  where it reaches a port.
 
 Own checks of the final layout
 ------------------------------
 
-``make own-checks`` runs these on ``build/flow/final``; all seven pass on the layout of vfb-3 and
-on that of the closure run. Each was seen to fail on a deliberately bad input. The timing checks
+``make own-checks`` runs these on ``build/flow/final``. Each was seen to fail on a deliberately bad
+input. The timing checks
 read the final parasitics with the sign-off's capacitance scale at each corner.
 
 ==================  ==============================================================================
@@ -204,6 +243,8 @@ check-scan          a shift through every chain of the final netlist in the shif
                     against its input delayed by the chain's length
 check-xprop         a four-state run of the RTL and of the final netlist in which every control
                     output is known from the edge after each reset ends
+check-bench-four-   the twelve runs of the bench in four-state mode on the RTL and on the final
+state               netlist (seen to fail on the ring run's earlier table load)
 check-clock-slew    slew at every clock-tree pin at each corner and mode, and at the SRAM clock pins
                     against 0.2 ns (review R12)
 check-port-clocks   insertion delay and spread of the port registers' clock arrivals per clock,
@@ -217,12 +258,36 @@ final               orientation, scan chains and routing layers on the final dat
                     counted out (seen to fail when the copies are renamed)
 ==================  ==============================================================================
 
-The equivalence check of the final netlist (``make equiv``) folds each register copy into its
-register before the comparison. The fold first shows that the copy has its register's cell type
-and that every input but the scan input comes from the same net through buffers or inverter pairs,
-and stops otherwise (seen to stop when one copy's D input was moved to another register's output).
-The comparison itself took 38 s with the copies folded; with them left in, it found no relation
-within its 18-minute budget, in both the replace and the settled mode.
+Equivalence
+-----------
+
+Three comparisons join the RTL to the final netlist. All three hold scan_en and scan_mode at 0
+and leave the scan outputs out.
+
+=============================  ================  ===========================================================
+comparison                     by                result
+=============================  ================  ===========================================================
+synthesized netlist against    sign-off, rtl     106 of 106 outputs, 2,582 of 2,582 macro inputs and every
+the RTL                                          register's clock and reset proved; 16,845 of 17,413
+                                                 registers' next states proved. 568 of 54,845 compare points
+                                                 (among them ``g_hyp[0].u_bank.role_reach[10]`` and
+                                                 ``role_written``) rest on 64 random runs of 20,000 cycles
+                                                 without a difference, so this comparison is not a full proof
+final netlist against the      sign-off, equiv   every output, register next state, clock, reset and macro
+synthesized netlist                              input proved: a full proof
+final netlist against the RTL  ``make equiv``    equivalent, with a proof certificate that the checker
+                                                 accepted: a full proof, with each register copy folded into
+                                                 its register first
+=============================  ================  ===========================================================
+
+The sign-off figures are those of release-1.0 (report of its rtl and equiv checks). The fold of
+``make equiv`` first shows that each copy has its register's cell type and that every input but
+the scan input comes from the same net through buffers or inverter pairs, and stops otherwise
+(seen to stop when one copy's D input was moved to another register's output). The comparison
+took 44 s with the copies folded; with them left in, it found no relation within its 18-minute
+budget, in both the replace and the settled mode. The RTL and the final netlist are therefore
+proved equal by ``make equiv`` alone, and through the sign-off's two checks only up to the 568
+compare points that its rtl check takes from simulation.
 
 ``checks/flow_results.py`` holds the routed flow's own slack and router markers to zero unless
 ``signoff/pending`` lists them, and ``flow/check_floorplan.tcl`` holds the placed design to the

@@ -580,33 +580,67 @@ module vfb_tb;
   endfunction
 
   // WRITES IN THE CROSSING AT A CORE RESET
-  // The ring holds its request until its synchronizer has sampled the core's acknowledge, and
-  // a core reset clears that acknowledge. A write whose byte 0 was driven on less than one
-  // clk_ring cycle before the reset therefore stands and is performed after the reset ends.
-  // One driven more than a clk_ring cycle and a clk cycle before it was performed within five
-  // clk cycles, its acknowledge was sampled at the next clk_ring edge, and the reset clears it
-  // like any earlier write. A ring reset may drop the request.
+  // The core performs a register write at the third clk edge after the clk_ring edge E at which
+  // its byte 0 is driven on, and the ring samples the acknowledge at the next clk_ring edge. A
+  // core reset before that edge clears the acknowledge unseen, so the ring holds its request and
+  // the write is performed after the reset ends. After that edge the request falls two clk_ring
+  // edges later, and the write is performed again only if the core samples the request before
+  // then. Within EDGE_TOLERANCE of a deciding edge both outcomes are taken. A ring reset may drop
+  // the request.
+  localparam real EDGE_TOLERANCE = 0.25;
+
   typedef struct {
     int address;
     logic [31:0] data;
     real drive_time;
+    real perform_time;   // clk edge at which the core performs it and raises the acknowledge
+    real reset_time;     // assertion of the core reset that found it in the crossing
     bit certain;
   } crossing_write_t;
 
   crossing_write_t recent_writes[$];
   crossing_write_t replay_q[$];
   bit commit_uncertain;
+  real last_write_time;        // byte 0 of the last taken write of any space
+  bit crossing_after_reset;    // a write may still be crossing when the reset ends
+
+  function automatic real next_clk_edge(real t);
+    return period_ns / 2.0 + period_ns * ($floor((t - period_ns / 2.0) / period_ns) + 1.0);
+  endfunction
+
+  function automatic real next_ring_edge(real t);
+    real first;
+    first = ring_phase_ns + ring_period / 2.0;
+    return first + ring_period * ($floor((t - first) / ring_period) + 1.0);
+  endfunction
+
+  function automatic bit near_ring_edge(real t);
+    return next_ring_edge(t - EDGE_TOLERANCE) <= t + EDGE_TOLERANCE;
+  endfunction
+
+  // 0 not performed after the reset, 1 performed after it, 2 either
+  function automatic int replay_rule(crossing_write_t write);
+    real ack_edge;
+    real request_fall;
+    real sample;
+    ack_edge = next_ring_edge(write.perform_time);
+    if (near_ring_edge(write.perform_time)) return 2;
+    if (write.reset_time < ack_edge - EDGE_TOLERANCE) return 1;
+    if (write.reset_time <= ack_edge + EDGE_TOLERANCE) return 2;
+    request_fall = ack_edge + 2.0 * ring_period;
+    sample = core_end_time + period_ns;
+    if (sample < request_fall - EDGE_TOLERANCE) return 1;
+    if (sample <= request_fall + EDGE_TOLERANCE) return 2;
+    return 0;
+  endfunction
 
   function automatic void plan_replays();
+    crossing_after_reset = ($realtime - last_write_time) < 3.0 * ring_period + period_ns;
     foreach (recent_writes[k]) begin
       crossing_write_t write;
-      real age;
       write = recent_writes[k];
-      age = $realtime - write.drive_time;
-      if (age < ring_period) begin
-        replay_q.push_back(write);
-      end else if (age <= ring_period + period_ns) begin
-        write.certain = 1'b0;
+      if ($realtime - write.perform_time < 3.0 * ring_period + period_ns) begin
+        write.reset_time = $realtime;
         replay_q.push_back(write);
       end
     end
@@ -615,8 +649,13 @@ module vfb_tb;
 
   function automatic void apply_replays();
     crossing_write_t write;
+    int rule;
     while (replay_q.size() > 0) begin
       write = replay_q.pop_front();
+      rule = replay_rule(write);
+      if (rule == 0) continue;
+      crossing_after_reset = 1'b1;
+      if (rule == 2) write.certain = 1'b0;
       if (write.address <= 8) begin
         if (write.certain) apply_config_write(write.address, write.data, $realtime);
         else pending_known[write.address] = 1'b0;
@@ -629,6 +668,7 @@ module vfb_tb;
         end
       end
       write.drive_time = $realtime;
+      write.perform_time = $realtime + 3.0 * period_ns;
       recent_writes.push_back(write);
     end
   endfunction
@@ -687,15 +727,19 @@ module vfb_tb;
     plan_replays();
   endfunction
 
-  // Ring acknowledge as far as the core reset decides it: 0 refused, 1 taken, 2 either
+  // Ring acknowledge as far as the core reset decides it: 0 refused, 1 taken, 2 either. The
+  // ring's copy of the core reset falls with rst_n and rises at the second clk_ring edge after
+  // rst_n rises, so a write driven on at that edge is still refused.
   function automatic int core_reset_allows(real drive_time);
-    if (core_fall_time > drive_time) begin
-      return 1;
-    end
-    if (drive_time < core_fall_time + ring_period) return 2;
-    if (core_rise_time == NEVER || drive_time <= core_end_time + ring_period) return 0;
-    if (drive_time >= core_rise_time + 6.0 * ring_period) return 1;
-    return 2;
+    real ring_release;
+    if (drive_time < core_fall_time - EDGE_TOLERANCE) return 1;
+    if (drive_time <= core_fall_time + EDGE_TOLERANCE) return 2;
+    if (core_rise_time == NEVER) return 0;
+    if (near_ring_edge(core_rise_time)) return (drive_time < core_rise_time + 1.5 * ring_period) ? 0 : 2;
+    ring_release = next_ring_edge(next_ring_edge(core_rise_time));
+    if (drive_time < ring_release + ring_period / 2.0) return 0;
+    if (crossing_after_reset && drive_time < core_rise_time + 6.0 * ring_period) return 2;
+    return 1;
   endfunction
 
   // ======================================================================
@@ -779,6 +823,7 @@ module vfb_tb;
       if (ends_now) core_in_reset = 1'b0;
       return;
     end
+    if (core_reset_acted) check_known();
     if (!checks_on || wild_inputs) return;
 
     check_records();
@@ -788,6 +833,27 @@ module vfb_tb;
     check_video_ready();
     if (video_taken) video_accepted();
     track_waiting_beat();
+  endfunction
+
+  // UNKNOWN OUTPUTS
+  // Seen only by a four-state simulator. Once a reset has ended, a control output must be known,
+  // and a data output must be known while its valid is high.
+  function automatic void check_known();
+    if (scan_mode || scan_en) return;
+    if ($isunknown({video_tready, prior_tready, prior_restart, rec_tvalid, det_tvalid}))
+      fail($sformatf("unknown stream control: video_tready %b prior_tready %b prior_restart %b rec_tvalid %b det_tvalid %b",
+                     video_tready, prior_tready, prior_restart, rec_tvalid, det_tvalid));
+    if ((rec_tvalid === 1'b1 && $isunknown({rec_tdata, rec_tlast})) || (det_tvalid === 1'b1 && $isunknown({det_tdata, det_tlast})))
+      fail($sformatf("unknown bit in a valid record or detection: rec %h last %b, det %h last %b",
+                     rec_tdata, rec_tlast, det_tdata, det_tlast));
+    if (prior_restart === 1'b1 && $isunknown(prior_restart_line))
+      fail($sformatf("unknown prior_restart_line %h", prior_restart_line));
+  endfunction
+
+  function automatic void check_ring_known();
+    if (scan_mode || scan_en) return;
+    if ($isunknown({ring_out_start, ring_out_data}))
+      fail($sformatf("unknown ring output: start %b data %h", ring_out_start, ring_out_data));
   endfunction
 
   // RECORDS AND DETECTIONS
@@ -1262,6 +1328,7 @@ module vfb_tb;
         fail("ring outputs not cleared during ring reset");
       if (!rst_ring_n) ring_reset_acted = 1'b1;
     end
+    if (!ring_in_reset && ring_reset_acted) check_ring_known();
 
     // Input history
     previous = ring_history[(ring_cycle - 1) & 255];
@@ -1475,6 +1542,8 @@ module vfb_tb;
 
   function automatic void perform_write(int space, int address, logic [31:0] data, real drive_time);
     crossing_write_t write;
+    last_write_time = drive_time;
+    if (core_in_reset) crossing_after_reset = 1'b1;
     if (space != 0) begin
       table_write_seen(space, address, data, drive_time);
       return;
@@ -1482,6 +1551,8 @@ module vfb_tb;
     write.address = address;
     write.data = data;
     write.drive_time = drive_time;
+    write.perform_time = next_clk_edge(drive_time) + 2.0 * period_ns;
+    write.reset_time = core_fall_time;
     write.certain = 1'b1;
     // Decided during a core reset that fell after byte 0, so performed once it ends
     if (core_in_reset) begin
@@ -2487,7 +2558,9 @@ module vfb_tb;
     config_t set;
     frame_t frame;
     first = random_below(1024);
-    need_azimuths(first, 12);
+    // The last sweeps repeat azimuth first + 12, and at each of them the geometry reads the
+    // entry of the predicted azimuth first + 13.
+    need_azimuths(first, 13);
     ring_random_idle = 1'b1;
 
     // Writes during both resets at power-up and right after them
@@ -2682,16 +2755,20 @@ module vfb_tb;
   task automatic reset_across_next_frame(int offset, output real drive_time);
     longint sent;
     real first_edge;
+    real reset_time;
     sent = last_frame_edge;
     while (last_frame_edge == sent) @(posedge clk_ring);
     drive_time = $realtime + 8.0 * ring_period;
     first_edge = period_ns / 2.0 + period_ns * $ceil((drive_time - period_ns / 2.0) / period_ns);
-    #(first_edge + 2.0 + offset * period_ns - $realtime);
+    // Kept clear of clk_ring edges, at which the outcome is not defined
+    reset_time = first_edge + 2.0 + offset * period_ns;
+    if (near_ring_edge(reset_time)) reset_time += 1.0;
+    #(reset_time - $realtime);
     core_reset_pulse(8);
   endtask
 
   task automatic test_reset_crossing();
-    localparam int FIRST_OFFSET = -12;
+    localparam int FIRST_OFFSET = -20;
     localparam int LAST_OFFSET = 40;
     localparam int SINCOS_TRIALS = 6;
     int first;
@@ -2708,9 +2785,10 @@ module vfb_tb;
     bring_up();
     ring_random_idle = 1'b1;
 
-    // A commit crossing into the core, reset in each clk cycle from twelve before its byte 0
-    // is driven on to forty after, when its acknowledge is back and the crossing idle.
-    // COMMITTED afterwards shows whether the commit was performed after the reset.
+    // A commit crossing into the core, reset in each clk cycle from twenty before its byte 0
+    // is driven on, when the ring's copy of the reset is released around byte 0, to forty
+    // after, when its acknowledge is back and the crossing idle. COMMITTED afterwards shows
+    // whether the commit was performed after the reset.
     outcome = '{0, 0, 0};
     refused = 0;
     for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
@@ -2740,6 +2818,7 @@ module vfb_tb;
                    refused, outcome[1], outcome[0], outcome[2]));
     if (refused == 0 || outcome[0] == 0 || outcome[1] == 0)
       fail("the commit trials did not reach a refusal, a replay and a completed write");
+    if (outcome[2] != 0) fail("a commit trial had no single outcome");
     @(posedge clk);
     #2;
     core_reset_pulse(8);
@@ -3010,6 +3089,8 @@ module vfb_tb;
     commit_uncertain = 1'b0;
     recent_writes.delete();
     replay_q.delete();
+    last_write_time = -NEVER;
+    crossing_after_reset = 1'b0;
     table_changes.delete();
     for (int k = 0; k < 4; k++) begin
       recip_reads[k] = 0;

@@ -103,7 +103,7 @@ bench. The IHP SG13G2 kit is read from `$PDK_ROOT` and the flow platform from `$
 | command | what it does |
 |---|---|
 | `make` | synthesis to the merged GDS in `build/flow/`, and the hand-off views in `build/views/` |
-| `make ci` | the test command: model tests and golden cases, the bench with coverage and mutants, the flow through detailed routing, the early constraint check on the placed design, the routed slack and router markers, the floorplan check on the final database, the placement, macro and grid checks, the equivalence of the final netlist, and the hand-off views with their check |
+| `make ci` | the test command: model tests and golden cases, the bench with coverage and mutants, the flow through detailed routing, the early constraint check on the placed design, the routed slack and router markers, the floorplan check on the final database, the bench in four-state mode on the RTL and the final netlist, the placement, macro and grid checks, the equivalence of the final netlist, and the hand-off views with their check |
 | `make signoff` | every stage from the committed files, the whole sign-off and the own checks (about 30 minutes) |
 | `make release` | every stage and view from the committed files, the sign-off under its release bars and the own checks |
 | `make own-checks` | the project's own checks of the final layout |
