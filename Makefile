@@ -12,7 +12,8 @@ include flow/flow.mk
 include tools/equiv.mk
 include tools/checks.mk
 
-.PHONY: all function early flow-results final-check layout-checks signoff release ci clean picture feed-points
+.PHONY: all function early flow-results final-check layout-checks signoff release ci clean picture feed-points \
+  density-table
 
 all: gds views
 
@@ -46,6 +47,14 @@ signoff: $(FLOW_BUILD)/final/vfb.gds
 release: $(FLOW_BUILD)/final/vfb.gds $(VIEWS_BUILD)/views.rpt
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release -j 8; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+# DENSITY
+# Layer densities of the final GDS over the die and in the density windows of the kit's deck, for the integration
+# notes. The kit's density rules themselves run in signoff/vfb_density.toml.
+density-table: $(FLOW_BUILD)/final/vfb.gds
+	@mkdir -p build/density
+	$(PYTHON) flow/density.py $(FLOW_BUILD)/final/vfb.gds --def $(FLOW_BUILD)/final/vfb.def --threads 4 \
+	  --report build/density/vfb.csv
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one fails, and the summary line counts them.

@@ -60,9 +60,11 @@ rules.
   these registers are refused until the set has been copied at the next copy point (COMMITTED in
   STATUS low again). The sweep that first uses the new set is given in the interface
   specification, Configuration.
-* After a core reset, reload DISP, GAIN and COMMIT. A core reset clears all three configuration
-  sets and the flags, and with zero displacements and gain the records repeat the prior map. The tables keep
-  their contents. CORE_RESET in STATUS shows the ring's copy of the core reset.
+* After a core reset, reload DISP, GAIN and COMMIT once STATUS reads CORE_RESET low. A core reset
+  clears all three configuration sets and the flags, whatever was written before it, and with zero
+  displacements and gain the records repeat the prior map. A register write acknowledged just
+  before the reset may stand after it, so the reload must not be skipped. The tables keep their
+  contents.
 * After a ring reset, send again the last write that was acknowledged before it, because it may
   not have been performed. Frames inside the node during the reset are lost. Every write is
   idempotent, so a repeat does no harm.
@@ -171,15 +173,41 @@ a diode beside every pin:
 Fill and density
 ----------------
 
-The block carries filler cells in every free site but no metal fill, and the kit's density rules
-were not run on it. The chip's fill must therefore bring the block's area to the kit's density
-limits on Metal1 to Metal5 and the active and poly layers, as it does for its own logic. The
-block's LEF closes Metal1 to TopMetal1 over its whole outline, so that fill must run on the merged
-layout with the block's GDS in place, where it sees the block's own wires, not on the abstract.
-Fill on TopMetal2 over the block is the chip's own, under the spacing rule above.
-Fill adds capacitance to the block's wires that its timing views do not hold; the block's setup
-slack of 0.575 ns at the slow corner and hold slack of 0.091 ns at the fast corner (run closure-1)
-are the room for it.
+The block carries filler cells in every free site but no metal or front-end fill. The kit's
+density rules were run on the released GDS (run density-1, the kit's density deck through the
+sign-off command's drc check): they fail where the table below shows a figure under its
+minimum, as expected without fill, and no layer is over a maximum. The figures come from
+``flow/density.py`` on the same GDS, which counts the layers as the deck does (drawn and filler
+shapes, less slits, over the die outline), and agree with every figure that the deck reported.
+Windows are 800 x 800 µm, stepped by 400 µm from the lower-left corner, with a row and a column
+ending on the top and right edges, 24 in all.
+
+==========  ========  ===============  ====================  ===================  ==================
+layer       whole     global limits    lowest window         highest window       window limits
+==========  ========  ===============  ====================  ===================  ==================
+Activ       34.97%    35% to 55%       32.78%                36.78%               25% to 65%
+GatPoly     21.40%    at least 15%     20.16%                22.52%               none
+Metal1      31.02%    35% to 60%       29.36%                33.83%               25% to 75%
+Metal2      18.40%    35% to 60%       9.92%                 32.01%               25% to 75%
+Metal3      22.59%    35% to 60%       15.84%                33.43%               25% to 75%
+Metal4      23.34%    35% to 60%       9.79%                 41.59%               25% to 75%
+Metal5      11.64%    35% to 60%       3.47%                 17.91%               25% to 75%
+TopMetal1   9.15%     25% to 70%       7.93%                 10.50%               none
+TopMetal2   0%        25% to 70%       0%                    0%                   none
+==========  ========  ===============  ====================  ===================  ==================
+
+The deck failed the global minimum of Activ (AFil.g), Metal1 to Metal5 (M1.j to M5.j), TopMetal1
+(TM1.c) and TopMetal2 (TM2.c), and the window minimum of Metal2 in 18 windows, Metal3 in 16,
+Metal4 in 12 and Metal5 in 24. The lowest windows of Metal2 to Metal4 lie in the logic above the
+banks, and those of Metal5 over the banks along the south edge, where Metal5 carries little more
+than the grid. The chip's fill must
+therefore bring the block's area to these minimums on Activ, Metal1 to Metal5 and TopMetal1, as
+it does for its own logic, and TopMetal2 is the chip's own. The block's LEF closes Metal1 to
+TopMetal1 over its whole outline, so that fill must run on the merged layout with the block's
+GDS in place, where it sees the block's own wires, not on the abstract. Fill on TopMetal2 over
+the block is the chip's own, under the spacing rule above. Fill adds capacitance to the block's
+wires that its timing views do not hold; the block's setup slack of 0.575 ns at the slow corner
+and hold slack of 0.091 ns at the fast corner (run closure-1) are the room for it.
 
 Scan
 ----

@@ -41,6 +41,8 @@ release-      b0f7cda   sign-off, --release  +0.575      0       +0.091      non
 probe         layout
 release-1.0   0bbea8c   clean clone,         +0.575      0       +0.091      none        0       SIGNOFF PASS, own 7/7
                         make release
+density-1     0bbea8c   DRC, density rules   n/a         n/a     n/a         n/a         12      minimums fail without fill
+              layout                                                                    rules   as expected; no maximum
 ============  ========  ===================  ==========  ======  ==========  ==========  ======  ==========================
 
 A clean clone of commit 8ee10ca ran the CI command ``bash .ci/run`` (``make ci``) in 13 minutes:
