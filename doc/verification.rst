@@ -280,11 +280,11 @@ final netlist against the RTL  ``make equiv``    equivalent, with a proof certif
                                                  its register first
 =============================  ================  ===========================================================
 
-The sign-off figures are those of release-1.0 (report of its rtl and equiv checks). The fold of
+The sign-off figures are those of release-1.0.1 (report of its rtl and equiv checks), the same as release-1.0's. The fold of
 ``make equiv`` first shows that each copy has its register's cell type and that every input but
 the scan input comes from the same net through buffers or inverter pairs, and stops otherwise
 (seen to stop when one copy's D input was moved to another register's output). The comparison
-took 44 s with the copies folded; with them left in, it found no relation within its 18-minute
+took 36 s with the copies folded (run ci-4, on the layout of release 1.0.1); with them left in, it found no relation within its 18-minute
 budget, in both the replace and the settled mode. The RTL and the final netlist are therefore
 proved equal by ``make equiv`` alone, and through the sign-off's two checks only up to the 568
 compare points that its rtl check takes from simulation.

@@ -41,14 +41,20 @@ release-      b0f7cda   sign-off, --release  +0.575      0       +0.091      non
 probe         layout
 release-1.0   0bbea8c   clean clone,         +0.575      0       +0.091      none        0       SIGNOFF PASS, own 7/7
                         make release
+drc-extra-2   0bbea8c   DRC, extra rules     n/a         n/a     n/a         n/a         0       60 min, 862 rules, clean
+              layout
 density-1     0bbea8c   DRC, density rules   n/a         n/a     n/a         n/a         12      minimums fail without fill
               layout                                                                    rules   as expected; no maximum
+release-      6fd8067   clean clone,         +0.575      0       +0.091      none        0       SIGNOFF PASS, own 8/8
+1.0.1                   make release
 ============  ========  ===================  ==========  ======  ==========  ==========  ======  ==========================
 
 A clean clone of commit 8ee10ca ran the CI command ``bash .ci/run`` (``make ci``) in 13 minutes:
 ``ci: 10 passed, 0 failed`` (run ``ci-1``). A clean clone of commit f7a29a2, with an empty HOME,
 ran it in 9 minutes: ``ci: 11 passed, 0 failed`` (run ``ci-2``), and one of commit 0bbea8c
-the same in 9 minutes (run ``ci-3``).
+the same in 9 minutes (run ``ci-3``). A clean clone of commit 6fd8067, with an empty HOME, gave
+``ci: 12 passed, 0 failed`` in 9 minutes, with the bench in four-state mode as a new step (run
+``ci-4``).
 
 Records: ``place-1.rst`` (trial synthesis and first placement), ``vfb-1.rst`` (routing and the first
 whole sign-off), ``vfb-2.rst`` (setup lost to slow long nets), ``vfb-3.rst`` (the passing run, with

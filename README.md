@@ -16,9 +16,9 @@ The specification is in `doc/`: `specification.rst` (the design, floorplan and c
 
 ## Targets and results
 
-All figures are from run `release-1.0` on commit 0bbea8c (the layout is byte-identical to that of
-run `closure-1` on commit fbd1c40): the sign-off command's, or the own checks' where the source
-says so. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the stated
+All figures are from run `release-1.0.1` on commit 6fd8067 (the layout is byte-identical to those
+of runs `release-1.0` on commit 0bbea8c and `closure-1` on commit fbd1c40): the sign-off command's,
+or the own checks' where the source says so. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the stated
 uncertainty, hold also at the fast corner, on parasitics extracted from the routed layout. The
 design has one level, so its timing is flat. The flow's own final timing agrees with the
 sign-off's to 1 ps on the same layout (run `corr3`).
@@ -40,45 +40,63 @@ sign-off's to 1 ps on the same layout (run `corr3`).
 | pins | north and west edges in the stated order | 83 of 83 items pass | own check-floorplan-final |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | met; no TopMetal2 shape | routing, own check-topmetal2 |
 | IR drop | at most 3% per rail | VDD 0.090%, VSS 0.080% | ir, fed at the assumed TopMetal2 crossings |
-| DRC, LVS | clean, no waiver | clean; the kit's extra rules clean on vfb-3's layout (drc-extra) | drc, lvs |
-| equivalence | final netlist equal to the RTL | proved (register copies folded, see `doc/verification.rst`) | equiv, rtl, make equiv |
+| DRC, LVS | clean, no waiver | clean; the kit's extra rules clean on this layout (run `drc-extra-2`) | drc, lvs |
+| density | the kit's density rules, fill left to the chip | minimums fail without fill, no maximum (run `density-1`, table in the integration notes) | drc with density rules |
+| equivalence | final netlist equal to the RTL | full proof of the final netlist against the RTL with each register copy folded (`make equiv`, run ci-4); full proof of the final against the synthesized netlist (equiv); the synthesized netlist against the RTL proves 106 of 106 outputs and 16,845 of 17,413 register next states, and 568 of 54,845 compare points rest on 64 random runs of 20,000 cycles (rtl), so that comparison is not a full proof | make equiv, equiv, rtl |
 | scan | eight chains | 17,359 flops (8 register copies among them) shift through all chains | own check-scan |
 | size | about 103,000 synthesized cells planned (specification), the sign-off's basis 190,000 | 103,054 synthesized, 119,708 placed (LANES = 8) | size, placement |
 | power | none | 63.5 mW at the workload | power |
 
-## Release 1.0
+## Release 1.0.1
 
-**Release 1.0 is commit 0bbea8c.** A clean clone of that commit ran `make release` (run
-`release-1.0`, record `runs/release-1.0.rst`): every stage and view rebuilt from the committed
+**Release 1.0.1 is commit 6fd8067.** A clean clone of that commit ran `make release` (run
+`release-1.0.1`, record `runs/release-1.0.1.rst`): every stage and view rebuilt from the committed
 files, `signoff run --release` ended SIGNOFF PASS at level vfb (29 checks passed; lock, frozen,
 rebuilt, levels and faults not applicable, the lock because the clone's folder holds no copy of
-the locked limits), and all seven own checks passed. The same release run in the project's
-checkout on the same layout passed the lock check too (run `release-probe`, 30 checks). The
-layout is the one of the clean-checkout sign-off `closure-1` (commit fbd1c40, record
-`runs/closure-1.rst`), which also compared its figures with `runs/signoff.csv`. Commits after
-0bbea8c change only documents and run records.
+the locked limits; it passes in the project's checkout), and all eight own checks passed. Its layout is
+byte-identical to release 1.0's, so `runs/signoff.csv` (written by run rec1 on that layout) still
+holds its figures. The earlier release, **release 1.0, is commit 0bbea8c** (run `release-1.0`,
+record `runs/release-1.0.rst`). Release 1.0.1 changes the bench, the specification and the
+checks, not the RTL or the layout. Commits after 6fd8067 change only run records, the README and
+the verification notes:
+
+- The kit's extra DRC rules ran clean on the released layout (run `drc-extra-2`, record
+  `runs/drc-extra-2.rst`). The kit's density rules ran on it too (run `density-1`): the minimums
+  fail without fill, as expected, no maximum does, and the integration notes give each layer's
+  density over the block and in its worst window for the chip's fill.
+- The bench's ring run failed the window bank's `offset_of_cell` assertion in four-state mode
+  because the run left unwritten the sine/cosine entry that the geometry reads for the predicted
+  azimuth; the unknown reached no control and no port. The run now writes it, and
+  `check-bench-four-state` (an own check, also in CI) runs all twelve runs four-state on the RTL
+  and the final netlist. The bench now also fails on an unknown control or valid data bit.
+- The interface specification now follows the design at a core reset: the reset clears the three
+  configuration sets whatever was written before it, the ring master writes DISP, GAIN and COMMIT
+  again, and a table gives each write's outcome by the edges that decide it. The bench checks
+  every reset offset of reset_crossing with one outcome.
+- The equivalence row says which comparison is a full proof.
 
 Closed: the RTL at full size with LANES = 8 (unchanged since commit 1e42955); the reference model
-and golden cases; the bench (twelve runs, among them a core reset across a ring transfer, a
-sliding ring phase and table writes under traffic; coverage 99.1% of lines and 98.8% of branches,
-mutants 27 of 30 and 18 of 20); constraints for both modes; the flow from synthesis to GDS with
-scan, register copies from placed timing, clock tree, routing and ECO, its timing correlated with
-the sign-off's to 1 ps; the whole sign-off from a clean checkout under the release bars and the
-own checks; the hand-off views and the integration notes.
+and golden cases; the bench (twelve runs, each also passing four-state on the RTL and the final
+netlist; coverage 99.1% of lines and 98.8% of branches, mutants 27 of 30 and 18 of 20); constraints
+for both modes; the flow from synthesis to GDS with scan, register copies from placed timing,
+clock tree, routing and ECO, its timing correlated with the sign-off's to 1 ps; the whole
+sign-off from a clean checkout under the release bars and the own checks; the kit's extra DRC
+rules on the released layout; the hand-off views and the integration notes with the density
+table.
 
 Open:
 
-- The kit's density rules were not run: the block has no metal fill, which is left to the chip.
-  The kit's extra DRC rules ran on vfb-3's layout only (drc-extra), not on the closure layout.
-- Five mutants survive; `doc/verification.rst` gives the reason for each, and the known weaknesses
-  of the bench. Among them: the interface specification's sentence on a write acknowledged before
-  a core reset does not hold for register writes, and the bench's `ring` run fails an assertion
-  of the window bank in the simulator's four-state mode, which was not examined.
+- Density: the block has no fill, so the kit's density minimums fail on it (run `density-1`);
+  the chip's fill must add what the integration notes list.
+- Five mutants survive; `doc/verification.rst` gives the reason for each, and the known
+  weaknesses of the bench, among them a repeated table write whose data differed only in bits 0
+  and 16, which the check train of reset_crossing did not show.
 - The drop figure assumes the chip's TopMetal2 feed; the integration notes give it for pitches of
   100 to 400 um (0.124% at most), and wider pitches were not run.
 - The equivalence checker proves the final netlist only with each register copy folded into its
   register after a structural check of the copy; with the copies in place it found no answer
-  within its budget.
+  within its budget. The sign-off's comparison of the synthesized netlist with the RTL rests on
+  simulation for 568 compare points.
 
 Each view is built by `make views` into `build/views/` and checked there (`views.rpt`):
 
