@@ -13,7 +13,7 @@ include tools/equiv.mk
 include tools/checks.mk
 
 .PHONY: all function early flow-results final-check layout-checks signoff release ci clean picture feed-points \
-  density-table
+  density-table power-breakdown
 
 all: gds views
 
@@ -55,6 +55,18 @@ density-table: $(FLOW_BUILD)/final/vfb.gds
 	@mkdir -p build/density
 	$(PYTHON) flow/density.py $(FLOW_BUILD)/final/vfb.gds --def $(FLOW_BUILD)/final/vfb.def --threads 4 \
 	  --report build/density/vfb.csv
+
+# POWER BREAKDOWN
+# The power check's per-instance table split by cell class, unit and register group, with the clock branches of
+# the database that the check read.
+POWER_RUN ?= $(SIGNOFF_OUT)/power
+power-breakdown:
+	@test -f $(POWER_RUN)/power/instances.tsv || { echo "no power check in $(POWER_RUN)"; exit 1; }
+	@mkdir -p build/power
+	BRANCH_DEF=$(POWER_RUN)/layout/final.def BRANCH_OUT=build/power/branches.tsv $(LAYOUT_RUN) flow/clock_branches.tcl \
+	  > build/power/branches.log
+	$(PYTHON) flow/power_breakdown.py $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/activity/activity.tcl \
+	  build/power/branches.tsv --report build/power/breakdown.txt --csv build/power/breakdown.csv
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one fails, and the summary line counts them.
