@@ -121,6 +121,7 @@ module vfb #(
   vfb_regs u_regs (
     .clk             (clk),
     .rst_core_n      (rst_core_n),
+    .scan_en         (scan_en),
     .xfer_req        (xfer_req),
     .xfer_space      (xfer_space),
     .xfer_addr       (xfer_addr),

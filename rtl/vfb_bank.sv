@@ -42,19 +42,35 @@ module vfb_bank (
   assign param_negated = 16'd0 - {param_d[14], param_d};
   assign offset_new = 12'(($signed({param_d[14], param_d}) - 16'sd65) >>> 6);
 
-  always_ff @(posedge clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      param_valid <= 2'b00;
-      param_id <= '0;
-      param_k <= '0;
-      param_offset <= {2{12'hffe}};
-    end else if (flush) begin
-      param_valid <= 2'b00;
-    end else if (param_load) begin
-      param_valid[param_sweep[0]] <= 1'b1;
-      param_id[param_sweep[0]] <= param_sweep;
-      param_k[param_sweep[0]] <= param_negated[15:6];
-      param_offset[param_sweep[0]] <= offset_new;
+  // Each set has its own clock gate, open for a load of that set or a flush. The flush clears the valid flag
+  // alone, so the rest of the set keeps its hold select.
+  for (genvar t = 0; t < 2; t++) begin : g_param
+    logic param_clk;
+    logic param_enable;
+
+    assign param_enable = flush | (param_load & (param_sweep[0] == 1'(t)));
+
+    vfb_clock_gate u_param_gate (
+      .clk      (clk),
+      .enable   (param_enable),
+      .scan_en  (scan_en),
+      .gated_clk(param_clk)
+    );
+
+    always_ff @(posedge param_clk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        param_valid[t] <= 1'b0;
+        param_id[t] <= '0;
+        param_k[t] <= '0;
+        param_offset[t] <= 12'hffe;
+      end else if (flush) begin
+        param_valid[t] <= 1'b0;
+      end else if (param_load && param_sweep[0] == 1'(t)) begin
+        param_valid[t] <= 1'b1;
+        param_id[t] <= param_sweep;
+        param_k[t] <= param_negated[15:6];
+        param_offset[t] <= offset_new;
+      end
     end
   end
 
@@ -222,12 +238,19 @@ module vfb_bank (
   end
 
   // WRITE GATHER
+  // The gather register loads with every prior byte, which is its gate's enable.
   logic [55:0]            gather;
+  logic                   gather_clk;
 
-  always_ff @(posedge clk) begin
-    if (wr_valid) begin
-      gather <= {wr_byte, gather[55:8]};
-    end
+  vfb_clock_gate u_gather_gate (
+    .clk      (clk),
+    .enable   (wr_valid),
+    .scan_en  (scan_en),
+    .gated_clk(gather_clk)
+  );
+
+  always_ff @(posedge gather_clk) begin
+    gather <= {wr_byte, gather[55:8]};
   end
 
   // MEMORY
@@ -247,10 +270,23 @@ module vfb_bank (
   always_ff @(posedge clk) begin
     if (write_now) begin
       sram_addr <= {wr_line[1:0], wr_word};
-      sram_din <= {wr_byte, gather};
     end else if (read_now) begin
       sram_addr <= grant_address;
     end
+  end
+
+  // The write data loads with each write, which is its gate's enable.
+  logic                   din_clk;
+
+  vfb_clock_gate u_din_gate (
+    .clk      (clk),
+    .enable   (write_now),
+    .scan_en  (scan_en),
+    .gated_clk(din_clk)
+  );
+
+  always_ff @(posedge din_clk) begin
+    sram_din <= {wr_byte, gather};
   end
 
   vfb_sram_512x64 u_sram (
@@ -314,27 +350,51 @@ module vfb_bank (
   assign offset_next = offset + 3'd1;
 
   // QUEUES
-  logic                   queue_clk;
-  logic                   queue_enable;
+  // The capture register has a gate of its own, open when the macro's read data is valid, which is its load.
+  // Each role's entries have a gate open for a pop or a push into the role. The flush masks the push alone, so
+  // the gate opens without it and every entry keeps its hold select, since a push loads one entry of the six.
+  // The samples load for each cell at S3.
+  logic                   capture_clk;
+  logic                   capture_enable;
+  logic [2:0]             role_clk;
+  logic [2:0]             role_enable;
+  logic                   sample_clk;
+  logic                   sample_enable;
   logic [63:0]            capture;
   logic [2:0]             push;
   logic [2:0][DEPTH-1:0][63:0] entry;
 
-  assign queue_enable = cell_valid | fetch_valid[2] | fetch_valid[3];
+  assign capture_enable = fetch_valid[2] & ~fetch_zero[2];
+  assign sample_enable = cell_valid;
 
-  vfb_clock_gate u_queue_gate (
+  vfb_clock_gate u_capture_gate (
     .clk      (clk),
-    .enable   (queue_enable),
+    .enable   (capture_enable),
     .scan_en  (scan_en),
-    .gated_clk(queue_clk)
+    .gated_clk(capture_clk)
   );
 
-  always_ff @(posedge queue_clk) begin
+  vfb_clock_gate u_sample_gate (
+    .clk      (clk),
+    .enable   (sample_enable),
+    .scan_en  (scan_en),
+    .gated_clk(sample_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     capture <= sram_dout;
   end
 
   for (genvar r = 0; r < 3; r++) begin : g_queue
     assign push[r] = fetch_valid[3] & (fetch_role[3] == 2'(r)) & ~flush;
+    assign role_enable[r] = (pop != 2'd0) | (fetch_valid[3] & (fetch_role[3] == 2'(r)));
+
+    vfb_clock_gate u_role_gate (
+      .clk      (clk),
+      .enable   (role_enable[r]),
+      .scan_en  (scan_en),
+      .gated_clk(role_clk[r])
+    );
 
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
       logic [63:0] shifted;
@@ -357,7 +417,7 @@ module vfb_bank (
       assign load_zero = load & fetch_zero[3];
       assign load_capture = load & ~fetch_zero[3];
 
-      always_ff @(posedge queue_clk) begin
+      always_ff @(posedge role_clk[r]) begin
         if (load_zero) begin
           entry[r][i] <= 64'd0;
         end else if (load_capture) begin
@@ -370,7 +430,7 @@ module vfb_bank (
   end
 
   // SAMPLES TO S4
-  always_ff @(posedge queue_clk) begin
+  always_ff @(posedge sample_clk) begin
     for (int r = 0; r < 3; r++) begin
       sample_a[r] <= entry[r][0][8 * offset +: 8];
       if (word_step) begin

@@ -33,11 +33,25 @@ module vfb_lane (
 
   assign negated_fraction = 6'd0 - param_d[5:0];
 
-  always_ff @(posedge lane_clk) begin
-    if (param_load) begin
-      coefficient[param_sweep[0]] <= param_c;
-      range_weight[param_sweep[0]] <= negated_fraction;
-      gain[param_sweep[0]] <= param_gain;
+  // Each set has its own clock gate from the free clock, open for a load of that set, which is the set's only
+  // load, so the set has no hold select.
+  for (genvar t = 0; t < 2; t++) begin : g_param
+    logic param_clk;
+    logic param_enable;
+
+    assign param_enable = param_load & (param_sweep[0] == 1'(t));
+
+    vfb_clock_gate u_param_gate (
+      .clk      (clk),
+      .enable   (param_enable),
+      .scan_en  (scan_en),
+      .gated_clk(param_clk)
+    );
+
+    always_ff @(posedge param_clk) begin
+      coefficient[t] <= param_c;
+      range_weight[t] <= negated_fraction;
+      gain[t] <= param_gain;
     end
   end
 
@@ -55,7 +69,7 @@ module vfb_lane (
     end
   end
 
-  assign lane_enable = beat_valid | (|valid) | param_load;
+  assign lane_enable = beat_valid | (|valid);
 
   vfb_clock_gate u_lane_gate (
     .clk      (clk),

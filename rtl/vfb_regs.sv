@@ -2,6 +2,7 @@
 module vfb_regs (
   input  logic             clk,
   input  logic             rst_core_n,
+  input  logic             scan_en,
   input  logic             xfer_req,
   input  logic [1:0]       xfer_space,
   input  logic [8:0]       xfer_addr,
@@ -81,19 +82,46 @@ module vfb_regs (
   logic [7:0][11:0] pending_north;
   logic [7:0]       pending_gain;
 
-  always_ff @(posedge clk or negedge rst_core_n) begin
+  // Each displacement register and the gain have a clock gate of their own, open for a write to that register,
+  // which is the register's only load, so none has a hold select.
+  for (genvar i = 0; i < 8; i++) begin : g_pending_disp
+    logic disp_clk;
+    logic disp_enable;
+
+    assign disp_enable = disp_write & (xfer_addr[2:0] == 3'(i));
+
+    vfb_clock_gate u_disp_gate (
+      .clk      (clk),
+      .enable   (disp_enable),
+      .scan_en  (scan_en),
+      .gated_clk(disp_clk)
+    );
+
+    always_ff @(posedge disp_clk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        pending_east[i] <= '0;
+        pending_north[i] <= '0;
+      end else begin
+        pending_east[i] <= xfer_data[11:0];
+        pending_north[i] <= xfer_data[27:16];
+      end
+    end
+  end
+
+  logic gain_clk;
+
+  vfb_clock_gate u_gain_gate (
+    .clk      (clk),
+    .enable   (gain_write),
+    .scan_en  (scan_en),
+    .gated_clk(gain_clk)
+  );
+
+  always_ff @(posedge gain_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      pending_east <= '0;
-      pending_north <= '0;
       pending_gain <= '0;
     end else begin
-      if (disp_write) begin
-        pending_east[xfer_addr[2:0]] <= xfer_data[11:0];
-        pending_north[xfer_addr[2:0]] <= xfer_data[27:16];
-      end
-      if (gain_write) begin
-        pending_gain <= xfer_data[7:0];
-      end
+      pending_gain <= xfer_data[7:0];
     end
   end
 
@@ -112,12 +140,22 @@ module vfb_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_core_n) begin
+  // The next set has one gate, open for the copy, which is its only load.
+  logic cfg_clk;
+
+  vfb_clock_gate u_cfg_gate (
+    .clk      (clk),
+    .enable   (copy),
+    .scan_en  (scan_en),
+    .gated_clk(cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       cfg_east <= '0;
       cfg_north <= '0;
       cfg_gain <= '0;
-    end else if (copy) begin
+    end else begin
       cfg_east <= pending_east;
       cfg_north <= pending_north;
       cfg_gain <= pending_gain;
@@ -149,12 +187,20 @@ module vfb_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (table_write) begin
-      tbl_wr_space <= xfer_space[1];
-      tbl_wr_addr <= xfer_addr;
-      tbl_wr_data <= xfer_data;
-    end
+  // The held table write has a gate open for a table write, its only load.
+  logic table_clk;
+
+  vfb_clock_gate u_table_gate (
+    .clk      (clk),
+    .enable   (table_write),
+    .scan_en  (scan_en),
+    .gated_clk(table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    tbl_wr_space <= xfer_space[1];
+    tbl_wr_addr <= xfer_addr;
+    tbl_wr_data <= xfer_data;
   end
 
   // PROTOCOL ASSERTIONS
