@@ -58,3 +58,8 @@ what = "constant_output"
 names = ["det_tdata[11]", "det_tdata[12]", "det_tdata[13]", "det_tdata[14]", "det_tdata[15]"]
 reason = "reserved bits of the detection, held at zero by the interface specification"
 
+# GOALS
+# Power at the workload, from the power recovery plan: 18% below release 1.0's 63.5 mW.
+[[goal]]
+figure = "power_mw"
+max = 52
