@@ -13,7 +13,8 @@ IMAGE_TOOL ?= openroad
 VIEWS_BUILD ?= build/views
 export FLOW_BUILD FLOW_THREADS PLATFORM_DIR SRAM_DIR VIEWS_BUILD
 
-.PHONY: synth floorplan scan pdn global clone place report cts route eco final gds views flow-check FORCE
+.PHONY: synth floorplan scan pdn global clone place report cts route eco final gds views flow-check branches-cts \
+  branches-final FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_BUILD)/synth/vfb.v
@@ -24,6 +25,8 @@ global: $(FLOW_BUILD)/global/vfb.odb
 clone: $(FLOW_BUILD)/clone/vfb.odb
 place: $(FLOW_BUILD)/place/vfb.odb
 report: $(FLOW_BUILD)/report/done
+branches-cts: $(FLOW_BUILD)/cts/branches.rpt
+branches-final: $(FLOW_BUILD)/final/branches.rpt
 cts: $(FLOW_BUILD)/cts/vfb.odb
 route: $(FLOW_BUILD)/route/vfb.odb
 eco: $(FLOW_BUILD)/eco/vfb.odb
@@ -209,6 +212,26 @@ $(FLOW_BUILD)/report/done: $(FLOW_BUILD)/report/inputs.sha
 	  IMAGE_WIDTH=800 $(IMAGE_TOOL) -no_init -no_splash -exit flow/image.tcl)
 	@cat $(FLOW_BUILD)/report/timing_func.txt $(FLOW_BUILD)/report/timing_shift.txt
 	@touch $@
+
+# CLOCK BRANCHES
+# One row for each clock port and gate, after the tree on its estimate and after routing on the final parasitics.
+# Not part of the flow: make branches-cts or branches-final.
+define branch_report
+	@echo "== branches $(1)"
+	@{ BRANCH_DB=$(FLOW_BUILD)/$(1)/vfb.odb BRANCH_OUT=$(@D)/clock_branches.tsv $(LAYOUT_RUN) flow/clock_branches.tcl && \
+	  BRANCH_DB=$(FLOW_BUILD)/$(1)/vfb.odb BRANCH_TABLE=$(@D)/clock_branches.tsv BRANCH_OUT=$@ $(2) FLOW_SDC=$(FUNC_SDC) \
+	  $(LAYOUT_RUN) flow/branch_report.tcl ; } > $(@D)/branches.log 2>&1 || { tail -20 $(@D)/branches.log; exit 1; }
+	@cat $@
+endef
+
+BRANCH_SCRIPTS := $(ROUTED_COMMON) flow/clock_branches.tcl flow/branch_report.tcl
+
+$(FLOW_BUILD)/cts/branches.rpt: $(FLOW_BUILD)/cts/vfb.odb $(BRANCH_SCRIPTS)
+	$(call branch_report,cts)
+
+# The final database is written with the DEF, and its parasitics at each corner with it.
+$(FLOW_BUILD)/final/branches.rpt: $(FLOW_BUILD)/final/vfb.def $(BRANCH_SCRIPTS)
+	$(call branch_report,final,BRANCH_SPEF=$(FLOW_BUILD)/final/vfb.spef)
 
 # The floorplan check alone, on any database: make flow-check FLOW_CHECK_DB=..
 flow-check:
