@@ -4,7 +4,8 @@
 Inputs are the power check's instance table (instance, cell, internal, switching, leakage, total in watts), the
 activity that it was computed with (a Tcl file of rate and duty per pin) and the clock branches of the same
 database (flow/clock_branches.tcl). The clock part of a register group is estimated from the flops of the design
-whose D and Q never toggle: their power per clock transition, per cell, is what an idle clocked flop costs, and a
+whose D and Q never toggle and whose clock runs at a fifth of the full rate or more: their power per clock
+transition, per cell, is what an idle clocked flop costs (leakage is then a small part of it), and a
 group's clock part is that figure times its flops' clock rates. The rest of the group's power follows its data.
 
 Writes a text report and, with --csv, the register groups as a table.
@@ -147,7 +148,7 @@ def main():
             group["q_rate"] += q_rate
             group["cells"][cell] += 1
             group["roots"][root] += 1
-            if q_rate == 0 and d_rate == 0 and clock_rate > 0:
+            if q_rate == 0 and d_rate == 0 and clock_rate >= 0.2 * full_rate:
                 idle[cell].append(power / clock_rate)
     if unmapped:
         raise SystemExit("%d flops without a clock or output activity" % unmapped)
@@ -161,7 +162,7 @@ def main():
         out.append("  %-30s %7d cells %8.3f mW %5.1f%%" % (kind, class_count[kind], classes[kind] * 1e3,
                                                           100 * classes[kind] / total))
     out.append("")
-    out.append("Idle clocked flop, per clock transition (flops whose D and Q never toggle)")
+    out.append("Idle clocked flop, per clock transition (flops whose D and Q never toggle, clocked at 20% or more)")
     for cell, value in sorted(per_transition.items()):
         out.append("  %-20s %5d flops  %.3f uW at the full clock rate" % (cell, len(idle[cell]), value * full_rate * 1e6))
     out.append("")

@@ -18,8 +18,8 @@ instance on a clock network to its root (a clock port or a clock gate) on the la
 check read (``flow/clock_branches.tcl``), and groups the instances by cell class, by unit and by
 register (``flow/power_breakdown.py``). A tree buffer counts to the unit of the gate above it.
 The clock part of a register group is its flip-flops' clock rate times the power per clock
-transition of a flip-flop whose D and Q never toggle in the workload (1,054 such flip-flops,
-5.36 µW each at the full 125 MHz).
+transition of a flip-flop whose D and Q never toggle in the workload and whose clock runs at a fifth
+of the full rate or more (745 such flip-flops, 5.34 µW each at the full 125 MHz).
 
 Cell classes
 ------------
@@ -64,19 +64,19 @@ that reach the group.
 =====================  ======  =====  ==========  ========  ===========  ==============
 group                  flops   mW     clock rate  Q rate    clock part   clock
 =====================  ======  =====  ==========  ========  ===========  ==============
-bank queue role 0      3,072   4.091  25.1%       0.67%     4.139        queue gate
-bank queue role 1      3,072   4.104  25.1%       0.65%     4.139        queue gate
-bank queue role 2      3,072   4.142  25.1%       0.65%     4.139        queue gate
-bank gather            448     2.931  100%        7.63%     2.401        free
-bank SRAM write data   512     2.454  100%        0.92%     2.746        free
-bank role_reach        288     1.390  100%        0.28%     1.544        free
-bank role_word         216     1.086  100%        0.37%     1.158        free
-bank capture           512     1.024  25.1%       2.47%     0.690        queue gate
-bank param_offset      192     0.992  100%        0%        1.029        free
-bank param_k           160     0.768  100%        0%        0.858        free
-configuration sets     400     1.901  100%        0%        2.144        free
-lane parameter sets    464     0.582  25.0%       0%        0.623        lane gate
-bank samples           384     0.880  25.1%       5.48%     0.517        queue gate
+bank queue role 0      3,072   4.091  25.1%       0.67%     4.124        queue gate
+bank queue role 1      3,072   4.104  25.1%       0.65%     4.124        queue gate
+bank queue role 2      3,072   4.142  25.1%       0.65%     4.124        queue gate
+bank gather            448     2.931  100%        7.63%     2.393        free
+bank SRAM write data   512     2.454  100%        0.92%     2.734        free
+bank role_reach        288     1.390  100%        0.28%     1.538        free
+bank role_word         216     1.086  100%        0.37%     1.154        free
+bank capture           512     1.024  25.1%       2.47%     0.687        queue gate
+bank param_offset      192     0.992  100%        0%        1.025        free
+bank param_k           160     0.768  100%        0%        0.855        free
+configuration sets     400     1.901  100%        0%        2.136        free
+lane parameter sets    464     0.582  25.0%       0%        0.621        lane gate
+bank samples           384     0.880  25.1%       5.48%     0.516        queue gate
 =====================  ======  =====  ==========  ========  ===========  ==============
 
 The whole table is written by the breakdown with the run (``build/power/breakdown.csv``).
@@ -86,7 +86,7 @@ Findings
 
 * The workload has a cell in flight in 25% of the clk cycles, so the queue gate and the lane
   gates are open a quarter of the time, not every cycle. An idle flip-flop on the free clock
-  costs 5.36 µW, four times the 1.33 µW that the power recovery plan took for it.
+  costs 5.34 µW, four times the 1.33 µW that the power recovery plan took for it.
 * The queues' power is clock power within the estimate's accuracy (their clock part equals their
   whole power, and their data toggle in 0.65% of cycles), well above the 83% that per-role gates
   need. We start with per-role gates, not the pointer queue.
