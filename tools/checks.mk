@@ -126,6 +126,110 @@ check-bench-four-state:
 	summary="$${summary%; }"; \
 	$(call check_result,check-bench-four-state)
 
+# PLANTED GATE FAULTS
+# Each patch in tests/gate_faults takes one term out of a clock gate enable in its own copy of the RTL, and every
+# bench run then runs on that copy, judged as in the four-state check. A fault is caught when a run fails. A patch
+# that does not apply and a run that ends without the bench's verdict (a crash or a time-out) are errors and fail
+# the target. So does a baseline run on the unpatched copy, which must pass first.
+GATE_FAULTS_BUILD ?= build/gate_faults
+GATE_FAULTS_RTL ?= rtl
+GATE_FAULTS_PATCHES ?= $(sort $(wildcard tests/gate_faults/*.patch))
+GATE_FAULTS_CPUS ?= 7,8 9,10 11,12 13,14
+GATE_FAULTS_TIMEOUT ?= 300
+
+.PHONY: gate-faults
+
+# Runs every job of $(1), one "folder index plusargs" a line, each pinned to one CPU pair of GATE_FAULTS_CPUS.
+define gate_fault_runs
+	xargs -r -P $(words $(GATE_FAULTS_CPUS)) -L 1 --process-slot-var=slot bash -c 'cpus=($(GATE_FAULTS_CPUS)); \
+	  timeout $(GATE_FAULTS_TIMEOUT) taskset -c $${cpus[$$slot]} $(SIM_RUN) -DFUNCTIONAL -nospecify -f $$0/files.f \
+	    --top $(BENCH_TOP) --timescale 1ns/1ps --seed 1 --threads 2 $${2//:/ } > $$0/run$$1.log 2>&1; \
+	  echo $$? > $$0/run$$1.status' < $(1)
+endef
+
+# Judges the runs in the folder $dir. A run without the bench's verdict line, killed or timed out, is an error.
+# A failing run whose verdict is BENCH PASS failed on an assertion of the RTL alone, which the netlist does not have.
+define gate_fault_judge
+	passed=0; failed=0; bench_failed=0; errors=0; failing=""; broken=""; first=""; \
+	while read -r index run; do \
+	  log=$$dir/run$$index.log; code=$$(cat $$dir/run$$index.status 2>/dev/null); \
+	  if [ -z "$$code" ] || [ $$code -eq 124 ] || [ $$code -gt 128 ] || \
+	     ! grep -q '^BENCH \(PASS\|FAIL\)' $$log; then \
+	    errors=$$((errors + 1)); broken="$$broken; $${run//:/ } (exit $${code:-none})"; \
+	  elif [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "ERROR" $$log; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); failing="$$failing; $${run//:/ }"; \
+	    grep -q '^BENCH FAIL' $$log && bench_failed=$$((bench_failed + 1)); \
+	    [ -n "$$first" ] || first="$${run//:/ }: $$(awk '/ERROR/ && line == "" {line = $$0; getline scope; \
+	      if (scope ~ /^ *Time:/) {sub(/^ */, "", scope); line = line ", " scope}} {last = $$0} \
+	      END {print (line != "" ? line : last)}' $$log)"; \
+	  fi; \
+	done < $(GATE_FAULTS_BUILD)/runs.txt; \
+	failing="$${failing#; }"; broken="$${broken#; }"
+endef
+
+gate-faults:
+	@out=$(GATE_FAULTS_BUILD); status=0; rm -rf $$out; mkdir -p $$out; \
+	index=0; for run in $(BENCH_RUNS); do index=$$((index + 1)); echo "$$index $$run"; done > $$out/runs.txt; \
+	total=$$(wc -l < $$out/runs.txt); \
+	[ $$total -gt 0 ] || { echo "gate-faults: no runs in tb/bench.json"; exit 1; }; \
+	dir=$$out/baseline; mkdir -p $$dir/rtl; cp -r $(GATE_FAULTS_RTL)/. $$dir/rtl/; \
+	printf '%s\n' $(CHECKS_SRAM_MODELS) checks/clock_gates.v $(addprefix $$dir/,$(CHECKS_RTL)) $(BENCH_FILES) \
+	  > $$dir/files.f; \
+	sed "s|^|$$dir |" $$out/runs.txt > $$out/baseline.jobs; \
+	$(call gate_fault_runs,$$out/baseline.jobs); \
+	$(call gate_fault_judge); \
+	if [ $$passed -ne $$total ]; then \
+	  echo "baseline: $$passed of $$total runs passed$${failing:+, failed: $$failing}$${broken:+, no verdict: $$broken}"; \
+	  echo "$${first:+first error in $$first}"; \
+	  echo "gate-faults: the baseline fails, so no fault was run"; \
+	  exit 1; \
+	fi; \
+	echo "baseline: $$total of $$total runs passed"; \
+	patches="$(GATE_FAULTS_PATCHES)"; \
+	[ -n "$$patches" ] || { echo "gate-faults: no patches in tests/gate_faults"; exit 1; }; \
+	for patch_file in $$patches; do \
+	  fault=$$(basename $$patch_file .patch); dir=$$out/$$fault; \
+	  mkdir -p $$dir/rtl; cp -r $(GATE_FAULTS_RTL)/. $$dir/rtl/; \
+	  if patch -p1 -d $$dir --batch --forward --fuzz=0 < $$patch_file > $$dir/patch.log 2>&1; then \
+	    printf '%s\n' $(CHECKS_SRAM_MODELS) checks/clock_gates.v $(addprefix $$dir/,$(CHECKS_RTL)) $(BENCH_FILES) \
+	      > $$dir/files.f; \
+	    sed "s|^|$$dir |" $$out/runs.txt; \
+	  else \
+	    touch $$dir/not_applied; \
+	  fi; \
+	done > $$out/faults.jobs; \
+	$(call gate_fault_runs,$$out/faults.jobs); \
+	caught=0; missed=0; errored=0; \
+	echo "fault,runs failed,failing runs,caught,runs failed by the bench,first error" > $$out/summary.csv; \
+	for patch_file in $$patches; do \
+	  fault=$$(basename $$patch_file .patch); dir=$$out/$$fault; \
+	  if [ -f $$dir/not_applied ]; then \
+	    failed=0; bench_failed=0; failing=""; first="the patch does not apply"; result=error; \
+	    line="error, the patch does not apply, see $$dir/patch.log"; \
+	  else \
+	    $(call gate_fault_judge); \
+	    if [ $$errors -gt 0 ]; then \
+	      result=error; line="error, $$errors runs without a verdict: $$broken"; \
+	    elif [ $$failed -gt 0 ]; then \
+	      result=yes; line="caught, $$failed of $$total runs failed$$( [ $$bench_failed -gt 0 ] || \
+	        echo " on RTL assertions alone"): $$failing"; \
+	    else \
+	      result=no; line="not caught, $$total of $$total runs passed"; \
+	    fi; \
+	  fi; \
+	  case $$result in \
+	    yes) caught=$$((caught + 1));; \
+	    no) missed=$$((missed + 1));; \
+	    *) errored=$$((errored + 1)); status=1;; \
+	  esac; \
+	  echo "$$fault: $$line"; \
+	  echo "$$fault,$$failed,\"$$failing\",$$result,$$bench_failed,\"$${first//\"/\"\"}\"" >> $$out/summary.csv; \
+	done; \
+	echo "gate-faults: $$caught caught, $$missed not caught$$( [ $$errored -eq 0 ] || echo ", $$errored with errors")"; \
+	exit $$status
+
 # CLOCK TREE SLEW AND PORT REGISTER CLOCKS
 # One session for each mode and corner, each with one corner's Liberty loaded. Each report ends in figure lines,
 # of which the worst is summarized.
