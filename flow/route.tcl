@@ -12,6 +12,40 @@ set_dont_use $flow_dont_use
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 file mkdir $build/route
 
+# SRAM INPUT DIODES
+# The layout tool's antenna check leaves out a Metal2 wire that ends on an SRAM pin, where the sign-off read a
+# ratio of 220 against 200, so every SRAM input driven by logic gets a diode beside its pin before routing.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} continue
+    lassign [$iterm getAvgXY] found x y
+    set below [expr {abs($y - [$box yMin]) < abs($y - [$box yMax])}]
+    set y [expr {$below ? [$box yMin] - 2 * [$diode_master getHeight] : [$box yMax] + [$diode_master getHeight]}]
+    set diode [odb::dbInst_create $block $diode_master "sram_diode_$diodes"]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr diodes
+  }
+}
+global_connect
+detailed_placement
+check_placement -verbose
+utl::info FLW 41 "$diodes diodes at SRAM inputs"
+
 # GLOBAL ROUTE
 # Metal2 is kept clear for pin access, since a crowded Metal2 slows detailed routing most.
 set_global_routing_layer_adjustment Metal2 0.35
