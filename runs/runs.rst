@@ -47,6 +47,18 @@ density-1     0bbea8c   DRC, density rules   n/a         n/a     n/a         n/a
               layout                                                                    rules   as expected; no maximum
 release-      6fd8067   clean clone,         +0.575      0       +0.091      none        0       SIGNOFF PASS, own 8/8
 1.0.1                   make release
+power-1       6fd8067   power alone          n/a         n/a     n/a         n/a         n/a     63.47 mW; breakdown by
+              layout                                                                            class, unit and group
+power-g2      698f2a1   power alone          n/a         n/a     n/a         n/a         n/a     41.85 mW on a first gated
+              draft                                                                             layout
+g4            162b76b   sign-off             +0.549      0       +0.110      none        0       41.94 mW; FAIL: one SRAM
+                                                                                                 antenna (ratio 220 of 200)
+ant-g5        069b063   antenna alone        n/a         n/a     n/a         n/a         n/a     passes with SRAM input
+                                                                                                 diodes
+rec2          069b063   sign-off, --record   +0.563      0       +0.096      none        0       42.09 mW; SIGNOFF PASS;
+                                                                                                 wrote signoff.csv
+corr-rec2     069b063   flow against rec2    +0.558      0       +0.096      none        n/a     within 5 ps
+gate-faults   3a6b294   planted gate faults  n/a         n/a     n/a         n/a         n/a     42 of 45 caught
 ============  ========  ===================  ==========  ======  ==========  ==========  ======  ==========================
 
 A clean clone of commit 8ee10ca ran the CI command ``bash .ci/run`` (``make ci``) in 13 minutes:
@@ -61,4 +73,6 @@ whole sign-off), ``vfb-2.rst`` (setup lost to slow long nets), ``vfb-3.rst`` (th
 excerpts of its report), ``closure-1.rst`` (correlation with the sign-off, register copies, cell
 growth and the clean-checkout sign-off), ``release-1.0.rst`` (the release run). ``signoff.csv``
 holds the figures of rec1, written by the sign-off command's ``--record``; corr1 and corr2 ran on
-layouts of the flow's working state before commit b0f7cda, which that commit then changed.
+layouts of the flow's working state before commit b0f7cda, which that commit then changed. ``power-1.rst`` splits release 1.0.1's power,
+and ``rec2.rst`` records the gated layout's sign-off, its power beside release 1.0.1's, the clock
+branches and the correlation; ``signoff.csv`` now holds rec2's figures.
