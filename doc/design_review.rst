@@ -6,7 +6,8 @@ traffic, errors and resets, and the area, timing and power budgets. Each row bel
 case that the review could show, with its fix in the design and the run that covers it. Rows R1 to
 R14 come from the review of the first plan. Rows S1 to S6 come from a second reading of the
 plan against the requirements. They were found by reading alone, and their fixes changed the
-stream and crossing rules.
+stream and crossing rules. Rows P1 to P5 come from the review of the power recovery plan that led
+to release 1.1's clock gates.
 
 Bench runs are named by their plusargs (``test=workload`` and so on), and each covers its cases
 once it passes. Layout and gate-level results are from the whole sign-off run vfb-3 (commit
@@ -165,3 +166,40 @@ c550bc0), whose record is in runs/.
      - The crossing is a four-phase level handshake, so a reset only lowers the request. The held
        address and data have no reset.
      - ``test=reset_ring``, a reset in each cycle of a transfer
+   * - P1
+     - A role gate opens for a push into one entry while the other entries of the role must hold.
+       Without their hold selects the head loses its word about once every eight cycles per role.
+       The same holds for a lane's two parameter sets and the eight displacement registers.
+     - Serious, wrong records
+     - A register keeps its hold select unless its own load equals its gate's enable, and register
+       sets with different loads have gates of their own (specification, Clock gating).
+     - The locked bench on the RTL and the final netlist. The planted fault bank_entry_hold (role 1
+       entry 0 takes entry 1 when the gate opens) fails all twelve runs (make gate-faults)
+   * - P2
+     - A parameter gate enabled on the parameter load alone misses the flush of a train restart,
+       so the valid flag of a set stays up and the roles can arm with the old k.
+     - Serious, wrong records after a restart
+     - Every enable is the OR of every condition under which a register of its group changes, and
+       the specification lists every term. The bank parameter gates take the flush.
+     - Planted fault bank_param_flush: reset_both and ring fail on the RTL's set_kept assertion,
+       and the bench's own checks pass in every run, framing and random included. This is a
+       listed weakness of the bench (verification notes, Clock gating)
+   * - P3
+     - A gate on the reciprocal queue enabled by the read valid would lose a table write's
+       correction of a queued entry.
+     - Serious, cells use an old reciprocal
+     - The reciprocal queue stays on the free clock.
+     - ``test=table_traffic`` on the RTL and the final netlist
+   * - P4
+     - The plan's power reserve was thinner than it said, and the queue saving was a ceiling that
+       needed the queues' power to be at least 83% clock power.
+     - Minor, the target could be missed
+     - The breakdown of release 1.0.1 decided the approach before the RTL changed: the queues'
+       power is clock power within the estimate, so per-role gates came first.
+     - Run power-1 (breakdown), and the sign-off power figure with 52 mW as a goal
+   * - P5
+     - A floor of 32 flip-flops per gate contradicted the gate's own cost and left the parameter
+       sets (27 and 29 flip-flops) without the gates that P1 needs.
+     - Minor
+     - The floor is 8 flip-flops, the size of the gain register.
+     - The gate list in the specification against the breakdown's table

@@ -240,10 +240,16 @@ geometry.
 Clock gates
 -----------
 
-Every lane has one gate. It is enabled while a valid bit is set anywhere from its S2 input to S9,
-and when a parameter set is loaded. Every bank has one gate for the capture register, the queues
-and the sample registers. It is enabled while a cell is at S3 or a read is in the last two fetch
-stages. Role state, port registers and the gather register run on the free clock.
+The gates follow the power breakdown of release 1.0.1 (run power-1). In the workload a cell is in
+flight in a quarter of the cycles, and an idle flip-flop on the free clock costs 5.4 µW at
+125 MHz, so a group is worth a gate when it loads in few of the cycles. Every lane has one gate for
+its pipeline, open while a valid bit is set from its S2 input to S9, and one gate for each
+parameter set. Every bank has a gate for each role's queue entries, open for a pop or a push into
+the role (about one cycle in sixteen), and gates for the capture register, the sample registers,
+the gather register, the SRAM write data and each parameter set. The register file gates each
+pending register, the next set and the held table write. Role state, port registers, progress
+reports and the reciprocal queue run on the free clock. Every gate and every term of its enable
+is listed in the specification, Clock gating.
 
 Size
 ----

@@ -228,14 +228,72 @@ in ``u_ring``       ring copy of rst_n   clk_ring    no state, blocks the acknow
 What each reset alone does, and its minimum length, are given in the interface specification,
 Clocks and resets.
 
-Clock gates use sg13g2_slgcp_1 behind a wrapper, with the test enable driven by scan_en. They gate:
-
-* each lane, enabled while a cell is in flight or a line-buffer word or sweep parameter is loaded
-* the geometry unit outside its computation, while its result registers hold their values
-* the ring's frame decoder between frames (the pass-through stage runs always)
-
 The two modes are ``func``, with scan_en and scan_mode held at 0 by case analysis, and ``shift``,
 with both held at 1, both clocks at 40 ns and 18 ns of budget on every port.
+
+Clock gating
+------------
+
+Every clock gate is an instance of the wrapper vfb_clock_gate around sg13g2_slgcp_1, placed in the
+RTL, with the test enable driven by scan_en, so that every gate is open in shift mode. The gates
+follow these rules:
+
+* A gate's enable is the OR of every condition under which a register behind it can change:
+  loads, synchronous clears, flushes and corrections alike. The table below lists every term.
+* No gate drives another gate. Every gate is clocked from its clock pin's tree.
+* A register keeps its hold select unless its own load equals its gate's enable. Register sets
+  with different loads get gates of their own.
+* A group of fewer than 8 flip-flops is not gated. A gate costs about as much as three idle
+  clocked flip-flops, and 8 is one gate's fanout.
+* The reciprocal reader's queue (96 flip-flops) stays on the free clock, because a table write
+  corrects its entries in place between pushes and pops.
+* Enables come from registers of the gate's own clock through a few levels of logic. The pending
+  displacement, gain and table-write enables also take the held ring address and data, which are
+  stable whenever the synchronized request qualifies them.
+
+==================================  =====================  ======  ========================================
+gate (per bank h, lane h)           registers              flops   enable terms
+==================================  =====================  ======  ========================================
+``g_hyp[h].u_bank.g_queue[r]``      queue entries of       384     pop of the queue (``pop`` nonzero);
+``.u_role_gate`` (r = 0..2)         role r, 6 × 64 bits            a word arriving for role r
+                                                                   (``fetch_valid[3]`` and
+                                                                   ``fetch_role[3]`` = r)
+``g_hyp[h].u_bank.u_capture_gate``  ``capture``            64      SRAM read data valid (``fetch_valid[2]``
+                                                                   and not ``fetch_zero[2]``)
+``g_hyp[h].u_bank.u_sample_gate``   ``sample_a``,          48      a cell at S3 (``cell_valid``)
+                                    ``sample_b``
+``g_hyp[h].u_bank.u_gather_gate``   ``gather``             56      a prior byte kept (``wr_valid``)
+``g_hyp[h].u_bank.u_din_gate``      ``sram_din``           64      a prior word written (``write_now``)
+``g_hyp[h].u_bank.g_param[t]``      parameter set t:       27      train start (``flush``); a parameter
+``.u_param_gate`` (t = 0, 1)        valid, id, k, offset           load of tag t (``param_load`` and
+                                                                   ``param_sweep[0]`` = t)
+``g_hyp[h].u_lane.g_param[t]``      parameter set t:       29      a parameter load of tag t
+``.u_param_gate`` (t = 0, 1)        coefficient, range             (``param_load`` and
+                                    weight, gain                   ``param_sweep[0]`` = t)
+``g_hyp[h].u_lane.u_lane_gate``     the lane pipeline,     170     a beat at S2 (``beat_valid``); a valid
+                                    S3 to S9                       bit at S3 to S9 (``valid[3]`` to
+                                                                   ``valid[9]``)
+``u_regs.g_pending_disp[i]``        pending displacement   24      a write of DISP i (``disp_write`` and
+``.u_disp_gate`` (i = 0..7)         i, east and north              address bits 2:0 = i)
+``u_regs.u_gain_gate``              pending gain           8       a write of GAIN (``gain_write``)
+``u_regs.u_cfg_gate``               next configuration     200     the copy at a sweep's first beat with a
+                                    set                            committed set (``copy``)
+``u_regs.u_table_gate``             held table write       42      a table write taken (``table_write``)
+``u_geometry.u_clock_gate``         the geometry unit      869     ``start``; ``busy``; ``geo_done``;
+                                    and its SRAM's                 ``sram_men``; a sine/cosine write
+                                    control                        waiting (``write_request``); the
+                                                                   memory reset (``rst_mem_n`` low)
+``u_ring.u_decoder_gate``           the ring's frame       46      a whole frame in the decoder
+                                    decoder                        (``frame_whole``); a read in progress
+                                                                   (``read_index`` nonzero)
+==================================  =====================  ======  ========================================
+
+In all there are 109 gates: 72 in the banks, 24 in the lanes, 11 in the register file and one
+each in the geometry unit and the ring. Every queue entry keeps its hold select, since its role's
+gate opens for a push into any of the six entries. The role gates leave out the flush, which only
+masks a push, so a flushed push loads nothing and the wider enable changes no register. The
+bank's parameter sets keep their hold selects too, because the flush clears only the valid flag. The capture, gather, write data, lane parameter, pending, gain, next-set and
+table-write registers load whenever their gate opens, so they have no hold select.
 
 Planned size
 ------------
@@ -287,21 +345,22 @@ leave.
   south and north, which holds the pins.
 
 The main sizes follow from the cell area, the macro sizes and the strip. The values are those of
-the synthesized netlist of commit 9d24b56, A_cell = 1.653 mm², which the floorplan script read.
+the gated synthesized netlist of release 1.1, A_cell = 1.615 mm², which the floorplan script read.
+Release 1.0's netlist (commit 9d24b56) had 1.653 mm² and a core of 4.814 mm², 2,687 by 1,792 µm.
 
 ====================  ======================================================  ==============
 quantity              derivation                                              value
 ====================  ======================================================  ==============
-core area             (A_cell + A_macro) / 0.62                               4.814 mm²
-core height H         square root of (core area / 1.5)                        1,792 µm
-core width W          1.5 × H                                                 2,687 µm
+core area             (A_cell + A_macro) / 0.62                               4.750 mm²
+core height H         square root of (core area / 1.5)                        1,780 µm
+core width W          1.5 × H                                                 2,669 µm
 strip, least width    2 × 0.02 mm² / (0.62 × 784.48 µm) + 2 × 5 µm of halo    92 µm
 strip width           least width with room for the pins' wiring              150 µm
 west region           191.34 µm (wider table) + 2 × 5 µm of halo + about      300 µm
                       100 µm of registers beside its pins
 bank row              300 + 4 × (2 × 191.34 + 150) + 3 × 20                   2,491 µm
-east margin           W − bank row                                            196 µm
-north band height     H − 784.48 − 5                                          1,002 µm
+east margin           W − bank row                                            178 µm
+north band height     H − 784.48 − 5                                          991 µm
 table stack           2 × 416.64 + 20                                         853 µm
 column of one lane    (2 × 191.34 + 150 + 20) / 2                             276 µm
 ====================  ======================================================  ==============
@@ -441,8 +500,8 @@ Fanout and clock tree
   clock tree included. A register with a reset whose loads exceed that limit or spread over more
   than 500 µm, and whose worst path lies within 0.5 ns of the worst slack after global placement,
   is copied, and each copy drives one group of its loads. Each clock has one tree from its pin. The SRAM clock pins and their strip
-  registers are balanced together, and the lane clock gates sit at the root of their lane's
-  branch.
+  registers are balanced together. Each clock gate is moved to the centroid of its registers'
+  clock pins after global placement, and the tree builder gives it a branch of its own below it.
 
 Scan
 ----

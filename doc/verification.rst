@@ -173,22 +173,94 @@ Four-state runs
   first + 13 as well. With that line reverted the ring run fails on the RTL again (192 assertion
   failures, none on the netlist, which holds no assertions).
 
+Clock gating
+------------
+
+Release 1.1 adds the clock gates of the specification, Clock gating, with the bench unchanged. In
+the RTL runs the clock-gate model (``checks/clock_gates.v``) reports an error when a gate's enable
+is unknown at a rising edge once it has been known, so the four-state runs fail on it. It was seen
+to fail with one enable term left undriven.
+
+``make gate-faults`` shows that each term of each enable matters. Each patch in
+``tests/gate_faults`` takes one term out of an enable in a copy of the RTL, and all twelve runs run
+on that copy, four-state, judged as in the four-state check. A baseline on the unpatched RTL must
+pass first. A fault in a generate loop is taken out of one index at a time and acts in all eight
+banks or lanes. Run on commit 3a6b294 (2 minutes), 42 of 45 faults were caught.
+
+=================================  ===========  ===================================================
+faults                             runs failed  first failure
+=================================  ===========  ===================================================
+role gates, pop (3) and push (3)   12 each      wrong records of the workload run, or an unknown
+                                                sample bit that the lane's range_in_byte assertion
+                                                and the bench both flag
+queue entry without its hold       12           wrong records of the workload run (P1)
+select (bank_entry_hold)
+capture, sample, gather, SRAM      12 each      an unknown bit in a valid record, which the lane's
+write data                                      range_in_byte assertion flags first
+bank parameter load, tag 0 and 1   12 each      video_tready low in back-to-back traffic, or the
+                                                offset_of_cell assertion and the watchdog
+bank parameter flush, tag 1, and   2 each       reset_both and ring, on the set_kept assertion of
+both tags (P2)                                  the RTL alone; the bench's checks pass
+bank parameter flush, tag 0        none         not caught
+lane parameter load, tag 0 and 1   12 each      an unknown bit in a valid record
+lane gate, beat_valid, valid[9]    12 each      a missing record, or a record with no beat in
+                                                flight
+lane gate, valid[3] to valid[8]    2 each       both random runs (latency changed, a missing
+                                                record)
+pending displacement 0 to 7, gain, 12 each      wrong records of the workload run
+next set
+held table write                   12           an unknown geometry gate enable, and the ring
+                                                acknowledge missing
+geometry start, busy, write        11 or 12     watchdog, or the offset_of_cell assertion
+request
+geometry done                      12           set_kept assertion of the RTL alone
+geometry sram_men, memory reset    none         not caught
+ring decoder, whole frame          12           an unknown gate enable, the ring acknowledge
+                                                missing
+ring decoder, read in progress     7            a STATUS read with a wrong byte
+=================================  ===========  ===================================================
+
+The faults that no run catches, or that only the RTL's assertions catch, are:
+
+* The flush term of the tag 0 parameter gate. After a flush every role restarts at sweep 1 and
+  reads only set 1, and the sequencer reloads set 0 with sweep 2 about 25 cycles later, long
+  before a role reaches sweep 2, so a stale valid flag of set 0 is never read. No run at the
+  ports can catch it.
+* The flush term of the tag 1 gate (P2). In framing and prior_error every restart comes after
+  sweep 3's parameters have loaded, so the stale set 1 carries another sweep id. In reset_both and
+  ring the stale set holds sweep 1, and the roles arm at once with the old k, but the new k falls
+  in the same 8-cell word, so the same words are fetched and the records do not change. Only the
+  set_kept assertion fires. A run with an azimuth error at the first beat of a train's second
+  sweep, restarting far from the old azimuth so that k/8 changes, would catch it at the ports; a
+  copy of the bench with such a run, outside the locked bench, caught it on four seeds of four.
+* geo_done in the geometry gate. Without it geo_done stays high until the next start, so the
+  parameters load again with the same values, and only set_kept sees it.
+* sram_men in the geometry gate. A sine/cosine write is then done at the next opening of the
+  gate, which always comes before the sweep's read, so it is late but never lost.
+* The memory reset term in the geometry gate. The SRAM's write and read enables are set only
+  with sram_men, which already opens the gate, so the term is redundant with it.
+
+Each stays as designed, since the specification's rule asks for every condition under which a
+register changes, and each is a listed weakness below.
+
 Coverage and mutants
 --------------------
 
 The sign-off coverage check (lines and branches of the RTL over all runs) and its mutant check
-both pass. In the whole sign-off run vfb-3, 835 of 843 lines and 325 of 329 branches were
-covered, and 27 of 30 drawn mutants and 18 of 20 control mutants were caught, one of each draw
-proved equivalent. The function checks (lock, design, bench, coverage and mutants) on the twelve
-runs above give the same figures and the same survivors. The bench also passes on the
-synthesized and the final netlist from three random starts and from all ones (gatesim in vfb-3,
-and again with the twelve runs above).
+both pass. On the gated RTL of release 1.1, in the whole sign-off run rec2, 837 of 845 lines and
+315 of 320 branches were covered, and 27 of 30 drawn mutants and 18 of 20 control mutants were
+caught, two of each draw proved equivalent. Release 1.0 had 835 of 843 lines, 325 of 329
+branches and the same mutant counts. The bench also passes on the synthesized and the final
+netlist from three random starts and from all ones (gatesim in rec2).
 
 The uncovered code is the saturation of the recursive average, which the specification shows
-can never act, and two arbitration branches of the bank port (``vfb_bank.sv`` at its second and
-third eligible fetch role). Eight stimulus settings, with the prior stream up to 90% idle and
-displacements of up to 700/64 cells, did not reach them; they need one fetch role blocked while
-the next in the rotation can fetch, and may be unreachable.
+can never act, two arbitration branches of the bank port (``vfb_bank.sv`` at its second and
+third eligible fetch role), and the hold of a bank parameter set (the implicit else after its
+load). That hold is kept by the gating rule, because the set's load is not its gate's enable, but
+the gate opens only for a flush or a load of the set, so outside shift mode no clock edge reaches
+the set without one of them. Eight stimulus settings, with the prior stream up to 90% idle and
+displacements of up to 700/64 cells, did not reach the arbitration branches; they need one fetch
+role blocked while the next in the rotation can fetch, and may be unreachable.
 
 Five mutants survive. Each was examined and run with all twelve runs:
 
@@ -196,8 +268,9 @@ Five mutants survive. Each was examined and run with all twelve runs:
   earlier, and the result is used two edges after the read, so nothing changes at the ports. It
   is a timing fault, which the sign-off equivalence and timing checks see (clock edge of every
   register and macro pin) and no functional test can.
-* The sixth entry of a read queue loaded on every push: that entry is read only once the queue
-  holds six words, which is reached only through the correct load, so the mutant has no effect.
+* The sixth entry of a read queue loaded on every push, or loaded from the capture register
+  whenever its role gate opens: that entry is read only once the queue holds six words, which is
+  reached only through the correct load, so the mutant has no effect.
 * Bit 3 of a range-interpolation product inverted: the other addend has its low six bits at 32,
   so bits 0 to 4 of the product never carry into the used bits 13 to 6; the mutant has no effect.
 * The sweep parameter load inverted in one bank, or held one cycle longer in the sequencer: the
@@ -228,6 +301,11 @@ Known weaknesses
   accepted with either answer for six clk_ring cycles.
 * The four-state netlist runs have no assertions, so an unknown inside the netlist is seen only
   where it reaches a port.
+* No run catches the flush term of the bank's tag 0 parameter gate, sram_men or the memory reset
+  of the geometry gate, and only the RTL's set_kept assertion catches the flush term of the tag 1
+  gate and geo_done of the geometry gate (see Clock gating). On the final netlist, which has no
+  assertions, those two would pass. The run that would catch the tag 1 flush at the ports is an
+  azimuth error at the first beat of a second sweep with a restart far away in azimuth.
 
 Own checks of the final layout
 ------------------------------
