@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-``vfb`` is one hard macro of the chip, a 3:2 rectangle of 2,705.76 µm by 1,806.84 µm with a core of
-2,686.56 µm by 1,791.72 µm. Its four streams leave the north edge, and its clocks, scan and ring ports the west
+``vfb`` is one hard macro of the chip, a 3:2 rectangle of 2,688.48 µm by 1,795.50 µm with a core of
+2,669.28 µm by 1,780.38 µm. Its four streams leave the north edge, and its clocks, scan and ring ports the west
 edge. It works with the map store, which sends prior records and takes updated records, with the
 video source, with the plot extractor and with the register ring. These notes give what the chip
 must do for it. The ports and the register ring are defined bit for bit in the interface
@@ -116,13 +116,14 @@ The block's VDD and VSS pins are the vertical TopMetal1 straps of its grid, 2.2 
 about 79 µm apart. The chip joins them from its own TopMetal2 straps with TopVia2 where they
 cross. We assume TopMetal2 VDD/VSS pairs running east-west over the block at a pitch of 100 µm,
 VDD a quarter and VSS three quarters into each pitch, and the block's drop figure is computed with
-its feed points at those crossings (``signoff/feed_points.py``). The sign-off's static drop on
-the final layout at three pitches:
+its feed points at those crossings (``signoff/feed_points.py``). The sign-off's static drop at
+three pitches, at 100 µm on the gated layout of release 1.1 (run rec2, 42.1 mW at the workload)
+and at 200 and 400 µm on release 1.0's layout (63.5 mW), which were not run again:
 
 ===========  ===========  ===========  ===========
 pitch        VDD / VSS    VDD drop     VSS drop
 ===========  ===========  ===========  ===========
-100 µm       792 / 792    0.090%       0.080%
+100 µm       792 / 792    0.070%       0.075%
 200 µm       396 / 396    0.098%       0.081%
 400 µm       220 / 176    0.124%       0.122%
 ===========  ===========  ===========  ===========
@@ -136,7 +137,9 @@ limit of 3% per rail is therefore shared between the levels, and the chip must k
 block's cells within it. We give the block a share of 0.5% (6 mV), so the chip keeps 2.5% (30 mV)
 down to the crossings. At 400 µm the block takes 0.12%, a quarter of its share, so every pitch up to
 400 µm keeps it within its share; wider pitches were not run. The figures come from the sign-off's
-drop check (runs closure-1 at 100 µm, ir200 and ir400) with the activity of the workload run.
+drop check (runs rec2 at 100 µm, ir200 and ir400) with the activity of the workload run. The
+TopMetal1 straps kept their places when release 1.1's outline shrank, so the feed points are the
+same.
 
 The block draws nothing on TopMetal2. Where the chip's TopMetal2 lines are wider than 5 µm and run
 side by side for more than 50 µm, they must stand at least 5 µm apart (the kit's TM2.bR), in
@@ -158,8 +161,8 @@ The full pin order is in the design specification, Pins, and is delivered with t
 final DEF. Inside the block signals use Metal1 to Metal5 and the grid uses TopMetal1, so the chip
 routes over the block on TopMetal2 only.
 
-The block's LEF gives each input pin the gate area behind it (ANTENNAGATEAREA, 0.18 to 1.63 µm²)
-and each output pin the diffusion area of its driver (ANTENNADIFFAREA, 0.71 to 1.41 µm²), with
+The block's LEF gives each input pin the gate area behind it (ANTENNAGATEAREA, 0.18 to 1.93 µm²)
+and each output pin the diffusion area of its driver (ANTENNADIFFAREA, 0.71 to 2.02 µm²), with
 the partial metal areas inside the block. The chip's antenna check takes these figures in place of
 a diode beside every pin:
 
@@ -174,29 +177,32 @@ Fill and density
 ----------------
 
 The block carries filler cells in every free site but no metal or front-end fill. The kit's
-density rules were run on the released GDS (run density-1, the kit's density deck through the
-sign-off command's drc check): they fail where the table below shows a figure under its
-minimum, as expected without fill, and no layer is over a maximum. The figures come from
-``flow/density.py`` on the same GDS, which counts the layers as the deck does (drawn and filler
-shapes, less slits, over the die outline), and agree with every figure that the deck reported.
-Windows are 800 x 800 µm, stepped by 400 µm from the lower-left corner, with a row and a column
-ending on the top and right edges, 24 in all.
+density rules were run on release 1.0.1's GDS (run density-1, the kit's density deck through the
+sign-off command's drc check): they failed where a layer was under its minimum, as expected
+without fill, and no layer was over a maximum. ``flow/density.py`` counts the layers as the deck
+does (drawn and filler shapes, less slits, over the die outline) and agreed with every figure that
+the deck reported on that GDS. The table below is its measurement of release 1.1's GDS (the gated
+layout of run rec2), on which the deck was not run again. Windows are 800 x 800 µm, stepped by
+400 µm from the lower-left corner, with a row and a column ending on the top and right edges,
+24 in all.
 
 ==========  ========  ===============  ====================  ===================  ==================
 layer       whole     global limits    lowest window         highest window       window limits
 ==========  ========  ===============  ====================  ===================  ==================
-Activ       34.97%    35% to 55%       32.78%                36.78%               25% to 65%
-GatPoly     21.40%    at least 15%     20.16%                22.52%               none
-Metal1      31.02%    35% to 60%       29.36%                33.83%               25% to 75%
-Metal2      18.40%    35% to 60%       9.92%                 32.01%               25% to 75%
-Metal3      22.59%    35% to 60%       15.84%                33.43%               25% to 75%
-Metal4      23.34%    35% to 60%       9.79%                 41.59%               25% to 75%
-Metal5      11.64%    35% to 60%       3.47%                 17.91%               25% to 75%
-TopMetal1   9.15%     25% to 70%       7.93%                 10.50%               none
+Activ       35.00%    35% to 55%       32.89%                36.80%               25% to 65%
+GatPoly     21.30%    at least 15%     20.00%                22.52%               none
+Metal1      31.12%    35% to 60%       29.28%                33.92%               25% to 75%
+Metal2      18.77%    35% to 60%       9.59%                 32.58%               25% to 75%
+Metal3      22.34%    35% to 60%       15.09%                33.44%               25% to 75%
+Metal4      22.89%    35% to 60%       9.29%                 41.99%               25% to 75%
+Metal5      11.38%    35% to 60%       3.78%                 17.87%               25% to 75%
+TopMetal1   9.21%     25% to 70%       7.93%                 10.50%               none
 TopMetal2   0%        25% to 70%       0%                    0%                   none
 ==========  ========  ===============  ====================  ===================  ==================
 
-The deck failed the global minimum of Activ (AFil.g), Metal1 to Metal5 (M1.j to M5.j), TopMetal1
+Activ now lies at its global minimum to two decimals, where release 1.0.1's 34.97% failed it; the
+chip's fill should still treat it as short. On release 1.0.1's GDS the deck
+failed the global minimum of Activ (AFil.g), Metal1 to Metal5 (M1.j to M5.j), TopMetal1
 (TM1.c) and TopMetal2 (TM2.c), and the window minimum of Metal2 in 18 windows, Metal3 in 16,
 Metal4 in 12 and Metal5 in 24. The lowest windows of Metal2 to Metal4 lie in the logic above the
 banks, and those of Metal5 over the banks along the south edge, where Metal5 carries little more
@@ -206,8 +212,8 @@ it does for its own logic, and TopMetal2 is the chip's own. The block's LEF clos
 TopMetal1 over its whole outline, so that fill must run on the merged layout with the block's
 GDS in place, where it sees the block's own wires, not on the abstract. Fill on TopMetal2 over
 the block is the chip's own, under the spacing rule above. Fill adds capacitance to the block's
-wires that its timing views do not hold; the block's setup slack of 0.575 ns at the slow corner
-and hold slack of 0.091 ns at the fast corner (run closure-1) are the room for it.
+wires that its timing views do not hold; the block's setup slack of 0.563 ns at the slow corner
+and hold slack of 0.096 ns at the fast corner (run rec2) are the room for it.
 
 Scan
 ----
