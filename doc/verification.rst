@@ -346,8 +346,8 @@ and leave the scan outputs out.
 comparison                     by                result
 =============================  ================  ===========================================================
 synthesized netlist against    sign-off, rtl     106 of 106 outputs, 2,582 of 2,582 macro inputs and every
-the RTL                                          register's clock and reset proved; 16,845 of 17,413
-                                                 registers' next states proved. 568 of 54,845 compare points
+the RTL                                          register's clock and reset proved; 16,836 of 17,401
+                                                 registers' next states proved. 565 of 54,809 compare points
                                                  (among them ``g_hyp[0].u_bank.role_reach[10]`` and
                                                  ``role_written``) rest on 64 random runs of 20,000 cycles
                                                  without a difference, so this comparison is not a full proof
@@ -358,13 +358,15 @@ final netlist against the RTL  ``make equiv``    equivalent, with a proof certif
                                                  its register first
 =============================  ================  ===========================================================
 
-The sign-off figures are those of release-1.0.1 (report of its rtl and equiv checks), the same as release-1.0's. The fold of
+The sign-off figures are those of rec2 on the gated RTL of release 1.1 (release 1.0.1 had
+16,845 of 17,413 and 568 of 54,845). The fold of
 ``make equiv`` first shows that each copy has its register's cell type and that every input but
 the scan input comes from the same net through buffers or inverter pairs, and stops otherwise
 (seen to stop when one copy's D input was moved to another register's output). The comparison
-took 36 s with the copies folded (run ci-4, on the layout of release 1.0.1); with them left in, it found no relation within its 18-minute
-budget, in both the replace and the settled mode. The RTL and the final netlist are therefore
-proved equal by ``make equiv`` alone, and through the sign-off's two checks only up to the 568
+took 37 s with the copies folded on the gated layout of rec2 (36 s in run ci-4 on release 1.0.1's);
+on release 1.0.1's netlist, with them left in, it found no relation within its 18-minute
+budget, in both the replace and the settled mode, which was not tried again on the gated one. The RTL and the final netlist are therefore
+proved equal by ``make equiv`` alone, and through the sign-off's two checks only up to the 565
 compare points that its rtl check takes from simulation.
 
 ``checks/flow_results.py`` holds the routed flow's own slack and router markers to zero unless
