@@ -16,8 +16,9 @@ The specification is in `doc/`: `specification.rst` (the design, floorplan and c
 
 ## Targets and results
 
-All figures are from run `rec2` on commit 069b063, the gated layout of release 1.1 (record
-`runs/rec2.rst`): the sign-off command's, or the own checks' where the source says so. Timing is
+All figures are from run `release-1.1` on commit bd7a071 (record `runs/release-1.1.rst`), whose
+layout is byte-identical to that of run `rec2` on commit 069b063 (record `runs/rec2.rst`, with the
+power before and after): the sign-off command's, or the own checks' where the source says so. Timing is
 at the slow corner (1.08 V, 125 C) with 5% OCV and the stated uncertainty, hold also at the fast
 corner, on parasitics extracted from the routed layout. The design has one level, so its timing
 is flat. The flow's own final timing agrees with the sign-off's to 5 ps on the same layout (run
@@ -73,24 +74,29 @@ the reciprocal queue stays on the free clock. The design review gains rows P1 to
   that would catch them.
 - The RTL four-state runs now fail on an unknown clock-gate enable.
 
-The release run of release 1.1 is still to be made; until then the released design is release
-1.0.1.
+**Release 1.1 is commit bd7a071.** A clean clone of that commit, with an empty build folder and
+the locked files beside it, ran `make release` (run `release-1.1`, record `runs/release-1.1.rst`):
+every stage and view rebuilt from the committed files, `signoff run --release` ended SIGNOFF PASS
+at level vfb (30 checks passed, the lock among them; frozen, rebuilt, levels and faults not
+applicable), with the power goal met at 42.09 mW and the record check passing 17 of 17 against
+rec2, and all eight own checks passed. Commits after bd7a071 change only run records, the README
+and the verification notes.
 
-## Release 1.0.1
+## Earlier releases
 
 **Release 1.0.1 is commit 6fd8067** (run `release-1.0.1`, record `runs/release-1.0.1.rst`): a
 clean clone ran `make release` to SIGNOFF PASS at level vfb and all eight own checks. Its figures
-are those of rec1 (63.47 mW at the workload, setup +0.575 ns, hold +0.091 ns). The earlier
-release, **release 1.0, is commit 0bbea8c** (run `release-1.0`, record `runs/release-1.0.rst`),
-with the same layout.
+are those of rec1 (63.47 mW at the workload, setup +0.575 ns, hold +0.091 ns). **Release 1.0 is
+commit 0bbea8c** (run `release-1.0`, record `runs/release-1.0.rst`), with the same layout.
 
 Closed: the RTL at full size with LANES = 8, gated for power in release 1.1; the reference model
 and golden cases; the bench (twelve runs, locked, each also passing four-state on the RTL and the
 final netlist; coverage 99.1% of lines and 98.4% of branches, mutants 27 of 30 and 18 of 20 on the
 gated RTL); constraints for both modes; the flow from synthesis to GDS with scan, register copies
 from placed timing, gate placement, clock tree, routing and ECO, its timing correlated with the
-sign-off's to 5 ps; the whole sign-off on the gated layout with the power goal (run rec2); the
-hand-off views and the integration notes with the density table.
+sign-off's to 5 ps; the whole sign-off on the gated layout with the power goal (run rec2) and
+from a clean clone under the release bars with the lock compared (run release-1.1); the hand-off
+views and the integration notes with the density table.
 
 Open:
 
