@@ -113,7 +113,9 @@ the gated branches' mean latency lies from 0.027 ns before to 0.077 ns after the
 the slow corner (mean +0.024 ns), and from 0.004 ns before to 0.053 ns after at the fast corner.
 The worst is a role gate of bank 4 (384 flip-flops, +0.077 ns slow). Of 1,398 hold buffers, 1,311
 feed SRAM inputs on the free clock and 74 the geometry SRAM behind its gate; no other gated branch
-has one. After the tree the branches lie within -0.023 to +0.052 ns. The scan chains are stitched
+has one. After the tree (``make branches-cts``, placement estimate) the gated branches lie within -0.023 to
++0.049 ns of the free sinks at the slow corner and -0.013 to +0.052 ns at the fast corner; of the
+tree stage's 1,097 hold buffers, 1,028 feed SRAM inputs on the free clock and 66 the geometry SRAM. The scan chains are stitched
 one gate branch at a time (109 branches of clk), 2,458 or 2,459 flip-flops on chains 1 to 7.
 
 Correlation
