@@ -89,6 +89,8 @@ clean clone ran `make release` to SIGNOFF PASS at level vfb and all eight own ch
 are those of rec1 (63.47 mW at the workload, setup +0.575 ns, hold +0.091 ns). **Release 1.0 is
 commit 0bbea8c** (run `release-1.0`, record `runs/release-1.0.rst`), with the same layout.
 
+## Status
+
 Closed: the RTL at full size with LANES = 8, gated for power in release 1.1; the reference model
 and golden cases; the bench (twelve runs, locked, each also passing four-state on the RTL and the
 final netlist; coverage 99.1% of lines and 98.4% of branches, mutants 27 of 30 and 18 of 20 on the
