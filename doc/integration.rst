@@ -177,14 +177,13 @@ Fill and density
 ----------------
 
 The block carries filler cells in every free site but no metal or front-end fill. The kit's
-density rules were run on release 1.0.1's GDS (run density-1, the kit's density deck through the
-sign-off command's drc check): they failed where a layer was under its minimum, as expected
-without fill, and no layer was over a maximum. ``flow/density.py`` counts the layers as the deck
-does (drawn and filler shapes, less slits, over the die outline) and agreed with every figure that
-the deck reported on that GDS. The table below is its measurement of release 1.1's GDS (the gated
-layout of run rec2), on which the deck was not run again. Windows are 800 x 800 µm, stepped by
-400 µm from the lower-left corner, with a row and a column ending on the top and right edges,
-24 in all.
+density rules were run on release 1.1's GDS (run density-2, the kit's density deck through the
+sign-off command's drc check): they fail where a layer is under its minimum, as expected without
+fill, and no layer is over a maximum. The figures come from ``flow/density.py`` on the same GDS,
+which counts the layers as the deck does (drawn and filler shapes, less slits, over the die
+outline); on release 1.0.1's GDS it agreed with every figure that the deck reported (run
+density-1). Windows are 800 x 800 µm, stepped by 400 µm from the lower-left corner, with a row
+and a column ending on the top and right edges, 24 in all.
 
 ==========  ========  ===============  ====================  ===================  ==================
 layer       whole     global limits    lowest window         highest window       window limits
@@ -200,15 +199,14 @@ TopMetal1   9.21%     25% to 70%       7.93%                 10.50%             
 TopMetal2   0%        25% to 70%       0%                    0%                   none
 ==========  ========  ===============  ====================  ===================  ==================
 
-Activ now lies at its global minimum to two decimals, where release 1.0.1's 34.97% failed it; the
-chip's fill should still treat it as short. On release 1.0.1's GDS the deck
-failed the global minimum of Activ (AFil.g), Metal1 to Metal5 (M1.j to M5.j), TopMetal1
+Activ now meets its global minimum (AFil.g passes at 35.00%, where release 1.0.1's 34.97% failed
+it). The deck failed the global minimum of Metal1 to Metal5 (M1.j to M5.j), TopMetal1
 (TM1.c) and TopMetal2 (TM2.c), and the window minimum of Metal2 in 18 windows, Metal3 in 16,
-Metal4 in 12 and Metal5 in 24. The lowest windows of Metal2 to Metal4 lie in the logic above the
+Metal4 in 13 and Metal5 in 24. The lowest windows of Metal2 to Metal4 lie in the logic above the
 banks, and those of Metal5 over the banks along the south edge, where Metal5 carries little more
-than the grid. The chip's fill must
-therefore bring the block's area to these minimums on Activ, Metal1 to Metal5 and TopMetal1, as
-it does for its own logic, and TopMetal2 is the chip's own. The block's LEF closes Metal1 to
+than the grid. The chip's fill must therefore bring the block's area to these minimums on
+Metal1 to Metal5 and TopMetal1, as it does for its own logic, and Activ stands at its minimum with
+no margin. TopMetal2 is the chip's own. The block's LEF closes Metal1 to
 TopMetal1 over its whole outline, so that fill must run on the merged layout with the block's
 GDS in place, where it sees the block's own wires, not on the abstract. Fill on TopMetal2 over
 the block is the chip's own, under the spacing rule above. Fill adds capacitance to the block's
