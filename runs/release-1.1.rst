@@ -86,6 +86,6 @@ SRAM input; the RTL four-state runs fail on an unknown gate enable; the sign-off
 the power goal. The bench is unchanged. The power by cell class, unit and register group before
 and after is in ``runs/rec2.rst``.
 
-Not run in this release: the kit's extra DRC rules and its density deck on the gated layout (the
-density table of the integration notes is the own script's), and the drop at feed pitches other
-than 100 µm.
+Not run in the release run: the kit's extra DRC rules and its density deck, which ran on the same
+layout afterwards (runs drc-extra-3, clean, and density-2, record ``runs/decks-1.1.rst``), and the
+drop at feed pitches other than 100 µm.

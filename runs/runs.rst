@@ -61,6 +61,10 @@ corr-rec2     069b063   flow against rec2    +0.558      0       +0.096      non
 gate-faults   3a6b294   planted gate faults  n/a         n/a     n/a         n/a         n/a     42 of 45 caught
 release-1.1   bd7a071   clean clone,         +0.563      0       +0.096      none        0       42.09 mW; SIGNOFF PASS
                         make release                                                             with lock, own 8/8
+drc-extra-3   bd7a071   DRC, extra rules     n/a         n/a     n/a         n/a         0       60 min, 862 rules, clean
+              layout
+density-2     bd7a071   DRC, density rules   n/a         n/a     n/a         n/a         11      minimums fail without fill;
+              layout                                                                    rules   Activ passes; no maximum
 ============  ========  ===================  ==========  ======  ==========  ==========  ======  ==========================
 
 A clean clone of commit 8ee10ca ran the CI command ``bash .ci/run`` (``make ci``) in 13 minutes:
@@ -77,6 +81,7 @@ excerpts of its report), ``closure-1.rst`` (correlation with the sign-off, regis
 growth and the clean-checkout sign-off), ``release-1.0.rst`` (the release run). ``signoff.csv``
 holds the figures of rec1, written by the sign-off command's ``--record``; corr1 and corr2 ran on
 layouts of the flow's working state before commit b0f7cda, which that commit then changed. ``power-1.rst`` splits release 1.0.1's power,
-``release-1.1.rst`` the release run of release 1.1,
+``release-1.1.rst`` the release run of release 1.1, ``decks-1.1.rst`` the kit's extra and
+density rules on its layout,
 and ``rec2.rst`` records the gated layout's sign-off, its power beside release 1.0.1's, the clock
 branches and the correlation; ``signoff.csv`` now holds rec2's figures.

@@ -42,9 +42,9 @@ is flat. The flow's own final timing agrees with the sign-off's to 5 ps on the s
 | pins | north and west edges in the stated order | 83 of 83 items pass | own check-floorplan-final |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | met; no TopMetal2 shape | routing, own check-topmetal2 |
 | IR drop | at most 3% per rail | VDD 0.070%, VSS 0.075% | ir, fed at the assumed TopMetal2 crossings |
-| DRC, LVS | clean, no waiver | clean (the kit's extra rules were last run on release 1.0.1's layout, run `drc-extra-2`) | drc, lvs |
+| DRC, LVS | clean, no waiver | clean; the kit's extra rules clean on this layout (run `drc-extra-3`) | drc, lvs |
 | antennas | the kit's ratios | met, with a diode beside each logic-driven SRAM input | antenna |
-| density | the kit's density rules, fill left to the chip | minimums fail without fill, no maximum (deck run `density-1` on release 1.0.1's layout; the table in the integration notes is measured on this layout) | drc with density rules, `make density-table` |
+| density | the kit's density rules, fill left to the chip | minimums of Metal1 to Metal5 and TopMetal1 fail without fill, Activ passes at 35.00%, no maximum (run `density-2`, table in the integration notes) | drc with density rules, `make density-table` |
 | equivalence | final netlist equal to the RTL | full proof of the final netlist against the RTL with each register copy folded (`make equiv`); full proof of the final against the synthesized netlist (equiv); the synthesized netlist against the RTL proves 106 of 106 outputs and 16,836 of 17,401 register next states, and 565 of 54,809 compare points rest on 64 random runs of 20,000 cycles (rtl), so that comparison is not a full proof | make equiv, equiv, rtl |
 | scan | eight chains | 17,360 flops (8 register copies among them) shift through all chains, stitched one clock branch at a time | own check-scan |
 | size | about 103,000 synthesized cells planned (specification), the sign-off's basis 190,000 | 98,586 synthesized (LANES = 8) | size |
@@ -102,14 +102,13 @@ views and the integration notes with the density table.
 
 Open:
 
-- Density: the block has no fill, so the kit's density minimums fail on it (run `density-1`);
+- Density: the block has no fill, so the kit's density minimums fail on it (run `density-2`);
   the chip's fill must add what the integration notes list.
 - Five mutants survive; `doc/verification.rst` gives the reason for each, and the known
   weaknesses of the bench, among them a repeated table write whose data differed only in bits 0
   and 16, which the check train of reset_crossing did not show, and the gate enable terms that no
   run catches (the flush of the bank's tag 0 parameter gate, sram_men and the memory reset of the
   geometry gate) or that only the RTL's assertions catch (the flush of the tag 1 gate, geo_done).
-- The kit's extra DRC rules and density deck were not run again on the gated layout.
 - The drop figure assumes the chip's TopMetal2 feed; the integration notes give it for pitches of
   100 to 400 um, and wider pitches were not run (200 and 400 um only on release 1.0's layout).
 - The equivalence checker proves the final netlist only with each register copy folded into its
