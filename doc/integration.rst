@@ -116,16 +116,15 @@ The block's VDD and VSS pins are the vertical TopMetal1 straps of its grid, 2.2 
 about 79 µm apart. The chip joins them from its own TopMetal2 straps with TopVia2 where they
 cross. We assume TopMetal2 VDD/VSS pairs running east-west over the block at a pitch of 100 µm,
 VDD a quarter and VSS three quarters into each pitch, and the block's drop figure is computed with
-its feed points at those crossings (``signoff/feed_points.py``). The sign-off's static drop at
-three pitches, at 100 µm on the gated layout of release 1.1 (run rec2, 42.1 mW at the workload)
-and at 200 and 400 µm on release 1.0's layout (63.5 mW), which were not run again:
+its feed points at those crossings (``signoff/feed_points.py``). The sign-off's static drop on the
+gated layout of release 1.1 (42.1 mW at the workload) at three pitches:
 
 ===========  ===========  ===========  ===========
 pitch        VDD / VSS    VDD drop     VSS drop
 ===========  ===========  ===========  ===========
 100 µm       792 / 792    0.070%       0.075%
-200 µm       396 / 396    0.098%       0.081%
-400 µm       220 / 176    0.124%       0.122%
+200 µm       396 / 396    0.069%       0.078%
+400 µm       220 / 176    0.081%       0.078%
 ===========  ===========  ===========  ===========
 
 The block's own grid carries the current along its TopMetal1 straps, so the pitch of the chip's
@@ -135,9 +134,10 @@ Static IR drop adds up across levels. The block's figure covers only the drop fr
 crossings down to its cells, and the chip's drop down to those straps comes on top of it. The
 limit of 3% per rail is therefore shared between the levels, and the chip must keep the sum at the
 block's cells within it. We give the block a share of 0.5% (6 mV), so the chip keeps 2.5% (30 mV)
-down to the crossings. At 400 µm the block takes 0.12%, a quarter of its share, so every pitch up to
+down to the crossings. At 400 µm the block takes 0.08%, a sixth of its share, so every pitch up to
 400 µm keeps it within its share; wider pitches were not run. The figures come from the sign-off's
-drop check (runs rec2 at 100 µm, ir200 and ir400) with the activity of the workload run. The
+drop check (runs rec2 at 100 µm, ir200-rec2 and ir400-rec2) with the activity of the workload run.
+Release 1.0's layout, at 63.5 mW, had 0.090%, 0.098% and 0.124% on VDD at the same pitches. The
 TopMetal1 straps kept their places when release 1.1's outline shrank, so the feed points are the
 same.
 

@@ -88,4 +88,5 @@ and after is in ``runs/rec2.rst``.
 
 Not run in the release run: the kit's extra DRC rules and its density deck, which ran on the same
 layout afterwards (runs drc-extra-3, clean, and density-2, record ``runs/decks-1.1.rst``), and the
-drop at feed pitches other than 100 µm.
+drop at feed pitches of 200 and 400 µm, also run afterwards (ir200-rec2 and ir400-rec2, 0.081% at
+most).

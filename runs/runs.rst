@@ -65,6 +65,10 @@ drc-extra-3   bd7a071   DRC, extra rules     n/a         n/a     n/a         n/a
               layout
 density-2     bd7a071   DRC, density rules   n/a         n/a     n/a         n/a         11      minimums fail without fill;
               layout                                                                    rules   Activ passes; no maximum
+ir200-rec2    bd7a071   drop, 200 um feed    n/a         n/a     n/a         n/a         n/a     VDD 0.069%, VSS 0.078%
+              layout
+ir400-rec2    bd7a071   drop, 400 um feed    n/a         n/a     n/a         n/a         n/a     VDD 0.081%, VSS 0.078%
+              layout
 ============  ========  ===================  ==========  ======  ==========  ==========  ======  ==========================
 
 A clean clone of commit 8ee10ca ran the CI command ``bash .ci/run`` (``make ci``) in 13 minutes:
@@ -82,6 +86,7 @@ growth and the clean-checkout sign-off), ``release-1.0.rst`` (the release run). 
 holds the figures of rec1, written by the sign-off command's ``--record``; corr1 and corr2 ran on
 layouts of the flow's working state before commit b0f7cda, which that commit then changed. ``power-1.rst`` splits release 1.0.1's power,
 ``release-1.1.rst`` the release run of release 1.1, ``decks-1.1.rst`` the kit's extra and
-density rules on its layout,
+density rules on its layout, and the drop runs at wider feed pitches used
+``signoff/feed_points.py`` with the pitch as its third argument and ``--only ir``,
 and ``rec2.rst`` records the gated layout's sign-off, its power beside release 1.0.1's, the clock
 branches and the correlation; ``signoff.csv`` now holds rec2's figures.

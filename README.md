@@ -110,7 +110,8 @@ Open:
   run catches (the flush of the bank's tag 0 parameter gate, sram_men and the memory reset of the
   geometry gate) or that only the RTL's assertions catch (the flush of the tag 1 gate, geo_done).
 - The drop figure assumes the chip's TopMetal2 feed; the integration notes give it for pitches of
-  100 to 400 um, and wider pitches were not run (200 and 400 um only on release 1.0's layout).
+  100 to 400 um (0.081% at most, runs rec2, ir200-rec2 and ir400-rec2), and wider pitches were not
+  run.
 - The equivalence checker proves the final netlist only with each register copy folded into its
   register after a structural check of the copy; with the copies in place it found no answer
   within its budget. The sign-off's comparison of the synthesized netlist with the RTL rests on
