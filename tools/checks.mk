@@ -64,9 +64,9 @@ check-scan: $(CHECKS_BUILD)/gates/cells.v
 	  else \
 	    $$out/obj/Vscan_tb $$(cat $$out/chains.args) > $$out/run.log 2>&1; \
 	    grep -q "^SCAN PASS" $$out/run.log || status=1; \
-	    summary="$$(grep -h 'scan flops on' $$out/chains.rpt), longest $$(grep -o 'length[0-9]*=[0-9]*' \
-	      $$out/chains.args | cut -d= -f2 | sort -n | tail -1) cycles; $$(grep -h '^SCAN' $$out/run.log || \
-	      echo 'no result, see '$$out/run.log)"; \
+	    summary="$$(grep -h 'scan flops on' $$out/chains.rpt), $$(grep -h 'spare flip-flops' \
+	      $$out/chains.rpt), longest $$(grep -o 'length[0-9]*=[0-9]*' $$out/chains.args | cut -d= -f2 | \
+	      sort -n | tail -1) cycles; $$(grep -h '^SCAN' $$out/run.log || echo 'no result, see '$$out/run.log)"; \
 	  fi; \
 	fi; \
 	$(call check_result,check-scan)
@@ -233,7 +233,7 @@ gate-faults:
 # CLOCK TREE SLEW AND PORT REGISTER CLOCKS
 # One session for each mode and corner, each with one corner's Liberty loaded. Each report ends in figure lines,
 # of which the worst is summarized.
-check-clock-slew check-port-clocks check-floorplan-final: LAYOUT_THREADS = $(CHECKS_THREADS)
+check-clock-slew check-port-clocks check-floorplan-final spare-probes: LAYOUT_THREADS = $(CHECKS_THREADS)
 
 check-clock-slew check-port-clocks:
 	@start=$$(date +%s); status=0; summary=""; script=$(subst -,_,$(subst check-,,$@)); out=$(CHECKS_BUILD)/$$script; \
@@ -304,6 +304,52 @@ check-floorplan-final:
 	  summary="$$summary$${failing:+; first: $${failing%; }}"; \
 	fi; \
 	$(call check_result,check-floorplan-final)
+
+# SPARE FLIP-FLOP PROBES
+# flow/spare_probe.tcl makes three layouts from the final database, and the scan and floorplan checks run on each.
+# Both checks must fail on a scan flop that is no spare and is on no chain, and must pass on two unstitched spares
+# and on a spare stitched into the longest chain and marked as an ECO marks it. Each probe also names a line that
+# the scan report and one that the floorplan check must print, so that a check failing for another reason is
+# not taken for the expected result.
+SPARE_PROBES_BUILD ?= $(CHECKS_BUILD)/spare_probes
+SPARE_PROBES_DB ?= $(CHECKS_DB)
+
+.PHONY: spare-probes
+
+# $(1) probe, $(2) settings of the probe script, $(3) expected result of both checks, $(4) and $(5) patterns for
+# the scan report and the floorplan check's output
+define spare_probe
+	dir=$(SPARE_PROBES_BUILD)/$(1); mkdir -p $$dir; \
+	if env PROBE_DB=$(SPARE_PROBES_DB) PROBE_OUT=$$dir FLOW_THREADS=$(CHECKS_THREADS) $(2) $(LAYOUT_RUN) \
+	    flow/spare_probe.tcl > $$dir/probe.log 2>&1; then \
+	  for check in check-scan check-floorplan-final; do \
+	    $(MAKE) --no-print-directory $$check CHECKS_BUILD=$$dir CHECKS_NETLIST=$$dir/vfb.v CHECKS_DB=$$dir/vfb.odb \
+	      > $$dir/$$check.log 2>&1 && result=PASS || result=FAIL; \
+	    [ $$result = $(3) ] || status=1; \
+	    echo "$(1): $$check $$result, expected $(3): $$(grep -h "^$$check:" $$dir/$$check.log | cut -d' ' -f3-)"; \
+	  done; \
+	  grep -q "$(strip $(4))" $$dir/scan/chains.rpt 2>/dev/null || \
+	    { status=1; echo "$(1): no line '$(strip $(4))' in the scan report"; }; \
+	  grep -q "$(strip $(5))" $$dir/floorplan_final/run.log 2>/dev/null || \
+	    { status=1; echo "$(1): no line '$(strip $(5))' from the floorplan check"; }; \
+	else \
+	  status=1; echo "$(1): no probe layout, see $$dir/probe.log"; \
+	fi
+endef
+
+spare-probes:
+	@start=$$(date +%s); status=0; summary=""; rm -rf $(SPARE_PROBES_BUILD); \
+	$(call need_files,$(SPARE_PROBES_DB)); \
+	if [ $$status -eq 0 ]; then \
+	  $(call spare_probe,unstitched,PROBE_UNSTITCHED=probe_unstitched,FAIL,^1 of [0-9]* scan flops are on no chain,\
+	    ^FAIL .* of [0-9]* scan flops on a chain); \
+	  $(call spare_probe,spares,PROBE_UNSTITCHED='spare_g900_dff spare_g901_dff',PASS,spare flip-flops left out,\
+	    ^pass .* of [0-9]* scan flops on a chain); \
+	  $(call spare_probe,stitched,PROBE_STITCHED='spare_g902_dff probe_eco_register',PASS,scan flops on 8 chains,\
+	    ^pass .*clk chains balanced .* and 1 stitched spares); \
+	  summary="$$( [ $$status -eq 0 ] && echo "every probe as expected" || echo "a probe not as expected")"; \
+	fi; \
+	$(call check_result,spare-probes)
 
 # ALL CHECKS
 # Every check runs even when an earlier one fails.
