@@ -133,6 +133,79 @@ foreach gap $gaps {
   create_blockage -region [list [expr {$x0 + $halo}] $y0 [expr {$x1 - $halo}] [expr {$y1 + $halo}]] -soft
 }
 
+# SPARE SITES
+# Spare groups stand on a 150 um grid over the rows that are clear of the macros and their halos, so that no
+# cell is more than about 110 um from one. A group takes two rows of 63 sites. Where a grid point falls on a
+# macro, its group moves to the nearest free place within a third of the pitch, or is left out. Each site is
+# kept free of logic by a hard blockage until the spares are placed.
+set spare_pitch 150.0
+set spare_sites_wide 63
+set spare_width [expr {$spare_sites_wide * $site_width}]
+set spare_reach [expr {$spare_pitch / 3}]
+set row_segments {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set index [expr {int(round(([um [$box yMin]] - $core_y0) / $row_height))}]
+  dict lappend row_segments $index [list [um [$box xMin]] [um [$box xMax]]]
+}
+proc rows_free {index x0 x1} {
+  foreach row [list $index [expr {$index + 1}]] {
+    if {![dict exists $::row_segments $row]} {
+      return 0
+    }
+    set covered 0
+    foreach segment [dict get $::row_segments $row] {
+      lassign $segment low high
+      if {$low <= $x0 + 1e-6 && $high >= $x1 - 1e-6} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      return 0
+    }
+  }
+  return 1
+}
+set offsets {}
+set reach_rows [expr {int($spare_reach / $row_height)}]
+set reach_sites [expr {int($spare_reach / $site_width)}]
+for {set dr [expr {-$reach_rows}]} {$dr <= $reach_rows} {incr dr} {
+  for {set ds [expr {-$reach_sites}]} {$ds <= $reach_sites} {incr ds 2} {
+    lappend offsets [list [expr {abs($dr) * $row_height + abs($ds) * $site_width}] $dr $ds]
+  }
+}
+set offsets [lsort -real -index 0 $offsets]
+set spare_sites {}
+set columns [expr {int(ceil($core_width / $spare_pitch))}]
+set lines [expr {int(ceil($core_height / $spare_pitch))}]
+set grid_x0 [expr {$core_x0 + ($core_width - ($columns - 1) * $spare_pitch) / 2}]
+set grid_y0 [expr {$core_y0 + ($core_height - ($lines - 1) * $spare_pitch) / 2}]
+for {set j 0} {$j < $lines} {incr j} {
+  for {set i 0} {$i < $columns} {incr i} {
+    set centre_x [expr {$grid_x0 + $i * $spare_pitch}]
+    set centre_y [expr {$grid_y0 + $j * $spare_pitch}]
+    set base_row [expr {int(round(($centre_y - $core_y0) / $row_height - 1))}]
+    set base_site [expr {int(round(($centre_x - $spare_width / 2 - $core_x0) / $site_width))}]
+    foreach offset $offsets {
+      lassign $offset distance dr ds
+      set row [expr {$base_row + $dr}]
+      set x0 [expr {$core_x0 + ($base_site + $ds) * $site_width}]
+      if {[rows_free $row $x0 [expr {$x0 + $spare_width}]]} {
+        lappend spare_sites [list [dbu $x0] [dbu [expr {$core_y0 + $row * $row_height}]]]
+        break
+      }
+    }
+  }
+}
+foreach site $spare_sites {
+  lassign $site x y
+  odb::dbBlockage_create $block $x $y [expr {$x + [dbu $spare_width]}] [expr {$y + [dbu [expr {2 * $row_height}]]}]
+}
+odb::dbStringProperty_create $block spare_sites [join $spare_sites ,]
+odb::dbIntProperty_create $block spare_sites_wide $spare_sites_wide
+utl::info FLW 4 [format "%d spare sites on a %.0f um grid of %d x %d points" [llength $spare_sites] $spare_pitch \
+  $columns $lines]
+
 # STRIP REGISTERS
 # The registers that drive a macro's address, data and enables, and those that capture its read data, are kept
 # in a region along its pin edge, so that the read path keeps its margin after the 6.5 ns access. Regions are
