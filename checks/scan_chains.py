@@ -148,10 +148,16 @@ def main():
         plusargs += [f"+length{k}={delay}", f"+invert{k}={int(inverted)}"]
         lines.append(f"chain {k}  {expected_clock:8s} {len(flops):5d} flops  {sum(polarities):3d} on the falling edge  "
                      f"delay {delay:5d} cycles  {'inverting' if inverted else 'direct'}")
-    missing = len(scan_flops - set(chained))
+    # A spare is left out by its name only while its output is open. A spare that an ECO put to use is renamed
+    # and chained, and one that drives a load without either is counted as a scan flop on no chain.
+    unchained = scan_flops - set(chained)
+    spares = {name for name in unchained if name.startswith("spare_") and not loads.get(cells[name][1].get("Q"))}
+    counted = len(scan_flops) - len(spares)
+    missing = len(unchained) - len(spares)
     if missing:
-        problems.append(f"{missing} of {len(scan_flops)} scan flops are on no chain")
-    lines.append(f"{len(chained)} of {len(scan_flops)} scan flops on {CHAINS} chains")
+        problems.append(f"{missing} of {counted} scan flops are on no chain")
+    lines.append(f"{len(chained)} of {counted} scan flops on {CHAINS} chains")
+    lines.append(f"{len(spares)} spare flip-flops left out")
     lines += problems
 
     with open(options.report, "w") as handle:

@@ -22,6 +22,8 @@ set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set macro_area 0.0
 set placed_area 0.0
+set spare_area 0.0
+set spare_cells 0
 set banks {}
 set tables {}
 foreach inst [$block getInsts] {
@@ -29,6 +31,10 @@ foreach inst [$block getInsts] {
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master getType] eq "CORE_SPACER"} continue
   set placed_area [expr {$placed_area + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_cells
+  }
   if {![$master isBlock]} continue
   set macro_area [expr {$macro_area + $area}]
   if {[regexp {g_hyp\\?\[(\d+)\\?\]} [$inst getName] -> hypothesis]} {
@@ -45,7 +51,9 @@ if {$basis ne "NULL"} {
     [expr {100 * $planned}]]
 }
 set placed [expr {$placed_area / ($core_width * $core_height)}]
-check {$placed <= 0.80} [format "placed utilization %.1f%% (at most 80%%)" [expr {100 * $placed}]]
+check {$placed <= 0.80} [format "placed utilization %.1f%% (at most 80%%), %.1f%% without the %d spare cells of %.0f um2" \
+  [expr {100 * $placed}] [expr {100 * ($placed_area - $spare_area) / ($core_width * $core_height)}] $spare_cells \
+  $spare_area]
 check {abs($core_width / $core_height - 1.5) <= 0.015} [format "core %.1f x %.1f um, aspect %.3f (1.5 +- 1%%)" \
   $core_width $core_height [expr {$core_width / $core_height}]]
 
@@ -225,6 +233,7 @@ proc scan_step {net out_port} {
 }
 
 set chained {}
+set stitched 0
 for {set k 0} {$k < 8} {incr k} {
   set net [[$block findBTerm "scan_in\[$k\]"] getNet]
   set out_port [$block findBTerm "scan_out\[$k\]"]
@@ -245,6 +254,9 @@ for {set k 0} {$k < 8} {incr k} {
     incr length
     if {[regexp {_clone\d+$} $name]} {
       incr copied
+    } elseif {[odb::dbStringProperty_find $next eco_spare] ne "NULL"} {
+      incr copied
+      incr stitched
     }
     set net [[$next findITerm Q] getNet]
   }
@@ -253,16 +265,32 @@ for {set k 0} {$k < 8} {incr k} {
   dict set lengths $k $length
   dict set copies $k $copied
 }
-set scan_flops [lmap inst [$block getInsts] {
-  expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
-}]
+
+# A spare is left out by its name only while its output is open. A spare that an ECO put to use is renamed and
+# chained, and one that drives a load without either counts as a scan flop on no chain.
+set scan_flops {}
+set spares 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  set output [[$inst findITerm Q] getNet]
+  if {![dict exists $chained $name] && [string match spare_* $name] &&
+      ($output eq "NULL" || ([llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]))} {
+    incr spares
+    continue
+  }
+  lappend scan_flops $name
+}
 check {[dict size $chained] == [llength $scan_flops] && [llength $scan_flops] > 0} \
-  "[dict size $chained] of [llength $scan_flops] scan flops on a chain"
-# Register copies join the chain behind their register, after the chains were cut to equal lengths.
+  "[dict size $chained] of [llength $scan_flops] scan flops on a chain, $spares spare flip-flops left out"
+
+# Register copies join the chain behind their register, after the chains were cut to equal lengths, and a spare
+# stitched in by an ECO (marked eco_spare) may make its chain one longer in the same way.
 set core_lengths [lmap k {1 2 3 4 5 6 7} { expr {[dict get $lengths $k] - [dict get $copies $k]} }]
 check {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] <= 1} \
   "clk chains balanced ([tcl::mathfunc::min {*}$core_lengths] to [tcl::mathfunc::max {*}$core_lengths] flops\
-  without the [tcl::mathop::+ {*}[dict values $copies]] register copies)"
+  without the [expr {[tcl::mathop::+ {*}[dict values $copies]] - $stitched}] register copies and $stitched\
+  stitched spares)"
 
 # LAYERS
 set top_signal [$tech findLayer Metal5]
