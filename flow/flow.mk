@@ -153,6 +153,22 @@ $(FLOW_BUILD)/gds/inputs.sha: $(FLOW_BUILD)/final/vfb.def FORCE
 $(FLOW_BUILD)/final/vfb.gds: $(FLOW_BUILD)/gds/inputs.sha
 	$(call timed_stage,gds,GDS_DEF=$(FLOW_BUILD)/final/vfb.def GDS_OUT=$@ $(GDS_PYTHON) flow/gds.py)
 
+# BASE-LAYER DIGEST
+# The instances of the final DEF and the base layers of the final GDS, hashed. The base release commits its digest,
+# and a rebuilt base must match it before a metal-only change is made on it.
+BASE_DIGEST ?= runs/base-1.2.digest
+LAYER_PROPERTIES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+BASE_DIGEST_RUN = $(GDS_PYTHON) flow/base_digest.py $(FLOW_BUILD)/final/vfb.def $(FLOW_BUILD)/final/vfb.gds \
+  --layers $(LAYER_PROPERTIES) --output $(FLOW_BUILD)/final/base.digest
+
+.PHONY: base-digest base-digest-check
+
+base-digest: $(FLOW_BUILD)/final/vfb.gds
+	$(BASE_DIGEST_RUN)
+
+base-digest-check: $(FLOW_BUILD)/final/vfb.gds
+	$(BASE_DIGEST_RUN) --compare $(BASE_DIGEST)
+
 # HAND-OFF VIEWS
 # The abstract with antenna figures, one timing model for each corner, each in a session of its own, the pin
 # order, and copies of the final GDS, DEF, database, netlist, parasitics and constraints of both modes.

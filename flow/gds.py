@@ -50,6 +50,11 @@ if empty:
 if top.name != "vfb":
     sys.exit(f"top cell is {top.name}, not vfb")
 
-layout.write(gds_file)
+# STREAM OUT
+# Every date is written as zero, so that two writes of one DEF are equal byte for byte.
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"{gds_file}: top {top.name}, {len(list(top.each_child_cell()))} masters, "
       f"{top.bbox().width() * layout.dbu:.2f} x {top.bbox().height() * layout.dbu:.2f} um")
