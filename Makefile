@@ -26,9 +26,9 @@ early: $(FLOW_BUILD)/place/vfb.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place/vfb.def --out $(SIGNOFF_OUT)/early
 
 # ROUTED LAYOUT
-# Router markers and negative slack fail unless signoff/pending lists them.
+# Router markers and negative slack fail unless tb/pending lists them (vfb:flow-drc, vfb:flow-slack).
 flow-results: $(FLOW_BUILD)/final/vfb.def
-	$(PYTHON) checks/flow_results.py $(FLOW_BUILD)/final signoff/pending
+	$(PYTHON) checks/flow_results.py $(FLOW_BUILD)/final tb/pending
 
 final-check: $(FLOW_BUILD)/final/vfb.def
 	$(MAKE) --no-print-directory flow-check FLOW_CHECK_DB=$(FLOW_BUILD)/final/vfb.odb

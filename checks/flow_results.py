@@ -38,11 +38,11 @@ def main(final_dir, pending_file):
     for key in ("setup_slow", "hold_slow", "setup_fast", "hold_fast"):
         if key not in figures:
             failures.append(f"no {key.replace('_', ' ')} figure")
-        elif figures[key] < 0 and "flow-slack" not in pending:
+        elif figures[key] < 0 and "vfb:flow-slack" not in pending:
             failures.append(f"{key.replace('_', ' ')} slack {figures[key]:.3f} ns")
 
     markers = [line for line in drc.read_text().splitlines() if line.strip()]
-    if markers and "flow-drc" not in pending:
+    if markers and "vfb:flow-drc" not in pending:
         failures.append(f"{len(markers)} lines of router DRC markers")
 
     summary = ", ".join(f"{key} {value:.3f}" for key, value in sorted(figures.items()))

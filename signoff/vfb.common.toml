@@ -1,14 +1,5 @@
-# The design's part of the sign-off configuration, shared by signoff/vfb.toml (the whole run) and the
-# DRC runs of their own (signoff/vfb_drc_extra.toml, signoff/vfb_density.toml), which differ only in [decks].
-design = "design.json"
-
-[vars]
-layout = "build/flow"
-
-[files]
-synth = "$layout/synth/vfb.v"
-def = "$layout/final/vfb.def"
-gds = "$layout/final/vfb.gds"
+# The settings that every configuration of vfb shares: the modes, the macros, scan, the crossings and the power
+# goal. Each configuration names its own design, layout files and constant outputs.
 
 [[mode]]
 name = "func"
@@ -52,14 +43,8 @@ scheme = "qualified"
 from = ["u_ring.xfer_addr", "u_ring.xfer_data", "u_ring.xfer_space"]
 reason = "held write address and data, stable while the request is high; the core takes them only after the synchronized request rises"
 
-# STRUCTURE
-[[allow]]
-what = "constant_output"
-names = ["det_tdata[11]", "det_tdata[12]", "det_tdata[13]", "det_tdata[14]", "det_tdata[15]"]
-reason = "reserved bits of the detection, held at zero by the interface specification"
-
 # GOALS
-# Power at the workload, from the power recovery plan: 18% below release 1.0's 63.5 mW.
+# Power at the workload, the specification's target (Power), at most 52 mW.
 [[goal]]
 figure = "power_mw"
 max = 52

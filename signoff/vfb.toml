@@ -1,4 +1,4 @@
-include = ["signoff/vfb.limits.toml", "signoff/vfb.power.toml", "signoff/vfb.common.toml"]
+include = ["signoff/vfb.limits.toml", "signoff/vfb.power.toml", "signoff/vfb.common.toml", "signoff/vfb.base.toml"]
 
 # DECKS
 # The kit's extra rules take over an hour at this size, so the whole run leaves them out, as a release run of
