@@ -264,9 +264,15 @@ rec_tdata         byte h (bits 8h + 7 to 8h) is y of hypothesis h for this cell
 rec_tlast         high for the record of cell 1023
 det_tdata[7:0]    the largest of the eight bytes of the record
 det_tdata[10:8]   its hypothesis index; of equal values the lowest index wins
-det_tdata[15:11]  zero (reserved)
+det_tdata[11]     saturation flag: high when det_tdata[7:0] is 255, from release 1.2.1 on
+                  (zero in release 1.2 and earlier)
+det_tdata[15:12]  zero (reserved)
 det_tlast         high for the detection of cell 1023
 ================  =================================================================
+
+The saturation flag belongs to the same beat as its maximum and has the same latency. The plot
+extractor takes a flagged detection as clipped. Like every other output bit it comes from a
+register beside its pin, loaded at the edge that loads det_tdata[7:0].
 
 Arithmetic
 ----------
