@@ -97,13 +97,21 @@ check-xprop:
 # where an unknown is never seen.
 BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ":") for a in json.load(open("tb/bench.json"))["plusargs"]))')
 BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("tb/bench.json"))["files"]))')
+# A patched bench of a change replaces the files, and reads its golden cases from the folder that BENCH_CASES
+# names.
+BENCH_SOURCES ?= $(BENCH_FILES)
+BENCH_CASES ?=
 
 check-bench-four-state:
 	@start=$$(date +%s); status=0; summary=""; out=$(CHECKS_BUILD)/bench_four_state; mkdir -p $$out; rm -f $$out/*.log; \
 	$(call need_files,$(CHECKS_NETLIST)); \
-	printf '%s\n' $(CHECKS_SRAM_MODELS) checks/clock_gates.v $(CHECKS_RTL) $(BENCH_FILES) > $$out/rtl.f; \
+	cases=""; \
+	if [ -n "$(BENCH_CASES)" ]; then \
+	  cases=$$out/cases.sv; echo '`define VFB_TB_CASES "$(BENCH_CASES)"' > $$cases; \
+	fi; \
+	printf '%s\n' $(CHECKS_SRAM_MODELS) checks/clock_gates.v $(CHECKS_RTL) $$cases $(BENCH_SOURCES) > $$out/rtl.f; \
 	printf '%s\n' $(CHECKS_STDCELL_VERILOG)/sg13g2_udp.v $(CHECKS_STDCELL_VERILOG)/sg13g2_stdcell.v \
-	  $(CHECKS_SRAM_MODELS) $(CHECKS_NETLIST) $(BENCH_FILES) > $$out/netlist.f; \
+	  $(CHECKS_SRAM_MODELS) $(CHECKS_NETLIST) $$cases $(BENCH_SOURCES) > $$out/netlist.f; \
 	index=0; for run in $(BENCH_RUNS); do \
 	  index=$$((index + 1)); \
 	  for view in rtl netlist; do echo "$$view $$index $$run"; done; \
@@ -280,7 +288,8 @@ check-latency: $(CHECKS_BUILD)/gates/cells.v
 	@start=$$(date +%s); status=0; summary=""; out=$(CHECKS_BUILD)/latency; mkdir -p $$out; \
 	$(call need_files,$(CHECKS_NETLIST)); \
 	if [ $$status -eq 0 ]; then \
-	  if ! $(GATE_SIM) $(GATE_SIM_OPTIONS) --top-module vfb_tb -Mdir $$out/obj tb/vfb_tb_model.sv tb/vfb_tb.sv \
+	  if ! $(GATE_SIM) $(GATE_SIM_OPTIONS) $(if $(BENCH_CASES),'-DVFB_TB_CASES="$(BENCH_CASES)"') \
+	      --top-module $(BENCH_TOP) -Mdir $$out/obj $(BENCH_SOURCES) \
 	      $(GATE_SIM_FILES) > $$out/build.log 2>&1; then \
 	    status=1; summary="the bench does not build, see $$out/build.log"; \
 	  else \
