@@ -5,22 +5,23 @@ EQUIV_THREADS ?= 8
 EQUIV_BUDGET_S ?= 1080
 EQUIV_DB ?= $(FLOW_BUILD)/final/vfb.odb
 EQUIV_STAGES ?= $(FLOW_BUILD)/synth/stages
+EQUIV_DESIGN ?= design.json
 EQUIV_REMOVED_PORTS := scan_out
-EQUIV_BOXES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))') \
+EQUIV_BOXES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(EQUIV_DESIGN)"))["macros"]))') \
   sg13g2_slgcp_1
-EQUIV_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+EQUIV_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(EQUIV_DESIGN)"))["files"]))')
 EQUIV_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(filter RM_%,$(EQUIV_BOXES)),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 
 # The checker refuses a path through a symbolic link, and build/ is one.
-EQUIV_BUILD := $(shell readlink -f build)/equiv
+EQUIV_BUILD ?= $(shell readlink -f build)/equiv
 EQUIV_INPUTS := $(EQUIV_BUILD)/in
 EQUIV_FAULT := $(EQUIV_BUILD)/fault
 
 .PHONY: equiv equiv-fault equiv-anew
 
 # REFERENCE
-$(EQUIV_INPUTS)/ref.v: $(EQUIV_RTL) design.json tools/equiv.mk
+$(EQUIV_INPUTS)/ref.v: $(EQUIV_RTL) $(EQUIV_DESIGN) tools/equiv.mk
 	@mkdir -p $(@D)
 	$(SYNTH_TOOL) ref --top vfb $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(EQUIV_BOXES)) \
 	  $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) --findings $(EQUIV_INPUTS)/ref.findings --threads $(EQUIV_THREADS) \
@@ -71,3 +72,15 @@ equiv-fault: $(EQUIV_INPUT_FILES)
 	@cd $(EQUIV_FAULT) && start=$$(date +%s) && status=0 && { $(EQUIV_RUN) job.yaml > run.log 2>&1 || status=$$?; } && \
 	  echo "equiv-fault $$(( $$(date +%s) - start )) s exit $$status" > runtime.txt && \
 	  { grep -h 'suspect\|Verdict' run.log || tail -20 run.log; } && cat runtime.txt && test $$status -eq 1 -o $$status -eq 2
+
+# THE CHANGE IN METAL
+# The change's final netlist against the patched RTL, with the hints of the patched synthesis.
+.PHONY: eco-equiv eco-equiv-fault
+ECO_EQUIV = EQUIV_DESIGN=$(ECO_DESIGN) EQUIV_DB=$(ECO_BUILD)/final/vfb.odb EQUIV_STAGES=$(ECO_BUILD)/synth/stages \
+  EQUIV_BUILD=$(shell readlink -f build)/eco1_equiv
+
+eco-equiv: eco-src
+	$(MAKE) --no-print-directory equiv $(ECO_EQUIV)
+
+eco-equiv-fault: eco-src
+	$(MAKE) --no-print-directory equiv-fault $(ECO_EQUIV)
