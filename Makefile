@@ -11,6 +11,8 @@ include model/cases.mk
 include flow/flow.mk
 include tools/equiv.mk
 include tools/checks.mk
+include tools/eco.mk
+include eco/layout.mk
 
 .PHONY: all function early flow-results final-check layout-checks signoff release ci clean picture feed-points \
   density-table power-breakdown
