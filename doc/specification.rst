@@ -295,6 +295,32 @@ masks a push, so a flushed push loads nothing and the wider enable changes no re
 bank's parameter sets keep their hold selects too, because the flush clears only the valid flag. The capture, gather, write data, lane parameter, pending, gain, next-set and
 table-write registers load whenever their gate opens, so they have no hold select.
 
+Power
+-----
+
+The block must draw at most 52 mW at the workload (one cell per cycle with the testbench's
+workload run as activity, read by the sign-off's power check). The bound is derived from release
+1.0's measured 63.5 mW (run power-1) and the clock power that the workload leaves unused there. A
+register group that is loaded in few cycles can have its clock gated, and its saving is at most
+the clock power of the cycles in which it holds:
+
+=======================================  ================================  ===============
+group                                    share of cycles loaded            saving
+=======================================  ================================  ===============
+bank queue entries, per role (12.3 mW)   about 25%                         7.7 to 9.2 mW
+capture, write data, parameter and       below 40%, 12%, 1% and 1%         about 3.4 mW
+configuration sets
+clock tree below the gates               none                              2 to 3 mW
+about 50 gates of their own              every cycle                       −0.2 mW
+total                                                                      12.9 to 15.4 mW
+=======================================  ================================  ===============
+
+The queue saving runs from the share that is clock power at its break-even (83%) to all of it.
+The low end gives 63.5 − 12.9 = 50.6 mW. We keep 1.4 mW of that as reserve, because an idle
+clocked flip-flop was costed from the cell library and not measured, which gives 52 mW, or 18%
+below release 1.0. Release 1.1 met it at 42.1 mW (run release-1.1), with the gates of Clock
+gating above.
+
 Planned size
 ------------
 
@@ -377,6 +403,90 @@ cell area.
 
 Signals route on Metal1 to Metal5. The macros block Metal1 to Metal4 only, so Metal5 over the
 banks carries signals.
+
+Spare cells
+-----------
+
+Once the chip's base layers are made, the block can only change in metal. The base layout
+therefore carries groups of unused cells from which a change can be built, and the change is
+then made as a script on the frozen routed database.
+
+The groups stand on a grid with a pitch of 150 µm. The grid has as many points as the core
+needs for its margins to stay under half a pitch, so that every cell lies within
+√2 × 75 µm ≈ 106 µm of a group. A wire of that length on Metal3 adds well under 0.1 ns at the slow
+corner, so a fix made from a nearby group stays inside the margins of the timing budget. The grid
+points that fall on a macro or its halo move to the nearest free place on two rows within a third
+of a pitch (50 µm), or are left out. The floorplan script finds the free rows by query and keeps
+each site free of logic with a placement blockage until the spares are placed, after global
+placement and before the clock tree.
+
+==========================  ================================================  ========
+quantity                    derivation                                        value
+==========================  ================================================  ========
+grid points                 ⌈2,669 / 150⌉ × ⌈1,780 / 150⌉                     18 × 12
+groups                      points on free rows (run rec3)                    166
+north band                  7 grid lines above the banks                      126
+strips, west and east       the rest                                          30, 5, 5
+cells                       166 × 18                                          2,988
+area                        166 × 223.2 µm²                                   0.037 mm²
+share of the cell area      0.037 / 1.615 mm²                                 2.3%
+placed utilization          0.037 / 4.750 mm² of core                         +0.8 point
+==========================  ================================================  ========
+
+Every group holds the same 18 cells, in two rows of 63 sites (30.24 µm):
+
+=========================  =====  ===========================================================
+cell                       count  use
+=========================  =====  ===========================================================
+sg13g2_sdfrbpq_1           1      a register of the design's own scan type
+sg13g2_nand2_1             2      any small function
+sg13g2_nor2_1              2      any small function
+sg13g2_a21oi_1             1      complex gate
+sg13g2_o21ai_1             1      complex gate
+sg13g2_inv_2               2      polarity
+sg13g2_mux2_1              1      select
+sg13g2_xnor2_1             1      compare
+sg13g2_buf_4               1      a long wire or a setup fix
+sg13g2_dlygate4sd3_1       1      a hold fix
+sg13g2_antennanp           1      an antenna fix, since a change in metal can add no diode
+sg13g2_tielo               3      21 inputs, 7 on each
+sg13g2_tiehi               1      8 inputs, the flip-flop's reset among them
+=========================  =====  ===========================================================
+
+Every input is tied and every output is open. The flip-flop's clock is tied low and its reset
+high, so it is no sink of the clock tree and is on no scan chain. The combinational cells and
+the ties are dont_touch. The flip-flop is not, because the clock tree builder stops at a
+dont_touch register. The spares are named ``spare_gNNN_KIND`` (for example ``spare_g012_dff``),
+and the project's own scan and floorplan checks leave them out by that name. A spare that a
+change stitches into a scan chain counts there like a register copy. The spares draw only
+leakage, and they lie outside every compare point's cone in the equivalence checks.
+
+The utilization at the floorplan stays 62%, since it is derived from the synthesized cell area
+before the spares are placed.
+
+Changes in metal
+----------------
+
+A change to the base layout is a script on its final routed database that uses spare cells and
+rewires only metal. No cell is added, removed, moved or resized. The RTL and testbench changes
+stand as patches that make applies to a copy, and the patched RTL is synthesized by the base's
+own script for the equivalence checks.
+
+The first change (release 1.2.1) adds the saturation flag of the interface specification
+(Records and detections). In the patched RTL it is one register, ``det_saturated``, loaded with
+the AND of the eight bits of ``max_s12`` at the edge that loads ``det_max``, so its latency is
+that of the maximum. In the layout it is built from the two spare groups nearest the centroid of
+the ``max_s12`` registers and the det_tdata[11] pin:
+
+* four NAND2 and two NOR2 make two 4-input ANDs, and two inverters and a NOR2 of the nearer
+  group join them;
+* the nearer group's flip-flop takes the register's name, its clock from the nearest leaf of
+  det_max's branch of the clock tree with room under the fanout of 8, its scan enable from the
+  nearest scan_en net with room, and keeps its reset on the group's tie-high;
+* its output drives det_tdata[11]'s port buffer in place of the buffer's tie, and it joins the
+  scan chain behind det_max[0], so that chain grows by one flip-flop;
+* only the nets whose pins changed are routed again, and an antenna violation would take the
+  nearest spare diode.
 
 Power grid
 ----------

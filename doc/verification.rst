@@ -336,6 +336,15 @@ final               orientation, scan chains and routing layers on the final dat
                     counted out (seen to fail when the copies are renamed)
 ==================  ==============================================================================
 
+Both chain checks (check-scan and check-floorplan-final) leave out a spare flip-flop by its name
+(``spare_*``) while its output is open, and count a spare that a change has stitched into a chain
+(marked ``eco_spare`` in the database) like a register copy. ``make spare-probes`` builds three
+probe layouts from the final database: with an unstitched flip-flop that is no spare both checks
+fail, and with two more unstitched spares, or with a spare stitched in front of the longest chain,
+both pass (run ``spare-probes`` on the base of rec3). ``make base-digest-check`` compares the
+rebuilt base's instances and base layers with ``runs/base-1.2.digest``; on a copy of the base with
+one inverter moved by one site it stopped (run ``digest-probe``).
+
 Equivalence
 -----------
 
@@ -370,5 +379,5 @@ proved equal by ``make equiv`` alone, and through the sign-off's two checks only
 compare points that its rtl check takes from simulation.
 
 ``checks/flow_results.py`` holds the routed flow's own slack and router markers to zero unless
-``signoff/pending`` lists them, and ``flow/check_floorplan.tcl`` holds the placed design to the
+``tb/pending`` lists them, and ``flow/check_floorplan.tcl`` holds the placed design to the
 floorplan targets in CI.
