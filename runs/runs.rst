@@ -69,6 +69,20 @@ ir200-rec2    bd7a071   drop, 200 um feed    n/a         n/a     n/a         n/a
               layout
 ir400-rec2    bd7a071   drop, 400 um feed    n/a         n/a     n/a         n/a         n/a     VDD 0.081%, VSS 0.078%
               layout
+spares-1      1b18272   routed (flow)        +0.623      0       +0.073      none        0       166 spare groups; five port
+                                                                                                 ties merged by repair
+base-q1       1b18272   structure alone      n/a         n/a     n/a         n/a         n/a     ERROR: tie cell and net of
+              draft                                                                             one name
+base-q2       1b18272   slack, electrical,   +0.624      0       +0.099      none        n/a     5 checks passed
+                        clocks
+rec3          c38f601   sign-off, --record   +0.624      0       +0.099      none        0       41.94 mW, 2,988 spares;
+                                                                                                 SIGNOFF PASS; wrote
+                                                                                                 signoff.csv
+spare-probes  299dfc2   own checks on probe  n/a         n/a     n/a         n/a         n/a     both chain checks fail on
+                        layouts                                                                  an unstitched flop, pass
+                                                                                                 on spares
+digest-probe  3fd78cc   base digest, one     n/a         n/a     n/a         n/a         n/a     stops: instances and
+                        cell moved                                                               placements differ
 ============  ========  ===================  ==========  ======  ==========  ==========  ======  ==========================
 
 A clean clone of commit 8ee10ca ran the CI command ``bash .ci/run`` (``make ci``) in 13 minutes:
@@ -89,4 +103,5 @@ layouts of the flow's working state before commit b0f7cda, which that commit the
 density rules on its layout, and the drop runs at wider feed pitches used
 ``signoff/feed_points.py`` with the pitch as its third argument and ``--only ir``,
 and ``rec2.rst`` records the gated layout's sign-off, its power beside release 1.0.1's, the clock
-branches and the correlation; ``signoff.csv`` now holds rec2's figures.
+branches and the correlation. ``rec3.rst`` records the sign-off of the base with spare cells, and
+``signoff.csv`` now holds rec3's figures.
