@@ -73,6 +73,7 @@ power-breakdown:
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one fails, and the summary line counts them.
 CI_STEPS := check-cases test-model function place early final flow-results final-check check-bench-four-state layout-checks \
+  eco-check-cases eco-test-model eco-bench eco-route \
   equiv views
 
 ci:

@@ -81,3 +81,11 @@ eco-layout: eco-synth eco-gds
 eco-checks: eco-gds eco-src
 	$(MAKE) --no-print-directory own-checks CHECKS_FINAL=$(ECO_BUILD)/final CHECKS_BUILD=$(ECO_BUILD)/checks \
 	  CHECKS_RTL="$(ECO_DESIGN_RTL)" BENCH_SOURCES="$(ECO_BENCH_FILES)" BENCH_CASES=$(ECO_CASES)
+
+# VIEWS OF THE CHANGE
+# The chip's abstract must not change, so the LEF's pins and obstructions must equal the base's, and each timing
+# model must give the flag a clock-to-output arc.
+.PHONY: eco-views-check
+eco-views-check: $(VIEWS_BUILD)/views.rpt eco-views
+	$(PYTHON) eco/views_check.py --base-lef $(VIEWS_BUILD)/vfb.lef --lef $(ECO_BUILD)/views/vfb.lef \
+	  --lib $(addprefix $(ECO_BUILD)/views/vfb_,$(addsuffix .lib,$(VIEWS_CORNERS)))
