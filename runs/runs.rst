@@ -83,6 +83,8 @@ spare-probes  299dfc2   own checks on probe  n/a         n/a     n/a         n/a
                                                                                                  on spares
 digest-probe  3fd78cc   base digest, one     n/a         n/a     n/a         n/a         n/a     stops: instances and
                         cell moved                                                               placements differ
+release-1.2   0d8f47e   clean clone,         +0.624      0       +0.099      none        0       41.94 mW; SIGNOFF PASS
+                        make release                                                             with lock, own 8/8
 ============  ========  ===================  ==========  ======  ==========  ==========  ======  ==========================
 
 A clean clone of commit 8ee10ca ran the CI command ``bash .ci/run`` (``make ci``) in 13 minutes:
@@ -103,5 +105,5 @@ layouts of the flow's working state before commit b0f7cda, which that commit the
 density rules on its layout, and the drop runs at wider feed pitches used
 ``signoff/feed_points.py`` with the pitch as its third argument and ``--only ir``,
 and ``rec2.rst`` records the gated layout's sign-off, its power beside release 1.0.1's, the clock
-branches and the correlation. ``rec3.rst`` records the sign-off of the base with spare cells, and
-``signoff.csv`` now holds rec3's figures.
+branches and the correlation. ``rec3.rst`` records the sign-off of the base with spare cells and
+``release-1.2.rst`` its release run; ``signoff.csv`` now holds rec3's figures.

@@ -72,6 +72,14 @@ are made. The RTL and the testbench are those of release 1.1, and the function d
   which each configuration of the base includes, so that a change can name its own. The list of
   open items is `tb/pending`.
 
+**Release 1.2 is commit 0d8f47e.** A clean clone of that commit, with an empty build folder and
+the locked files beside it, ran `make release` (run `release-1.2`, record `runs/release-1.2.rst`):
+every stage and view rebuilt from the committed files, byte-identical to rec3's and matching the
+base digest, `signoff run --release` ended SIGNOFF PASS at level vfb (30 checks passed, the lock
+and the record among them; frozen, rebuilt, levels and faults not applicable), with the power goal
+met at 41.94 mW, and all eight own checks passed. From that commit on, the base's RTL,
+constraints and flow scripts stay as they are.
+
 ## Earlier releases
 
 **Release 1.1 is commit bd7a071** (run `release-1.1`, record `runs/release-1.1.rst`): 109 clock
