@@ -7,7 +7,8 @@ case that the review could show, with its fix in the design and the run that cov
 R14 come from the review of the first plan. Rows S1 to S6 come from a second reading of the
 plan against the requirements. They were found by reading alone, and their fixes changed the
 stream and crossing rules. Rows P1 to P5 come from the review of the power recovery plan that led
-to release 1.1's clock gates.
+to release 1.1's clock gates, and rows E1 to E9 from the review of the spare cell and change plan
+of releases 1.2 and 1.2.1.
 
 Bench runs are named by their plusargs (``test=workload`` and so on), and each covers its cases
 once it passes. Layout and gate-level results are from the whole sign-off run vfb-3 (commit
@@ -203,3 +204,59 @@ c550bc0), whose record is in runs/.
      - Minor
      - The floor is 8 flip-flops, the size of the gain register.
      - The gate list in the specification against the breakdown's table
+   * - E1
+     - The change's sign-off configuration would set the design, layout files and constant outputs
+       a second time over the common settings, which the sign-off command refuses, and its
+       constant entry for det_tdata[11] would match nothing.
+     - Serious, no sign-off of the change
+     - These settings stand in ``signoff/vfb.base.toml`` for the base's configurations, and the
+       change's configuration names its own, with det_tdata[12] to [15] as constants.
+     - The change's whole sign-off read without a configuration error (run eco1-rec)
+   * - E2
+     - The own scan and floorplan checks count every scan flip-flop and fail on a spare that is on
+       no chain, and the chain balance rule fails where the flag lands on a longer chain.
+     - Serious, the own checks fail on the base
+     - Both checks leave the spares out by name and count a stitched spare like a register copy.
+     - The own checks on the base (rec3, release-1.2) and on the change (eco-checks); make
+       spare-probes, where both fail on an unstitched flip-flop that is no spare
+   * - E3
+     - A register driving a switching port's net directly fails the sign-off's port buffer rule,
+       and the constant outputs had no port buffers of their own.
+     - Serious, the change fails the electrical check
+     - Every output has a buffer in the base, the constant ones behind ties of their own. The
+       change moves only the buffer's input from its tie to the flag register.
+     - The structure and electrical checks of the change's sign-off (run eco1-rec)
+   * - E4
+     - The frozen check cannot read the layout tool's database as its start.
+     - Serious, no frozen check
+     - The start is the rebuilt base's final DEF, copied to a folder of its own.
+     - The frozen check of the change's sign-off, with its figures
+   * - E5
+     - Without a committed GDS, and with dates in every GDS written, the rebuilt base could not be
+       compared with release 1.2's.
+     - Serious, the change could start from another base
+     - The GDS is written without timestamps, and ``runs/base-1.2.digest`` holds the hash of the
+       instances and of each base layer. make stops before the change when they differ.
+     - release-1.2 (digest matched in a clean clone) and digest-probe (one cell moved: stopped)
+   * - E6
+     - The spare budget left out the ties, so a group and the total were understated.
+     - Minor
+     - The specification derives the group of 18 cells and 223.2 µm² and the grid's 166 groups.
+     - The spare count and area in rec3
+   * - E7
+     - The equivalence checker pairs registers by name, and a spare keeps its own.
+     - Minor, an equivalence run could fail
+     - The change renames the flip-flop to the patched RTL's register name. The frozen check pairs
+       cells by name as well, so the rename reads there as one cell added and one removed, with
+       no cell moved and the base layers unchanged.
+     - make eco-equiv and the change's equiv check
+   * - E8
+     - The bench already has twelve runs, the most that the sign-off takes.
+     - Minor
+     - The maxima of 255, 254 and 0 go into the golden run, as a third golden train.
+     - The three planted faults of the change, each caught by the golden run
+   * - E9
+     - The change would read the sign-off's parasitics, which every sign-off run deletes.
+     - Minor
+     - The change reads the flow's own final parasitics.
+     - The change rebuilt from a clean clone in release-1.2.1

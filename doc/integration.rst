@@ -42,7 +42,9 @@ beat per cycle across sweep boundaries.
 The detection stream has no TREADY either. The extractor must take a beat in every cycle in which
 det_tvalid is high, at the same latency of 14 cycles as the record. det_tdata[7:0] is the largest
 byte of the record, det_tdata[10:8] its hypothesis index (the lowest index wins a tie), and
-det_tdata[15:11] is zero. det_tlast marks cell 1023.
+det_tdata[15:12] is zero. From release 1.2.1 on, det_tdata[11] is high when det_tdata[7:0] is 255,
+so that the extractor can take the detection as clipped; in release 1.2 and earlier it is zero.
+det_tlast marks cell 1023.
 
 Register ring master
 --------------------
@@ -222,6 +224,16 @@ and every scan port has 18 ns of the 40 ns period on each side. In functional op
 inputs are held low. On the final layout chain 0 holds 142 flip-flops and chains 1 to 7 hold
 2,458 to 2,461, eight register copies among them, so a full load takes 2,461 shift cycles. Each
 chain ends on a flip-flop with a reset, so scan_out is known from reset on in the functional mode.
+
+Changes in metal
+----------------
+
+From release 1.2 on, the block carries 166 groups of spare cells over its rows (design
+specification, Spare cells), so that a change after the chip's base layers are made needs new
+metal masks only. A change keeps the block's outline, pins and abstract: the LEF of release 1.2.1
+is equal to release 1.2's in every pin and obstruction, and only the timing models change, where
+det_tdata[11] now has a clock-to-output arc from clk. The chip's base layers of the block are
+those of release 1.2, whose digest is in ``runs/base-1.2.digest``.
 
 Views
 -----

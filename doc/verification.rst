@@ -345,6 +345,37 @@ both pass (run ``spare-probes`` on the base of rec3). ``make base-digest-check``
 rebuilt base's instances and base layers with ``runs/base-1.2.digest``; on a copy of the base with
 one inverter moved by one site it stopped (run ``digest-probe``).
 
+The change in metal
+-------------------
+
+The saturation flag of release 1.2.1 is verified on its patched copy (``build/eco/src``, made by
+``make eco-src`` from the patches in ``eco/``), with the base's bench runs and checks pointed at
+it.
+
+* The patched bench compares all 16 bits of det_tdata with the detection of the beat's own record
+  on every valid beat after the first reset, including beats whose record value the bench does
+  not predict. The golden run takes a third golden train (C, sweeps 510 to 513, gain 0) whose
+  4,096 detections hold 19 maxima of 255, 25 of 254 and 75 of 0, and fails if any of the three is
+  missing. ``make eco-check-cases`` regenerates the patched cases and compares them.
+* The patched bench fails on the unpatched RTL (3 of 12 runs: golden, reset_core and commit),
+  and passes every run on the patched RTL in four states (``make eco-bench``) and in the
+  sign-off's two-state runs.
+* Three planted faults of the patched RTL (``eco/faults``) are each caught (``make eco-faults``
+  and the ECO configuration's faults check): the flag taken from det_max, one beat late, by all
+  12 four-state runs; the flag at 254 and over by 8 runs; the flag stuck at zero by the golden,
+  reset_core and commit runs. The workload run alone does not catch the last one.
+* ``make eco-checks`` runs the own checks on the change's layout with the patched RTL and bench:
+  the scan shift through every chain, one of them a flip-flop longer; the bench in four states on
+  the patched RTL and the change's final netlist; the latency of 14 cycles on that netlist; the
+  clock slew, the port clocks, TopMetal2 and the floorplan.
+* ``make eco-equiv`` proves the change's final netlist equal to the patched RTL, and the
+  sign-off's equiv check proves it against the patched RTL's synthesized netlist. The same
+  comparison on a copy of the netlist with one NAND2 turned into a NOR2 did not pass (no
+  answer within the budget, exit 2).
+* ``make eco-views-check`` holds the change's LEF to the base's in every pin and obstruction and
+  requires a clock-to-output arc from clk on det_tdata[11] in each timing model; it fails on
+  release 1.2's timing models and on a LEF with one coordinate changed.
+
 Equivalence
 -----------
 

@@ -89,3 +89,10 @@ eco-checks: eco-gds eco-src
 eco-views-check: $(VIEWS_BUILD)/views.rpt eco-views
 	$(PYTHON) eco/views_check.py --base-lef $(VIEWS_BUILD)/vfb.lef --lef $(ECO_BUILD)/views/vfb.lef \
 	  --lib $(addprefix $(ECO_BUILD)/views/vfb_,$(addsuffix .lib,$(VIEWS_CORNERS)))
+
+# PICTURE OF THE CHANGE
+# The cells of the change and the wires of every net that it routed again, over the cells around them.
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/final/vfb.def
+	$(PYTHON) eco/region_picture.py $(ECO_BUILD)/final/vfb.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  --nets $(ECO_BUILD)/final/rerouted.txt --prefix eco_saturated_ --png runs/eco1-region.png
