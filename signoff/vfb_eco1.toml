@@ -12,6 +12,11 @@ synth = "$layout/synth/vfb.v"
 def = "$layout/final/vfb.def"
 gds = "$layout/final/vfb.gds"
 
+# DECKS
+# As for the base, the whole run leaves the kit's extra DRC rules out at this size.
+[decks]
+extra_rules = false
+
 # STRUCTURE
 [[allow]]
 what = "constant_output"
@@ -22,23 +27,33 @@ reason = "reserved bits of the detection, held at zero by the interface specific
 # The start is the rebuilt base's final DEF, copied to a folder of its own before the change.
 [frozen]
 start = "$layout/start/vfb.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-except = ["u_reducer.det_saturated$_DFF_P_"]
-reason = "the flag's register is a spare flip-flop that joins a leaf of det_max's clock branch as a new sink"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "clock_tree"]
+except = ["u_reducer.det_saturated$_DFF_P_", "spare_g127_dff"]
+reason = "the flag's register is the spare flip-flop spare_g127_dff, renamed to the patched RTL's register and joined to a leaf of det_max's clock branch as a new sink"
 
 # GOALS
-# A change in metal adds, removes and moves no cell. The rerouted nets are recorded.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
+# A change in metal adds, removes, moves and resizes no cell: base_layers and placement above find the same
+# cells in the same places. The frozen check pairs cells by name, so the flag register's rename reads as one cell
+# added and one removed, and the two must stay equal. The rerouted nets are recorded.
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_net_added"
+value = "cells_added - cells_removed"
+min = 0
+max = 0
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_removed"
 
 [[goal]]
 figure = "nets_rerouted"
