@@ -85,6 +85,15 @@ digest-probe  3fd78cc   base digest, one     n/a         n/a     n/a         n/a
                         cell moved                                                               placements differ
 release-1.2   0d8f47e   clean clone,         +0.624      0       +0.099      none        0       41.94 mW; SIGNOFF PASS
                         make release                                                             with lock, own 8/8
+eco1-route    e93c4c1   change in metal      +0.623      0       +0.085      none        0       26 nets routed again, 0
+              (flow)                                                                             antenna rounds
+eco-equiv     2c86fa5   change against the  n/a         n/a     n/a         n/a         n/a     EQUIVALENT, 38 s; a NAND2
+                        patched RTL                                                              made NOR2: exit 2, 699 s
+eco-faults    0d8f47e   planted flag faults  n/a         n/a     n/a         n/a         n/a     3 of 3 caught
+eco1-first    cd6a5e2   change sign-off      n/a         n/a     n/a         none        n/a     stopped: extra DRC rules
+              draft     (stopped)                                                                not turned off
+eco1-rec      cd6a5e2   change sign-off,     +0.624      0       +0.099      none        0       41.95 mW; SIGNOFF PASS;
+                        --record                                                                 frozen 0 changes, 26 nets
 ============  ========  ===================  ==========  ======  ==========  ==========  ======  ==========================
 
 A clean clone of commit 8ee10ca ran the CI command ``bash .ci/run`` (``make ci``) in 13 minutes:
@@ -106,4 +115,6 @@ density rules on its layout, and the drop runs at wider feed pitches used
 ``signoff/feed_points.py`` with the pitch as its third argument and ``--only ir``,
 and ``rec2.rst`` records the gated layout's sign-off, its power beside release 1.0.1's, the clock
 branches and the correlation. ``rec3.rst`` records the sign-off of the base with spare cells and
-``release-1.2.rst`` its release run; ``signoff.csv`` now holds rec3's figures.
+``release-1.2.rst`` its release run. ``eco1-rec.rst`` records the change in metal and its
+sign-off, and ``eco1-region.png``, drawn by ``eco/region_picture.py``, its region;
+``signoff.csv`` now holds rec3's figures and the change's.

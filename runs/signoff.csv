@@ -14,3 +14,19 @@ vfb,setup_slack_ns,0.623783
 vfb,synth_cells,98586
 vfb,timed_endpoints,76406
 vfb,wire_length_um,7.33391e+06
+vfb_eco1,bench_cells_per_kcycle,1000
+vfb_eco1,bench_latency_cycles,14
+vfb_eco1,cell_area_um2,2.04061e+06
+vfb_eco1,cells_net_added,0
+vfb_eco1,core_area_um2,4.75233e+06
+vfb_eco1,die_area_um2,4.82717e+06
+vfb_eco1,excepted_endpoints,6376
+vfb_eco1,exceptions,16
+vfb_eco1,hold_slack_ns,0.098986
+vfb_eco1,max_delays_ns,26
+vfb_eco1,period_ns,8
+vfb_eco1,power_mw,41.9459
+vfb_eco1,setup_slack_ns,0.623783
+vfb_eco1,synth_cells,98823
+vfb_eco1,timed_endpoints,76412
+vfb_eco1,wire_length_um,7.33584e+06
