@@ -238,8 +238,9 @@ those of release 1.2, whose digest is in ``runs/base-1.2.digest``.
 Views
 -----
 
-``make views`` builds every view into ``build/views/`` from the final layout, and checks them
-against each other (``views.rpt``: the LEF's pins and antenna figures, the timing models against
+From release 1.2.1 on, the views are those of the change in metal: ``make eco-views`` builds them
+into ``build/eco1/views/`` from the change's final layout. ``make views`` builds the base's into
+``build/views/`` from the base's final layout. Each set is checked against itself (``views.rpt``: the LEF's pins and antenna figures, the timing models against
 the netlist's ports, the pin order against the design specification's order).
 
 =================  ====================  ==============================================================
