@@ -4,6 +4,7 @@ import argparse
 import re
 import subprocess
 import sys
+import tempfile
 
 LAYER_COLOURS = {"Metal1": "#4060ff", "Metal2": "#e03030", "Metal3": "#20a020", "Metal4": "#d0a000",
                  "Metal5": "#b040d0"}
@@ -135,10 +136,11 @@ def main():
         legend_y += 13
     parts.append(f"fill black text 6,{height - 6} '{x1 - x0:.0f} x {y1 - y0:.0f} um; dark: cells of the change, "
                  f"grey: other spares'")
-    drawing = options.png.rsplit(".", 1)[0] + ".mvg"
-    with open(drawing, "w") as handle:
-        handle.write("\n".join(parts) + "\n")
-    subprocess.run(["convert", f"mvg:{drawing}", "-colors", "32", f"PNG8:{options.png}"], check=True)
+    with tempfile.NamedTemporaryFile("w", suffix=".mvg") as drawing:
+        drawing.write("\n".join(parts) + "\n")
+        drawing.flush()
+        subprocess.run(["convert", f"mvg:{drawing.name}", "-colors", "32", "-define", "png:exclude-chunks=date,time",
+                        f"PNG8:{options.png}"], check=True)
     print(f"{options.png}: {len(changed)} cells of the change, {sum(len(s) for s in wires.values())} wire runs "
           f"on {len(wires)} nets, {x1 - x0:.0f} x {y1 - y0:.0f} um")
 
