@@ -375,6 +375,9 @@ it.
 * ``make eco-views-check`` holds the change's LEF to the base's in every pin and obstruction and
   requires a clock-to-output arc from clk on det_tdata[11] in each timing model; it fails on
   release 1.2's timing models and on a LEF with one coordinate changed.
+* On the patched RTL the sign-off's coverage is 99.1% of lines (838 of 846) and 98.4% of branches,
+  and its mutants 27 of 30 and 18 of 20, with the same five survivors as on the base (run
+  eco1-rec). The three planted faults were each caught there by the golden run, in two states.
 
 Equivalence
 -----------
