@@ -94,6 +94,8 @@ eco1-first    cd6a5e2   change sign-off      n/a         n/a     n/a         non
               draft     (stopped)                                                                not turned off
 eco1-rec      cd6a5e2   change sign-off,     +0.624      0       +0.099      none        0       41.95 mW; SIGNOFF PASS;
                         --record                                                                 frozen 0 changes, 26 nets
+release-      8ae3782   clean clone,         +0.624      0       +0.099      none        0       both SIGNOFF PASS with
+1.2.1                   make release                                                             lock, own 8/8 on each
 ============  ========  ===================  ==========  ======  ==========  ==========  ======  ==========================
 
 A clean clone of commit 8ee10ca ran the CI command ``bash .ci/run`` (``make ci``) in 13 minutes:
@@ -116,5 +118,5 @@ density rules on its layout, and the drop runs at wider feed pitches used
 and ``rec2.rst`` records the gated layout's sign-off, its power beside release 1.0.1's, the clock
 branches and the correlation. ``rec3.rst`` records the sign-off of the base with spare cells and
 ``release-1.2.rst`` its release run. ``eco1-rec.rst`` records the change in metal and its
-sign-off, and ``eco1-region.png``, drawn by ``eco/region_picture.py``, its region;
+sign-off, ``release-1.2.1.rst`` the release run of both, and ``eco1-region.png``, drawn by ``eco/region_picture.py``, its region;
 ``signoff.csv`` now holds rec3's figures and the change's.

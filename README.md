@@ -20,7 +20,8 @@ The specification is in `doc/`: `specification.rst` (the design, floorplan and c
 The base's figures are from run `rec3` on commit c38f601 (record `runs/rec3.rst`), the whole
 sign-off of release 1.2's layout with its spare cells, and the change's from run `eco1-rec` on
 commit cd6a5e2 (record `runs/eco1-rec.rst`), the whole sign-off of release 1.2.1's change in
-metal on that base; where the change's figure equals the base's, the column says so. Figures are
+metal on that base. Run `release-1.2.1` on commit 8ae3782 rebuilt both layouts byte for byte and
+gave the same figures. Where the change's figure equals the base's, the column says so. Figures are
 the sign-off command's, or the own checks' where the source says so. Timing is at the slow corner
 (1.08 V, 125 C) with 5% OCV and the stated uncertainty, hold also at the fast corner, on
 parasitics extracted from the routed layout. The design has one level, so its timing is flat.
@@ -76,6 +77,15 @@ beat, and a third golden train with maxima of 255, 254 and 0 in the golden run.
   DEF, its own goals and three planted faults.
 - The views come from the change's database (`make eco-views`); `make eco-views-check` holds its
   LEF to the base's and finds a clock-to-output arc on det_tdata[11] in each timing model.
+
+**Release 1.2.1 is commit 8ae3782.** A clean clone of that commit, with an empty build folder and
+the locked files beside it, ran `make release` (run `release-1.2.1`, record
+`runs/release-1.2.1.rst`, 64 minutes): the base rebuilt and signed off under the release bars
+(SIGNOFF PASS, 30 checks passed), its digest matched, the change built on it with its views and
+their check, and the change signed off under the release bars (SIGNOFF PASS vfb_eco1, 32 checks
+passed, frozen, faults and record among them), with all eight own checks passing on each layout.
+The frozen check's figures: cells added 1 and removed 1 (the rename), moved 0, resized 0, 26 nets
+rerouted. Commits after 8ae3782 change only run records, the README and the notes.
 
 ## Release 1.2: spare cells
 
