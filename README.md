@@ -85,7 +85,8 @@ the locked files beside it, ran `make release` (run `release-1.2.1`, record
 their check, and the change signed off under the release bars (SIGNOFF PASS vfb_eco1, 32 checks
 passed, frozen, faults and record among them), with all eight own checks passing on each layout.
 The frozen check's figures: cells added 1 and removed 1 (the rename), moved 0, resized 0, 26 nets
-rerouted. Commits after 8ae3782 change only run records, the README and the notes.
+rerouted. Commits after 8ae3782 change only run records, the README, the notes and the picture
+script.
 
 ## Release 1.2: spare cells
 
