@@ -104,7 +104,10 @@ ran it in 9 minutes: ``ci: 11 passed, 0 failed`` (run ``ci-2``), and one of comm
 the same in 9 minutes (run ``ci-3``). A clean clone of commit 6fd8067, with an empty HOME, gave
 ``ci: 12 passed, 0 failed`` in 9 minutes, with the bench in four-state mode as a new step (run
 ``ci-4``). A clean clone of commit 04db06b (release 1.1's RTL and flow), with an empty HOME, gave
-``ci: 12 passed, 0 failed`` in 10 minutes (run ``ci-5``).
+``ci: 12 passed, 0 failed`` in 10 minutes (run ``ci-5``). A clean clone of commit 5ecbcad (release
+1.2.1 with its records), with an empty HOME, gave ``ci: 16 passed, 0 failed`` in 11 minutes, with
+the change's cases, model tests, bench and flow through routing as new steps and the base digest
+matched in the clone (run ``ci-6``).
 
 Records: ``place-1.rst`` (trial synthesis and first placement), ``vfb-1.rst`` (routing and the first
 whole sign-off), ``vfb-2.rst`` (setup lost to slow long nets), ``vfb-3.rst`` (the passing run, with
