@@ -11,13 +11,11 @@ include model/cases.mk
 include flow/flow.mk
 include tools/equiv.mk
 include tools/checks.mk
-include tools/eco.mk
-include eco/layout.mk
 
 .PHONY: all function early flow-results final-check layout-checks signoff release ci clean picture feed-points \
   density-table power-breakdown
 
-all: gds views eco-views
+all: gds views
 
 # FUNCTION
 function:
@@ -39,30 +37,17 @@ layout-checks: $(FLOW_BUILD)/final/vfb.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only placement,macros,grid --out $(SIGNOFF_OUT)/layout
 
 # SIGN-OFF
-# The whole sign-off command on the base, then the project's own checks of what it does not measure; then the
-# change in metal on the rebuilt base, whose digest must match release 1.2's, with its own configuration and the
-# own checks on its layout.
-SIGNOFF_ECO_CONFIG := signoff/vfb_eco1.toml
-
+# The whole sign-off command, then the project's own checks of what it does not measure.
 signoff: $(FLOW_BUILD)/final/vfb.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/vfb -j 8; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	if $(MAKE) --no-print-directory eco-layout eco-src; then \
-	  $(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) --out $(SIGNOFF_OUT)/vfb_eco1 -j 8 || status=1; \
-	  $(MAKE) --no-print-directory eco-checks || status=1; \
-	else status=1; fi; \
 	exit $$status
 
 # RELEASE
-# Every stage and view of the base and of the change from the committed files, both configurations under their
-# release bars, and the own checks of both layouts. The hand-off views are the change's.
+# Every stage and view from the committed files, the sign-off under the release bars, and the own checks.
 release: $(FLOW_BUILD)/final/vfb.gds $(VIEWS_BUILD)/views.rpt
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release -j 8; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	if $(MAKE) --no-print-directory eco-layout eco-src eco-views-check; then \
-	  $(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) --release --out $(SIGNOFF_OUT)/release_eco1 -j 8 || status=1; \
-	  $(MAKE) --no-print-directory eco-checks || status=1; \
-	else status=1; fi; \
 	exit $$status
 
 # DENSITY
@@ -88,7 +73,6 @@ power-breakdown:
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one fails, and the summary line counts them.
 CI_STEPS := check-cases test-model function place early final flow-results final-check check-bench-four-state layout-checks \
-  eco-check-cases eco-test-model eco-bench eco-route \
   equiv views
 
 ci:

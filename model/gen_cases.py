@@ -21,9 +21,14 @@ CONFIG_SETS = {
         north=(-5, 900, 100, -2000, 2000, 0, -900, -2048),
         gain=0xe1,
     ),
+    "c": model.Config(
+        east=(-1376, 1520, 2047, 288, 384, -1536, -1264, -2048),
+        north=(1216, 1536, 1280, 1664, 2047, 1984, 1968, 1536),
+        gain=0x00,
+    ),
 }
 
-FIRST_AZIMUTH = {"a": 1022, "b": 254}
+FIRST_AZIMUTH = {"a": 1022, "b": 254, "c": 510}
 
 
 # DATA FORMULAS
@@ -81,8 +86,13 @@ def main():
 
     for name, cfg in CONFIG_SETS.items():
         base = os.path.join(args.out, f"golden_{name}")
+        expected = expected_lines(FIRST_AZIMUTH[name], cfg, tables)
         write_lines(base + ".cfg.hex", config_lines(cfg))
-        write_lines(base + ".exp.hex", expected_lines(FIRST_AZIMUTH[name], cfg, tables))
+        write_lines(base + ".exp.hex", expected)
+
+        maxima = [int(line[2:4], 16) for line in expected]
+        counts = ", ".join(f"{value}: {maxima.count(value)}" for value in (255, 254, 0))
+        print(f"golden_{name}: {len(maxima)} cells, maxima {counts}")
 
 
 if __name__ == "__main__":

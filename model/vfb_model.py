@@ -160,7 +160,8 @@ def record(values):
 def detection(values):
     best = max(values)
     index = values.index(best)  # first of equal values, so the lowest index
-    return (index << 8) | best
+    saturated = int(best == 255)
+    return (saturated << 11) | (index << 8) | best
 
 
 def unpack(word):

@@ -171,7 +171,7 @@ package vfb_tb_model;
         index = h;
       end
     end
-    return {5'd0, 3'(index), 8'(best)};
+    return {4'd0, best == 255, 3'(index), 8'(best)};
   endfunction
 
   function automatic config_t zero_set();

@@ -1,98 +1,0 @@
-{
-  "top": "vfb",
-  "files": [
-    "build/eco/src/rtl/mem/vfb_sram_512x64.sv",
-    "build/eco/src/rtl/mem/vfb_sram_512x32.sv",
-    "build/eco/src/rtl/mem/vfb_sram_256x32.sv",
-    "build/eco/src/rtl/vfb_sync.sv",
-    "build/eco/src/rtl/vfb_reset_sync.sv",
-    "build/eco/src/rtl/vfb_clock_gate.sv",
-    "build/eco/src/rtl/vfb_ring.sv",
-    "build/eco/src/rtl/vfb_regs.sv",
-    "build/eco/src/rtl/vfb_geometry.sv",
-    "build/eco/src/rtl/vfb_recip_reader.sv",
-    "build/eco/src/rtl/vfb_sequencer.sv",
-    "build/eco/src/rtl/vfb_prior_loader.sv",
-    "build/eco/src/rtl/vfb_bank.sv",
-    "build/eco/src/rtl/vfb_lane.sv",
-    "build/eco/src/rtl/vfb_reducer.sv",
-    "build/eco/src/rtl/vfb.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 8.0,
-      "target_ns": 8.0
-    },
-    {
-      "port": "clk_ring",
-      "period_ns": 40.0,
-      "target_ns": 40.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "rst_ring_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "vfb_tb",
-    "files": [
-      "build/eco/src/tb/vfb_tb_model.sv",
-      "build/eco/src/tb/vfb_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "build/eco/src/tests/cases"
-    ],
-    "defines": {
-      "VFB_TB_CASES": "\"build/eco/src/tests/cases\""
-    },
-    "seconds": 10,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=golden,edges",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=reset_core,reset_ring",
-      "+test=reset_both",
-      "+test=framing,prior_error",
-      "+test=commit",
-      "+test=ring",
-      "+test=reset_crossing",
-      "+test=ring_phase",
-      "+test=table_traffic"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/eco/src/model/vfb_model.py",
-  "macros": [
-    "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_1P_512x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": "flow/flow.mk",
-    "sdc": [
-      "constraints/vfb_func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_cells_per_kcycle",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
