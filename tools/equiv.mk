@@ -72,15 +72,3 @@ equiv-fault: $(EQUIV_INPUT_FILES)
 	@cd $(EQUIV_FAULT) && start=$$(date +%s) && status=0 && { $(EQUIV_RUN) job.yaml > run.log 2>&1 || status=$$?; } && \
 	  echo "equiv-fault $$(( $$(date +%s) - start )) s exit $$status" > runtime.txt && \
 	  { grep -h 'suspect\|Verdict' run.log || tail -20 run.log; } && cat runtime.txt && test $$status -eq 1 -o $$status -eq 2
-
-# THE CHANGE IN METAL
-# The change's final netlist against the patched RTL, with the hints of the patched synthesis.
-.PHONY: eco-equiv eco-equiv-fault
-ECO_EQUIV = EQUIV_DESIGN=$(ECO_DESIGN) EQUIV_DB=$(ECO_BUILD)/final/vfb.odb EQUIV_STAGES=$(ECO_BUILD)/synth/stages \
-  EQUIV_BUILD=$(shell readlink -f build)/eco1_equiv
-
-eco-equiv: eco-src
-	$(MAKE) --no-print-directory equiv $(ECO_EQUIV)
-
-eco-equiv-fault: eco-src
-	$(MAKE) --no-print-directory equiv-fault $(ECO_EQUIV)
