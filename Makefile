@@ -4,6 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/vfb.toml
+SIGNOFF_GRADE_CONFIG := signoff/vfb_143.toml
 SIGNOFF_OUT ?= build/signoff
 
 include tools/tools.mk
@@ -23,7 +24,7 @@ function:
 
 # CONSTRAINTS ON THE PLACED DESIGN
 early: $(FLOW_BUILD)/place/vfb.def
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place/vfb.def --out $(SIGNOFF_OUT)/early
+	$(SIGNOFF) run $(SIGNOFF_GRADE_CONFIG) --early $(FLOW_BUILD)/place/vfb.def --out $(SIGNOFF_OUT)/early
 
 # ROUTED LAYOUT
 # Router markers and negative slack fail unless tb/pending lists them (vfb:flow-drc, vfb:flow-slack).
@@ -37,16 +38,19 @@ layout-checks: $(FLOW_BUILD)/final/vfb.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only placement,macros,grid --out $(SIGNOFF_OUT)/layout
 
 # SIGN-OFF
-# The whole sign-off command, then the project's own checks of what it does not measure.
+# One layout, judged whole at the 143 MHz grade and against the specification's 125 MHz, then the project's own
+# checks of what the command does not measure.
 signoff: $(FLOW_BUILD)/final/vfb.gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/vfb -j 8; status=$$?; \
+	$(SIGNOFF) run $(SIGNOFF_GRADE_CONFIG) --out $(SIGNOFF_OUT)/vfb_143 -j 8; status=$$?; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/vfb -j 8 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # RELEASE
-# Every stage and view from the committed files, the sign-off under the release bars, and the own checks.
+# Every stage and view from the committed files, both configurations under the release bars, and the own checks.
 release: $(FLOW_BUILD)/final/vfb.gds $(VIEWS_BUILD)/views.rpt
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release -j 8; status=$$?; \
+	$(SIGNOFF) run $(SIGNOFF_GRADE_CONFIG) --release --out $(SIGNOFF_OUT)/release_143 -j 8; status=$$?; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release -j 8 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

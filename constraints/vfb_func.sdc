@@ -1,10 +1,25 @@
 # CLOCKS
-set core_period 8.0
+# The core clock's period is the mode's: 7.0 ns for the 143 MHz grade, 8.0 ns for the specification's 125 MHz. The
+# sign-off configuration and the flow each set CLK_PERIOD; without it the constraints are not read.
+if {![info exists ::env(CLK_PERIOD)]} {
+  error "vfb_func.sdc: CLK_PERIOD is not set"
+}
+set core_period $::env(CLK_PERIOD)
 set ring_period 40.0
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
 set_clock_uncertainty -setup 0.24 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# SRAM CLOCK OFFSET
+# The eight window banks and the reciprocal table are clocked ahead of the registers that they talk to, so that
+# their reads fit the period (specification, Clocking). Before the tree is built the offset is an ideal latency
+# on their clock pins; after it the tree itself gives every arrival and this latency is not set.
+set sram_offset 1.05
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set_clock_latency -$sram_offset [get_pins -of_objects \
+    [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_512x*"] -filter "name == A_CLK"]
+}
 
 # MODE
 # Scan shift and the reset bypass are held off, so that only the functional paths are timed.

@@ -53,11 +53,15 @@ set_false_path -hold -from [get_ports {rst_n rst_ring_n}]
 
 # RING TO CORE CROSSING
 # The functional crossing stays in place while shifting and is held to the same single core period as in the
-# functional mode.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk]
+# functional mode, the period of the grade in force (CLK_PERIOD, as in the functional constraints).
+if {![info exists ::env(CLK_PERIOD)]} {
+  error "vfb_shift.sdc: CLK_PERIOD is not set"
+}
+set core_period $::env(CLK_PERIOD)
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk]
 # The handshake orders capture after the data is stable, so no hold relation exists between the clocks.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk]
 # Acknowledge and status flags return through synchronizers on the ring clock.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_ring]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_ring]
 # The acknowledge and the flags are sampled only through synchronizers, so no hold relation exists.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_ring]

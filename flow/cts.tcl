@@ -34,10 +34,62 @@ utl::info FLW 30 "$mended small clock nets buffered"
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean arrival at the registers, which the constraints find once the tree is built.
+# The ideal offset on the SRAM clock pins would stand over the tree's own arrivals, so it goes first.
+set offset_macros [lmap inst [$block getInsts] {
+  expr {[string match RM_IHPSG13_1P_512x* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+unset_clock_latency [get_pins [lmap macro $offset_macros { string cat [$macro getName] /A_CLK }]]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# SRAM CLOCK OFFSET
+source [file join [file dirname [info script]] clock_offset.tcl]
+# The window is 0.9 to 1.2 ns at the slow corner and at least 0.42 ns at the fast one. Routed parasitics take
+# 0.03 to 0.08 ns off the offset that the placement estimate gives here, so the tree aims higher.
+set offset_low_slow 1.10
+set offset_high_slow 1.24
+set offset_low_fast 0.48
+set offset_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+  sg13g2_dlygate4sd3_1}
+file mkdir $build/cts
+set listing [open $build/cts/sram_offset.rpt w]
+puts $listing [format "%-36s %-24s %5s %-14s %9s %9s %9s" SRAM tap level buffer registers "slow ns" "fast ns"]
+# Each later pin loads the taps of the earlier ones, so a pin that has left the window is searched again.
+set offset_state {}
+set index 0
+foreach macro $offset_macros {
+  offset_buffer $macro [incr index]
+}
+foreach macro $offset_macros {
+  dict set taps $macro [offset_search $macro $offset_low_slow $offset_low_fast $offset_high_slow]
+}
+foreach round {1 2} {
+  estimate_parasitics -placement
+  foreach macro $offset_macros {
+    lassign [dict get $taps $macro] net level master slow fast count
+    set clock_pin [iterm_name [$macro findITerm A_CLK]]
+    set registers [dict get $offset_state $macro registers]
+    set slow [expr {[registers_mean $registers slow] - [rise_arrival $clock_pin slow]}]
+    set fast [expr {[registers_mean $registers fast] - [rise_arrival $clock_pin fast]}]
+    if {$slow < $offset_low_slow - 0.03 || $slow > $offset_high_slow || $fast < $offset_low_fast - 0.01} {
+      utl::info FLW 31 [format "%s at %.3f / %.3f ns after the other taps (registers %.3f, pin %.3f, search %s), searched again" \
+        [$macro getName] $slow $fast [registers_mean $registers slow] [rise_arrival $clock_pin slow] [dict get $taps $macro]]
+      dict set taps $macro [offset_search $macro $offset_low_slow $offset_low_fast $offset_high_slow]
+    }
+  }
+}
+foreach macro $offset_macros {
+  lassign [dict get $taps $macro] net level master slow fast count
+  set clock_pin [iterm_name [$macro findITerm A_CLK]]
+  set registers [macro_registers $macro]
+  set slow [expr {[registers_mean $registers slow] - [rise_arrival $clock_pin slow]}]
+  set fast [expr {[registers_mean $registers fast] - [rise_arrival $clock_pin fast]}]
+  puts $listing [format "%-36s %-24s %5d %-14s %9d %9.3f %9.3f" [string map {\\ {}} [$macro getName]] $net $level \
+    $master $count $slow $fast]
+}
+close $listing
 report_clock_skew -digits 3
 report_clock_latency -digits 3
 

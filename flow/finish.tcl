@@ -18,5 +18,7 @@ check_antennas -report_file $build/final/antenna.rpt
 # DATABASE, DEF, NETLIST AND CONSTRAINTS
 save_stage final
 write_verilog -remove_cells $fillers $build/final/vfb.v
+set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 write_sdc $build/final/vfb.sdc

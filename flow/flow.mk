@@ -11,7 +11,9 @@ FUNC_SDC := constraints/vfb_func.sdc
 SHIFT_SDC := constraints/vfb_shift.sdc
 IMAGE_TOOL ?= openroad
 VIEWS_BUILD ?= build/views
-export FLOW_BUILD FLOW_THREADS PLATFORM_DIR SRAM_DIR VIEWS_BUILD
+# The layout is built at the 143 MHz grade's period; the constraints read it from CLK_PERIOD.
+CLK_PERIOD ?= 7.0
+export FLOW_BUILD FLOW_THREADS PLATFORM_DIR SRAM_DIR VIEWS_BUILD CLK_PERIOD
 
 .PHONY: synth floorplan scan pdn global clone place report cts route eco final gds views flow-check branches-cts \
   branches-final FORCE
@@ -55,14 +57,14 @@ ROUTED_COMMON := $(LAYOUT_COMMON) flow/corners.tcl
 
 # SYNTHESIS
 $(FLOW_BUILD)/synth/inputs.sha: FORCE
-	$(call content_stamp,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC),$(SYNTH_RUN) $(RTL_FILES))
+	$(call content_stamp,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC),$(SYNTH_RUN) $(RTL_FILES) CLK_PERIOD=$(CLK_PERIOD))
 
 $(FLOW_BUILD)/synth/vfb.v: $(FLOW_BUILD)/synth/inputs.sha
 	$(call timed_stage,synth,$(SYNTH_RUN) $(FLOW_BUILD)/synth $(FUNC_SDC) $(RTL_FILES))
 
 # FLOORPLAN
 $(FLOW_BUILD)/floorplan/inputs.sha: $(FLOW_BUILD)/synth/vfb.v FORCE
-	$(call content_stamp,$< $(LAYOUT_COMMON) flow/floorplan.tcl,$(LAYOUT_RUN))
+	$(call content_stamp,$< $(LAYOUT_COMMON) flow/floorplan.tcl,$(LAYOUT_RUN) CLK_PERIOD=$(CLK_PERIOD))
 
 $(FLOW_BUILD)/floorplan/vfb.odb: $(FLOW_BUILD)/floorplan/inputs.sha
 	$(call timed_stage,floorplan,FLOW_SDC=$(FUNC_SDC) $(LAYOUT_RUN) flow/floorplan.tcl)
@@ -105,7 +107,7 @@ $(FLOW_BUILD)/place/vfb.odb: $(FLOW_BUILD)/place/inputs.sha
 
 # CLOCK TREE
 $(FLOW_BUILD)/cts/inputs.sha: $(FLOW_BUILD)/place/vfb.odb FORCE
-	$(call content_stamp,$< $(ROUTED_COMMON) flow/cts.tcl,$(LAYOUT_RUN))
+	$(call content_stamp,$< $(ROUTED_COMMON) flow/cts.tcl flow/clock_offset.tcl,$(LAYOUT_RUN))
 
 $(FLOW_BUILD)/cts/vfb.odb: $(FLOW_BUILD)/cts/inputs.sha
 	$(call timed_stage,cts,FLOW_SDC=$(FUNC_SDC) $(LAYOUT_RUN) flow/cts.tcl)
@@ -156,7 +158,7 @@ $(FLOW_BUILD)/final/vfb.gds: $(FLOW_BUILD)/gds/inputs.sha
 # BASE-LAYER DIGEST
 # The instances of the final DEF and the base layers of the final GDS, hashed. The base release commits its digest,
 # and a rebuilt base must match it before a metal-only change is made on it.
-BASE_DIGEST ?= runs/base-1.2.digest
+BASE_DIGEST ?= runs/base-1.3.digest
 LAYER_PROPERTIES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 BASE_DIGEST_RUN = $(GDS_PYTHON) flow/base_digest.py $(FLOW_BUILD)/final/vfb.def $(FLOW_BUILD)/final/vfb.gds \
   --layers $(LAYER_PROPERTIES) --output $(FLOW_BUILD)/final/base.digest

@@ -1,13 +1,5 @@
-# The settings that every configuration of vfb shares: the modes, the macros, scan, the crossings and the power
-# goal. Each configuration names its own design, layout files and constant outputs.
-
-[[mode]]
-name = "func"
-sdc = ["constraints/vfb_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/vfb_shift.sdc"]
+# The settings that every configuration of vfb shares: the macros, scan, the crossings and the power goal. Each
+# configuration names its own modes, since the core clock's period is the configuration's.
 
 # MACROS
 [[macro]]

@@ -1,4 +1,16 @@
+# The layout against the specification's limits, with the core clock at 125 MHz.
 include = ["signoff/vfb.limits.toml", "signoff/vfb.power.toml", "signoff/vfb.common.toml", "signoff/vfb.base.toml"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/vfb_func.sdc"]
+vars = { CLK_PERIOD = "8.0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vfb_shift.sdc"]
+vars = { CLK_PERIOD = "8.0" }
 
 # DECKS
 # The kit's extra rules take over an hour at this size, so the whole run leaves them out, as a release run of

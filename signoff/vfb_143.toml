@@ -1,0 +1,24 @@
+# The same layout against the 143 MHz grade's limits, with the core clock at 7.0 ns.
+include = ["signoff/vfb_143.limits.toml", "signoff/vfb.power.toml", "signoff/vfb.common.toml", "signoff/vfb.base.toml"]
+name = "vfb_143"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/vfb_func.sdc"]
+vars = { CLK_PERIOD = "7.0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vfb_shift.sdc"]
+vars = { CLK_PERIOD = "7.0" }
+
+# POWER
+# The bench takes the first period it is given, so the workload runs at the grade's clock.
+[power]
+workload = "test=workload +period_ns=7.0"
+
+# DECKS
+# As at 8.0 ns, the whole run leaves the kit's extra DRC rules to signoff/vfb_drc_extra.toml.
+[decks]
+extra_rules = false
