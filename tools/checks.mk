@@ -21,7 +21,7 @@ CHECKS_SRAM_MODELS := $(addprefix $(CHECKS_SRAM_VERILOG)/,RM_IHPSG13_1P_512x64_c
   RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 
 CHECKS := check-scan check-xprop check-bench-four-state check-clock-slew check-port-clocks check-topmetal2 check-latency \
-  check-floorplan-final
+  check-floorplan-final check-sram-offset
 
 .PHONY: own-checks $(CHECKS)
 
@@ -269,6 +269,42 @@ check-clock-slew check-port-clocks:
 	  fi; \
 	fi; \
 	$(call check_result,$@)
+
+# SRAM CLOCK OFFSET
+# The offset SRAMs' clock edge against the registers that they talk to, on the final layout and on the database
+# after the tree, whose parasitics are the placement estimate. The sessions of the modes and corners run side by
+# side with one thread each, and each loads one corner's Liberty.
+SRAM_OFFSET_CTS_DB ?= $(FLOW_BUILD)/cts/vfb.odb
+
+.PHONY: sram-offset-cts
+
+check-sram-offset sram-offset-cts: LAYOUT_THREADS = 1
+
+# $(1) database, $(2) its parasitics or nothing for the estimate, $(3) output folder, $(4) target
+define sram_offset
+	@start=$$(date +%s); status=0; summary=""; out=$(3); mkdir -p $$out; rm -f $$out/*.rpt $$out/*.log; \
+	$(call need_files,$(1) $(2)); \
+	if [ $$status -eq 0 ]; then \
+	  for mode in func shift; do \
+	    sdc=$$([ $$mode = func ] && echo $(CHECKS_FUNC_SDC) || echo $(CHECKS_SHIFT_SDC)); \
+	    for corner in $(CHECKS_CORNERS); do \
+	      echo "CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DB=$(1) CHECK_SDC=$$sdc $(if $(2),CHECK_SPEF=$(2)) \
+	        CHECK_OUT=$$out $(LAYOUT_RUN) checks/sram_offset.tcl > $$out/$${mode}_$$corner.log 2>&1"; \
+	    done; \
+	  done | xargs -P $(CHECKS_THREADS) -I{} bash -c '{}' || { status=1; summary="a session failed, see $$out; "; }; \
+	  $(PYTHON) checks/sram_offset.py $$out --modes func shift --corners $(CHECKS_CORNERS) \
+	    --source "$(1) at $$CLK_PERIOD ns" --report $$out/sram_offset.rpt > $$out/judge.log 2>&1 || status=1; \
+	  verdict="$$(tail -n 1 $$out/judge.log)"; verdict="$${verdict#PASS }"; \
+	  summary="$$summary$${verdict#FAIL }"; \
+	fi; \
+	$(call check_result,$(4))
+endef
+
+check-sram-offset:
+	$(call sram_offset,$(CHECKS_DB),$(CHECKS_SPEF),$(CHECKS_BUILD)/sram_offset,check-sram-offset)
+
+sram-offset-cts:
+	$(call sram_offset,$(SRAM_OFFSET_CTS_DB),,$(CHECKS_BUILD)/sram_offset_cts,sram-offset-cts)
 
 # TOPMETAL2 SPACING
 check-topmetal2:
