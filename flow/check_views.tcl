@@ -241,6 +241,28 @@ report_line [format "ratio     fast to slow clock-to-output at most %.3f (%s)" $
 check {[llength $ratios] > 0 && $ratio < 0.9} "every output's fast clock-to-output is below 90% of its slow one"
 check {[llength $turned] == 0} "every output's early clock-to-output is smaller at fast than at slow"
 
+# CONSTRAINTS OF EACH GRADE
+# The grade's functional constraints, the specification's 125 MHz ones and the shift ones, each with the core
+# clock's period and the crossing bound that it sets.
+proc sdc_text {name} {
+  set file [open $::views/$name]
+  set text [read $file]
+  close $file
+  regsub -all {\\\n\s*} $text " " text
+  return $text
+}
+foreach {name period bound} [list vfb.sdc $::env(CLK_PERIOD) $::env(CLK_PERIOD) vfb_125.sdc 8.0 8.0 \
+    vfb_shift.sdc 40.0 $::env(CLK_PERIOD)] {
+  set text [sdc_text $name]
+  set found [regexp -line {^create_clock -name clk -period (\S+)} $text -> written]
+  set bounds [lsort -unique [lmap {all value} [regexp -all -inline -line \
+    {^set_max_delay -ignore_clock_latency -from \[get_clocks \{clk_ring\}\] -to \[get_clocks \{clk\}\] (\S+)} $text] {
+    format %.3f $value
+  }]]
+  check {$found && abs($written - $period) < 1e-6 && $bounds eq [list [format %.3f $bound]]} \
+    "$name: clk at [expr {$found ? $written : "none"}] ns, ring crossing bound $bounds (wanted $period and $bound)"
+}
+
 report_line "[llength $failed] failed"
 close $listing
 foreach message $failed {

@@ -173,7 +173,8 @@ base-digest-check: $(FLOW_BUILD)/final/vfb.gds
 
 # HAND-OFF VIEWS
 # The abstract with antenna figures, one timing model for each corner, each in a session of its own, the pin
-# order, and copies of the final GDS, DEF, database, netlist, parasitics and constraints of both modes.
+# order, copies of the final GDS, DEF, database, netlist, parasitics and the grade's functional constraints, and
+# the shift constraints and the 125 MHz functional ones.
 VIEWS_CORNERS := slow typ fast
 VIEWS_FINAL := $(addprefix $(FLOW_BUILD)/final/vfb.,odb def gds v spef sdc)
 VIEWS_COPIES := $(addprefix $(VIEWS_BUILD)/vfb.,v spef sdc def odb gds)
@@ -187,13 +188,18 @@ endef
 
 $(VIEWS_BUILD)/inputs.sha: $(FLOW_BUILD)/final/vfb.def FORCE
 	$(call content_stamp,$< $(VIEWS_FINAL) $(FUNC_SDC) $(SHIFT_SDC) flow/abstract.tcl flow/views.tcl \
-	  flow/check_views.tcl flow/shift_sdc.tcl flow/pin_order.py flow/check_floorplan.tcl,$(LAYOUT_RUN))
+	  flow/check_views.tcl flow/view_sdc.tcl flow/pin_order.py flow/check_floorplan.tcl,$(LAYOUT_RUN))
 
 $(VIEWS_COPIES): $(VIEWS_BUILD)/%: $(VIEWS_BUILD)/inputs.sha
 	cp $(FLOW_BUILD)/final/$* $@
 
+# The shift constraints at the grade's period, and the functional ones of the specification's 125 MHz beside the
+# grade's vfb.sdc.
 $(VIEWS_BUILD)/vfb_shift.sdc: $(VIEWS_BUILD)/inputs.sha
-	$(call views_step,shift_sdc,SHIFT_SDC=$(SHIFT_SDC) $(LAYOUT_RUN) flow/shift_sdc.tcl)
+	$(call views_step,shift_sdc,VIEW_SDC_IN=$(SHIFT_SDC) VIEW_SDC_OUT=$@ $(LAYOUT_RUN) flow/view_sdc.tcl)
+
+$(VIEWS_BUILD)/vfb_125.sdc: $(VIEWS_BUILD)/inputs.sha
+	$(call views_step,func_125_sdc,CLK_PERIOD=8.0 VIEW_SDC_IN=$(FUNC_SDC) VIEW_SDC_OUT=$@ $(LAYOUT_RUN) flow/view_sdc.tcl)
 
 # The pin order is read back by the floorplan check against the specification's order.
 $(VIEWS_BUILD)/vfb_pins.csv: $(VIEWS_BUILD)/inputs.sha
@@ -212,7 +218,7 @@ $(VIEWS_BUILD)/vfb_%.lib: $(VIEWS_BUILD)/inputs.sha $(VIEWS_BUILD)/vfb_model.sdc
 	$(call views_step,$*,VIEWS_CORNER=$* $(LAYOUT_RUN) flow/views.tcl)
 
 $(VIEWS_BUILD)/views.rpt: $(VIEWS_BUILD)/vfb.lef $(VIEWS_CORNERS:%=$(VIEWS_BUILD)/vfb_%.lib) $(VIEWS_COPIES) \
-  $(VIEWS_BUILD)/vfb_shift.sdc $(VIEWS_BUILD)/vfb_pins.csv
+  $(VIEWS_BUILD)/vfb_shift.sdc $(VIEWS_BUILD)/vfb_125.sdc $(VIEWS_BUILD)/vfb_pins.csv
 	$(call views_step,check,$(LAYOUT_RUN) flow/check_views.tcl)
 	@cat $@
 
