@@ -76,7 +76,8 @@ power-breakdown:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one fails, and the summary line counts them.
-CI_STEPS := check-cases test-model function place early final flow-results final-check check-bench-four-state layout-checks \
+CI_STEPS := check-cases test-model function place early final flow-results final-check check-sram-offset check-bench-four-state \
+  layout-checks \
   equiv views
 
 ci:

@@ -96,6 +96,13 @@ eco1-rec      cd6a5e2   change sign-off,     +0.624      0       +0.099      non
                         --record                                                                 frozen 0 changes, 26 nets
 release-      8ae3782   clean clone,         +0.624      0       +0.099      none        0       both SIGNOFF PASS with
 1.2.1                   make release                                                             lock, own 8/8 on each
+grade-trial   421d2b4   placement at 7.0 ns  +0.054      0       not read    n/a         n/a     98,820 cells, +0.02% area;
+                        (ideal clocks)                                                           0 failing, 13 within 5%
+grade-flow    421d2b4   routed at 7.0 ns     +0.628      0       +0.082      none        0       offsets 1.108 to 1.184 /
+              (flow)                                                                             0.455 to 0.506 ns
+grade-timing  421d2b4   --only timing, both  +0.650      0       +0.082      none        n/a     all 8 timing checks pass
+                        configurations       (+1.650                                             at 7.0 and at 8.0 ns
+                                             at 8.0)
 ============  ========  ===================  ==========  ======  ==========  ==========  ======  ==========================
 
 A clean clone of commit 8ee10ca ran the CI command ``bash .ci/run`` (``make ci``) in 13 minutes:
