@@ -93,8 +93,9 @@ check-xprop:
 	$(call check_result,check-xprop)
 
 # THE BENCH IN FOUR STATES
-# Every run of the bench, on the RTL and on the final netlist, four at a time. The sign-off runs the bench two-state,
-# where an unknown is never seen.
+# Every run of the bench, on the RTL and on the final netlist, four at a time, with clk at the layout's grade. The
+# sign-off runs the bench two-state, where an unknown is never seen, and at the period of design.json.
+BENCH_PERIOD ?= $(CLK_PERIOD)
 BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ":") for a in json.load(open("tb/bench.json"))["plusargs"]))')
 BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("tb/bench.json"))["files"]))')
 # A patched bench of a change replaces the files, and reads its golden cases from the folder that BENCH_CASES
@@ -118,7 +119,7 @@ check-bench-four-state:
 	done > $$out/runs.txt; \
 	while read -r view index run; do \
 	  echo "$(SIM_RUN) -DFUNCTIONAL -nospecify -f $$out/$$view.f --top $(BENCH_TOP) --timescale 1ns/1ps --seed 1 \
-	    --threads 2 $${run//:/ } > $$out/$$view.$$index.log 2>&1"; \
+	    --threads 2 $${run//:/ } +period_ns=$(BENCH_PERIOD) > $$out/$$view.$$index.log 2>&1"; \
 	done < $$out/runs.txt | xargs -P 4 -I{} bash -c '{}' || true; \
 	for view in rtl netlist; do \
 	  total=0; passed=0; failing=""; \
@@ -131,7 +132,7 @@ check-bench-four-state:
 	  summary="$$summary$$view: $$passed of $$total runs passed$${failing:+ (failed:$$failing)}; "; \
 	done; \
 	[ -n "$(BENCH_RUNS)" ] || { status=1; summary="no runs in tb/bench.json; "; }; \
-	summary="$${summary%; }"; \
+	summary="$${summary%; } at $(BENCH_PERIOD) ns"; \
 	$(call check_result,check-bench-four-state)
 
 # PLANTED GATE FAULTS
