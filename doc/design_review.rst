@@ -7,12 +7,15 @@ case that the review could show, with its fix in the design and the run that cov
 R14 come from the review of the first plan. Rows S1 to S6 come from a second reading of the
 plan against the requirements. They were found by reading alone, and their fixes changed the
 stream and crossing rules. Rows P1 to P5 come from the review of the power recovery plan that led
-to release 1.1's clock gates, and rows E1 to E9 from the review of the spare cell and change plan
-of releases 1.2 and 1.2.1.
+to release 1.1's clock gates, rows E1 to E9 from the review of the spare cell and change plan
+of releases 1.2 and 1.2.1, and rows G1 to G14 from the review of the 143 MHz speed grade plan of
+release 1.3.
 
 Bench runs are named by their plusargs (``test=workload`` and so on), and each covers its cases
 once it passes. Layout and gate-level results are from the whole sign-off run vfb-3 (commit
-c550bc0), whose record is in runs/.
+c550bc0), whose record is in runs/. Rows G1 to G14 name the runs of release 1.3: the trial at
+7.0 ns (grade-trial), the whole sign-off runs of both configurations on one layout (rec4) and the
+kit's extra and density rules on its GDS.
 
 .. list-table::
    :header-rows: 1
@@ -260,3 +263,110 @@ c550bc0), whose record is in runs/.
      - Minor
      - The change reads the flow's own final parasitics.
      - The change rebuilt from a clean clone in release-1.2.1
+   * - G1
+     - With ideal clocks a bank read takes about 6.45 ns at the slow corner at our pins' clock slew
+       and load (6.31 to 6.73 ns over the tables), about 7.0 ns with the 5% derate and the
+       uncertainty, so it misses 7.0 ns before the capture register's setup, with no logic on it.
+       Synthesis then relaxes the whole clock to that path, and placed timing cannot come near the
+       period.
+     - Serious, the grade cannot be timed before the tree
+     - The functional constraints put a clock latency of −1.05 ns on the nine offset A_CLK pins
+       while clocks are ideal, and the synthesis log is read for a relaxed clock.
+     - Run grade-trial: synthesis meets 7.0 ns with 0.18 ns to spare and no relaxed clock
+       (without the latency it misses by 0.02 ns at the reciprocal table's A_DOUT); placed at
+       7.0 ns, worst +0.054 ns and no failing endpoint (without it, 544 SRAM read endpoints fail,
+       worst −0.497 ns)
+   * - G2
+     - The core follows the synthesized cell area at 62% and 3:2, and the die limit of
+       4,900,000 µm² leaves about 2.5% of growth. A growth of 5% gives a die of about
+       4,964,000 µm², and the hold cells that the offset removes give no credit, because they come
+       after the outline.
+     - Serious, the die limit fails
+     - Synthesis at 7.0 ns sizes only what its paths need, and the trial reads the synthesized area
+       before anything is placed (specification, Floorplan).
+     - Run grade-trial: 1,614,527 µm², 0.02% over release 1.2, core 2,669.76 by 1,780.38 µm; the
+       die_area_um2 goal of both sign-off runs (rec4)
+   * - G3
+     - The tree is built to a skew bound of 0.2 ns over every sink, the SRAM clock pins among them,
+       and the builder takes no pin latency as a target, so Δ stays under 0.2 ns and the reads
+       miss by about 0.3 ns. Delaying the registers instead moves the skew onto their other paths.
+     - Serious, the grade cannot close
+     - After the tree each offset A_CLK moves onto a cell of its own beside the pin, driven from an
+       earlier net of the same branch within the fanout of 8 (``flow/clock_offset.tcl``).
+     - ``make check-sram-offset`` on the final layout, each macro at three corners in both modes:
+       1.108 to 1.184 ns at slow and 0.455 to 0.506 ns at fast; the check fails on release 1.2's
+       layout (0.016 to 0.131 ns at slow). ``make sram-offset-cts`` after the tree, on the
+       placement estimate: 1.175 to 1.254 ns and 0.491 to 0.575 ns, four macros above 1.2 ns,
+       since the tree aims high by what routing takes off (listed open)
+   * - G4
+     - The offset window was drawn from the address pins alone. The enables need up to 0.97 ns of
+       setup and A_DIN about 1.05 ns of hold at the slow corner, and tree delays at the slow corner
+       are more than twice those at the fast, so a floor of 0.6 ns at the slow corner leaves A_DIN
+       about 0.2 ns short of hold and keeps its hold cells.
+     - Serious, hold cells stay at every data input
+     - The window is derived from every input pin's tables: 0.9 to 1.2 ns at the slow corner and
+       at least 0.42 ns at the fast (specification, SRAM clock offset).
+     - The offset check, and the hold cells at SRAM inputs that it counts: 65 on release 1.3's
+       layout against 1,647 on release 1.2's
+   * - G5
+     - Without fill the global minimums of Metal1 to Metal5 and TopMetal1 fail on the block (run
+       density-2), and TopMetal2's 25% needs shapes on a layer that the block leaves to the chip.
+     - Serious, no density run can pass on the block
+     - The density deck runs on the released GDS as a record, and the integration notes hand its
+       figures to the chip's fill. The kit's extra DRC rules must be clean.
+     - Runs drc-extra-1.3 and density-1.3 on release 1.3's GDS, and the integration notes, Fill and
+       density
+   * - G6
+     - Every macro was taken to be read every cycle. A bank is accessed on four of eight cycles and
+       the reciprocal table on every second, so a two-cycle access is possible.
+     - Minor, a wrong statement
+     - Not taken, because it changes the pipeline that the locked bench holds at 14 cycles.
+     - Every bench run, which fails on a latency other than 14
+   * - G7
+     - All ten macros were to get an offset. The sine/cosine table keeps about 1.1 ns at 7.0 ns
+       without one and is clocked from the geometry unit's gate.
+     - Minor
+     - Nine macros get the offset.
+     - The offset check, which reports the sine/cosine table without judging it, and the
+       sign-off's setup at 7.0 ns (rec4)
+   * - G8
+     - The 256-word table's A_DOUT changes from 1.84 ns after A_CLK at the fast corner, not 1.9 ns.
+     - Minor, the capture hold stays safe
+     - The specification gives 1.84 ns.
+     - Hold at the fast corner in the sign-off (rec4)
+   * - G9
+     - video_tready's next value reads video_tvalid and video_tlast at their pins, so that input
+       path has logic and loses 1.0 ns like the rest.
+     - Minor
+     - Placement and sizing, since the locked bench holds its acceptance of beats.
+     - The port class of the placed timing in run grade-trial, and the sign-off's port budgets
+   * - G10
+     - The modes stood in the common settings, which both configurations include and neither can
+       override, so no configuration could set its own period.
+     - Minor, no sign-off at a second period
+     - Each configuration names its modes with ``CLK_PERIOD``.
+     - Both configurations read without a configuration error (rec4)
+   * - G11
+     - det_tdata[11] was listed as a constant output, and after the fold it is driven.
+     - Minor, the structure check fails
+     - The base allows det_tdata[12] to [15] only.
+     - The structure check of both sign-off runs (rec4)
+   * - G12
+     - The shift constraints held the crossing bounds at 8.0 ns and called that the functional
+       period, which it no longer is at the grade.
+     - Minor
+     - The shift crossing bounds take the period in force, as the functional ones and the reset
+       bound already did.
+     - The sdc and slack checks of both configurations in both modes (rec4)
+   * - G13
+     - The lane slack of 0.75 ns was quoted for release 1.2, but it comes from release 1.0's
+       closure record.
+     - Minor, a wrong source
+     - The trial measures every class again at 7.0 ns.
+     - The placed classes of run grade-trial
+   * - G14
+     - Retiming by the synthesis tool would break the equivalence check's register matching.
+     - Minor
+     - Retiming, where needed, is done in the RTL within a stage's cycle. None was needed.
+     - ``make equiv`` on release 1.3's final netlist, and the sign-off's rtl and equiv checks
+       (rec4)

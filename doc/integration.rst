@@ -1,12 +1,13 @@
 Integration notes
 =================
 
-``vfb`` is one hard macro of the chip, a 3:2 rectangle of 2,688.48 µm by 1,795.50 µm with a core of
-2,669.28 µm by 1,780.38 µm. Its four streams leave the north edge, and its clocks, scan and ring ports the west
-edge. It works with the map store, which sends prior records and takes updated records, with the
-video source, with the plot extractor and with the register ring. These notes give what the chip
-must do for it. The ports and the register ring are defined bit for bit in the interface
-specification.
+``vfb`` is one hard macro of the chip, a 3:2 rectangle of 2,688.96 µm by 1,795.50 µm with a core of
+2,669.76 µm by 1,780.38 µm (release 1.3). Its four streams leave the north edge, and its clocks,
+scan and ring ports the west edge. From release 1.3 the one layout is signed off at two speed grades
+of the core clock, 143 MHz and the specification's 125 MHz (see Clocks and resets). It works with
+the map store, which sends prior records and takes updated records, with the video source, with the
+plot extractor and with the register ring. These notes give what the chip must do for it. The ports
+and the register ring are defined bit for bit in the interface specification.
 
 Map store
 ---------
@@ -44,7 +45,8 @@ det_tvalid is high, at the same latency of 14 cycles as the record. det_tdata[7:
 byte of the record, det_tdata[10:8] its hypothesis index (the lowest index wins a tie), and
 det_tdata[15:12] is zero. From release 1.2.1 on, det_tdata[11] is high when det_tdata[7:0] is 255,
 so that the extractor can take the detection as clipped; in release 1.2 and earlier it is zero.
-det_tlast marks cell 1023.
+Release 1.2.1 made the flag in metal, and from release 1.3 it comes from the RTL, loaded at the
+same edge as before. det_tlast marks cell 1023.
 
 Register ring master
 --------------------
@@ -80,36 +82,47 @@ rules.
 Clocks and resets
 -----------------
 
-* clk runs at 125 MHz and clk_ring at 25 MHz, with no phase relation between them. In scan shift
-  both run at 25 MHz.
+* clk runs at 143 MHz (7.0 ns) in the speed grade, or at 125 MHz (8.0 ns). clk_ring runs at
+  25 MHz, with no phase relation to clk. In scan shift both run at 25 MHz.
 * The block is closed with 0.24 ns of setup and 0.05 ns of hold uncertainty on each clock. The
   chip's jitter at the clock pins must stay within that.
-* rst_n must stay low for at least 8 clk cycles (64 ns), and rst_ring_n for at least 4 clk_ring
-  cycles (160 ns). Either can be asserted alone, and both together act as each alone. Both may be
-  asserted and released asynchronously.
+* rst_n must stay low for at least 8 clk cycles (56 ns at 143 MHz, 64 ns at 125 MHz), and rst_ring_n
+  for at least 4 clk_ring cycles (160 ns). Either can be asserted alone, and both together act as
+  each alone. Both may be asserted and released asynchronously.
 * The clock of a domain must run while its reset is low, because the SRAM enables and the
   synchronizers are cleared on clock edges.
 * A domain accepts no transfer before the third edge of its clock after its reset rises.
 * In scan_mode the reset synchronizers are bypassed, so the tester drives the resets directly.
+
+The two grades look the same from outside the block. The pins, the pin order, the abstract and the
+latency of 14 cycles (98 ns at 143 MHz, 112 ns at 125 MHz) do not change, and the port budgets keep
+their values in ns, so the chip's side of each port path keeps the same time at both grades. The
+chip times the block with the functional SDC of its grade (see Views). Inside the block the clocks
+of the eight window banks and the reciprocal table arrive 1.1 to 1.2 ns ahead of their registers at
+the slow corner (about 0.5 ns at the fast), so that their reads fit 7.0 ns. These SRAMs have no
+port, so the offset does not reach the pins or the block's clock latency, and the chip has nothing
+to do for it.
 
 Port timing
 -----------
 
 The port budgets are given in the design specification, Timing budget. They count from the mean
 clock arrival at the block's port registers, which the block's timing views give as its clock
-latency. On the final layout (run closure-1) that arrival is:
+latency. The outside delays in ns are the same at both grades. On release 1.3's final layout
+(``make check-port-clocks`` on the flow's extraction) that arrival is:
 
-=========  ========  ============  ============
-clock      slow      typical       fast
-=========  ========  ============  ============
-clk        1.959 ns  1.258 ns      0.856 ns
-clk_ring   0.949 ns  0.604 ns      0.410 ns
-=========  ========  ============  ============
+=========  ========  ========  ========  ===========================================
+clock      slow      typical   fast      port registers, largest distance from mean
+=========  ========  ========  ========  ===========================================
+clk        2.570 ns  1.621 ns  1.085 ns  198, 0.086 ns at slow (bound 0.5 ns)
+clk_ring   0.942 ns  0.597 ns  0.403 ns  24, 0.010 ns at slow (bound 1.2 ns)
+=========  ========  ========  ========  ===========================================
 
-Every port register of clk lies within 0.078 ns of that mean, and of clk_ring within 0.010 ns. Every stream input of the block goes to a register next to its pin, and every output
-comes from one, so the chip's own registers at the other end should be close to the block's pins.
-The budgets assume that each input is driven by a cell as strong as sg13g2_buf_4 and that each
-output drives no more than 20 fF.
+The arrival is that of the registers only, so the SRAM clock offset does not change it. Every stream
+input of the block goes to a register next to its pin, and every output comes from one, so the
+chip's own registers at the other end should be close to the block's pins. The budgets assume that
+each input is driven by a cell as strong as sg13g2_buf_4 and that each output drives no more than
+20 fF.
 
 Power
 -----
@@ -142,6 +155,11 @@ drop check (runs rec2 at 100 µm, ir200-rec2 and ir400-rec2) with the activity o
 Release 1.0's layout, at 63.5 mW, had 0.090%, 0.098% and 0.124% on VDD at the same pitches. The
 TopMetal1 straps kept their places when release 1.1's outline shrank, so the feed points are the
 same.
+
+At 143 MHz the block draws more, about 48 mW at the workload against release 1.1's 42.1 mW, and the
+drop grows about in proportion, to about 0.09% at 400 µm, still far within the block's share. The
+sign-off's drop on release 1.3's layout at the grade's workload is
+0.092% on VDD and 0.088% on VSS at the 100 µm feed, at 45.91 mW (run rec4).
 
 The block draws nothing on TopMetal2. Where the chip's TopMetal2 lines are wider than 5 µm and run
 side by side for more than 50 µm, they must stand at least 5 µm apart (the kit's TM2.bR), in
@@ -187,6 +205,12 @@ outline); on release 1.0.1's GDS it agreed with every figure that the deck repor
 density-1). Windows are 800 x 800 µm, stepped by 400 µm from the lower-left corner, with a row
 and a column ending on the top and right edges, 24 in all.
 
+Without fill the global minimums cannot pass on the block, and TopMetal2's 25% needs shapes on a
+layer that the block leaves to the chip. From release 1.3 the density deck therefore runs on the
+released GDS as a record for the chip's fill (run density-1.3), and the kit's extra DRC rules must be
+clean on the same GDS (run drc-extra-1.3). The table below is release 1.1's. Release 1.3's figures
+will replace it: {{FIGURE: density table of release 1.3's GDS, flow/density.py and run density-1.3}}.
+
 ==========  ========  ===============  ====================  ===================  ==================
 layer       whole     global limits    lowest window         highest window       window limits
 ==========  ========  ===============  ====================  ===================  ==================
@@ -202,18 +226,18 @@ TopMetal2   0%        25% to 70%       0%                    0%                 
 ==========  ========  ===============  ====================  ===================  ==================
 
 Activ now meets its global minimum (AFil.g passes at 35.00%, where release 1.0.1's 34.97% failed
-it). The deck failed the global minimum of Metal1 to Metal5 (M1.j to M5.j), TopMetal1
-(TM1.c) and TopMetal2 (TM2.c), and the window minimum of Metal2 in 18 windows, Metal3 in 16,
-Metal4 in 13 and Metal5 in 24. The lowest windows of Metal2 to Metal4 lie in the logic above the
-banks, and those of Metal5 over the banks along the south edge, where Metal5 carries little more
-than the grid. The chip's fill must therefore bring the block's area to these minimums on
-Metal1 to Metal5 and TopMetal1, as it does for its own logic, and Activ stands at its minimum with
-no margin. TopMetal2 is the chip's own. The block's LEF closes Metal1 to
-TopMetal1 over its whole outline, so that fill must run on the merged layout with the block's
-GDS in place, where it sees the block's own wires, not on the abstract. Fill on TopMetal2 over
-the block is the chip's own, under the spacing rule above. Fill adds capacitance to the block's
-wires that its timing views do not hold; the block's setup slack of 0.563 ns at the slow corner
-and hold slack of 0.096 ns at the fast corner (run rec2) are the room for it.
+it). The deck failed the global minimum of Metal1 to Metal5 (M1.j to M5.j), TopMetal1 (TM1.c) and
+TopMetal2 (TM2.c), and the window minimum of Metal2 in 18 windows, Metal3 in 16, Metal4 in 13 and
+Metal5 in 24. The lowest windows of Metal2 to Metal4 lie in the logic above the banks, and those of
+Metal5 over the banks along the south edge, where Metal5 carries little more than the grid. The
+chip's fill must therefore bring the block's area to these minimums on Metal1 to Metal5 and
+TopMetal1, as it does for its own logic, and Activ stands at its minimum with no margin. TopMetal2
+is the chip's own. The block's LEF closes Metal1 to TopMetal1 over its whole outline, so that fill
+must run on the merged layout with the block's GDS in place, where it sees the block's own wires,
+not on the abstract. Fill on TopMetal2 over the block is the chip's own, under the spacing rule
+above. Fill adds capacitance to the block's wires that its timing views do not hold. At 7.0 ns the
+room for it is the sign-off's setup slack at the slow corner and hold slack at the fast corner,
++0.650 ns and +0.082 ns (run rec4; the flow's own figures are +0.628 ns and +0.082 ns). At 8.0 ns every setup path has 1.0 ns more.
 
 Scan
 ----
@@ -230,34 +254,43 @@ Changes in metal
 
 From release 1.2 on, the block carries 166 groups of spare cells over its rows (design
 specification, Spare cells), so that a change after the chip's base layers are made needs new
-metal masks only. A change keeps the block's outline, pins and abstract: the LEF of release 1.2.1
-is equal to release 1.2's in every pin and obstruction, and only the timing models change, where
-det_tdata[11] now has a clock-to-output arc from clk. The chip's base layers of the block are
-those of release 1.2, whose digest is in ``runs/base-1.2.digest``.
+metal masks only. A change keeps the block's outline, pins and abstract, and only its timing models
+can change. The first change, release 1.2.1's saturation flag, kept release 1.2's LEF in every pin
+and obstruction and added a clock-to-output arc from clk on det_tdata[11].
+
+From release 1.3 the flag is in the RTL and the layout is built anew at 7.0 ns, so release 1.3's
+base layers differ from release 1.2's, and its outline is one site (0.48 µm) wider. A chip that
+takes release 1.3 takes all its layers and its new abstract. The spare
+groups stand on the same grid, and a later change is made on release 1.3's base, whose digest
+(``runs/base-1.3.digest``) the rebuilt base must match before the change. Release 1.2.1 stays
+buildable from its own commit (8ae3782).
 
 Views
 -----
 
-From release 1.2.1 on, the views are those of the change in metal: ``make eco-views`` builds them
-into ``build/eco1/views/`` from the change's final layout. ``make views`` builds the base's into
-``build/views/`` from the base's final layout. Each set is checked against itself (``views.rpt``: the LEF's pins and antenna figures, the timing models against
-the netlist's ports, the pin order against the design specification's order).
+From release 1.3 on, the views come from the one layout that both grades sign off. ``make views``
+builds them into ``build/views/`` from the final layout. Release 1.2.1's views, those of its change
+in metal, are rebuilt from commit 8ae3782. The set is checked against itself (``views.rpt``: the
+LEF's pins and antenna figures, the timing models against the netlist's ports, the pin order
+against the design specification's order).
 
 =================  ====================  ==============================================================
 view               files                 notes
 =================  ====================  ==============================================================
 layout             ``vfb.gds``           the final layout with the kit's cells merged
 abstract           ``vfb.lef``           pins, obstructions and antenna figures
-timing models      ``vfb_slow.lib``      one corner a session, from the SDC without the input drivers
-                   ``vfb_typ.lib``
+timing models      ``vfb_slow.lib``      one corner a session, from the grade's functional SDC without
+                   ``vfb_typ.lib``       the input drivers
                    ``vfb_fast.lib``
 netlist            ``vfb.v``             the final netlist without fill cells
 parasitics         ``vfb.spef``          nominal
                    ``vfb_slow.spef``     capacitance scaled 1.12, 1.0 and 0.88, as the sign-off reads
                    ``vfb_typ.spef``      each corner
                    ``vfb_fast.spef``
-constraints        ``vfb.sdc``           func and shift, with the port budgets resolved on the final
-                   ``vfb_shift.sdc``     layout
+constraints        ``vfb.sdc``           func at 7.0 ns for the 143 MHz grade, and func at 8.0 ns for
+                   ``vfb_125.sdc``       125 MHz, with the port budgets resolved on the final layout;
+                   ``vfb_shift.sdc``     shift, with the crossing bounds at 7.0 ns, which also serve at
+                                         125 MHz
 pin order          ``vfb_pins.csv``      written from the final DEF
 routed database    ``vfb.def``           DEF for any tool, and the database of the layout tool named in
                    ``vfb.odb``           ``tools/README.rst``

@@ -22,7 +22,7 @@ controls are not registered.
 =====================  =====  ======  ======================================================
 port                   dir    width   use
 =====================  =====  ======  ======================================================
-clk                    in     1       core clock, 125 MHz
+clk                    in     1       core clock, 143 MHz or 125 MHz (speed grade)
 clk_ring               in     1       register ring clock, 25 MHz, asynchronous to clk
 rst_n                  in     1       core reset, active low, asynchronous
 rst_ring_n             in     1       ring reset, active low, asynchronous
@@ -74,13 +74,15 @@ cleared on clock edges. Minimum reset lengths:
 ============  ==========================  =========================================================
 reset         minimum assertion           reason
 ============  ==========================  =========================================================
-rst_n         8 clk cycles (64 ns)        the memory enables are cleared by a copy of the reset that
+rst_n         8 clk cycles                the memory enables are cleared by a copy of the reset that
                                           is synchronized on both edges and takes two clk cycles;
                                           the other six cycles are margin
 rst_ring_n    4 clk_ring cycles (160 ns)  the ring's own synchronizers take two cycles; the core
                                           finishes a write that was in the crossing within four clk
                                           cycles, long before the ring can take another frame
 ============  ==========================  =========================================================
+
+Eight clk cycles are 56 ns at 143 MHz and 64 ns at 125 MHz.
 
 A core reset (rst_n alone):
 
@@ -132,10 +134,14 @@ A table entry that was acknowledged therefore always holds the written value aft
 whether the write was performed before it, after it or both times.
 
 At 125 MHz and 25 MHz, with n the number of clk edges from E to the fall of rst_n, a write
-acknowledged before the reset is performed after it for n from 0 to 4 and not for n of 6 or
-more. At n = 5 the clk_ring edge at E + 40 ns falls inside the clk cycle, and the outcome follows
-whether rst_n falls before or after it. When rst_n falls within a flip-flop's setup and hold
-window of one of these clk_ring edges, either outcome is possible.
+acknowledged before the reset is performed after it for n from 0 to 4 and not for n of 6 or more. At
+n = 5 the clk_ring edge at E + 40 ns falls inside the clk cycle, and the outcome follows whether
+rst_n falls before or after it. At 143 MHz the write is performed after the reset for n from 0 to 4
+and not for n of 7 or more. The clk_ring edge at E + 40 ns falls in the cycle of n = 5 or of n = 6,
+depending on the phase of clk against E, and the outcome in that cycle follows whether rst_n falls
+before or after it. Before that cycle the write is performed after the reset, and after it the write
+is not. When rst_n falls within a flip-flop's setup and hold window of one of these clk_ring edges,
+either outcome is possible.
 
 After a core reset the sequencer discards video up to and including the next beat with
 video_tlast high, and then starts a sweep train (see Video stream). The loader discards prior
@@ -271,7 +277,8 @@ det_tlast         high for the detection of cell 1023
 ================  =================================================================
 
 The saturation flag belongs to the same beat as its maximum and has the same latency. The plot
-extractor takes a flagged detection as clipped. Like every other output bit it comes from a
+extractor takes a flagged detection as clipped. Release 1.2.1 made it in metal, and from release
+1.3 it comes from the RTL, with no change at the port. Like every other output bit it comes from a
 register beside its pin, loaded at the edge that loads det_tdata[7:0].
 
 Arithmetic

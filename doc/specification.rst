@@ -2,13 +2,14 @@ Design specification
 ====================
 
 The velocity-filter bank integrator ``vfb`` is a hard macro of the small-target marine radar
-processor, built in IHP SG13G2 and closed at 125 MHz. For every polar cell of a new scan it updates
-eight velocity hypotheses. Each hypothesis reads its prior integrated map at the place where a
-target with that velocity would have been one scan earlier, interpolates it bilinearly and
-averages it recursively with the new amplitude. The block returns the eight updated bytes as one
-64-bit record to the map store and streams the largest byte with its hypothesis index to the plot
-extractor. It takes one range cell per cycle, and every record leaves exactly 14 cycles after its
-video beat.
+processor, built in IHP SG13G2. From release 1.3 one layout, built at 7.0 ns, is signed off both at
+the specification's 125 MHz and at a 143 MHz speed grade (see Clocks and resets). For every polar
+cell of a new scan it updates eight velocity hypotheses. Each hypothesis reads its prior integrated
+map at the place where a target with that velocity would have been one scan earlier, interpolates it
+bilinearly and averages it recursively with the new amplitude. The block returns the eight updated
+bytes as one 64-bit record to the map store and streams the largest byte with its hypothesis index
+to the plot extractor. It takes one range cell per cycle, and every record leaves exactly 14 cycles
+after its video beat.
 
 The ports, the register ring and the arithmetic are defined bit for bit in the interface
 specification. These notes describe how the block is built and refer to it for the exact rules.
@@ -30,8 +31,8 @@ prior loader          ``u_loader``          clk          accepts prior records, 
 window bank (8)       ``g_hyp[h].u_bank``   clk          one 512x64 SRAM with its controller and line buffer
 lane (8)              ``g_hyp[h].u_lane``   clk, gated   angular shift, sample select, bilinear
                                                          interpolation, recursive average, saturation
-reducer               ``u_reducer``         clk          packs the record, finds the maximum and its index,
-                                                         drives ``rec_*`` and ``det_*``
+reducer               ``u_reducer``         clk          packs the record, finds the maximum, its index and
+                                                         the saturation flag, drives ``rec_*`` and ``det_*``
 register node         ``u_ring``            clk_ring     pass-through, frame decoding, acknowledge, ring
                                                          side of the crossing, STATUS read-back
 register file         ``u_regs``            clk          core side of the crossing, configuration sets,
@@ -179,23 +180,44 @@ S7           lane        azimuth interpolation
 S8           lane        recursive average with the sweep's gain
 S9           lane        saturation, lane output register
 S10 to S12   reducer     maximum tree and index, record bytes carried alongside
-S13          reducer     output registers next to the ``rec_*`` and ``det_*`` pins
+S13          reducer     output registers next to the ``rec_*`` and ``det_*`` pins, the
+                         saturation flag among them
 ===========  ==========  =====================================================================
 
 S13 is loaded at edge t + 13, so the map store and the extractor sample the record and the
-detection at edge t + 14. The latency is 14 cycles against the bound of 16, and it is the same at
-sweep boundaries, at train starts and under stalls. Discarded beats carry a cleared valid bit
-through the same stages.
+detection at edge t + 14. The saturation flag (``det_saturated``, det_tdata[11]) is the AND of the
+eight bits of ``max_s12`` and is loaded at the edge that loads ``det_max``, so it has the latency of
+the maximum. The latency is 14 cycles against the bound of 16, and it is the same at sweep
+boundaries, at train starts and under stalls. Discarded beats carry a cleared valid bit through
+the same stages.
 
 Clocks and resets
 -----------------
 
-=========  ==============  =========  =========  =========================================
-clock      source          func       shift      clocks
-=========  ==============  =========  =========  =========================================
-clk        port clk        8.0 ns     40.0 ns    everything except the register node
-clk_ring   port clk_ring   40.0 ns    40.0 ns    ``u_ring`` and the ring side of the crossing
-=========  ==============  =========  =========  =========================================
+=========  ==============  ==============  =========  =========================================
+clock      source          func            shift      clocks
+=========  ==============  ==============  =========  =========================================
+clk        port clk        7.0 or 8.0 ns   40.0 ns    everything except the register node
+clk_ring   port clk_ring   40.0 ns         40.0 ns    ``u_ring`` and the ring side of the crossing
+=========  ==============  ==============  =========  =========================================
+
+The block has two speed grades on one layout. The layout is built at 7.0 ns, and each grade has a
+sign-off configuration that times the same layout at the grade's period:
+
+==================  =========  ========================  ===================================
+grade               clk, func  sign-off configuration    limits
+==================  =========  ========================  ===================================
+143 MHz             7.0 ns     ``signoff/vfb_143.toml``  the grade's, at 7.0 ns
+125 MHz             8.0 ns     ``signoff/vfb.toml``      the specification's, at 8.0 ns
+==================  =========  ========================  ===================================
+
+The constraints take the core period from ``CLK_PERIOD``, which each configuration sets for each
+of its modes and the flow sets to 7.0 ns, and they stop with an error when it is not set. The two
+grades differ in that period alone. The ring clock, the shift clocks, the uncertainty, the 5% OCV,
+the port delays in ns and the latency of 14 cycles are the same in both. Every bound that follows
+the core period (the crossing bounds and the reset bound below) is one period of the grade in
+force. Inside the block, nine SRAMs are clocked ahead of their registers (see SRAM clock offset),
+which the chip does not see.
 
 The two clocks are asynchronous. Writes cross from clk_ring to clk by a four-phase level
 handshake. The ring side raises ``req`` when it takes a write and holds the operation, space,
@@ -206,10 +228,10 @@ when ``req`` and the synchronized ``ack`` are both low. Because the request is a
 either side can only lower it, and a write is then performed once, twice or not at all, but never
 with other data. The sticky flags and COMMITTED reach the ring through two-flop synchronizers.
 
-The crossing paths carry a set_max_delay of 8 ns with -ignore_clock_latency and a
-set_false_path -hold in both directions. The 8 ns bound lets the held data settle at least one clk
-cycle before the core samples it, two edges after its synchronizer first sees the request. No
-clock groups are declared.
+The crossing paths carry a set_max_delay of one core period (7.0 or 8.0 ns) with
+-ignore_clock_latency and a set_false_path -hold in both directions, in both modes. A bound of one
+clk period lets the held data settle at least one clk cycle before the core samples it, two edges
+after its synchronizer first sees the request. No clock groups are declared.
 
 Both resets are active low, asserted asynchronously and released through a two-stage synchronizer
 in their own clock. In scan_mode the synchronizers are bypassed so that the tester drives the
@@ -230,6 +252,108 @@ Clocks and resets.
 
 The two modes are ``func``, with scan_en and scan_mode held at 0 by case analysis, and ``shift``,
 with both held at 1, both clocks at 40 ns and 18 ns of budget on every port.
+
+SRAM clock offset
+-----------------
+
+At 7.0 ns no SRAM read of the 512-word macros fits the period when the macro and its registers
+share one clock edge. The kit's Liberty gives these clock-to-output delays:
+
+=================================  ===============  =====================
+macro                              A_CLK to A_DOUT  A_CLK to A_DOUT,
+                                   at slow          earliest at fast
+=================================  ===============  =====================
+RM_IHPSG13_1P_512x64_c2_bm_bist    6.31 to 6.73 ns  2.32 ns
+RM_IHPSG13_1P_512x32_c2_bm_bist    6.27 to 6.69 ns  2.30 ns
+RM_IHPSG13_1P_256x32_c2_bm_bist    5.02 to 5.44 ns  1.84 ns
+=================================  ===============  =====================
+
+The ranges cover both data edges over the tables' clock slews and loads. At the clock slew and
+load of our pins (about 0.06 to 0.1 ns and 5 fF) a bank read takes about 6.45 ns, or 6.77 ns with
+the 5% late derate, so 7.0 − 0.24 − 6.77 ≈ 0 ns is left before the capture register's setup and the
+wire. A two-cycle access is possible in principle, since a bank is accessed on four of eight cycles
+and the reciprocal table on every second, but it would change the pipeline and its latency of 14
+cycles. Instead the eight banks and the reciprocal table are clocked ahead of the registers that
+they talk to. The sine/cosine table keeps about 1.1 ns at 7.0 ns without an offset, and its clock
+comes through the geometry unit's clock gate, so it stays a normal sink of that gate's branch.
+
+The offset Δ of a macro is the mean clock arrival at the registers that launch into its inputs and
+capture its read data, less the arrival at its A_CLK, at the same corner and mode. The read path
+gains Δ, and every input loses Δ of setup and gains Δ of hold. The input constraints against A_CLK
+in the 512x64 macro's Liberty (setup_rising and hold_rising, both data edges, whole tables) are:
+
+==============  ===============  ===============  ===============
+pin             setup, slow      hold, slow       hold, fast
+==============  ===============  ===============  ===============
+A_ADDR          −1.27 to −0.07   0.17 to 1.38     −0.01 to 0.64
+A_DIN, A_BM     −1.10 to −0.31   0.41 to 1.22     0.08 to 0.48
+A_MEN, A_WEN    −0.22 to 0.97    −0.17 to 0.91    −0.14 to 0.48
+A_REN           −0.61 to 0.65    −0.12 to 0.94    −0.12 to 0.49
+==============  ===============  ===============  ===============
+
+The 512x32 macro has the same tables except for A_DIN and A_BM, which need slightly less
+(setup up to −0.22 ns, hold up to 1.08 ns at slow and 0.43 ns at fast). The window follows from
+these tables:
+
+* Hold at the slow corner sets the slow floor. At the tree's clock slew of about 0.06 ns and data
+  slews of 0.03 to 0.06 ns, A_DIN needs 1.02 to 1.05 ns of hold. The strip registers'
+  clock-to-output (sg13g2_sdfrbpq_1 at 0.06 ns and 10 fF) is about 0.34 ns, or 0.32 ns with the
+  early derate. The hold uncertainty of 0.05 ns then asks for Δ ≥ 1.05 + 0.05 − 0.32 ≈ 0.78 ns. The
+  spread of a macro's registers about their mean (up to 0.06 ns) and the derate of the branches that
+  the macro and its registers do not share bring that to 0.9 ns, at which the data and mask inputs
+  need no hold cells.
+* Hold at the fast corner needs Δ ≥ 0.42 ns, the most that A_DIN asks at the tree's slews. The
+  flip-flop's clock-to-output of about 0.14 ns there covers the uncertainty, the derate and the
+  spread.
+* Setup loses Δ. The largest input setup is 0.97 ns (A_MEN and A_WEN at the largest slews), so at
+  Δ = 1.2 ns a registered enable still has 7.0 − 0.24 − 1.2 − 0.97 ≈ 4.6 ns for its clock-to-output
+  and wire. Every SRAM input is driven straight from a register.
+* Clock buffer delays at the slow corner are 2.3 to 2.4 times those at the fast corner in the
+  cells' tables (sg13g2_buf_1 to sg13g2_buf_16 and the dlygate4sd cells at 0.06 ns and 10 fF), and
+  the offsets on the final layout keep a ratio of 2.3 to 2.5. A fast offset of 0.42 ns therefore
+  comes with about 1.0 ns at the slow corner, so the fast floor is the one that binds.
+* The top of the window is a margin on the input side, not a limit of the tables. At 1.2 ns the
+  fast offset is about 0.5 ns. The capture registers see A_DOUT change 1.84 ns or more after A_CLK
+  at the fast corner (1.75 ns with the early derate), so they keep more than 1 ns of hold.
+
+Every one of the nine macros must have Δ from 0.9 to 1.2 ns at the slow corner and at least
+0.42 ns at the fast corner, in both modes. The typical corner is reported only.
+
+Building the offset
+  The tree builder balances all its sinks within its skew bound of 0.2 ns and takes no clock
+  latency on a pin as a target, so the offset cannot come from the tree alone. Delaying the
+  registers instead would move the skew onto their other paths. Before the tree is built, the
+  functional constraints put a clock latency of −1.05 ns on the nine A_CLK pins, so that synthesis
+  and placement time the reads as they will be. Without it synthesis at 7.0 ns misses the clock on
+  the reciprocal table's read and relaxes the whole clock to that path. The latency is set only
+  while clocks are ideal (``::clock_tree_built`` not set).
+
+  After the tree, ``flow/cts.tcl`` removes that latency and ``flow/clock_offset.tcl`` moves each
+  offset A_CLK off its leaf onto a cell of its own beside the pin, driven from an earlier net of
+  the same branch. The net is the latest one that gives the window at both corners, so that the
+  macro shares as much of the trunk with its registers as it can. A net that already drives 8
+  loads is passed over for its nearest sibling. The cell is the one of sg13g2_buf_16 to
+  sg13g2_buf_1 and sg13g2_dlygate4sd1_1 to sg13g2_dlygate4sd3_1 that comes nearest the middle of
+  the window. The tree step aims at 1.10 to 1.24 ns at the slow corner and at least 0.48 ns at the
+  fast one on the placement estimate, because the routed parasitics take 0.03 to 0.08 ns off.
+
+Measuring the offset
+  The sign-off's skew figure counts registers only, so the offset is measured by a project check.
+  ``make check-sram-offset`` reads the final layout at the slow, typical and fast corners in both
+  modes, one session each, and fails when a macro lies outside the window or a session gives no
+  figure. ``make sram-offset-cts`` does the same on the database after the tree. The check failed
+  on release 1.2's layout, which has no offset.
+
+=============================  ===================  ===========================
+quantity                       release 1.2          release 1.3, flow at 7.0 ns
+=============================  ===================  ===========================
+Δ at the slow corner           0.016 to 0.131 ns    1.108 to 1.184 ns
+Δ at the fast corner           0.008 to 0.078 ns    0.455 to 0.506 ns
+hold cells at SRAM inputs      1,647                65
+=============================  ===================  ===========================
+
+Both columns come from the check on the final layout, and func and shift give the same offsets.
+The release 1.3 figures are those of the flow, on the flow's extraction.
 
 Clock gating
 ------------
@@ -321,6 +445,12 @@ clocked flip-flop was costed from the cell library and not measured, which gives
 below release 1.0. Release 1.1 met it at 42.1 mW (run release-1.1), with the gates of Clock
 gating above.
 
+The target holds for the 143 MHz grade too. Its sign-off runs the workload at the grade's clock
+(``+period_ns=7.0``), and the specification's sign-off at 8.0 ns. Most of the power scales with the
+clock frequency, so release 1.2.1's 41.95 mW at 8.0 ns becomes about 41.95 × 8 / 7 ≈ 47.9 mW at
+7.0 ns, less the hold cells at the SRAM inputs that the offset removes. Release 1.3 draws
+45.91 mW at 7.0 ns (run rec4, configuration vfb_143).
+
 Planned size
 ------------
 
@@ -328,8 +458,11 @@ The requirements plan about 95,000 placed cells at LANES = 8. Trial synthesis at
 100,921 cells (run place-1), and the design as laid out now holds 103,054 synthesized and
 121,737 placed cells (run vfb-1). A lane count below eight would make a cell take two cycles,
 which the throughput of one cell per cycle forbids, so LANES stays 8 and the planned size is
-corrected to about 103,000 synthesized cells. The floorplan below is derived from the cell area
-A_cell of synthesis, which the floorplan script reads from the netlist.
+corrected to about 103,000 synthesized cells. Synthesis at 7.0 ns for release 1.3 gives 98,820 cells
+and 1,614,527 µm² of standard cells, against 98,586 cells and 1,614,186 µm² for release 1.2 at
+8.0 ns (+0.02%, run grade-trial). It reports the clock met with 0.18 ns to spare and no relaxed
+clock. The floorplan below is derived from the cell area A_cell of synthesis, which the floorplan
+script reads from the netlist.
 
 ==========================  ============  ===========
 item                        cells         area
@@ -373,6 +506,8 @@ leave.
 The main sizes follow from the cell area, the macro sizes and the strip. The values are those of
 the gated synthesized netlist of release 1.1, A_cell = 1.615 mm², which the floorplan script read.
 Release 1.0's netlist (commit 9d24b56) had 1.653 mm² and a core of 4.814 mm², 2,687 by 1,792 µm.
+Release 1.3's netlist at 7.0 ns also reads as 1.615 mm², and its core is 2,669.76 by 1,780.38 µm at
+62.0%, one site wider than release 1.2's.
 
 ====================  ======================================================  ==============
 quantity              derivation                                              value
@@ -401,6 +536,15 @@ that the strips narrow first, towards their least width of 92 µm, which keeps t
 arrangement down to about 0.78 mm² of cells. The outline is fixed at RTL freeze from the measured
 cell area.
 
+The die must stay within 4,900,000 µm². The floorplan script rounds the core width up to whole
+sites and the height, W / 1.5, up to whole rows, and the die adds 19.2 µm to the width and
+15.12 µm to the height. The widest core that fits is 2,687.52 by 1,791.72 µm (die 4,890,610 µm²).
+One site wider, the height rounds up to 1,795.50 µm and the die comes to 4,901,710 µm². That core
+holds at most 0.62 × 2,687.52² / 1.5 − A_macro ≈ 1.655 mm² of cells, so the synthesized cell area
+may grow by at most about 2.5% over release 1.2's. A growth of 5% would give a die of about
+4,964,000 µm². The hold cells that the SRAM clock offset removes give no credit, because they are
+added after the outline is fixed, so synthesis at 7.0 ns sizes only what its paths need.
+
 Signals route on Metal1 to Metal5. The macros block Metal1 to Metal4 only, so Metal5 over the
 banks carries signals.
 
@@ -424,7 +568,7 @@ placement and before the clock tree.
 quantity                    derivation                                        value
 ==========================  ================================================  ========
 grid points                 ⌈2,669 / 150⌉ × ⌈1,780 / 150⌉                     18 × 12
-groups                      points on free rows (run rec3)                    166
+groups                      points on free rows (run rec3, and release 1.3)   166
 north band                  7 grid lines above the banks                      126
 strips, west and east       the rest                                          30, 5, 5
 cells                       166 × 18                                          2,988
@@ -472,21 +616,18 @@ rewires only metal. No cell is added, removed, moved or resized. The RTL and tes
 stand as patches that make applies to a copy, and the patched RTL is synthesized by the base's
 own script for the equivalence checks.
 
-The first change (release 1.2.1) adds the saturation flag of the interface specification
-(Records and detections). In the patched RTL it is one register, ``det_saturated``, loaded with
-the AND of the eight bits of ``max_s12`` at the edge that loads ``det_max``, so its latency is
-that of the maximum. In the layout it is built from the two spare groups nearest the centroid of
-the ``max_s12`` registers and the det_tdata[11] pin:
+The first change was the saturation flag of the interface specification (Records and
+detections), made in metal in release 1.2.1. It was built from the two spare groups nearest the
+centroid of the ``max_s12`` registers and the det_tdata[11] pin: NAND2, NOR2 and inverter spares
+formed the 8-input AND, the nearer group's flip-flop took the register's name and a clock from the
+nearest leaf of det_max's branch, its output drove det_tdata[11]'s port buffer in place of the
+buffer's tie, and it joined the scan chain behind det_max[0]. Only the nets whose pins changed were
+routed again. Release 1.2.1 is rebuilt from its own commit (8ae3782).
 
-* four NAND2 and two NOR2 make two 4-input ANDs, and two inverters and a NOR2 of the nearer
-  group join them;
-* the nearer group's flip-flop takes the register's name, its clock from the nearest leaf of
-  det_max's branch of the clock tree with room under the fanout of 8, its scan enable from the
-  nearest scan_en net with room, and keeps its reset on the group's tie-high;
-* its output drives det_tdata[11]'s port buffer in place of the buffer's tie, and it joins the
-  scan chain behind det_max[0], so that chain grows by one flip-flop;
-* only the nets whose pins changed are routed again, and an antenna violation would take the
-  nearest spare diode.
+From release 1.3 the flag is in the RTL (see Pipeline and latency), and its register is placed
+beside its pin like the other detection registers. The spare groups stay on the same grid on
+release 1.3's base for the next change, and every output keeps its port buffer, the constant
+det_tdata[15:12] behind ties of their own.
 
 Power grid
 ----------
@@ -558,46 +699,57 @@ The block has one level with no hardened partition inside it, so its timing is f
 the sign-off time every path from register to register and from port to register on the whole
 routed layout, with the SRAMs by their Liberty views.
 
-A stage has the 8.0 ns period less 0.24 ns of setup uncertainty and the 5% late derate, which
-leaves about 7.4 ns for the logic and wire of a full-length path. Each stage holds at most one
-multiply.
+A stage has one core period less 0.24 ns of setup uncertainty and the 5% late derate, which leaves
+about 6.4 ns at 7.0 ns (7.4 ns at 8.0 ns) for the logic and wire of a full-length path. Each stage
+holds at most one multiply. Placed at 7.0 ns at the slow corner, with scan, the clock gates, OCV,
+uncertainty and ideal clocks, the worst path kept +0.054 ns (a bank queue), no endpoint failed and
+13 lay within 5% of the period, with no retiming in the RTL (run grade-trial). A stage that must be
+retimed is changed in the RTL within its cycle, not by synthesis, whose retiming would break
+the register matching of the equivalence checks.
 
 SRAM read path
   The 512-word macros' clock-to-output is 6.3 to 6.7 ns in the slow Liberty, and the 256-word
-  macro's 5.0 to 5.4 ns. At 6.6 ns with the late derate, 8.0 − 0.24 − 6.93 = 0.83 ns is left for
-  the wire and the capture register's setup of 0.2 to 0.35 ns, or about 0.5 ns of wire. Read data
-  therefore goes straight into capture registers in the strip next to the DOUT pins. These
-  registers may be clocked a little later than the macro.
+  macro's 5.0 to 5.4 ns. At 6.6 ns with the late derate, 8.0 − 0.24 − 6.93 = 0.83 ns is left at
+  8.0 ns for the wire and the capture register's setup of 0.2 to 0.35 ns, or about 0.5 ns of wire.
+  At 7.0 ns nothing is left, and the reads of the banks and the reciprocal table fit only with the
+  SRAM clock offset. Read data goes straight into capture registers in the strip next to the DOUT
+  pins. Placed at 7.0 ns without the offset, 544 read endpoints failed, the worst at −0.497 ns
+  (run grade-trial).
 
 SRAM inputs
   The slow Liberty asks for up to 0.97 ns of setup and up to 1.38 ns of hold at its largest slews,
   and the fast one for up to 0.64 ns of hold. The inputs come from strip registers over short
   wires, the clock slew at the SRAM clock pins is kept under 0.2 ns at the slow corner, and hold
-  repair keeps a margin of 0.1 ns at these inputs until the design is routed.
+  repair keeps a margin of 0.1 ns at these inputs until the design is routed. The offset macros'
+  inputs gain Δ of hold and lose Δ of setup (see SRAM clock offset).
 
 Ports
   The budgets count from the mean clock arrival at the registers, so every port register must stay
   within the specification's skew bound of that mean. The detection registers in the north-east
   corner are the farthest from the clock pin and are checked first. Minimum delays are 0.1 ns on
   inputs and 0 ns on outputs. Every port is driven by sg13g2_buf_4 and loaded with 20 fF. The
-  resets are asynchronous and bounded by a set_max_delay of 8 ns instead.
+  resets are asynchronous and bounded instead by a set_max_delay of one core period in func and
+  of 18 ns in shift.
 
-=================================================  ===================  ===============================
-ports                                              outside delay        left inside the block
-=================================================  ===================  ===============================
-video_* and prior_* inputs                         3.2 ns               4.56 ns, pin to register
-rec_*                                              3.6 ns               4.16 ns, register to pin
-det_*, video_tready, prior_tready, prior_restart,  4.0 ns               3.76 ns, register to pin
-prior_restart_line
-ring_*                                             18 ns on clk_ring    21.76 ns
-scan ports in func (chain 0 on clk_ring)           3.2 ns in, 4.0 out   4.56 ns in, 3.76 ns out
-every port in shift                                18 ns                21.76 ns
-=================================================  ===================  ===============================
+The outside delays are the same in ns at both grades, since the map store, the extractor and the
+ring master do not change, so the block keeps 1.0 ns less at 7.0 ns on every core port.
+
+=================================================  ===================  ==================  ==================
+ports                                              outside delay        left at 7.0 ns      left at 8.0 ns
+=================================================  ===================  ==================  ==================
+video_* and prior_* inputs, pin to register        3.2 ns               3.56 ns             4.56 ns
+rec_*, register to pin                             3.6 ns               3.16 ns             4.16 ns
+det_*, video_tready, prior_tready, prior_restart,  4.0 ns               2.76 ns             3.76 ns
+prior_restart_line, register to pin
+ring_*                                             18 ns on clk_ring    21.76 ns            21.76 ns
+scan ports in func (chain 0 on clk_ring)           3.2 ns in, 4.0 out   3.56 in, 2.76 out   4.56 in, 3.76 out
+every port in shift                                18 ns                21.76 ns            21.76 ns
+=================================================  ===================  ==================  ==================
 
 Every input is registered next to its pin and every output comes from a register next to its pin.
 The video_tready register is the one exception on the input side. Its D input also sees
-video_tvalid and video_tlast at the pins, so that path has the 4.56 ns of an input and must stay
-shallow. No path runs combinationally from TUSER to TREADY.
+video_tvalid and video_tlast at the pins, so that path has only an input's budget (3.56 ns at
+7.0 ns) and must stay shallow. No path runs combinationally from TUSER to TREADY.
 
 Long wires
   The amplitude, cell number and R(r) travel about 2 mm from the sequencer to the last lane pair.
@@ -609,9 +761,12 @@ Fanout and clock tree
   The SDC limits fanout to 24 per signal net, and the library's limit of 8 binds the flow, the
   clock tree included. A register with a reset whose loads exceed that limit or spread over more
   than 500 µm, and whose worst path lies within 0.5 ns of the worst slack after global placement,
-  is copied, and each copy drives one group of its loads. Each clock has one tree from its pin. The SRAM clock pins and their strip
-  registers are balanced together. Each clock gate is moved to the centroid of its registers'
-  clock pins after global placement, and the tree builder gives it a branch of its own below it.
+  is copied, and each copy drives one group of its loads. Each clock has one tree from its pin.
+  The sine/cosine table's clock pin is balanced with its registers below the geometry unit's gate.
+  The other nine SRAM clock pins are balanced with their strip registers first and then moved to
+  earlier nets of their branches (see SRAM clock offset). Each clock gate is moved to the centroid
+  of its registers' clock pins after global placement, and the tree builder gives it a branch of
+  its own below it.
 
 Scan
 ----

@@ -13,10 +13,10 @@ Reference model
 ``model/test_model.py`` holds hand-worked cases (quadrant mapping at a = 0, 255, 256, 511, 767,
 1023, rounding ties of both signs, both clamps, cells outside 0 to 1023, saturation, ties in the
 maximum) and properties. Each test was seen to fail on at least one of 33 deliberately wrong
-copies of the model. ``model/gen_cases.py`` writes the table contents and two golden four-sweep
-scenarios into ``tests/cases``; ``make check-cases`` regenerates them and fails on any
+copies of the model. ``model/gen_cases.py`` writes the table contents and three golden four-sweep
+scenarios (A, B and C) into ``tests/cases``; ``make check-cases`` regenerates them and fails on any
 difference. A second implementation written from the specification text matched all 8,192
-golden records.
+golden records of scenarios A and B.
 
 Testbench
 ---------
@@ -40,8 +40,8 @@ test            run                         cases
 workload        workload                    back-to-back sweeps with both streams offered without bubbles;
                                             prints ``FIGURE cells_per_kcycle`` and gives the activity for
                                             power
-golden          golden,edges                scenarios A and B bit for bit against the reference model's
-                                            files
+golden          golden,edges                scenarios A, B and C bit for bit against the reference
+                                            model's files, all 16 bits of det_tdata included
 edges           golden,edges                both clamps (R4), cells outside the line, ties in the maximum
                                             (R9), gain 0 and 255
 random          random, seeds 1 and 2       bubbles on video and prior, the prior stream early and late,
@@ -207,8 +207,8 @@ lane gate, beat_valid, valid[9]    12 each      a missing record, or a record wi
                                                 flight
 lane gate, valid[3] to valid[8]    2 each       both random runs (latency changed, a missing
                                                 record)
-pending displacement 0 to 7, gain, 12 each      wrong records of the workload run
-next set
+pending displacement 0 to 7,       12 each      wrong records of the workload run
+gain, next set
 held table write                   12           an unknown geometry gate enable, and the ring
                                                 acknowledge missing
 geometry start, busy, write        11 or 12     watchdog, or the offset_of_cell assertion
@@ -246,12 +246,16 @@ register changes, and each is a listed weakness below.
 Coverage and mutants
 --------------------
 
-The sign-off coverage check (lines and branches of the RTL over all runs) and its mutant check
-both pass. On the gated RTL of release 1.1, in the whole sign-off run rec2, 837 of 845 lines and
-315 of 320 branches were covered, and 27 of 30 drawn mutants and 18 of 20 control mutants were
-caught, two of each draw proved equivalent. Release 1.0 had 835 of 843 lines, 325 of 329
-branches and the same mutant counts. The bench also passes on the synthesized and the final
-netlist from three random starts and from all ones (gatesim in rec2).
+The sign-off coverage check (lines and branches of the RTL over all runs) and its mutant check both
+pass. On the gated RTL of release 1.1, in the whole sign-off run rec2, 837 of 845 lines and 315 of
+320 branches were covered, and 27 of 30 drawn mutants and 18 of 20 control mutants were caught, two
+of each draw proved equivalent. Release 1.0 had 835 of 843 lines, 325 of 329 branches and the same
+mutant counts. The bench also passes on the synthesized and the final netlist from three random
+starts and from all ones (gatesim in rec2). Coverage and mutants are measured again on the folded
+RTL of release 1.3, which adds the flag's register and its AND:
+838 of 846 lines (99.1%) and 315 of 320 branches (98.4%) are covered, and 27 of 30 drawn mutants
+and 18 of 20 control mutants are caught, two of each draw proved equivalent, with the same five
+survivors as before (run rec4).
 
 The uncovered code is the saturation of the recursive average, which the specification shows
 can never act, two arbitration branches of the bank port (``vfb_bank.sv`` at its second and
@@ -334,6 +338,10 @@ check-floorplan-    utilization against 62%, the 3:2 outline, pin sides and orde
 final               orientation, scan chains and routing layers on the final database; the clk
                     chains are balanced to one flop once the register copies on each are
                     counted out (seen to fail when the copies are renamed)
+check-sram-offset   the clock offset of the eight banks and the reciprocal table at each corner and
+                    mode against the window of the specification, SRAM clock offset, and the hold
+                    cells at SRAM inputs (seen to fail on release 1.2's layout, which has no
+                    offset)
 ==================  ==============================================================================
 
 Both chain checks (check-scan and check-floorplan-final) leave out a spare flip-flop by its name
@@ -342,42 +350,35 @@ Both chain checks (check-scan and check-floorplan-final) leave out a spare flip-
 probe layouts from the final database: with an unstitched flip-flop that is no spare both checks
 fail, and with two more unstitched spares, or with a spare stitched in front of the longest chain,
 both pass (run ``spare-probes`` on the base of rec3). ``make base-digest-check`` compares the
-rebuilt base's instances and base layers with ``runs/base-1.2.digest``; on a copy of the base with
-one inverter moved by one site it stopped (run ``digest-probe``).
+rebuilt base's instances and base layers with the digest that its release commits
+(``runs/base-1.3.digest`` from release 1.3); on a copy of release 1.2's base with one inverter
+moved by one site it stopped (run ``digest-probe``).
 
-The change in metal
+The saturation flag
 -------------------
 
-The saturation flag of release 1.2.1 is verified on its patched copy (``build/eco/src``, made by
-``make eco-src`` from the patches in ``eco/``), with the base's bench runs and checks pointed at
-it.
+Release 1.3 folds the saturation flag of release 1.2.1 into the RTL, the reference model, the
+bench and the golden cases. ``tb/`` equals release 1.2.1's patched bench, which stays locked, and
+the bench passes on the folded RTL.
 
-* The patched bench compares all 16 bits of det_tdata with the detection of the beat's own record
-  on every valid beat after the first reset, including beats whose record value the bench does
-  not predict. The golden run takes a third golden train (C, sweeps 510 to 513, gain 0) whose
-  4,096 detections hold 19 maxima of 255, 25 of 254 and 75 of 0, and fails if any of the three is
-  missing. ``make eco-check-cases`` regenerates the patched cases and compares them.
-* The patched bench fails on the unpatched RTL (3 of 12 runs: golden, reset_core and commit),
-  and passes every run on the patched RTL in four states (``make eco-bench``) and in the
-  sign-off's two-state runs.
-* Three planted faults of the patched RTL (``eco/faults``) are each caught (``make eco-faults``
-  and the ECO configuration's faults check): the flag taken from det_max, one beat late, by all
-  12 four-state runs; the flag at 254 and over by 8 runs; the flag stuck at zero by the golden,
-  reset_core and commit runs. The workload run alone does not catch the last one.
-* ``make eco-checks`` runs the own checks on the change's layout with the patched RTL and bench:
-  the scan shift through every chain, one of them a flip-flop longer; the bench in four states on
-  the patched RTL and the change's final netlist; the latency of 14 cycles on that netlist; the
-  clock slew, the port clocks, TopMetal2 and the floorplan.
-* ``make eco-equiv`` proves the change's final netlist equal to the patched RTL, and the
-  sign-off's equiv check proves it against the patched RTL's synthesized netlist. The same
-  comparison on a copy of the netlist with one NAND2 turned into a NOR2 did not pass (no
-  answer within the budget, exit 2).
-* ``make eco-views-check`` holds the change's LEF to the base's in every pin and obstruction and
-  requires a clock-to-output arc from clk on det_tdata[11] in each timing model; it fails on
-  release 1.2's timing models and on a LEF with one coordinate changed.
-* On the patched RTL the sign-off's coverage is 99.1% of lines (838 of 846) and 98.4% of branches,
-  and its mutants 27 of 30 and 18 of 20, with the same five survivors as on the base (run
-  eco1-rec). The three planted faults were each caught there by the golden run, in two states.
+* The bench compares all 16 bits of det_tdata with the detection of the beat's own record on every
+  valid beat after the first reset, including beats whose record value the bench does not predict.
+* The golden run takes scenario C (sweeps 510 to 513, gain 0), whose 4,096 detections hold 19
+  maxima of 255, 25 of 254 and 75 of 0, and fails if any of the three is missing.
+* On release 1.2's RTL, which drives no flag, the bench fails 3 of its 12 runs (golden, reset_core
+  and commit).
+* The flag's three planted faults (``tests/faults``) are faults of the base configuration, so every
+  whole sign-off run plants each one and expects the bench to fail. On release 1.2.1's patched RTL
+  the flag taken one beat late failed all 12 four-state runs, the flag at 254 and over failed 8, and
+  the flag stuck at zero failed golden, reset_core and commit. The workload run alone does not
+  catch the last one.
+
+In both configurations the sign-off runs the bench at the period of the design's clock in
+``design.json`` (8.0 ns). Only the power workload of the grade's configuration runs at 7.0 ns.
+The own check ``check-bench-four-state`` runs all twelve runs at the layout's grade instead
+(``+period_ns=7.0``), in four states on the folded RTL and on the final netlist, and all 24 pass.
+In reset_crossing at 7.0 ns, 20 commits were refused and repeated, 26 were performed after the
+reset, 35 were cleared by it and none had two outcomes.
 
 Equivalence
 -----------

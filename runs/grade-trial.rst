@@ -14,14 +14,14 @@ Synthesis
 The area was read before anything was placed. The growth limit comes from the die limit of
 4,900,000 µm² at 62% and 3:2 (specification, Floorplan), which leaves about 2.5% over release 1.2.
 
-==========================  ============  ============  ==========
-figure                      release 1.2   7.0 ns        change
-==========================  ============  ============  ==========
-cells                       98,586        98,820        +0.24%
-standard cell area (µm²)    1,614,186     1,614,527     +0.02%
-registers                   17,351        17,352        +1 (flag)
-core (µm)                   2,669.28 wide 2,669.76 wide +0.48 µm
-==========================  ============  ============  ==========
+==========================  ==============  ==============  ==========
+figure                      release 1.2     7.0 ns          change
+==========================  ==============  ==============  ==========
+cells                       98,586          98,820          +0.24%
+standard cell area (µm²)    1,614,186       1,614,527       +0.02%
+registers                   17,351          17,352          +1 (flag)
+core width (µm)             2,669.28        2,669.76        +0.48 µm
+==========================  ==============  ==============  ==========
 
 The synthesis log with the offset latency in place::
 
@@ -41,21 +41,21 @@ Placed timing by class
 Every endpoint with less than 40% of the period to spare, by the class of its worst path. The SRAM
 classes take a path first, then the ports, then the unit of the endpoint.
 
-=========================  =======  ========  ==========  ==============================================
-class                      failing  < 0.35 ns worst (ns)  worst path
-=========================  =======  ========  ==========  ==============================================
-SRAM read                  0        0         +0.553      bank 4 A_DOUT[10] to capture[10]
-SRAM input                 0        0         over 2.8    none within 2.8 ns
-lane multiply stages       0        1         +0.308      lane 5 coefficient[11] to shift_product[29]
-reducer compare tree       0        0         +1.847      max_s10[1] to max_s11[2]
-bank queues                0        11        +0.054      bank 5 wr_valid to role_reach[23]
-ports                      0        1         +0.125      prior_tvalid to u_loader.prior_tready
-geometry                   0        0         +0.507      operand_b[11] to product_b[26]
-loader                     0        0         +2.037      train_azimuth[1] to prior_restart_line[7]
-other (top level)          0        0         +0.619      pair_release[1] to release_pos[4]
-other (reciprocal reader)  0        0         +1.213      next_entry[0] to recip_value[0]
-other (sequencer)          0        0         +1.435      accepted to sweep_started[1]
-=========================  =======  ========  ==========  ==============================================
+=========================  =======  =========  ==========  ==============================================
+class                      failing  < 0.35 ns  worst (ns)  worst path
+=========================  =======  =========  ==========  ==============================================
+SRAM read                  0        0          +0.553      bank 4 A_DOUT[10] to capture[10]
+SRAM input                 0        0          over 2.8    none within 2.8 ns
+lane multiply stages       0        1          +0.308      lane 5 coefficient[11] to shift_product[29]
+reducer compare tree       0        0          +1.847      max_s10[1] to max_s11[2]
+bank queues                0        11         +0.054      bank 5 wr_valid to role_reach[23]
+ports                      0        1          +0.125      prior_tvalid to u_loader.prior_tready
+geometry                   0        0          +0.507      operand_b[11] to product_b[26]
+loader                     0        0          +2.037      train_azimuth[1] to prior_restart_line[7]
+other (top level)          0        0          +0.619      pair_release[1] to release_pos[4]
+other (reciprocal reader)  0        0          +1.213      next_entry[0] to recip_value[0]
+other (sequencer)          0        0          +1.435      accepted to sweep_started[1]
+=========================  =======  =========  ==========  ==============================================
 
 The worst endpoint keeps +0.054 ns, so placed timing is within 5% of the period with nothing failing,
 and the flow went on to the tree without a change to the RTL. video_tready's input path (from

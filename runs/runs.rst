@@ -44,13 +44,13 @@ release-1.0   0bbea8c   clean clone,         +0.575      0       +0.091      non
 drc-extra-2   0bbea8c   DRC, extra rules     n/a         n/a     n/a         n/a         0       60 min, 862 rules, clean
               layout
 density-1     0bbea8c   DRC, density rules   n/a         n/a     n/a         n/a         12      minimums fail without fill
-              layout                                                                    rules   as expected; no maximum
+              layout                                                                     rules   as expected; no maximum
 release-      6fd8067   clean clone,         +0.575      0       +0.091      none        0       SIGNOFF PASS, own 8/8
 1.0.1                   make release
 power-1       6fd8067   power alone          n/a         n/a     n/a         n/a         n/a     63.47 mW; breakdown by
-              layout                                                                            class, unit and group
+              layout                                                                             class, unit and group
 power-g2      698f2a1   power alone          n/a         n/a     n/a         n/a         n/a     41.85 mW on a first gated
-              draft                                                                             layout
+              draft                                                                              layout
 g4            162b76b   sign-off             +0.549      0       +0.110      none        0       41.94 mW; FAIL: one SRAM
                                                                                                  antenna (ratio 220 of 200)
 ant-g5        069b063   antenna alone        n/a         n/a     n/a         n/a         n/a     passes with SRAM input
@@ -64,7 +64,7 @@ release-1.1   bd7a071   clean clone,         +0.563      0       +0.096      non
 drc-extra-3   bd7a071   DRC, extra rules     n/a         n/a     n/a         n/a         0       60 min, 862 rules, clean
               layout
 density-2     bd7a071   DRC, density rules   n/a         n/a     n/a         n/a         11      minimums fail without fill;
-              layout                                                                    rules   Activ passes; no maximum
+              layout                                                                     rules   Activ passes; no maximum
 ir200-rec2    bd7a071   drop, 200 um feed    n/a         n/a     n/a         n/a         n/a     VDD 0.069%, VSS 0.078%
               layout
 ir400-rec2    bd7a071   drop, 400 um feed    n/a         n/a     n/a         n/a         n/a     VDD 0.081%, VSS 0.078%
@@ -72,7 +72,7 @@ ir400-rec2    bd7a071   drop, 400 um feed    n/a         n/a     n/a         n/a
 spares-1      1b18272   routed (flow)        +0.623      0       +0.073      none        0       166 spare groups; five port
                                                                                                  ties merged by repair
 base-q1       1b18272   structure alone      n/a         n/a     n/a         n/a         n/a     ERROR: tie cell and net of
-              draft                                                                             one name
+              draft                                                                              one name
 base-q2       1b18272   slack, electrical,   +0.624      0       +0.099      none        n/a     5 checks passed
                         clocks
 rec3          c38f601   sign-off, --record   +0.624      0       +0.099      none        0       41.94 mW, 2,988 spares;
@@ -87,7 +87,7 @@ release-1.2   0d8f47e   clean clone,         +0.624      0       +0.099      non
                         make release                                                             with lock, own 8/8
 eco1-route    e93c4c1   change in metal      +0.623      0       +0.085      none        0       26 nets routed again, 0
               (flow)                                                                             antenna rounds
-eco-equiv     2c86fa5   change against the  n/a         n/a     n/a         n/a         n/a     EQUIVALENT, 38 s; a NAND2
+eco-equiv     2c86fa5   change against the   n/a         n/a     n/a         n/a         n/a     EQUIVALENT, 38 s; a NAND2
                         patched RTL                                                              made NOR2: exit 2, 699 s
 eco-faults    0d8f47e   planted flag faults  n/a         n/a     n/a         n/a         n/a     3 of 3 caught
 eco1-first    cd6a5e2   change sign-off      n/a         n/a     n/a         none        n/a     stopped: extra DRC rules
@@ -103,6 +103,12 @@ grade-flow    421d2b4   routed at 7.0 ns     +0.628      0       +0.082      non
 grade-timing  421d2b4   --only timing, both  +0.650      0       +0.082      none        n/a     all 8 timing checks pass
                         configurations       (+1.650                                             at 7.0 and at 8.0 ns
                                              at 8.0)
+offset-probe  ddc361d   offset check on      n/a         n/a     n/a         n/a         n/a     fails: 0.016 to 0.131 ns
+              (check)   release 1.2's base                                                       slow, 1,647 hold cells
+rec4          ddc361d   sign-off, vfb_143,   +0.650      0       +0.082      none        0       45.91 mW; SIGNOFF PASS
+                        --record (7.0 ns)                                                        with lock, faults 3/3
+rec4          ddc361d   sign-off, vfb,       +1.650      0       +0.082      none        0       41.85 mW; SIGNOFF PASS
+                        --record (8.0 ns)                                                        with lock, faults 3/3
 ============  ========  ===================  ==========  ======  ==========  ==========  ======  ==========================
 
 A clean clone of commit 8ee10ca ran the CI command ``bash .ci/run`` (``make ci``) in 13 minutes:
@@ -129,4 +135,7 @@ and ``rec2.rst`` records the gated layout's sign-off, its power beside release 1
 branches and the correlation. ``rec3.rst`` records the sign-off of the base with spare cells and
 ``release-1.2.rst`` its release run. ``eco1-rec.rst`` records the change in metal and its
 sign-off, ``release-1.2.1.rst`` the release run of both, and ``eco1-region.png``, drawn by ``eco/region_picture.py``, its region;
-``signoff.csv`` now holds rec3's figures and the change's.
+``signoff.csv`` now holds rec3's figures and the change's. ``grade-trial.rst`` records the
+synthesis and placement at 7.0 ns, and ``rec4.rst`` the whole sign-off of release 1.3's layout by
+both configurations, with the SRAM clock offset per macro and the attempts that led to it;
+``signoff.csv`` holds rec4's rows for vfb_143 and vfb (rec3's vfb rows replaced).

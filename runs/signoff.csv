@@ -1,19 +1,34 @@
 name,figure,value
 vfb,bench_cells_per_kcycle,1000
 vfb,bench_latency_cycles,14
-vfb,cell_area_um2,2.04061e+06
-vfb,core_area_um2,4.75233e+06
-vfb,die_area_um2,4.82717e+06
-vfb,excepted_endpoints,6376
+vfb,cell_area_um2,2.02903e+06
+vfb,core_area_um2,4.75319e+06
+vfb,die_area_um2,4.82803e+06
+vfb,excepted_endpoints,6358
 vfb,exceptions,16
-vfb,hold_slack_ns,0.098953
+vfb,hold_slack_ns,0.081538
 vfb,max_delays_ns,26
 vfb,period_ns,8
-vfb,power_mw,41.9358
-vfb,setup_slack_ns,0.623783
-vfb,synth_cells,98586
-vfb,timed_endpoints,76406
-vfb,wire_length_um,7.33391e+06
+vfb,power_mw,41.8457
+vfb,setup_slack_ns,1.65027
+vfb,synth_cells,98810
+vfb,timed_endpoints,76358
+vfb,wire_length_um,7.23751e+06
+vfb_143,bench_cells_per_kcycle,1000
+vfb_143,bench_latency_cycles,14
+vfb_143,cell_area_um2,2.02903e+06
+vfb_143,core_area_um2,4.75319e+06
+vfb_143,die_area_um2,4.82803e+06
+vfb_143,excepted_endpoints,6358
+vfb_143,exceptions,16
+vfb_143,hold_slack_ns,0.081538
+vfb_143,max_delays_ns,25
+vfb_143,period_ns,7
+vfb_143,power_mw,45.9104
+vfb_143,setup_slack_ns,0.650268
+vfb_143,synth_cells,98810
+vfb_143,timed_endpoints,76358
+vfb_143,wire_length_um,7.23751e+06
 vfb_eco1,bench_cells_per_kcycle,1000
 vfb_eco1,bench_latency_cycles,14
 vfb_eco1,cell_area_um2,2.04061e+06
