@@ -156,10 +156,10 @@ Release 1.0's layout, at 63.5 mW, had 0.090%, 0.098% and 0.124% on VDD at the sa
 TopMetal1 straps kept their places when release 1.1's outline shrank, so the feed points are the
 same.
 
-At 143 MHz the block draws more, about 48 mW at the workload against release 1.1's 42.1 mW, and the
-drop grows about in proportion, to about 0.09% at 400 µm, still far within the block's share. The
-sign-off's drop on release 1.3's layout at the grade's workload is
-0.092% on VDD and 0.088% on VSS at the 100 µm feed, at 45.91 mW (run rec4).
+At 143 MHz the block draws 45.91 mW at the workload, and the sign-off's drop on release 1.3's layout
+at the 100 µm feed is 0.092% on VDD and 0.088% on VSS (run rec4), still far within the block's
+share; at 125 MHz it draws 41.85 mW with 0.081% and 0.078%. The wider pitches were not run on this
+layout.
 
 The block draws nothing on TopMetal2. Where the chip's TopMetal2 lines are wider than 5 µm and run
 side by side for more than 50 µm, they must stand at least 5 µm apart (the kit's TM2.bR), in
@@ -245,8 +245,9 @@ Scan
 The block has eight scan chains, from scan_in[k] to scan_out[k]. Chain 0 holds the clk_ring
 flip-flops and chains 1 to 7 the clk ones. They shift at 25 MHz with scan_en and scan_mode high,
 and every scan port has 18 ns of the 40 ns period on each side. In functional operation both
-inputs are held low. On the final layout chain 0 holds 142 flip-flops and chains 1 to 7 hold
-2,458 to 2,461, eight register copies among them, so a full load takes 2,461 shift cycles. Each
+inputs are held low. On release 1.3's final layout chain 0 holds 142 flip-flops and chains 1 to 7
+hold 2,458 or 2,459, so a full load takes 2,459 shift cycles. That layout has no register copy,
+since no register met the copying step's thresholds at 7.0 ns. Each
 chain ends on a flip-flop with a reset, so scan_out is known from reset on in the functional mode.
 
 Changes in metal

@@ -67,6 +67,29 @@ Own checks
 
 ``make equiv`` proved the final netlist equal to the RTL (EQUIVALENT, exit 0, 68 s).
 
+Correlation at 7.0 ns
+---------------------
+
+The flow's final timing against the vfb_143 run on the same layout (``flow/correlate.tcl`` with the
+final stage's parasitics, then ``flow/correlation.py``):
+
+=====  ======================  =========  ========  ===============
+mode   figure                  flow       sign-off  difference (ps)
+=====  ======================  =========  ========  ===============
+func   setup slow              0.628      0.650     -22
+shift  setup slow              1.922      1.922     -0
+func   hold fast               0.082      0.082     +0
+shift  hold fast               0.082      0.082     +0
+func   hold slow               0.175      0.175     -1
+shift  hold slow               0.175      0.175     -1
+func   worst slew slow         0.3611 ns  0.36 ns   +0.3%
+func   worst capacitance slow  20.8 fF    20.81 fF  -0.0%
+=====  ======================  =========  ========  ===============
+
+The sign-off's five worst setup ends (bank reads) agree to 1 ps. The flow's worst, lane 7's
+average[9] to [11], read 0.628 ns in the flow and 0.671 ns in the sign-off, so the flow is 43 ps
+pessimistic there; its setup figure is the lower bound of the two.
+
 SRAM clock offset per macro
 ---------------------------
 

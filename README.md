@@ -20,7 +20,8 @@ clock offset), `interface.rst` (ports, streams, registers, resets), `integration
 The figures are from run `rec4` on commit ddc361d (record `runs/rec4.rst`), the whole
 sign-off of release 1.3's layout by both configurations: `signoff/vfb_143.toml` with the grade's
 locked limits (clk at 7.0 ns) and `signoff/vfb.toml` with the specification's (clk at 8.0 ns).
-Figures are the sign-off command's, or the own checks' where the source says so.
+Run `release-1.3` on commit 0d18870 rebuilt the layout byte for byte from a clean clone and gave
+the same figures. Figures are the sign-off command's, or the own checks' where the source says so.
 Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the stated uncertainty, hold also at
 the fast corner, on parasitics extracted from the routed layout. The design has one level, so its
 timing is flat.
@@ -51,7 +52,7 @@ timing is flat.
 | extra DRC rules | clean on the released GDS | not yet run on release 1.3's GDS | same GDS | drc with the kit's extra rules, run drc-extra-1.3 |
 | density | run on the released GDS as a record, fill left to the chip | not yet run on release 1.3's GDS | same GDS | drc with density rules, run density-1.3 |
 | antennas | the kit's ratios | met | same | antenna |
-| equivalence | final netlist equal to the RTL | full proof against the RTL with each register copy folded (`make equiv`, 68 s); full proof against the synthesized netlist (equiv); the synthesized netlist against the RTL leaves 535 of 54,745 compare points to random runs of 20,000 cycles (rtl), so that comparison is not a full proof | same | make equiv, equiv, rtl |
+| equivalence | final netlist equal to the RTL | full proof against the RTL (`make equiv`, 68 s; the layout has no register copy to fold); full proof against the synthesized netlist (equiv); the synthesized netlist against the RTL leaves 535 of 54,745 compare points to random runs of 20,000 cycles (rtl), so that comparison is not a full proof | same | make equiv, equiv, rtl |
 | scan | eight chains | 17,352 flops shift through all chains; the 166 spare flip-flops are on none | same | own check-scan |
 | size | about 103,000 synthesized cells planned (specification), the sign-off's basis 190,000 | 98,810 synthesized (LANES = 8) | same | size |
 | coverage, mutants | the sign-off's bars | 99.1% of lines, 98.4% of branches; 27 of 30 and 18 of 20 | same | coverage, mutants |
@@ -82,8 +83,12 @@ against the 125 MHz specification too.
 - The views add the 125 MHz functional constraints beside the grade's; a new base digest is in
   `runs/base-1.3.digest`.
 
-Release 1.3 has no release run yet: rec4 signed its layout off in the work tree, and the clean-clone
-`make release` is the next step.
+**Release 1.3 is commit 0d18870.** A clean clone of that commit, with an empty build folder and the
+locked files beside it, ran `make release` (run `release-1.3`, record `runs/release-1.3.rst`, 61
+minutes): every stage and view rebuilt from the committed files, byte-identical to rec4's layout and
+matching `runs/base-1.3.digest`; SIGNOFF PASS vfb_143 and SIGNOFF PASS vfb, each with 31 checks
+passed (the lock, the three planted faults and the record among them); all nine own checks and the
+views' check passed. Commits after 0d18870 change only run records, the README and the notes.
 
 ## Release 1.2.1 and earlier
 
@@ -106,9 +111,9 @@ record `runs/release-1.1.rst`): 109 clock gates took the power at the workload f
 Closed: the RTL at full size with LANES = 8, gated for power, with the saturation flag; the
 reference model and golden cases; the bench (twelve runs, locked, each also passing four-state on
 the RTL and the final netlist at 7.0 ns); the constraints of both grades and both modes; the flow
-from synthesis to GDS with scan, register copies, gate placement, spare cells, the clock tree with
+from synthesis to GDS with scan, register copies from placed timing (none on this layout), gate placement, spare cells, the clock tree with
 the SRAM clock offset, routing and ECO; the whole sign-off of one layout at 7.0 ns and at 8.0 ns
-(run rec4); the hand-off views and the integration notes.
+(run rec4, and release-1.3 from a clean clone); the hand-off views and the integration notes.
 
 Open:
 
@@ -123,9 +128,9 @@ Open:
 - Five mutants survive; `doc/verification.rst` gives the reason for each, and the known weaknesses
   of the bench.
 - The drop figure assumes the chip's TopMetal2 feed; wider pitches than 400 um were not run.
-- The equivalence checker proves the final netlist only with each register copy folded into its
-  register after a structural check of the copy. The sign-off's comparison of the synthesized
-  netlist with the RTL rests on simulation for 535 compare points.
+- The equivalence checker proves a final netlist only with each register copy folded into its
+  register after a structural check of the copy; release 1.3's layout has no copy. The sign-off's
+  comparison of the synthesized netlist with the RTL rests on simulation for 535 compare points.
 - The sign-off runs the bench at design.json's 8.0 ns in both configurations; only the grade's
   power workload and the own four-state check run it at 7.0 ns.
 
