@@ -123,7 +123,9 @@ the same in 9 minutes (run ``ci-3``). A clean clone of commit 6fd8067, with an e
 ``ci: 12 passed, 0 failed`` in 10 minutes (run ``ci-5``). A clean clone of commit 5ecbcad (release
 1.2.1 with its records), with an empty HOME, gave ``ci: 16 passed, 0 failed`` in 11 minutes, with
 the change's cases, model tests, bench and flow through routing as new steps and the base digest
-matched in the clone (run ``ci-6``).
+matched in the clone (run ``ci-6``). A clean clone of commit 0d18870 (release 1.3), with an empty
+HOME, gave ``ci: 13 passed, 0 failed`` in 11 minutes, with the SRAM clock offset check as a new step,
+the bench in four states at 7.0 ns and the views' check of both grades' constraints (run ``ci-7``).
 
 Records: ``place-1.rst`` (trial synthesis and first placement), ``vfb-1.rst`` (routing and the first
 whole sign-off), ``vfb-2.rst`` (setup lost to slow long nets), ``vfb-3.rst`` (the passing run, with
