@@ -112,6 +112,8 @@ rec4          ddc361d   sign-off, vfb,       +1.650      0       +0.082      non
 release-1.3   0d18870   clean clone,         +0.650      0       +0.082      none        0       both SIGNOFF PASS with
                         make release         (+1.650                                             lock, record; own 9/9
                                              at 8.0)
+density-      8ae3782   DRC, density rules   n/a         n/a     n/a         n/a         11      minimums fail without fill;
+1.2.1         layout    on one core                                                      rules   no maximum; 46 min
 ============  ========  ===================  ==========  ======  ==========  ==========  ======  ==========================
 
 A clean clone of commit 8ee10ca ran the CI command ``bash .ci/run`` (``make ci``) in 13 minutes:
@@ -144,4 +146,5 @@ sign-off, ``release-1.2.1.rst`` the release run of both, and ``eco1-region.png``
 synthesis and placement at 7.0 ns, and ``rec4.rst`` the whole sign-off of release 1.3's layout by
 both configurations, with the SRAM clock offset per macro and the attempts that led to it;
 ``signoff.csv`` holds rec4's rows for vfb_143 and vfb (rec3's vfb rows replaced).
-``release-1.3.rst`` records the release run of both configurations from a clean clone.
+``release-1.3.rst`` records the release run of both configurations from a clean clone, and
+``density-1.2.1.rst`` the kit's density deck on release 1.2.1's GDS.
