@@ -114,6 +114,10 @@ release-1.3   0d18870   clean clone,         +0.650      0       +0.082      non
                                              at 8.0)
 density-      8ae3782   DRC, density rules   n/a         n/a     n/a         n/a         11      minimums fail without fill;
 1.2.1         layout    on one core                                                      rules   no maximum; 46 min
+drc-extra-    8ae3782   DRC, extra rules     n/a         n/a     n/a         n/a         n/a     stopped by the kernel's
+1.2.1 first   layout    on one core                                                              memory limit at 151 min
+drc-extra-    8ae3782   DRC, extra rules     n/a         n/a     n/a         n/a         0       64 min, clean, 862 rules
+1.2.1         layout
 ============  ========  ===================  ==========  ======  ==========  ==========  ======  ==========================
 
 A clean clone of commit 8ee10ca ran the CI command ``bash .ci/run`` (``make ci``) in 13 minutes:
@@ -147,4 +151,5 @@ synthesis and placement at 7.0 ns, and ``rec4.rst`` the whole sign-off of releas
 both configurations, with the SRAM clock offset per macro and the attempts that led to it;
 ``signoff.csv`` holds rec4's rows for vfb_143 and vfb (rec3's vfb rows replaced).
 ``release-1.3.rst`` records the release run of both configurations from a clean clone, and
-``density-1.2.1.rst`` the kit's density deck on release 1.2.1's GDS.
+``density-1.2.1.rst`` and ``drc-extra-1.2.1.rst`` the kit's density deck and extra rules on
+release 1.2.1's GDS.
