@@ -2,7 +2,7 @@ density-1.2.1: the kit's density rules on release 1.2.1's GDS
 =============================================================
 
 The GDS of release 1.2.1 (the change in metal on release 1.2's base, rebuilt from commit 8ae3782
-by run release-1.2.1, SHA-256 695cd58a...7022e4f) was judged with the kit's density deck through
+by run release-1.2.1, SHA-256 695cd58a...87022e4f) was judged with the kit's density deck through
 the sign-off command's drc check, in the release's clean clone: ``signoff run --only drc`` with a
 configuration that differs from that commit's ``signoff/vfb_eco1.toml`` only in ``[decks]``
 (``density = true``, ``extra_rules = false``). It was written in the clone for this run and is not
