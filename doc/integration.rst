@@ -196,39 +196,34 @@ a diode beside every pin:
 Fill and density
 ----------------
 
-The block carries filler cells in every free site but no metal or front-end fill. The kit's
-density rules were run on release 1.1's GDS (run density-2, the kit's density deck through the
-sign-off command's drc check): they fail where a layer is under its minimum, as expected without
-fill, and no layer is over a maximum. The figures come from ``flow/density.py`` on the same GDS,
-which counts the layers as the deck does (drawn and filler shapes, less slits, over the die
-outline); on release 1.0.1's GDS it agreed with every figure that the deck reported (run
-density-1). Windows are 800 x 800 µm, stepped by 400 µm from the lower-left corner, with a row
-and a column ending on the top and right edges, 24 in all.
-
-Without fill the global minimums cannot pass on the block, and TopMetal2's 25% needs shapes on a
-layer that the block leaves to the chip. From release 1.3 the density deck therefore runs on the
-released GDS as a record for the chip's fill (run density-1.3), and the kit's extra DRC rules must be
-clean on the same GDS (run drc-extra-1.3). The table below is release 1.1's. Release 1.3's figures
-will replace it: {{FIGURE: density table of release 1.3's GDS, flow/density.py and run density-1.3}}.
+The block carries filler cells in every free site but no metal or front-end fill. Without fill
+the global minimums cannot pass on the block, and TopMetal2's 25% needs shapes on a layer that the
+block leaves to the chip. The kit's density deck therefore runs on the released GDS as a record for
+the chip's fill, and the kit's extra DRC rules must be clean on the same GDS. On release 1.3's GDS
+both ran through the sign-off command's drc check, each in a run of its own (runs density-1.3 and
+drc-extra-1.3). The figures below come from ``flow/density.py`` on that GDS, which counts the
+layers as the deck does (drawn and filler shapes, less slits, over the die outline); on release
+1.0.1's GDS it agreed with every figure that the deck reported (run density-1). Windows are 800 x
+800 µm, stepped by 400 µm from the lower-left corner, with a row and a column ending on the top and
+right edges, 24 in all.
 
 ==========  ========  ===============  ====================  ===================  ==================
 layer       whole     global limits    lowest window         highest window       window limits
 ==========  ========  ===============  ====================  ===================  ==================
-Activ       35.00%    35% to 55%       32.89%                36.80%               25% to 65%
-GatPoly     21.30%    at least 15%     20.00%                22.52%               none
-Metal1      31.12%    35% to 60%       29.28%                33.92%               25% to 75%
-Metal2      18.77%    35% to 60%       9.59%                 32.58%               25% to 75%
-Metal3      22.34%    35% to 60%       15.09%                33.44%               25% to 75%
-Metal4      22.89%    35% to 60%       9.29%                 41.99%               25% to 75%
-Metal5      11.38%    35% to 60%       3.78%                 17.87%               25% to 75%
+Activ       35.09%    35% to 55%       32.90%                36.93%               25% to 65%
+GatPoly     21.23%    at least 15%     20.00%                22.41%               none
+Metal1      31.22%    35% to 60%       29.43%                33.95%               25% to 75%
+Metal2      18.61%    35% to 60%       10.23%                32.10%               25% to 75%
+Metal3      21.46%    35% to 60%       14.07%                33.24%               25% to 75%
+Metal4      22.93%    35% to 60%       10.40%                41.17%               25% to 75%
+Metal5      11.22%    35% to 60%       3.17%                 18.08%               25% to 75%
 TopMetal1   9.21%     25% to 70%       7.93%                 10.50%               none
 TopMetal2   0%        25% to 70%       0%                    0%                   none
 ==========  ========  ===============  ====================  ===================  ==================
 
-Activ now meets its global minimum (AFil.g passes at 35.00%, where release 1.0.1's 34.97% failed
-it). The deck failed the global minimum of Metal1 to Metal5 (M1.j to M5.j), TopMetal1 (TM1.c) and
-TopMetal2 (TM2.c), and the window minimum of Metal2 in 18 windows, Metal3 in 16, Metal4 in 13 and
-Metal5 in 24. The lowest windows of Metal2 to Metal4 lie in the logic above the banks, and those of
+Activ meets its global minimum (35.09%). The deck failed the global minimum of Metal1 to Metal5
+(M1.j to M5.j), TopMetal1 (TM1.c) and TopMetal2 (TM2.c), and the window minimum of Metal2 in 18
+windows, Metal3 in 18, Metal4 in 13 and Metal5 in 24 (run density-1.3). The lowest windows of Metal2 to Metal4 lie in the logic above the banks, and those of
 Metal5 over the banks along the south edge, where Metal5 carries little more than the grid. The
 chip's fill must therefore bring the block's area to these minimums on Metal1 to Metal5 and
 TopMetal1, as it does for its own logic, and Activ stands at its minimum with no margin. TopMetal2

@@ -121,6 +121,8 @@ drc-extra-    8ae3782   DRC, extra rules     n/a         n/a     n/a         n/a
 drc-extra-    0d18870   DRC, extra rules     n/a         n/a     n/a         n/a         0       64 min, clean, 862 rules
 1.3           layout                                                                             (a first run on one core
                                                                                                  stopped at 147 min)
+density-1.3   0d18870   DRC, density rules   n/a         n/a     n/a         n/a         11      minimums fail without fill;
+              layout                                                                     rules   no maximum; 24 min
 ============  ========  ===================  ==========  ======  ==========  ==========  ======  ==========================
 
 A clean clone of commit 8ee10ca ran the CI command ``bash .ci/run`` (``make ci``) in 13 minutes:
@@ -155,4 +157,4 @@ both configurations, with the SRAM clock offset per macro and the attempts that 
 ``signoff.csv`` holds rec4's rows for vfb_143 and vfb (rec3's vfb rows replaced).
 ``release-1.3.rst`` records the release run of both configurations from a clean clone, and
 ``density-1.2.1.rst`` and ``drc-extra-1.2.1.rst`` the kit's density deck and extra rules on
-release 1.2.1's GDS, and ``drc-extra-1.3.rst`` the extra rules on release 1.3's.
+release 1.2.1's GDS, and ``drc-extra-1.3.rst`` and ``density-1.3.rst`` the same on release 1.3's.

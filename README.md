@@ -50,7 +50,7 @@ timing is flat.
 | IR drop | at most 3% per rail | VDD 0.092%, VSS 0.088% at 45.91 mW | VDD 0.081%, VSS 0.078% at 41.85 mW | ir, fed at the assumed TopMetal2 crossings |
 | DRC, LVS | clean, no waiver | clean | clean | drc, lvs |
 | extra DRC rules | clean on the released GDS | clean, 862 rules, 0 markers | same GDS | drc with the kit's extra rules, run drc-extra-1.3 |
-| density | run on the released GDS as a record, fill left to the chip | not yet run on release 1.3's GDS | same GDS | drc with density rules, run density-1.3 |
+| density | run on the released GDS as a record, fill left to the chip | run: minimums of Metal1 to Metal5, TopMetal1 and TopMetal2 fail without fill, no maximum, Activ 35.09% | same GDS | drc with density rules, run density-1.3 |
 | antennas | the kit's ratios | met | same | antenna |
 | equivalence | final netlist equal to the RTL | full proof against the RTL (`make equiv`, 68 s; the layout has no register copy to fold); full proof against the synthesized netlist (equiv); the synthesized netlist against the RTL leaves 535 of 54,745 compare points to random runs of 20,000 cycles (rtl), so that comparison is not a full proof | same | make equiv, equiv, rtl |
 | scan | eight chains | 17,352 flops shift through all chains; the 166 spare flip-flops are on none | same | own check-scan |
