@@ -306,8 +306,11 @@ module vfb #(
   logic [HYPOTHESES-1:0][7:0]  lane_y;
 
   for (genvar h = 0; h < HYPOTHESES; h++) begin : g_hyp
-    logic [2:0][7:0] sample_a;
-    logic [2:0][7:0] sample_b;
+    logic [1:0][7:0] sample_a;
+    logic [1:0][7:0] sample_b;
+    logic            c_positive;
+
+    assign c_positive = ~geo_c[h][14] & (geo_c[h] != 15'd0);
 
     vfb_bank u_bank (
       .clk           (clk),
@@ -318,6 +321,7 @@ module vfb #(
       .param_load    (param_load),
       .param_sweep   (param_sweep),
       .param_d       (geo_d[h]),
+      .param_positive(c_positive),
       .beat_valid    (pair_valid[h / 2]),
       .beat_tag      (pair_tag[h / 2]),
       .beat_end      (pair_end[h / 2]),

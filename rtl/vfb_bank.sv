@@ -9,6 +9,7 @@ module vfb_bank (
   input  logic            param_load,
   input  logic [3:0]      param_sweep,
   input  logic [14:0]     param_d,
+  input  logic            param_positive,  // c > 0, the side role reads line a-1
 
   input  logic            beat_valid,      // S2
   input  logic            beat_tag,
@@ -19,8 +20,8 @@ module vfb_bank (
   input  logic [13:0]     prior_position,  // its line and cell
   input  logic [7:0]      prior_byte,
 
-  output logic [2:0][7:0] sample_a,        // S4, cell ir of lines a-1, a, a+1
-  output logic [2:0][7:0] sample_b,        // S4, cell ir+1
+  output logic [1:0][7:0] sample_a,        // S4, cell ir of the centre and side lines
+  output logic [1:0][7:0] sample_b,        // S4, cell ir+1
   output logic [11:0]     limit,           // last sweep cell covered by fetched words
   output logic [10:0]     release_pos      // line-space words no longer needed
 );
@@ -29,12 +30,19 @@ module vfb_bank (
   // enough to cover the bank report delay and the first words of the next sweep.
   localparam int DEPTH = 6;
 
+  // The centre role reads line a, the side role line a-1 when the sweep's c > 0 and
+  // line a+1 otherwise. The lane needs no other line.
+  localparam int ROLES = 2;
+  localparam int CENTRE = 0;
+  localparam int SIDE = 1;
+
   // SWEEP PARAMETERS
   // Two sets, indexed by the sweep tag, because two sweeps are in flight at a boundary.
   logic [1:0]             param_valid;
   logic [1:0][3:0]        param_id;
   logic [1:0][9:0]        param_k;         // floor(-d / 64)
   logic [1:0][11:0]       param_offset;    // -k - 2
+  logic [1:0]             param_side_low;  // c > 0
   logic [15:0]            param_negated;
   logic [11:0]            offset_new;
 
@@ -63,6 +71,7 @@ module vfb_bank (
         param_id[t] <= '0;
         param_k[t] <= '0;
         param_offset[t] <= 12'hffe;
+        param_side_low[t] <= 1'b0;
       end else if (flush) begin
         param_valid[t] <= 1'b0;
       end else if (param_load && param_sweep[0] == 1'(t)) begin
@@ -70,6 +79,7 @@ module vfb_bank (
         param_id[t] <= param_sweep;
         param_k[t] <= param_negated[15:6];
         param_offset[t] <= offset_new;
+        param_side_low[t] <= param_positive;
       end
     end
   end
@@ -123,27 +133,27 @@ module vfb_bank (
   end
 
   // ROLE STATE
-  // Role r reads line sweep - 1 + r of its sweep, words m to m + 128 with m = k >> 3.
-  logic [2:0][3:0]        role_sweep;
-  logic [2:0]             role_armed;
-  logic [2:0][8:0]        role_word;       // next word to fetch, signed
-  logic [2:0][2:0]        role_count;      // words in the queue
-  logic [2:0][2:0]        role_reserved;   // words in the queue or in flight
+  // Each role reads words m to m + 128 of its line, with m = k >> 3.
+  logic [ROLES-1:0][3:0]  role_sweep;
+  logic [ROLES-1:0]       role_armed;
+  logic [ROLES-1:0][8:0]  role_word;       // next word to fetch, signed
+  logic [ROLES-1:0][2:0]  role_count;      // words in the queue
+  logic [ROLES-1:0][2:0]  role_reserved;   // words in the queue or in flight
 
-  logic [2:0]             role_tag;
-  logic [2:0]             role_params;
-  logic [2:0][9:0]        role_k;
-  logic [2:0][8:0]        role_first;
-  logic [2:0][8:0]        role_last;
-  logic [2:0]             role_pending;    // armed with words left to fetch
-  logic [2:0]             role_done;
-  logic [2:0]             role_zero;
-  logic [2:0][3:0]        role_line;
-  logic [2:0]             role_written;    // the word is written, valid while armed
-  logic [2:0]             role_readable;
-  logic [2:0]             role_request;
+  logic [ROLES-1:0]       role_tag;
+  logic [ROLES-1:0]       role_params;
+  logic [ROLES-1:0][9:0]  role_k;
+  logic [ROLES-1:0][8:0]  role_first;
+  logic [ROLES-1:0][8:0]  role_last;
+  logic [ROLES-1:0]       role_pending;    // armed with words left to fetch
+  logic [ROLES-1:0]       role_done;
+  logic [ROLES-1:0]       role_zero;
+  logic [ROLES-1:0][3:0]  role_line;
+  logic [ROLES-1:0]       role_written;    // the word is written, valid while armed
+  logic [ROLES-1:0]       role_readable;
+  logic [ROLES-1:0]       role_request;
 
-  for (genvar r = 0; r < 3; r++) begin : g_role_view
+  for (genvar r = 0; r < ROLES; r++) begin : g_role_view
     assign role_tag[r] = role_sweep[r][0];
     assign role_params[r] = param_valid[role_tag[r]] & (param_id[role_tag[r]] == role_sweep[r]);
     assign role_k[r] = param_k[role_tag[r]];
@@ -151,7 +161,11 @@ module vfb_bank (
     assign role_last[r] = role_first[r] + 9'd128;
     assign role_done[r] = role_armed[r] & ~role_pending[r];
     assign role_zero[r] = role_word[r][8] | role_word[r][7];
-    assign role_line[r] = role_sweep[r] + 4'(r) - 4'd1;
+    if (r == SIDE) begin : g_side_line
+      assign role_line[r] = param_side_low[role_tag[r]] ? role_sweep[r] - 4'd1 : role_sweep[r] + 4'd1;
+    end else begin : g_centre_line
+      assign role_line[r] = role_sweep[r];
+    end
     assign role_readable[r] = role_zero[r] | role_written[r];
     assign role_request[r] = role_pending[r] & role_readable[r] & (role_reserved[r] < 3'(DEPTH));
   end
@@ -160,66 +174,44 @@ module vfb_bank (
   // The prior write takes the port in the cycle its word is complete, so the loader
   // never waits. Words outside the line need no port and may go beside a write.
   logic                   write_now;
-  logic [2:0]             eligible;
-  logic [2:0]             choice;          // before the flush
-  logic [2:0]             grant;
+  logic [ROLES-1:0]       eligible;
+  logic [ROLES-1:0]       choice;          // before the flush
+  logic [ROLES-1:0]       grant;
   logic                   grant_valid;
   logic                   grant_zero;
   logic [8:0]             grant_address;
   logic                   read_now;
-  logic [1:0]             rotation;        // role with the first claim
+  logic                   rotation;        // role with the first claim
 
   assign write_now = wr_valid & wr_commit;
 
-  for (genvar r = 0; r < 3; r++) begin : g_eligible
+  for (genvar r = 0; r < ROLES; r++) begin : g_eligible
     assign eligible[r] = role_request[r] & (role_zero[r] | ~write_now);
   end
 
   // The flush arrives late from the sequencer, so it masks the choice and does not
   // enter the rotation.
-  assign grant = choice & {3{~flush}};
+  assign grant = choice & {ROLES{~flush}};
 
   always_comb begin
-    choice = 3'b000;
-    case (rotation)
-      2'd1: begin
-        if (eligible[1]) begin
-          choice = 3'b010;
-        end else if (eligible[2]) begin
-          choice = 3'b100;
-        end else if (eligible[0]) begin
-          choice = 3'b001;
-        end
+    choice = 2'b00;
+    if (rotation) begin
+      if (eligible[SIDE]) begin
+        choice = 2'b10;
+      end else if (eligible[CENTRE]) begin
+        choice = 2'b01;
       end
-      2'd2: begin
-        if (eligible[2]) begin
-          choice = 3'b100;
-        end else if (eligible[0]) begin
-          choice = 3'b001;
-        end else if (eligible[1]) begin
-          choice = 3'b010;
-        end
-      end
-      default: begin
-        if (eligible[0]) begin
-          choice = 3'b001;
-        end else if (eligible[1]) begin
-          choice = 3'b010;
-        end else if (eligible[2]) begin
-          choice = 3'b100;
-        end
-      end
-    endcase
-  end
-
-  always_comb begin
-    grant_address = 9'd0;
-    for (int r = 0; r < 3; r++) begin
-      if (choice[r]) begin
-        grant_address = {role_line[r][1:0], role_word[r][6:0]};
+    end else begin
+      if (eligible[CENTRE]) begin
+        choice = 2'b01;
+      end else if (eligible[SIDE]) begin
+        choice = 2'b10;
       end
     end
   end
+
+  assign grant_address = choice[SIDE] ? {role_line[SIDE][1:0], role_word[SIDE][6:0]}
+                                      : {role_line[CENTRE][1:0], role_word[CENTRE][6:0]};
 
   assign grant_valid = |grant;
   assign grant_zero = |(grant & role_zero);
@@ -227,13 +219,11 @@ module vfb_bank (
 
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      rotation <= 2'd0;
-    end else if (grant[0]) begin
-      rotation <= 2'd1;
-    end else if (grant[1]) begin
-      rotation <= 2'd2;
-    end else if (grant[2]) begin
-      rotation <= 2'd0;
+      rotation <= 1'b0;
+    end else if (grant[CENTRE]) begin
+      rotation <= 1'b1;
+    end else if (grant[SIDE]) begin
+      rotation <= 1'b0;
     end
   end
 
@@ -302,17 +292,17 @@ module vfb_bank (
   // FETCH PIPELINE
   // Stage 1 holds the port registers, stage 2 the macro access, stage 3 the capture.
   logic [3:1]             fetch_valid;
-  logic [3:1][1:0]        fetch_role;
+  logic [3:1]             fetch_side;
   logic [3:1]             fetch_zero;
 
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       fetch_valid <= 3'b000;
-      fetch_role <= '0;
+      fetch_side <= 3'b000;
       fetch_zero <= 3'b000;
     end else begin
       fetch_valid <= {fetch_valid[2:1] & {2{~flush}}, grant_valid};
-      fetch_role <= {fetch_role[2:1], {grant[2], grant[1]}};
+      fetch_side <= {fetch_side[2:1], grant[SIDE]};
       fetch_zero <= {fetch_zero[2:1], grant_zero};
     end
   end
@@ -356,13 +346,13 @@ module vfb_bank (
   // The samples load for each cell at S3.
   logic                   capture_clk;
   logic                   capture_enable;
-  logic [2:0]             role_clk;
-  logic [2:0]             role_enable;
+  logic [ROLES-1:0]       role_clk;
+  logic [ROLES-1:0]       role_enable;
   logic                   sample_clk;
   logic                   sample_enable;
   logic [63:0]            capture;
-  logic [2:0]             push;
-  logic [2:0][DEPTH-1:0][63:0] entry;
+  logic [ROLES-1:0]       push;
+  logic [ROLES-1:0][DEPTH-1:0][63:0] entry;
 
   assign capture_enable = fetch_valid[2] & ~fetch_zero[2];
   assign sample_enable = cell_valid;
@@ -385,9 +375,9 @@ module vfb_bank (
     capture <= sram_dout;
   end
 
-  for (genvar r = 0; r < 3; r++) begin : g_queue
-    assign push[r] = fetch_valid[3] & (fetch_role[3] == 2'(r)) & ~flush;
-    assign role_enable[r] = (pop != 2'd0) | (fetch_valid[3] & (fetch_role[3] == 2'(r)));
+  for (genvar r = 0; r < ROLES; r++) begin : g_queue
+    assign push[r] = fetch_valid[3] & (fetch_side[3] == 1'(r)) & ~flush;
+    assign role_enable[r] = (pop != 2'd0) | (fetch_valid[3] & (fetch_side[3] == 1'(r)));
 
     vfb_clock_gate u_role_gate (
       .clk      (clk),
@@ -431,7 +421,7 @@ module vfb_bank (
 
   // SAMPLES TO S4
   always_ff @(posedge sample_clk) begin
-    for (int r = 0; r < 3; r++) begin
+    for (int r = 0; r < ROLES; r++) begin
       sample_a[r] <= entry[r][0][8 * offset +: 8];
       if (word_step) begin
         sample_b[r] <= entry[r][1][7:0];
@@ -444,18 +434,18 @@ module vfb_bank (
   // ROLE UPDATE
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      role_sweep <= {3{4'd1}};
-      role_armed <= 3'b000;
+      role_sweep <= {ROLES{4'd1}};
+      role_armed <= '0;
       role_word <= '0;
       role_count <= '0;
       role_reserved <= '0;
     end else if (flush) begin
-      role_sweep <= {3{4'd1}};
-      role_armed <= 3'b000;
+      role_sweep <= {ROLES{4'd1}};
+      role_armed <= '0;
       role_count <= '0;
       role_reserved <= '0;
     end else begin
-      for (int r = 0; r < 3; r++) begin
+      for (int r = 0; r < ROLES; r++) begin
         if (!role_armed[r] && role_params[r]) begin
           role_armed[r] <= 1'b1;
           role_word[r] <= role_first[r];
@@ -476,7 +466,7 @@ module vfb_bank (
   // whether its word is written, in registers loaded with the values of the next
   // cycle. The port schedule and the limit then start from registers instead of the
   // word compares and the count compare.
-  logic [2:0][11:0]       role_reach;      // 8 * word - k - 2, valid while armed
+  logic [ROLES-1:0][11:0] role_reach;      // 8 * word - k - 2, valid while armed
   logic [10:0]            written_count;   // next count, flush aside
 
   function automatic logic in_sweep(input logic [8:0] word, input logic [6:0] first);
@@ -497,7 +487,7 @@ module vfb_bank (
   // its first word or moves on by its grant. The set of an armed role is never loaded
   // (checked below), so the next values take the set as it is. The sum and the
   // written flag are only read while armed, so they ignore the flush.
-  for (genvar r = 0; r < 3; r++) begin : g_role_next
+  for (genvar r = 0; r < ROLES; r++) begin : g_role_next
     logic [8:0] word_after;
 
     assign word_after = role_word[r] + 9'd1;
@@ -535,18 +525,15 @@ module vfb_bank (
   // PROGRESS REPORTS
   // A cell r is covered once the word of r + k + 1 is fetched or in flight, that is
   // r <= 8 * word - k - 2. Both reports only grow, so a delayed copy is safe.
-  logic [2:0][11:0]       role_limit;
+  logic [ROLES-1:0][11:0] role_limit;
   logic [11:0]            limit_next;
-  logic                   below_1_0;
-  logic                   below_2_0;
-  logic                   below_2_1;
-  logic                   take_2;
+  logic                   side_positive;
   logic [7:0]             released_words;
   logic [10:0]            release_next;
 
   // The clamp to -1 and 1023 leaves three cases, so the sweep is added to the top
   // bits alone. A role that is not armed covers up to the end of the sweep before.
-  for (genvar r = 0; r < 3; r++) begin : g_cover
+  for (genvar r = 0; r < ROLES; r++) begin : g_cover
     logic [1:0] sweep_before;
 
     assign sweep_before = role_sweep[r][1:0] - 2'd1;
@@ -562,38 +549,31 @@ module vfb_bank (
     end
   end
 
-  // Lowest of the three modulo 4096, with the three compares side by side. Of equal
-  // positions the lower role is kept.
+  // Lower of the two modulo 4096. Of equal positions the centre role is kept.
   function automatic logic below(input logic [11:0] first, input logic [11:0] second);
     return (first - second) >= 12'd2048;
   endfunction
 
-  assign below_1_0 = below(role_limit[1], role_limit[0]);
-  assign below_2_0 = below(role_limit[2], role_limit[0]);
-  assign below_2_1 = below(role_limit[2], role_limit[1]);
-  assign take_2 = below_1_0 ? below_2_1 : below_2_0;
+  assign limit_next = below(role_limit[SIDE], role_limit[CENTRE]) ? role_limit[SIDE] : role_limit[CENTRE];
+
+  // The side role alone gives the release. Armed for sweep s with c > 0 it reads line
+  // s-1, the only line that a write can reach while s is the latest started sweep, so
+  // its word bounds the release. Armed with c <= 0 it releases all of line s-1, and
+  // while it waits with sweep s, all of line s-2. Taken over both roles the report
+  // would fall when the side role arms on a lower line.
+  assign side_positive = param_side_low[role_tag[SIDE]];
 
   always_comb begin
-    if (take_2) begin
-      limit_next = role_limit[2];
-    end else if (below_1_0) begin
-      limit_next = role_limit[1];
-    end else begin
-      limit_next = role_limit[0];
-    end
-  end
-
-  always_comb begin
-    if (!role_armed[0] || role_word[0][8]) begin
+    if (!role_armed[SIDE] || (side_positive && role_word[SIDE][8])) begin
       released_words = 8'd0;
-    end else if (role_done[0] || $signed(role_word[0]) > 9'sd128) begin
+    end else if (!side_positive || role_done[SIDE] || $signed(role_word[SIDE]) > 9'sd128) begin
       released_words = 8'd128;
     end else begin
-      released_words = role_word[0][7:0];
+      released_words = role_word[SIDE][7:0];
     end
   end
 
-  assign release_next = {role_sweep[0] - 4'd1, 7'd0} + {3'd0, released_words};
+  assign release_next = {role_sweep[SIDE] - 4'd1, 7'd0} + {3'd0, released_words};
 
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -611,21 +591,26 @@ module vfb_bank (
   // CHECKS
   // A cell only reads words that are in its queue.
   consume_fetched : assert property (@(posedge clk) disable iff (!rst_core_n)
-    cell_valid |-> (role_count[0] > 3'(word_step)) && (role_count[1] > 3'(word_step)) && (role_count[2] > 3'(word_step)));
+    cell_valid |-> (role_count[CENTRE] > 3'(word_step)) && (role_count[SIDE] > 3'(word_step)));
 
-  // A prior word never lands on a word that a role has yet to fetch from the old line.
-  for (genvar r = 0; r < 3; r++) begin : g_write_check
+  // A prior word never lands on a word that a role in flight has yet to fetch from the
+  // old line of the slot.
+  for (genvar r = 0; r < ROLES; r++) begin : g_write_check
     write_after_fetch : assert property (@(posedge clk) disable iff (!rst_core_n)
       write_now && role_armed[r] && (role_line[r][1:0] == wr_line[1:0]) && (role_line[r] != wr_line)
       |-> ($signed({2'b00, wr_word}) < $signed(role_word[r])) || ($signed({2'b00, wr_word}) > $signed(role_last[r])));
   end
+
+  // The release only grows until the next flush.
+  release_monotone : assert property (@(posedge clk) disable iff (!rst_core_n)
+    $past(rst_core_n) && !$past(flush) && !flush |-> (release_next - release_pos) < 11'd1024);
 
   // The cell and role copies equal what the set select and the compares give.
   offset_of_cell : assert property (@(posedge clk) disable iff (!rst_core_n)
     $past(rst_core_n) |-> (offset == 3'($past(beat_cell) + param_k[$past(beat_tag)][2:0]))
       && (pop == (cell_valid ? 2'(offset == 3'd7) + 2'($past(beat_end)) : 2'd0)));
 
-  for (genvar r = 0; r < 3; r++) begin : g_copy_check
+  for (genvar r = 0; r < ROLES; r++) begin : g_copy_check
     set_kept : assert property (@(posedge clk) disable iff (!rst_core_n)
       param_load && !flush && (param_sweep[0] == role_tag[r]) |-> (role_armed[r] ? role_done[r] : !role_params[r]));
 
@@ -640,6 +625,6 @@ module vfb_bank (
   end
 
   queue_bound : assert property (@(posedge clk) disable iff (!rst_core_n)
-    (role_reserved[0] <= 3'(DEPTH)) && (role_reserved[1] <= 3'(DEPTH)) && (role_reserved[2] <= 3'(DEPTH)));
+    (role_reserved[CENTRE] <= 3'(DEPTH)) && (role_reserved[SIDE] <= 3'(DEPTH)));
 
 endmodule

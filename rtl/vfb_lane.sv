@@ -15,8 +15,8 @@ module vfb_lane (
   input  logic [7:0]      beat_amplitude,
   input  logic [15:0]     beat_recip,
 
-  input  logic [2:0][7:0] sample_a,        // S4 from the bank
-  input  logic [2:0][7:0] sample_b,
+  input  logic [1:0][7:0] sample_a,        // S4 from the bank, centre and side line
+  input  logic [1:0][7:0] sample_b,
 
   output logic            y_valid,         // S9
   output logic [7:0]      y
@@ -123,6 +123,9 @@ module vfb_lane (
   end
 
   // S5 SAMPLES OF THE LINE PAIR
+  // The bank's side line is a-1 when c > 0 and a+1 otherwise, and pa < 0 only when
+  // c > 0. Where pa = 0 the far line has weight 0, so either side line gives the same
+  // result.
   logic [7:0] near_a;
   logic [7:0] near_b;
   logic [7:0] far_a;
@@ -131,15 +134,15 @@ module vfb_lane (
 
   always_ff @(posedge lane_clk) begin
     if (pair_low) begin
+      near_a <= sample_a[1];
+      near_b <= sample_b[1];
+      far_a <= sample_a[0];
+      far_b <= sample_b[0];
+    end else begin
       near_a <= sample_a[0];
       near_b <= sample_b[0];
       far_a <= sample_a[1];
       far_b <= sample_b[1];
-    end else begin
-      near_a <= sample_a[1];
-      near_b <= sample_b[1];
-      far_a <= sample_a[2];
-      far_b <= sample_b[2];
     end
     azimuth_weight_s5 <= azimuth_weight;
   end
