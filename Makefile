@@ -14,7 +14,7 @@ include tools/equiv.mk
 include tools/checks.mk
 
 .PHONY: all function early flow-results final-check layout-checks signoff release ci clean picture feed-points \
-  density-table power-breakdown
+  density-table power-breakdown area-breakdown
 
 all: gds views
 
@@ -61,6 +61,14 @@ density-table: $(FLOW_BUILD)/final/vfb.gds
 	@mkdir -p build/density
 	$(PYTHON) flow/density.py $(FLOW_BUILD)/final/vfb.gds --def $(FLOW_BUILD)/final/vfb.def --threads 4 \
 	  --report build/density/vfb.csv
+
+# AREA BREAKDOWN
+# Standard-cell area of the synthesized netlist by unit and by register group. The macros are listed apart.
+AREA_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+area-breakdown: $(FLOW_BUILD)/synth/vfb.v
+	$(PYTHON) flow/area_breakdown.py $< $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  $(foreach macro,$(AREA_MACROS),--macro-lib $(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) \
+	  --report $(FLOW_BUILD)/synth/area_breakdown.rpt
 
 # POWER BREAKDOWN
 # The power check's per-instance table split by cell class, unit and register group, with the clock branches of
