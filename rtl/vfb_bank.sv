@@ -99,6 +99,7 @@ module vfb_bank (
   // registers, so the broadcast across the die ends next to the macro and the port
   // schedule is unchanged. The restart mask is the flush.
   logic                   wr_valid;        // prior byte
+  logic                   gather_valid;    // copy for the gather gate
   logic                   wr_commit;       // last byte of a word
   logic [3:0]             wr_line;
   logic [6:0]             wr_word;
@@ -108,9 +109,11 @@ module vfb_bank (
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       wr_valid <= 1'b0;
+      gather_valid <= 1'b0;
       wr_commit <= 1'b0;
     end else begin
       wr_valid <= prior_store & ~flush;
+      gather_valid <= prior_store & ~flush;
       wr_commit <= prior_store & ~flush & (prior_position[2:0] == 3'd7);
     end
   end
@@ -228,13 +231,15 @@ module vfb_bank (
   end
 
   // WRITE GATHER
-  // The gather register loads with every prior byte, which is its gate's enable.
+  // The gather register loads with every prior byte, which is its gate's enable. The gate stands at the gather
+  // registers beside the macro, about 1 mm from the port schedule, so it takes its own copy of the flag and
+  // wr_valid keeps a short net into the write decision.
   logic [55:0]            gather;
   logic                   gather_clk;
 
   vfb_clock_gate u_gather_gate (
     .clk      (clk),
-    .enable   (wr_valid),
+    .enable   (gather_valid),
     .scan_en  (scan_en),
     .gated_clk(gather_clk)
   );
