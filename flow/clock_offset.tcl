@@ -4,6 +4,11 @@
 # Clocking). The tap is the latest net of the pin's own branch that gives the offset, so the SRAM shares as much
 # of the trunk with its registers as it can.
 
+# The cells run from the shortest delay to the longest. A pair is a tap cell and a trim cell behind it.
+set offset_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+  {sg13g2_dlygate4sd2_1 sg13g2_buf_1} {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+  {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1} sg13g2_dlygate4sd3_1}
+
 proc is_repeater_master {master} {
   regexp {^sg13g2_(buf|inv|dlygate)} $master
 }
@@ -166,6 +171,45 @@ proc use_master {buffer master} {
   $buffer swapMaster [[ord::get_db] findMaster $master]
 }
 
+# A second cell between the offset cell and the pin gives the delays between those of the single cells. An empty
+# master takes it out again.
+proc use_trim {macro master} {
+  set block [ord::get_db_block]
+  set buffer [dict get $::offset_state $macro buffer]
+  set clock_pin [$macro findITerm A_CLK]
+  set trim [expr {[dict exists $::offset_state $macro trim] ? [dict get $::offset_state $macro trim] : ""}]
+  if {$master eq ""} {
+    if {$trim ne ""} {
+      set trim_net [[$trim findITerm X] getNet]
+      $clock_pin disconnect
+      $clock_pin connect [[$buffer findITerm X] getNet]
+      foreach iterm [$trim getITerms] {
+        if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+      }
+      odb::dbInst_destroy $trim
+      odb::dbNet_destroy $trim_net
+      dict set ::offset_state $macro trim ""
+    }
+    return
+  }
+  if {$trim eq ""} {
+    set name "[$buffer getName]_trim"
+    set trim [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    lassign [$buffer getLocation] x y
+    $trim setLocation [expr {$x + 2000}] $y
+    $trim setPlacementStatus PLACED
+    set trim_net [odb::dbNet_create $block ${name}_clk]
+    $trim_net setSigType CLOCK
+    [$trim findITerm A] connect [[$buffer findITerm X] getNet]
+    [$trim findITerm X] connect $trim_net
+    $clock_pin disconnect
+    $clock_pin connect $trim_net
+    dict set ::offset_state $macro trim $trim
+  } else {
+    use_master $trim $master
+  }
+}
+
 # Hangs the macro's clock pin on a cell of its own beside the pin, and returns the cell.
 proc offset_buffer {macro index} {
   set block [ord::get_db_block]
@@ -231,10 +275,11 @@ proc offset_search {macro low_slow low_fast high_slow} {
     foreach net [tap_candidates $branch $level [dict get $state x] [dict get $state y]] {
       tap_branch $buffer $net
       foreach master $::offset_cells {
-        use_master $buffer $master
+        use_master $buffer [lindex $master 0]
+        use_trim $macro [lindex $master 1]
         lassign [pin_offset $mean_slow $mean_fast $clock_pin] slow fast
-        utl::info FLW 33 [format "%s tap %s %s: %.3f / %.3f ns (registers %.3f)" [$macro getName] [$net getName] $master \
-          $slow $fast $mean_slow]
+        utl::info FLW 33 [format "%s tap %s %s: %.3f / %.3f ns (registers %.3f)" [$macro getName] [$net getName] \
+          [join $master +] $slow $fast $mean_slow]
         set short [expr {max($low_slow - $slow, 2.0 * ($low_fast - $fast))}]
         if {![llength $nearest] || $short < [lindex $nearest 0]} {
           set nearest [list $short $net $master $level]
@@ -254,7 +299,8 @@ proc offset_search {macro low_slow low_fast high_slow} {
   }
   lassign $best score net master level
   tap_branch $buffer $net
-  use_master $buffer $master
+  use_master $buffer [lindex $master 0]
+  use_trim $macro [lindex $master 1]
   set offset [pin_offset $mean_slow $mean_fast $clock_pin]
-  list [$net getName] $level $master {*}$offset [llength [dict get $state registers]]
+  list [$net getName] $level [join $master +] {*}$offset [llength [dict get $state registers]]
 }

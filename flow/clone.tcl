@@ -165,10 +165,93 @@ proc group_loads {iterms count} {
   return $result
 }
 
+# SCAN CHAIN PLACES
+# A copy joins its register's chain behind the flop of that chain nearest to it. Behind the register itself the
+# chain link would be a wire from the register to the far copy, on the register's own output, which is the net
+# that the copy is there to shorten.
+proc chain_next {flop} {
+  set sinks [lindex [output_tree [[$flop findITerm Q] getNet]] 0]
+  lmap iterm $sinks { expr {[[$iterm getMTerm] getName] eq "SCD" ? $iterm : [continue]} }
+}
+
+proc chain_previous {flop} {
+  set net [[$flop findITerm SCD] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[is_buffer $driver]} {
+      set net [[$driver findITerm A] getNet]
+      continue
+    }
+    if {[string match {sg13g2_sdfrbp*} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    return ""
+  }
+  return ""
+}
+
+proc chain_members {flop} {
+  set members [list $flop]
+  set step $flop
+  while {[set step [chain_previous $step]] ne "" && $step ni $members} {
+    lappend members $step
+  }
+  set step $flop
+  while {[llength [set links [chain_next $step]]] == 1} {
+    set step [[lindex $links 0] getInst]
+    if {$step in $members} break
+    lappend members $step
+  }
+  return $members
+}
+
+proc join_chain {inst copy} {
+  lassign [$copy getLocation] copy_x copy_y
+  set place ""
+  set nearest Inf
+  foreach flop [chain_members $inst] {
+    if {[llength [chain_next $flop]] != 1} continue
+    lassign [$flop getLocation] x y
+    set distance [expr {abs($x - $copy_x) + abs($y - $copy_y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set place $flop
+    }
+  }
+  if {$place eq ""} {
+    error "no place on the chain of [$inst getName] for [$copy getName]"
+  }
+  set link [lindex [chain_next $place] 0]
+  set old_net [$link getNet]
+  $link disconnect
+  $link connect [[$copy findITerm Q] getNet]
+  [$copy findITerm SCD] connect [[$place findITerm Q] getNet]
+  # A buffer that only carried the chain link is left without loads and goes.
+  if {![llength [lmap iterm [$old_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]] \
+    && ![llength [$old_net getBTerms]]} {
+    foreach iterm [$old_net getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [is_buffer $driver]} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old_net
+        break
+      }
+    }
+  }
+  expr {$nearest / double($::dbu)}
+}
+
 # CLONING
 # The buffer tree behind the register goes, the loads are shared out by group, and each group away from the
-# register gets a copy at its centre. The copies join the scan chain behind the register, so the chain's next
-# flop moves behind the last copy.
+# register gets a copy at its centre.
 proc clone_register {inst groups} {
   set root [[$inst findITerm Q] getNet]
   lassign [output_tree $root] sinks buffers
@@ -182,10 +265,6 @@ proc clone_register {inst groups} {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $out
   }
-  set chain_loads [lmap iterm [$root getITerms] {
-    expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD" ? $iterm : [continue]}
-  }]
-
   lassign [$inst getLocation] home_x home_y
   set home 0
   set nearest Inf
@@ -198,7 +277,6 @@ proc clone_register {inst groups} {
     }
   }
 
-  set previous $root
   set copies {}
   set number 0
   foreach group $groups index [lsearch -all $groups *] {
@@ -213,7 +291,7 @@ proc clone_register {inst groups} {
       if {$pin eq "Q"} {
         [$copy findITerm Q] connect $net
       } elseif {$pin eq "SCD"} {
-        [$copy findITerm SCD] connect $previous
+        continue
       } elseif {[$iterm getNet] ne "NULL"} {
         [$copy findITerm $pin] connect [$iterm getNet]
       }
@@ -228,11 +306,9 @@ proc clone_register {inst groups} {
       [$inst getRegion] addInst $copy
     }
     lappend copies $copy
-    set previous $net
   }
-  foreach load $chain_loads {
-    $load disconnect
-    $load connect $previous
+  foreach copy $copies {
+    lappend ::chain_links [join_chain $inst $copy]
   }
   list [llength $buffers] $copies
 }
@@ -250,6 +326,7 @@ foreach row $chosen {
 }
 set removed 0
 set results {}
+set chain_links {}
 foreach plan $plans {
   lassign $plan inst groups
   lassign [clone_register $inst $groups] buffers copies
@@ -257,6 +334,10 @@ foreach plan $plans {
   lappend results [list $inst $copies]
 }
 utl::info FLW 20 "[llength $results] registers cloned into [tcl::mathop::+ 0 {*}[lmap result $results { llength [lindex $result 1] }]] copies, $removed buffers removed"
+if {[llength $chain_links]} {
+  utl::info FLW 21 [format "copies joined their chains behind flops %.1f um away at most" \
+    [tcl::mathfunc::max {*}$chain_links]]
+}
 
 # TIMING AFTER
 estimate_parasitics -placement

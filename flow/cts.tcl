@@ -51,8 +51,6 @@ source [file join [file dirname [info script]] clock_offset.tcl]
 set offset_low_slow 1.10
 set offset_high_slow 1.24
 set offset_low_fast 0.48
-set offset_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
-  sg13g2_dlygate4sd3_1}
 file mkdir $build/cts
 set listing [open $build/cts/sram_offset.rpt w]
 puts $listing [format "%-36s %-24s %5s %-14s %9s %9s %9s" SRAM tap level buffer registers "slow ns" "fast ns"]

@@ -67,6 +67,93 @@ while {[limit_violations] && $rounds < 3} {
 utl::info FLW 45 "pins over a limit at the corners: $over_before before, [limit_violations] after $rounds rounds;\
   $rerouted nets routed again"
 
+# SRAM CLOCK OFFSET ON EXTRACTED WIRES
+# The tree sets each offset on the placement estimate, and routing takes 0.01 to 0.13 ns off it, more on the longer
+# taps (area-trial). A pin that left the window (0.9 to 1.2 ns slow, at least 0.42 ns fast, each with 0.02 ns in
+# hand) gets the neighbouring cell of the tree's list on the side of the window, and the changed nets are routed
+# again. A pin outside at both ends stays as it is.
+source [file join [file dirname [info script]] clock_offset.tcl]
+set trim_low_slow 0.92
+set trim_high_slow 1.18
+set trim_low_fast 0.44
+set offset_macros [lmap inst [$block getInsts] {
+  expr {[string match RM_IHPSG13_1P_512x* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+set offset_state {}
+foreach macro $offset_macros {
+  set clock_pin [$macro findITerm A_CLK]
+  set driver [[net_driver [$clock_pin getNet]] getInst]
+  set trim ""
+  if {[string match *_trim [$driver getName]]} {
+    set trim $driver
+    set driver [[net_driver [[$trim findITerm A] getNet]] getInst]
+  }
+  set entry [[$driver getMaster] getName]
+  if {$trim ne ""} {
+    lappend entry [[$trim getMaster] getName]
+  }
+  set index [lsearch -exact $offset_cells $entry]
+  if {$index < 0} {
+    error "[$macro getName] has offset cells $entry, which the list does not hold"
+  }
+  dict set offset_state $macro [dict create buffer $driver trim $trim index $index \
+    registers [macro_registers $macro]]
+}
+
+proc routed_offset {macro} {
+  set registers [dict get $::offset_state $macro registers]
+  set pin [iterm_name [$macro findITerm A_CLK]]
+  list [expr {[registers_mean $registers slow] - [rise_arrival $pin slow]}] \
+    [expr {[registers_mean $registers fast] - [rise_arrival $pin fast]}]
+}
+
+set trimmed 0
+for {set round 1} {$round <= 2} {incr round} {
+  set moves {}
+  foreach macro $offset_macros {
+    lassign [routed_offset $macro] slow fast
+    set index [dict get $offset_state $macro index]
+    set step 0
+    if {$slow > $trim_high_slow && $fast >= $trim_low_fast} {
+      set step 1
+    } elseif {($fast < $trim_low_fast || $slow < $trim_low_slow) && $slow <= $trim_high_slow} {
+      set step -1
+    }
+    utl::info FLW 46 [format "%s routed offset %.3f / %.3f ns with %s%s" [$macro getName] $slow $fast \
+      [join [lindex $offset_cells $index] +] [expr {$step ? ", moved by $step" : ""}]]
+    set next [expr {$index + $step}]
+    if {$step && $next >= 0 && $next < [llength $offset_cells]} {
+      lappend moves $macro $next
+    }
+  }
+  if {![llength $moves]} break
+  set shapes [net_shapes]
+  global_route -start_incremental
+  foreach {macro next} $moves {
+    set entry [lindex $offset_cells $next]
+    use_master [dict get $offset_state $macro buffer] [lindex $entry 0]
+    use_trim $macro [lindex $entry 1]
+    dict set offset_state $macro index $next
+    incr trimmed
+  }
+  detailed_placement
+  foreach net [$block getNets] {
+    set name [$net getName]
+    set now [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation] \
+        [[[$iterm getInst] getMaster] getName]
+    }]
+    if {[dict exists $shapes $name] && [dict get $shapes $name] eq $now} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build/eco/drc_offset.rpt -or_seed 1
+  extract_corner_parasitics $build/eco/offset.spef
+}
+utl::info FLW 47 "$trimmed offset cells changed on extracted wires"
+
 # LAST ROUTER MARKERS
 hook_finish_route
 utl::info FLW 50 "router markers after the repair: [router_markers $build/eco/drc.rpt]"

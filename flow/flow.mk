@@ -15,7 +15,7 @@ VIEWS_BUILD ?= build/views
 CLK_PERIOD ?= 7.0
 export FLOW_BUILD FLOW_THREADS PLATFORM_DIR SRAM_DIR VIEWS_BUILD CLK_PERIOD
 
-.PHONY: synth floorplan scan pdn global clone place report cts route eco final gds views flow-check branches-cts \
+.PHONY: synth floorplan scan pdn global clone place report classes cts route eco final gds views flow-check branches-cts \
   branches-final FORCE
 .DELETE_ON_ERROR:
 
@@ -123,7 +123,7 @@ $(FLOW_BUILD)/route/vfb.odb: $(FLOW_BUILD)/route/inputs.sha
 
 # ECO ON THE ROUTED DATABASE
 $(FLOW_BUILD)/eco/inputs.sha: $(FLOW_BUILD)/route/vfb.odb FORCE
-	$(call content_stamp,$< $(ROUTED_COMMON) flow/eco.tcl,$(LAYOUT_RUN))
+	$(call content_stamp,$< $(ROUTED_COMMON) flow/eco.tcl flow/clock_offset.tcl,$(LAYOUT_RUN))
 
 $(FLOW_BUILD)/eco/vfb.odb: $(FLOW_BUILD)/eco/inputs.sha
 	$(call timed_stage,eco,FLOW_SDC=$(FUNC_SDC) $(LAYOUT_RUN) flow/eco.tcl)
@@ -236,6 +236,13 @@ $(FLOW_BUILD)/report/done: $(FLOW_BUILD)/report/inputs.sha
 	  IMAGE_WIDTH=800 $(IMAGE_TOOL) -no_init -no_splash -exit flow/image.tcl)
 	@cat $(FLOW_BUILD)/report/timing_func.txt $(FLOW_BUILD)/report/timing_shift.txt
 	@touch $@
+
+# PATH CLASSES
+# Placed endpoints by class, with ideal clocks at the slow corner, for a trial. Not part of the flow: make classes.
+classes: $(FLOW_BUILD)/place/vfb.odb
+	@mkdir -p $(FLOW_BUILD)/report
+	CLASS_STAGE=place FLOW_SDC=$(FUNC_SDC) $(LAYOUT_RUN) flow/path_classes.tcl > $(FLOW_BUILD)/report/classes.log
+	@cat $(FLOW_BUILD)/report/classes_place.txt
 
 # CLOCK BRANCHES
 # One row for each clock port and gate, after the tree on its estimate and after routing on the final parasitics.
