@@ -18,6 +18,17 @@ vars = { CLK_PERIOD = "7.0" }
 [power]
 workload = "test=workload +period_ns=7.0"
 
+# GOALS
+# Release 1.4 makes the block smaller: a die of at most 4,500,000 um2, and at the workload no more power than
+# release 1.3 drew at this grade.
+[[goal]]
+figure = "die_area_um2"
+max = 4500000
+
+[[goal]]
+figure = "power_mw"
+max = 45.91
+
 # DECKS
 # As at 8.0 ns, the whole run leaves the kit's extra DRC rules to signoff/vfb_drc_extra.toml.
 [decks]
