@@ -21,7 +21,7 @@ CHECKS_SRAM_MODELS := $(addprefix $(CHECKS_SRAM_VERILOG)/,RM_IHPSG13_1P_512x64_c
   RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 
 CHECKS := check-scan check-xprop check-bench-four-state check-clock-slew check-port-clocks check-topmetal2 check-latency \
-  check-floorplan-final check-sram-offset
+  check-floorplan-final check-sram-offset check-side-sign
 
 .PHONY: own-checks $(CHECKS)
 
@@ -135,9 +135,51 @@ check-bench-four-state:
 	summary="$${summary%; } at $(BENCH_PERIOD) ns"; \
 	$(call check_result,check-bench-four-state)
 
+# SIGN OF C BETWEEN SWEEPS
+# Every run of the bench on the RTL, four at a time, with a monitor bound into each window bank. The side role
+# changes line when c changes sign between consecutive sweeps, so every bank must see a change in some run, and a
+# change from c <= 0 to c > 0 among them, the case in which a release taken over both roles would fall. Each run
+# must pass and print one monitor line for each bank.
+SIDE_SIGN_MONITOR ?= checks/side_sign_monitor.sv
+SIDE_SIGN_BANKS := 8
+
+.PHONY: check-side-sign
+
+check-side-sign:
+	@start=$$(date +%s); status=0; summary=""; out=$(CHECKS_BUILD)/side_sign; mkdir -p $$out; rm -f $$out/*.log; \
+	printf '%s\n' $(CHECKS_SRAM_MODELS) checks/clock_gates.v $(CHECKS_RTL) $(SIDE_SIGN_MONITOR) $(BENCH_FILES) \
+	  > $$out/rtl.f; \
+	index=0; for run in $(BENCH_RUNS); do index=$$((index + 1)); echo "$$index $$run"; done > $$out/runs.txt; \
+	while read -r index run; do \
+	  echo "$(SIM_RUN) -DFUNCTIONAL -nospecify -f $$out/rtl.f --top $(BENCH_TOP) --timescale 1ns/1ps --seed 1 \
+	    --threads 1 $${run//:/ } > $$out/run$$index.log 2>&1"; \
+	done < $$out/runs.txt | xargs -P 4 -I{} bash -c '{}' || true; \
+	total=0; passed=0; failing=""; incomplete=""; \
+	echo "run bank loads sign_changes to_positive side_armed_positive side_armed_other side_armed_changes" \
+	  > $$out/side_sign.rpt; \
+	while read -r index run; do \
+	  log=$$out/run$$index.log; name=$$(echo "$$run" | tr -d + | tr : ,); total=$$((total + 1)); \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|ERROR' $$log; then passed=$$((passed + 1)); \
+	  else status=1; failing="$$failing $$name"; fi; \
+	  banks=$$(grep '^SIDE_SIGN ' $$log | awk '{print $$2}' | sort -u | wc -l); \
+	  [ $$banks -eq $(SIDE_SIGN_BANKS) ] || { status=1; incomplete="$$incomplete $$name ($$banks banks)"; }; \
+	  grep '^SIDE_SIGN ' $$log | awk -v run=$$name '{sub(/\.u_side_sign_monitor$$/, "", $$2); \
+	    print run, $$2, $$4, $$6, $$8, $$10, $$12, $$14}' >> $$out/side_sign.rpt; \
+	done < $$out/runs.txt; \
+	banks="$$(sed 1d $$out/side_sign.rpt | awk '{changes[$$2] += $$4; rises[$$2] += $$5} \
+	  END {for (bank in changes) {total++; if (changes[bank] > 0 && rises[bank] > 0) seen++; \
+	  else missing = missing " " bank; if (fewest == "" || changes[bank] < fewest) {fewest = changes[bank]; at = bank}} \
+	  printf "%d of %d banks see c change sign both ways, fewest changes %d (%s)%s", seen, total, fewest, at, \
+	  missing == "" ? "" : ", not in" missing}')"; \
+	echo "$$banks" | grep -q "^$(SIDE_SIGN_BANKS) of $(SIDE_SIGN_BANKS) banks" || status=1; \
+	summary="$$banks; $$passed of $$total runs passed$${failing:+ (failed:$$failing)}"; \
+	summary="$$summary$${incomplete:+; monitor lines missing in$$incomplete}"; \
+	[ $$total -gt 0 ] || { status=1; summary="no runs in tb/bench.json"; }; \
+	$(call check_result,check-side-sign)
+
 # PLANTED GATE FAULTS
-# Each patch in tests/gate_faults takes one term out of a clock gate enable in its own copy of the RTL, and every
-# bench run then runs on that copy, judged as in the four-state check. A fault is caught when a run fails. A patch
+# Each patch in tests/gate_faults takes one term out of a clock gate enable, or plants a fault in a bank's release
+# report, in its own copy of the RTL, and every bench run then runs on that copy, judged as in the four-state check. A fault is caught when a run fails. A patch
 # that does not apply and a run that ends without the bench's verdict (a crash or a time-out) are errors and fail
 # the target. So does a baseline run on the unpatched copy, which must pass first.
 GATE_FAULTS_BUILD ?= build/gate_faults
