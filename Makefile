@@ -85,7 +85,7 @@ power-breakdown:
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one fails, and the summary line counts them.
 CI_STEPS := check-cases test-model function place early final flow-results final-check check-sram-offset check-bench-four-state \
-  layout-checks \
+  check-side-sign layout-checks \
   equiv views
 
 ci:
