@@ -8,14 +8,20 @@ R14 come from the review of the first plan. Rows S1 to S6 come from a second rea
 plan against the requirements. They were found by reading alone, and their fixes changed the
 stream and crossing rules. Rows P1 to P5 come from the review of the power recovery plan that led
 to release 1.1's clock gates, rows E1 to E9 from the review of the spare cell and change plan
-of releases 1.2 and 1.2.1, and rows G1 to G14 from the review of the 143 MHz speed grade plan of
-release 1.3.
+of releases 1.2 and 1.2.1, rows G1 to G14 from the review of the 143 MHz speed grade plan of
+release 1.3, and rows A1 to A5 from the review of the area recovery plan of release 1.4, which
+reads two lines a bank instead of three. That review found no serious fault.
 
 Bench runs are named by their plusargs (``test=workload`` and so on), and each covers its cases
 once it passes. Layout and gate-level results are from the whole sign-off run vfb-3 (commit
 c550bc0), whose record is in runs/. Rows G1 to G14 name the runs of release 1.3: the trial at
 7.0 ns (grade-trial), the whole sign-off runs of both configurations on one layout (rec4) and the
-kit's extra and density rules on its GDS.
+kit's extra and density rules on its GDS. Rows A1 to A5 name the runs and checks of release 1.4:
+the breakdown of release 1.3's synthesized area (area-1), the synthesis and placement trial at
+7.0 ns (area-trial), the whole sign-off runs of both configurations on the new layout (rec5), the
+release run (release-1.4), the bank's assertions on every RTL run of the bench, and the own check
+``make check-side-sign``, which counts in every bench run the changes of the sign of c between
+consecutive sweeps of each bank.
 
 .. list-table::
    :header-rows: 1
@@ -370,3 +376,53 @@ kit's extra and density rules on its GDS.
      - Retiming, where needed, is done in the RTL within a stage's cycle. None was needed.
      - ``make equiv`` on release 1.3's final netlist, and the sign-off's rtl and equiv checks
        (rec4)
+   * - A1
+     - The area basis took the scan flip-flop (63.5 µm²), but synthesis maps every register to
+       sg13g2_dfrbpq_1 (48.99 µm²) and the scan flip-flops come after the floorplan, which follows
+       the synthesized area. The flip-flop share of the saving is about 150,500 µm², not
+       195,100 µm².
+     - Minor, the target rested on the wrong basis
+     - The target is stated on the synthesized area. A die of at most 4,500,000 µm² allows at most
+       about 1,409,000 µm² of synthesized cells, a saving of at least 205,500 µm² (12.7%) against
+       an estimate of about 246,000 µm² with the entry selects and the sample registers.
+     - Run area-1 (breakdown by unit and register group), the synthesized area of area-trial, and
+       the die_area_um2 goal of both sign-off runs (rec5)
+   * - A2
+     - A release report taken as the lower of both roles falls. In a bank with k = 0, c ≤ 0 in
+       sweep S and c > 0 in S + 1, it reads {S, 124} near the end of S and drops to {S, 0} when the
+       side role arms for S + 1 on line S, while the top's delayed copies hold {S, 124} for up to
+       three edges. It stays safe only because line S + 4 waits for sweep S + 1, about seven edges
+       later.
+     - Minor, safe by timing alone
+     - The side role alone gives the release: {σ − 1, word} armed with c > 0, {σ, 0} armed with
+       c ≤ 0 and {σ − 1, 0} waiting, which never falls (core microarchitecture, Progress reports).
+       While σ is the latest started sweep only line σ − 1 can be overwritten, and its only reader
+       left is sweep σ's side role when c > 0.
+     - The assertions write_after_fetch and release_monotone on every RTL run of the bench, and
+       ``make check-side-sign``, which must find a sign change of c in every bank
+   * - A3
+     - The plan asked for the same behaviour cycle for cycle, but also let stall timing change.
+       With k = 0 and c > 0 in every bank for sweep 2 and a 200-cycle gap in the prior stream at
+       the start of line 3, release 1.3 holds sweep 2's first beat until line 3 arrives, while
+       release 1.4 reads no word of line 3 and takes the beat about 200 cycles earlier.
+     - Minor, a goal that cannot be met
+     - The goal is the same records and detections for the same accepted beats, at latency 14.
+       The interface specification, Prior stream, states that a line may be released earlier and
+       that stalls can only become fewer.
+     - Every run of the locked bench, which times records from acceptance, on the RTL and on the
+       final netlist (rec5, release-1.4)
+   * - A4
+     - The planted gate faults apply with no fuzz, so any edit of the bank breaks their patches,
+       and the two faults of role 2 lose their target.
+     - Minor, the planted-fault run breaks
+     - The bank's patches are made again against the new bank, with four role faults (pop and push
+       of each role) in place of six, and the other bank faults carried over.
+     - make gate-faults (release-1.4)
+   * - A5
+     - The plan expected the sample selects to get shorter. The lane still picks its pair by la at
+       S5 and the bank its samples at S4, so only the port rotation gets shorter, and the bank
+       queues were the closest class at placement at 7.0 ns (+0.054 ns).
+     - Minor, a wrong statement
+     - No timing gain is counted for the selects, and the trial sorts the failing endpoints by
+       class.
+     - The placed classes of area-trial at 7.0 ns, and the sign-off's setup at 7.0 ns (rec5)

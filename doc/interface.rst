@@ -247,6 +247,18 @@ Hand-over
   is held off until sweep a + 1 has started. A sweep is held off (video_tready low) while a word
   that it needs has not yet been written.
 
+  In bank h, sweep a needs line a and one outer line: line a − 1 when c of hypothesis h in sweep a
+  (see Arithmetic) is above zero, and line a + 1 when it is zero or below. A word of line a − 1 is
+  therefore needed by sweep a only in the banks whose c is above zero. The first sweep of a train
+  still waits until lines a − 1, a and a + 1 are complete.
+
+  In release 1.3 every sweep needed all three lines in every bank. Against that release a line may
+  be released earlier, never later, and the stall timing of either stream may change only towards
+  fewer stalls. A sweep no longer waits for words of line a + 1 in a bank whose c is above zero,
+  and a beat of line a + 3 is no longer held off for a bank whose c is zero or below. For the same
+  accepted beats the records and detections are the same as in release 1.3, each 14 cycles after
+  its beat.
+
 Prior framing errors
   A beat with prior_tlast high at a cell other than 1023, or a cell 1023 with prior_tlast low, is a
   *prior framing error*. TLAST is checked only on beats that the loader keeps, not on discarded

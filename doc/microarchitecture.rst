@@ -23,8 +23,8 @@ S1     sequencer             beat register: valid, sweep tag, cell 1023, cell bi
                              amplitude and R(r) from the reciprocal reader
 S2     top                   one copy of the beat per pair of lanes
 S3     lane, bank            c·R(r) (15 x 16 bits); the bank registers the cell for its queues
-S4     lane, bank            round, clamp and azimuth weight; the bank selects six samples
-S5     lane                  four samples of the line pair
+S4     lane, bank            round, clamp and azimuth weight; the bank selects four samples
+S5     lane                  four samples of the line pair, mapped by la
 S6     lane                  range interpolation of both lines
 S7     lane                  azimuth interpolation
 S8     lane                  recursive average
@@ -41,7 +41,7 @@ chain. The c·R(r) product of S3 has the whole stage to itself.
 
 Two sweeps are in flight at a boundary, so every parameter travels by sweep tag (the sweep index
 modulo 2). A lane holds two sets of c, the range weight ``(−d) & 63`` and the gain. A bank holds two
-sets of ``k = floor(−d / 64)`` with the sweep index they belong to.
+sets of ``k = floor(−d / 64)`` and the bit c > 0, with the sweep index they belong to.
 
 Window bank
 -----------
@@ -50,28 +50,73 @@ Slots and addresses
 ~~~~~~~~~~~~~~~~~~~
 
 Lines are numbered from the last restart, line 0 being a − 1 of the train's first sweep. Line L
-lives in slot L mod 4, at address ``{slot, word}`` with word = cell >> 3. Sweep σ of the train (the
-first sweep is 1) uses lines σ − 1, σ and σ + 1.
+lives in slot L mod 4, at address ``{slot, word}`` with word = cell >> 3. The window of sweep σ of
+the train (the first sweep is 1) is lines σ − 1, σ and σ + 1, and each bank reads two of them.
 
 For cell r of a sweep with offset k, the read position is ``ir = r + k`` and the range weight is the
 same for every cell. The position therefore moves one cell per beat, and each line needs a new word
-every eight beats. A sweep reads words m to m + 128 of each line, with ``m = k >> 3``. Words outside
-0 to 127 read as zero.
+every eight beats. A sweep reads words m to m + 128 of each of its two lines, with ``m = k >> 3``.
+Words outside 0 to 127 read as zero.
+
+Read roles
+~~~~~~~~~~
+
+c is fixed for a sweep and a hypothesis. R(r) is unsigned and the rounding adds half an LSB before
+an arithmetic shift, so s has the sign of c or is zero, and a sweep never gives weight to more than
+two lines in one bank:
+
+==============  ==========  ===============  ===============================================
+c of the sweep  s           la               lines with weight
+==============  ==========  ===============  ===============================================
+above zero      0 to 64     −1, 0 at s = 0   σ − 1 and σ (σ alone at s = 0, σ − 1 alone at
+                                             s = 64)
+zero            0           0                σ alone
+below zero      −63 to 0    0                σ and σ + 1
+==============  ==========  ===============  ===============================================
+
+A bank therefore has two read roles. The centre role reads line σ. The side role reads line σ − 1
+when the sweep's c is above zero and line σ + 1 otherwise. The top forms the bit c > 0 of each
+hypothesis from the geometry unit's c (sign bit clear and c not zero), and the bank loads it into
+the parameter set of the sweep's tag together with k, so it travels with the sweep like k. The side
+role takes its line from the bit in its own sweep's set. That set is never loaded while the role
+is armed (see Read queues), so the line cannot change under a role.
+
+At S4 the bank gives the lane four samples: cells ir and ir + 1 of the centre line and of the side
+line. At S5 the lane maps them by la:
+
+=====  ===========  ===========
+la     v0           v1
+=====  ===========  ===========
+−1     side line    centre line
+0      centre line  side line
+=====  ===========  ===========
+
+la = −1 needs s > 0, so c is above zero and the side line is σ − 1, the pair's first line. With
+la = 0 and c zero or below, the side line is σ + 1, the pair's second line. With la = 0 and c above
+zero, s is 0, so the side line σ − 1 is not the pair's second line, but wa is 0 and ``p = v0``. The
+side samples then carry no weight, and any value gives the same result bit for bit.
+
+The window stays four lines a bank, in the same 512x64 macro. Which outer line a sweep reads is
+known only from its geometry, computed one sweep ahead, while the loader writes every line into
+all eight banks up to three lines ahead of the video. Each line is still read by up to three
+consecutive sweeps (as their line σ + 1, σ and σ − 1), and the fourth slot takes the line being
+loaded.
 
 Read queues
 ~~~~~~~~~~~
 
-A bank has three read queues, one per role: role 0 reads line σ − 1, role 1 line σ and role 2 line
-σ + 1. Each queue is a shift register of six 64-bit words. The head holds the word of ir, and the
-word after it is needed only when ``ir mod 8 = 7``. The consumer at S3 selects byte o = (r + k) mod 8
-of the head and byte o + 1, which may be byte 0 of the next word, for all three roles. It pops one
-word when o = 7, and one more after cell 1023, which leaves the first word of the next sweep at the
-head. Because the pop selects every entry, o and the pop are computed from the S2 beat and
-registered with the cell.
+A bank has two read queues, one per role. Each queue is a shift register of six 64-bit words. The
+head holds the word of ir, and the word after it is needed only when ``ir mod 8 = 7``. The consumer
+at S3 selects byte o = (r + k) mod 8 of the head and byte o + 1, which may be byte 0 of the next
+word, for both roles. It pops one word when o = 7, and one more after cell 1023, which leaves the
+first word of the next sweep at the head. Because the pop selects every entry, o and the pop are
+computed from the S2 beat and registered with the cell.
 
 Each role fetches its sweep's 129 words in order and then moves on to the next sweep as soon as
 that sweep's parameters are loaded. The words of the next sweep thus follow the last words of the
-current one in the same queue, and the sweep boundary needs no second buffer and no bubble.
+current one in the same queue, and the sweep boundary needs no second buffer and no bubble. The
+side role may change lines from one sweep to the next when c changes sign. Its queue is the same
+either way.
 
 A role may fetch when its queue has room (words present plus words in flight below six), its
 parameters are loaded, and the word has been written: the word's line-space position
@@ -84,12 +129,13 @@ word is written. These registers are loaded with the values that the role will h
 cycle (from its arming, its grant, the count's next value and, for k, the parameter load and the
 tag change), so they equal what the set select and the compares would give. A set is never loaded
 while a role that stays armed uses it, which the sequencer's load rule ensures and an assertion
-checks. The flush masks the chosen role after the rotation, because it comes from the sequencer.
+checks. The rule covers the c > 0 bit as well. The flush masks the chosen role after the rotation,
+because it comes from the sequencer.
 
 Port schedule
 ~~~~~~~~~~~~~
 
-The macro has one port. Per eight beats at full rate a bank needs three reads and one write.
+The macro has one port. Per eight beats at full rate a bank needs two reads and one write.
 
 * The write has priority. It goes in the cycle in which its eighth byte arrives, so the loader
   never waits and the gather register needs no second copy.
@@ -97,8 +143,9 @@ The macro has one port. Per eight beats at full rate a bank needs three reads an
   bank, at the same edge as the loader's own registers, together with the bank's own count of
   written words. The wires across the die then end at a register beside the macro, and the write
   keeps the cycle it had with one shared copy.
-* The reads rotate among the requesting roles. A zero word needs no port and may be granted
-  beside a write.
+* The reads rotate between the two roles when both request. A one-bit register gives the first
+  claim to the role that was not granted last. A zero word needs no port and may be granted beside
+  a write.
 * A read decided in cycle c loads the port registers at c + 1, the macro reads at c + 2, the
   capture register takes the data at c + 3 and the queue at c + 4.
 
@@ -117,13 +164,32 @@ sets both to the empty train.
 report     bits      meaning
 =========  ========  ===========================================================================
 limit      12        ``{sweep mod 4, cell}`` of the last cell whose words are fetched or in flight
-                     in every role; a role at word f covers cells up to ``8·f − k − 2``
-release    11        ``{line mod 16, word}`` up to which role 0 has fetched its line; words below
-                     m are released at once, words above m + 128 when the role finishes
+                     in both roles; a role at word f covers cells up to ``8·f − k − 2``
+release    11        ``{line mod 16, word}`` below which the side role no longer needs its line,
+                     by the table below
 =========  ========  ===========================================================================
 
-The limit clamps each role's registered sum and takes the lowest of the three roles with the
-three compares side by side. Of equal positions the lower role is kept.
+The limit clamps each role's registered sum and takes the lower of the two with one compare
+modulo 4096. Of equal positions the centre role is kept.
+
+The release comes from the side role alone. With f the next word that the role will fetch:
+
+========================  ======================================================================
+side role                 release
+========================  ======================================================================
+waiting with sweep σ      ``{σ − 1, 0}``
+armed for σ, c > 0        ``{σ − 1, f}`` with f clamped to 0 to 128, and ``{σ, 0}`` once the role
+                          has fetched all its words
+armed for σ, c ≤ 0        ``{σ, 0}``
+========================  ======================================================================
+
+The report never falls. Through a sweep it goes from ``{σ − 1, 0}`` while the role waits, through
+``{σ − 1, f}`` with f growing, to ``{σ, 0}`` (c > 0), or straight to ``{σ, 0}`` (c ≤ 0). The
+waiting state of sweep σ + 1 reports ``{σ, 0}`` again. A release taken over both roles would not
+have this property. In a bank with k = 0, c ≤ 0 in sweep S and c > 0 in S + 1, it reads
+``{S, 124}`` near the end of S (the centre role on line S) and falls to ``{S, 0}`` when the side
+role arms for S + 1 on line S. The top's delayed copies would then be safe only because line S + 4
+waits for sweep S + 1 to start.
 
 Line buffer depth
 ~~~~~~~~~~~~~~~~~
@@ -134,8 +200,29 @@ behind the newest limit. At the sweep boundary a queue holds up to three words o
 and must also hold the first words of the new one, so that the limit already covers the new
 sweep's first cells when the old sweep's last beat is taken. Six words per queue give at least 15
 cells of the new sweep at that point, and the refill then runs at up to seven reads per eight
-cycles. In simulation four words per queue lost the beat-per-cycle rate at sweep boundaries and
-five kept it for the configurations tried, so six leave one word of margin.
+cycles. With three roles a bank, four words per queue lost the beat-per-cycle rate at sweep
+boundaries in simulation and five kept it for the configurations tried, so six leave one word of
+margin. Two roles share the same seven reads between two queues, so their refill is no slower.
+
+Checks
+~~~~~~
+
+The bank's RTL carries these assertions:
+
+=====================  ============================================================================
+assertion              holds
+=====================  ============================================================================
+consume_fetched        a cell reads only words that are in both queues
+write_after_fetch      a prior word never lands in a slot on a word that an armed role has yet to
+                       fetch from the slot's old line
+release_monotone       the release report only grows between train starts
+offset_of_cell         the registered offset and pop equal what the set select gives
+set_kept               a set is never loaded while an armed role uses it
+pending_of_word,       each role's registered copies equal what its word and set give
+reach_of_word,
+written_of_word
+queue_bound            no role reserves more than six words
+=====================  ============================================================================
 
 Hand-over
 ---------
@@ -145,13 +232,19 @@ once. A prior beat of line L may enter when both hold:
 
 * L is at most three lines ahead of the latest started sweep S (line S + 3 is written during sweep
   S, line S + 4 waits until sweep S + 1 has started);
-* word (L − 4, w) lies below the lowest release report, so role 0 has fetched it in every bank.
+* word (L − 4, w) lies below the lowest release report, so no bank's side role still needs it.
 
-Role 0 alone decides, because line S − 1 is also read by role 1 of sweep S − 1 and role 2 of
-sweep S − 2, and both have fetched all their words before the first beat of sweep S can be
-accepted. A word leaves the bank's concern once it is in a queue, so the loader writes behind role
-0's fetch pointer rather than behind the video. With the prior stream offered without bubbles it
-settles about three lines ahead of the video and never holds the video up.
+While S is the latest started sweep, line S − 1 is the only line that a write can reach, because
+line S + 3 goes into its slot. Its other readers, the centre role of sweep S − 1 and the side role
+of sweep S − 2 when that sweep's c was zero or below, have fetched all their words before the
+first beat of sweep S can be accepted. Its only reader left is the side role of sweep S, and only
+when c > 0, so the side role's report alone bounds every write. A bank whose c is zero or below
+releases line S − 1 as soon as its side role arms for sweep S. A line is therefore released
+earlier than with three roles where c allows it, and never later.
+
+A word leaves the bank's concern once it is in a queue, so the loader writes behind the side
+role's fetch pointer rather than behind the video. With the prior stream offered without bubbles
+it settles about three lines ahead of the video and never holds the video up.
 
 The ready register of the prior port looks at prior_tvalid at the pin. It is computed for the beat
 at the pin and for the one after it, so a beat that would have to wait is never taken.
@@ -244,9 +337,9 @@ The gates follow the power breakdown of release 1.0.1 (run power-1). In the work
 flight in a quarter of the cycles, and an idle flip-flop on the free clock costs 5.4 µW at
 125 MHz, so a group is worth a gate when it loads in few of the cycles. Every lane has one gate for
 its pipeline, open while a valid bit is set from its S2 input to S9, and one gate for each
-parameter set. Every bank has a gate for each role's queue entries, open for a pop or a push into
-the role (about one cycle in sixteen), and gates for the capture register, the sample registers,
-the gather register, the SRAM write data and each parameter set. The register file gates each
+parameter set. Every bank has a gate for the queue entries of each of its two roles, open for a
+pop or a push into the role (about one cycle in sixteen), and gates for the capture register, the
+sample registers, the gather register, the SRAM write data and each parameter set. The register file gates each
 pending register, the next set and the held table write. Role state, port registers, progress
 reports and the reciprocal queue run on the free clock. Every gate and every term of its enable
 is listed in the specification, Clock gating.
@@ -255,5 +348,6 @@ Size
 ----
 
 A trial synthesis at the slow corner with an 8 ns clock (4 threads, no layout) gave about 93,400
-cells, 16,400 of them registers, with 0.05 ns of estimated slack on the c·R(r) product of S3. The
-read queues hold 9,216 of the registers (8 banks, 3 roles, 6 words of 64 bits).
+cells, 16,400 of them registers, with 0.05 ns of estimated slack on the c·R(r) product of S3. With
+three roles a bank, the read queues held 9,216 of those registers. From release 1.4 they hold 6,144
+(8 banks, 2 roles, 6 words of 64 bits).

@@ -45,7 +45,7 @@ reset synchronizers   ``u_core_reset``,     both         release of each reset i
 A video beat that the sequencer accepts is registered with its cell number, its sweep tag and the
 reciprocal R(r) that the reciprocal reader holds ready for it. Two broadcast stages carry it east
 along the lanes. Each lane turns the sweep's cross-range coefficient and R(r) into an angular
-shift, picks four samples of the prior map from its bank's line buffer, interpolates them and
+shift, takes four samples of the prior map from its bank's line buffer, interpolates them and
 averages the result with the new amplitude. The reducer collects the eight bytes into the record
 and the detection.
 
@@ -132,12 +132,21 @@ Window slots
   a word it needs has not been written. The rules as seen at the ports are in the interface
   specification, Prior stream.
 
+Read roles
+  s has the sign of c or is zero, so a sweep gives weight to at most two of the three window lines
+  in a bank. Each bank therefore reads two lines a sweep, with two read roles. The centre role
+  reads line a, and the side role reads line a − 1 when the hypothesis's c is above zero and line
+  a + 1 otherwise. The bit c > 0 is loaded with d into the bank's parameter set of the sweep, and
+  the lane places the side samples by its line pair (core microarchitecture, Read roles). Up to
+  release 1.3 every bank read all three lines with three roles.
+
 Port schedule
-  The range position r − d advances by one cell per beat, so each of the three window lines needs
-  a new word every eight cells. In every eight cycles a bank does three prefetch reads and one
-  write of a gathered prior word, which leaves four cycles free. Near the end of a sweep the free
-  cycles fetch the first two words of each line of the next sweep, so that sweeps run back to
-  back. Prefetched words go into the line buffer, from which the lane takes its four samples.
+  The range position r − d advances by one cell per beat, so each of the two lines that a bank
+  reads needs a new word every eight cells. In every eight cycles a bank does two prefetch reads
+  and one write of a gathered prior word, which leaves five cycles free. Near the end of a sweep
+  the free cycles fetch the first words of both lines of the next sweep, so that sweeps run back
+  to back. Prefetched words go into the line buffer, a queue of six words for each role, from which
+  the bank gives the lane its four samples.
 
 Train start
   After a reset or an error the sequencer starts a new train. It holds video_tready low, reads the
@@ -334,8 +343,18 @@ Building the offset
   macro shares as much of the trunk with its registers as it can. A net that already drives 8
   loads is passed over for its nearest sibling. The cell is the one of sg13g2_buf_16 to
   sg13g2_buf_1 and sg13g2_dlygate4sd1_1 to sg13g2_dlygate4sd3_1 that comes nearest the middle of
-  the window. The tree step aims at 1.10 to 1.24 ns at the slow corner and at least 0.48 ns at the
-  fast one on the placement estimate, because the routed parasitics take 0.03 to 0.08 ns off.
+  the window. From release 1.4 a tap cell may have a second cell behind it (sg13g2_dlygate4sd2_1
+  followed by sg13g2_buf_1, sg13g2_dlygate4sd1_1 or sg13g2_dlygate4sd2_1), which gives the delays
+  between those of sg13g2_dlygate4sd2_1 and sg13g2_dlygate4sd3_1 alone. The tree step aims at
+  1.10 to 1.24 ns at the slow corner and at least 0.48 ns at the fast one on the placement
+  estimate.
+
+  Routing takes 0.01 to 0.13 ns off the estimate, more on the macros whose tap lies farther from
+  them, so the aim alone does not keep every macro in the window (on release 1.4's layout bank 5
+  came to 0.416 ns at the fast corner, run area-trial). The routed ECO stage therefore measures
+  each offset on the extracted wires and moves a macro that lies outside the window, with 0.02 ns
+  in hand, to the neighbouring cell of the list on the side of the window, routes the changed nets
+  again and measures once more, in at most two rounds.
 
 Measuring the offset
   The sign-off's skew figure counts registers only, so the offset is measured by a project check.
@@ -344,16 +363,16 @@ Measuring the offset
   figure. ``make sram-offset-cts`` does the same on the database after the tree. The check failed
   on release 1.2's layout, which has no offset.
 
-=============================  ===================  ===========================
-quantity                       release 1.2          release 1.3, flow at 7.0 ns
-=============================  ===================  ===========================
-Δ at the slow corner           0.016 to 0.131 ns    1.108 to 1.184 ns
-Δ at the fast corner           0.008 to 0.078 ns    0.455 to 0.506 ns
-hold cells at SRAM inputs      1,647                65
-=============================  ===================  ===========================
+=============================  ===================  ==================  ==================
+quantity                       release 1.2          release 1.3         release 1.4
+=============================  ===================  ==================  ==================
+Δ at the slow corner           0.016 to 0.131 ns    1.108 to 1.184 ns   1.111 to 1.171 ns
+Δ at the fast corner           0.008 to 0.078 ns    0.455 to 0.506 ns   0.450 to 0.488 ns
+hold cells at SRAM inputs      1,647                65                  94
+=============================  ===================  ==================  ==================
 
-Both columns come from the check on the final layout, and func and shift give the same offsets.
-The release 1.3 figures are those of the flow, on the flow's extraction.
+Every column comes from the check on the final layout of the flow at 7.0 ns, on the flow's
+extraction, and func and shift give the same offsets.
 
 Clock gating
 ------------
@@ -379,18 +398,18 @@ follow these rules:
 gate (per bank h, lane h)           registers              flops   enable terms
 ==================================  =====================  ======  ========================================
 ``g_hyp[h].u_bank.g_queue[r]``      queue entries of       384     pop of the queue (``pop`` nonzero);
-``.u_role_gate`` (r = 0..2)         role r, 6 × 64 bits            a word arriving for role r
-                                                                   (``fetch_valid[3]`` and
-                                                                   ``fetch_role[3]`` = r)
+``.u_role_gate`` (r = 0, 1)         role r (0 centre,              a word arriving for role r
+                                    1 side), 6 × 64 bits           (``fetch_valid[3]`` and
+                                                                   ``fetch_side[3]`` = r)
 ``g_hyp[h].u_bank.u_capture_gate``  ``capture``            64      SRAM read data valid (``fetch_valid[2]``
                                                                    and not ``fetch_zero[2]``)
-``g_hyp[h].u_bank.u_sample_gate``   ``sample_a``,          48      a cell at S3 (``cell_valid``)
+``g_hyp[h].u_bank.u_sample_gate``   ``sample_a``,          32      a cell at S3 (``cell_valid``)
                                     ``sample_b``
 ``g_hyp[h].u_bank.u_gather_gate``   ``gather``             56      a prior byte kept (``wr_valid``)
 ``g_hyp[h].u_bank.u_din_gate``      ``sram_din``           64      a prior word written (``write_now``)
-``g_hyp[h].u_bank.g_param[t]``      parameter set t:       27      train start (``flush``); a parameter
-``.u_param_gate`` (t = 0, 1)        valid, id, k, offset           load of tag t (``param_load`` and
-                                                                   ``param_sweep[0]`` = t)
+``g_hyp[h].u_bank.g_param[t]``      parameter set t:       28      train start (``flush``); a parameter
+``.u_param_gate`` (t = 0, 1)        valid, id, k, offset,          load of tag t (``param_load`` and
+                                    c > 0                          ``param_sweep[0]`` = t)
 ``g_hyp[h].u_lane.g_param[t]``      parameter set t:       29      a parameter load of tag t
 ``.u_param_gate`` (t = 0, 1)        coefficient, range             (``param_load`` and
                                     weight, gain                   ``param_sweep[0]`` = t)
@@ -412,12 +431,14 @@ gate (per bank h, lane h)           registers              flops   enable terms
                                                                    (``read_index`` nonzero)
 ==================================  =====================  ======  ========================================
 
-In all there are 109 gates: 72 in the banks, 24 in the lanes, 11 in the register file and one
-each in the geometry unit and the ring. Every queue entry keeps its hold select, since its role's
-gate opens for a push into any of the six entries. The role gates leave out the flush, which only
-masks a push, so a flushed push loads nothing and the wider enable changes no register. The
-bank's parameter sets keep their hold selects too, because the flush clears only the valid flag. The capture, gather, write data, lane parameter, pending, gain, next-set and
-table-write registers load whenever their gate opens, so they have no hold select.
+In all there are 101 gates: 64 in the banks, 24 in the lanes, 11 in the register file and one
+each in the geometry unit and the ring. Release 1.3 had 109, with three role gates a bank. Every
+queue entry keeps its hold select, since its role's gate opens for a push into any of the six
+entries. The role gates leave out the flush, which only masks a push, so a flushed push loads
+nothing and the wider enable changes no register. The bank's parameter sets keep their hold
+selects too, because the flush clears only the valid flag. The capture, gather, write data, lane
+parameter, pending, gain, next-set and table-write registers load whenever their gate opens, so
+they have no hold select.
 
 Power
 -----
@@ -461,7 +482,10 @@ which the throughput of one cell per cycle forbids, so LANES stays 8 and the pla
 corrected to about 103,000 synthesized cells. Synthesis at 7.0 ns for release 1.3 gives 98,820 cells
 and 1,614,527 µm² of standard cells, against 98,586 cells and 1,614,186 µm² for release 1.2 at
 8.0 ns (+0.02%, run grade-trial). It reports the clock met with 0.18 ns to spare and no relaxed
-clock. The floorplan below is derived from the cell area A_cell of synthesis, which the floorplan
+clock. Release 1.4 reads two lines a bank (Read roles) and synthesizes at 7.0 ns to 77,548 cells
+and 1,280,073 µm² (run area-trial), 20.7% less area, of which the queue registers, their entry
+selects and the sample registers and selects give 295,551 µm² (run area-1 measured where release
+1.3's area was). The floorplan below is derived from the cell area A_cell of synthesis, which the floorplan
 script reads from the netlist.
 
 ==========================  ============  ===========
@@ -492,8 +516,8 @@ leave.
   column under its own prior and record pins, so that a lane's bytes reach the north edge without
   crossing another lane.
 * The reducer runs east along the band from lane to lane and ends at the detection pins in the
-  north-east corner. The east margin beyond bank 7 holds its last stages and the stream-control
-  registers.
+  north-east corner. Its last stages and the stream-control registers stand in the band as well,
+  because the east margin beyond bank 7 is only 23 µm wide from release 1.4 on.
 * The west region holds both tables, turned and stacked in its south part with their pins facing
   east, the sine/cosine table lowest and the reciprocal table 20 µm above it. Above them stand the
   sequencer, the geometry unit, the reciprocal reader, the register node and file and the reset
@@ -504,24 +528,25 @@ leave.
   south and north, which holds the pins.
 
 The main sizes follow from the cell area, the macro sizes and the strip. The values are those of
-the gated synthesized netlist of release 1.1, A_cell = 1.615 mm², which the floorplan script read.
-Release 1.0's netlist (commit 9d24b56) had 1.653 mm² and a core of 4.814 mm², 2,687 by 1,792 µm.
-Release 1.3's netlist at 7.0 ns also reads as 1.615 mm², and its core is 2,669.76 by 1,780.38 µm at
-62.0%, one site wider than release 1.2's.
+release 1.4's synthesized netlist, A_cell = 1.280 mm², which the floorplan script read (run
+area-trial). Its core is 2,513.28 by 1,678.32 µm at 61.9% and its die 2,532.48 by 1,693.44 µm,
+4,288,562 µm². Releases 1.1 to 1.3 read 1.615 mm² and had a core of 2,669.76 by 1,780.38 µm (die
+4,828,028 µm² for release 1.3), and release 1.0's netlist (commit 9d24b56) had 1.653 mm² and a core
+of 2,687 by 1,792 µm.
 
 ====================  ======================================================  ==============
 quantity              derivation                                              value
 ====================  ======================================================  ==============
-core area             (A_cell + A_macro) / 0.62                               4.750 mm²
-core height H         square root of (core area / 1.5)                        1,780 µm
-core width W          1.5 × H                                                 2,669 µm
+core area             (A_cell + A_macro) / 0.62                               4.210 mm²
+core height H         square root of (core area / 1.5)                        1,675 µm
+core width W          1.5 × H                                                 2,513 µm
 strip, least width    2 × 0.02 mm² / (0.62 × 784.48 µm) + 2 × 5 µm of halo    92 µm
 strip width           least width with room for the pins' wiring              150 µm
 west region           191.34 µm (wider table) + 2 × 5 µm of halo + about      300 µm
                       100 µm of registers beside its pins
 bank row              300 + 4 × (2 × 191.34 + 150) + 3 × 20                   2,491 µm
-east margin           W − bank row                                            178 µm
-north band height     H − 784.48 − 5                                          991 µm
+east margin           W − bank row                                            22 µm
+north band height     H − 784.48 − 5                                          886 µm
 table stack           2 × 416.64 + 20                                         853 µm
 column of one lane    (2 × 191.34 + 150 + 20) / 2                             276 µm
 ====================  ======================================================  ==============
@@ -536,13 +561,13 @@ that the strips narrow first, towards their least width of 92 µm, which keeps t
 arrangement down to about 0.78 mm² of cells. The outline is fixed at RTL freeze from the measured
 cell area.
 
-The die must stay within 4,900,000 µm². The floorplan script rounds the core width up to whole
-sites and the height, W / 1.5, up to whole rows, and the die adds 19.2 µm to the width and
-15.12 µm to the height. The widest core that fits is 2,687.52 by 1,791.72 µm (die 4,890,610 µm²).
-One site wider, the height rounds up to 1,795.50 µm and the die comes to 4,901,710 µm². That core
-holds at most 0.62 × 2,687.52² / 1.5 − A_macro ≈ 1.655 mm² of cells, so the synthesized cell area
-may grow by at most about 2.5% over release 1.2's. A growth of 5% would give a die of about
-4,964,000 µm². The hold cells that the SRAM clock offset removes give no credit, because they are
+The specification's limit on the die is 4,900,000 µm², and release 1.4 aims at 4,500,000 µm². The
+floorplan script rounds the core width up to whole sites and the height, W / 1.5, up to whole
+rows, and the die adds 19.2 µm to the width and 15.12 µm to the height. The widest core within
+4,500,000 µm² is 2,574.24 by 1,719.90 µm (die 4,499,670 µm²). One site wider, the die comes to
+4,500,503 µm². That core holds at most 0.62 × 2,574.24² / 1.5 − A_macro ≈ 1.409 mm² of cells,
+against 1.280 mm² synthesized. For 4,900,000 µm² the widest core is 2,687.52 by 1,791.72 µm and
+holds about 1.655 mm². The hold cells that the SRAM clock offset removes give no credit, because they are
 added after the outline is fixed, so synthesis at 7.0 ns sizes only what its paths need.
 
 Signals route on Metal1 to Metal5. The macros block Metal1 to Metal4 only, so Metal5 over the
@@ -567,14 +592,14 @@ placement and before the clock tree.
 ==========================  ================================================  ========
 quantity                    derivation                                        value
 ==========================  ================================================  ========
-grid points                 ⌈2,669 / 150⌉ × ⌈1,780 / 150⌉                     18 × 12
-groups                      points on free rows (run rec3, and release 1.3)   166
-north band                  7 grid lines above the banks                      126
-strips, west and east       the rest                                          30, 5, 5
-cells                       166 × 18                                          2,988
-area                        166 × 223.2 µm²                                   0.037 mm²
-share of the cell area      0.037 / 1.615 mm²                                 2.3%
-placed utilization          0.037 / 4.750 mm² of core                         +0.8 point
+grid points                 ⌈2,513 / 150⌉ × ⌈1,678 / 150⌉                     17 × 12
+groups                      points on free rows (release 1.4, area-trial)     154
+north band                  grid lines above the banks                        112
+strips, west and east       the rest                                          35, 7, 0
+cells                       154 × 18                                          2,772
+area                        154 × 223.2 µm²                                   0.034 mm²
+share of the cell area      0.034 / 1.280 mm²                                 2.7%
+placed utilization          0.034 / 4.218 mm² of core                         +0.8 point
 ==========================  ================================================  ========
 
 Every group holds the same 18 cells, in two rows of 63 sites (30.24 µm):
@@ -625,8 +650,8 @@ buffer's tie, and it joined the scan chain behind det_max[0]. Only the nets whos
 routed again. Release 1.2.1 is rebuilt from its own commit (8ae3782).
 
 From release 1.3 the flag is in the RTL (see Pipeline and latency), and its register is placed
-beside its pin like the other detection registers. The spare groups stay on the same grid on
-release 1.3's base for the next change, and every output keeps its port buffer, the constant
+beside its pin like the other detection registers. The spare groups stay on a grid of the same
+pitch, derived again from release 1.4's smaller outline, for the next change, and every output keeps its port buffer, the constant
 det_tdata[15:12] behind ties of their own.
 
 Power grid
@@ -679,7 +704,8 @@ order   pins                                                                  pl
 1       video_tdata[7:0], video_tuser[9:0], video_tvalid, video_tlast,        over the west region
         video_tready
 2 to 9  for h = 0 to 7, prior_tdata[8h+7:8h] and then rec_tdata[8h+7:8h]      over bank h's column
-10      prior_tvalid, prior_tready, prior_tlast, prior_tuser, prior_restart,  east margin
+10      prior_tvalid, prior_tready, prior_tlast, prior_tuser, prior_restart,  over the east end
+                                                                              of bank 7
         prior_restart_line[9:0], rec_tvalid, rec_tlast
 11      det_tdata[15:0], det_tvalid, det_tlast                                north-east corner
 ======  ====================================================================  ======================
@@ -703,7 +729,10 @@ A stage has one core period less 0.24 ns of setup uncertainty and the 5% late de
 about 6.4 ns at 7.0 ns (7.4 ns at 8.0 ns) for the logic and wire of a full-length path. Each stage
 holds at most one multiply. Placed at 7.0 ns at the slow corner, with scan, the clock gates, OCV,
 uncertainty and ideal clocks, the worst path kept +0.054 ns (a bank queue), no endpoint failed and
-13 lay within 5% of the period, with no retiming in the RTL (run grade-trial). A stage that must be
+13 lay within 5% of the period, with no retiming in the RTL (run grade-trial). Release 1.4's
+placement keeps +0.333 ns (a lane), with one endpoint within 5% of the period, once the gather
+gate has its own flag and register copies no longer load their register's output with the chain
+link (run area-trial). A stage that must be
 retimed is changed in the RTL within its cycle, not by synthesis, whose retiming would break
 the register matching of the equivalence checks.
 
@@ -754,8 +783,8 @@ video_tvalid and video_tlast at the pins, so that path has only an input's budge
 Long wires
   The amplitude, cell number and R(r) travel about 2 mm from the sequencer to the last lane pair.
   The two broadcast stages split that distance, so that no stage drives more than about 1.2 mm.
-  The stream-control pins at the east end are about 2.4 mm from the sequencer, and every path
-  between them runs register to register in a full cycle.
+  The stream-control pins at the east end are about 2.0 mm from the sequencer (release 1.4), and
+  every path between them runs register to register in a full cycle.
 
 Fanout and clock tree
   The SDC limits fanout to 24 per signal net, and the library's limit of 8 binds the flow, the
@@ -777,8 +806,9 @@ mixes the two clocks, so no lockup latch is needed. The scan flip-flops are swap
 floorplan and stitched by location after a first global placement. Within chains 1 to 7 the
 flip-flops are taken one clock-gate branch at a time, each in a snake, and the ungated ones last,
 because a link between two branches sees the on-chip variation of both and often needs a hold
-buffer. Register copies made from placed timing join the chain right behind their register, so
-a chain may be longer than the others by the number of copies on it. No chain ends on the first
+buffer. Register copies made from placed timing join their register's chain behind the flop of that
+chain nearest to them, so that the chain link does not load the register's own output, and a
+chain may be longer than the others by the number of copies on it. No chain ends on the first
 stage of a synchronizer. scan_en drives the clock gates' test enable and the scan multiplexers
 through its own buffer tree, and scan_mode bypasses both reset synchronizers. The RTL declares the
 scan ports and ties scan_out low until the chains are stitched. A scan shift simulation through
