@@ -405,7 +405,8 @@ gate (per bank h, lane h)           registers              flops   enable terms
                                                                    and not ``fetch_zero[2]``)
 ``g_hyp[h].u_bank.u_sample_gate``   ``sample_a``,          32      a cell at S3 (``cell_valid``)
                                     ``sample_b``
-``g_hyp[h].u_bank.u_gather_gate``   ``gather``             56      a prior byte kept (``wr_valid``)
+``g_hyp[h].u_bank.u_gather_gate``   ``gather``             56      a prior byte kept (``gather_valid``,
+                                                                   a copy of ``wr_valid``)
 ``g_hyp[h].u_bank.u_din_gate``      ``sram_din``           64      a prior word written (``write_now``)
 ``g_hyp[h].u_bank.g_param[t]``      parameter set t:       28      train start (``flush``); a parameter
 ``.u_param_gate`` (t = 0, 1)        valid, id, k, offset,          load of tag t (``param_load`` and
