@@ -4,7 +4,8 @@ Verification
 The block is verified at three levels: a bit-exact reference model of the arithmetic, a
 self-checking testbench of the whole block written from the interface specification, and the
 project's own checks of the final layout for what the sign-off command does not measure. This
-note says what each covers, what was run, and what is known to be weak.
+note covers release 1.4, which reads two window lines a bank instead of three, and says what each
+level covers, what was run, and what is known to be weak.
 
 Reference model
 ---------------
@@ -173,6 +174,87 @@ Four-state runs
   first + 13 as well. With that line reverted the ring run fails on the RTL again (192 assertion
   failures, none on the netlist, which holds no assertions).
 
+Two read roles
+--------------
+
+Release 1.4 keeps two read roles in each window bank (core microarchitecture, Read roles). The
+centre role reads line σ, and the side role reads line σ − 1 when the sweep's c is above zero and
+line σ + 1 otherwise. The records and detections are the same for the same accepted beats, but a
+beat may be accepted earlier than in release 1.3. The locked bench times every record from the
+acceptance of its beat and judges only the stall rules that the interface specification states,
+so it needs no change. All twelve runs pass on the RTL, and on the synthesized and the final
+netlist (rec5).
+
+The new risk is the release report, which now comes from the side role alone (core
+microarchitecture, Progress reports, and design review A2). A release that runs ahead lets the
+loader overwrite a word that a role has yet to fetch, and the bench sees that only when the prior
+stream is far enough ahead of the video for the loader to get there first. Two assertions of the
+bank watch it in every RTL run:
+
+* ``write_after_fetch``, one for each role, fails when a prior word lands in a slot on a word that
+  the armed role has yet to fetch from the slot's old line.
+* ``release_monotone`` fails when the release report falls between train starts.
+
+Both were seen to fail on temporary bad copies of the RTL, which were not committed. The first two
+are also planted faults (``bank_release_armed`` and ``bank_release_both``, see Clock gating), and
+run gate-faults-a2 (commit fdc61e2) gave the figures below. The other two were run on the RTL
+before the gather gate's own flag (run verif-assert).
+
+==============================================  ==================================================
+bad copy                                        result
+==============================================  ==================================================
+released_words at 128 while the side role is    random seed 1: write_after_fetch of the side role
+armed, whatever the sign of c                   fired 611 times in banks 0, 1, 4, 6 and 7 while the
+                                                bench passed. Seed 2: 336 firings, then wrong
+                                                records (the bench counted 800 errors). The other
+                                                ten runs passed
+the release as the lower of both roles'         ``release_monotone`` fired in 12 of 12 runs (575
+positions (design review A2)                    firings), and every check of the bench passed
+a waiting side role releases all of line σ − 1  ``release_monotone`` fired in 12 of 12 runs
+the release taken from the centre role by the   nothing fired and every run passed
+same rule
+==============================================  ==================================================
+
+The last copy releases about one word early. The two roles move almost in step, and the
+release passes several register stages before it reaches the loader, so neither the bench nor
+``write_after_fetch`` sees the difference. It is a listed weakness.
+
+Sign of c between sweeps
+  The release rule depends on the sign of c, and the case of design review A2 needs c ≤ 0 in one
+  sweep and c > 0 in the next in the same bank. The locked bench was written before the two
+  roles, so ``make check-side-sign`` shows that its runs reach both. It runs all twelve runs on
+  the RTL with a monitor (``checks/side_sign_monitor.sv``) bound into each bank, which compares the
+  c > 0 bit of every parameter load with that of the previous sweep's load and counts the changes,
+  and among them those to c > 0. The check fails unless every run passes, every run prints one
+  monitor line for each bank, and every bank sees a change in both directions over all runs.
+
+  On commit fdc61e2 the check passed, with 8 of 8 banks seeing c change sign both ways, 16
+  changes at the fewest (bank 3), and 12 of 12 runs passing. The sign changes per run and bank
+  were:
+
+  =====================  ===  ===  ===  ===  ===  ===  ===  ===
+  run                    0    1    2    3    4    5    6    7
+  =====================  ===  ===  ===  ===  ===  ===  ===  ===
+  workload               0    1    0    0    0    0    0    0
+  golden,edges           1    1    0    0    0    3    0    0
+  random, seed 1         5    2    2    2    4    3    1    3
+  random, seed 2         2    6    5    2    4    3    3    3
+  reset_core,reset_ring  1    1    1    2    1    0    1    1
+  reset_both             0    0    0    0    0    0    0    0
+  framing,prior_error    0    0    0    0    0    0    0    0
+  commit                 4    2    3    1    1    4    2    2
+  ring                   0    0    0    0    0    0    0    0
+  reset_crossing         3    4    4    3    3    3    4    4
+  ring_phase             3    3    3    2    3    1    4    3
+  table_traffic          4    0    0    4    4    4    4    2
+  all runs               23   20   18   16   20   21   19   18
+  of them to c > 0       13   10   9    11   12   10   10   7
+  =====================  ===  ===  ===  ===  ===  ===  ===  ===
+
+  The check was seen to fail with the monitor's count of changes held at zero (0 of 8 banks),
+  with the line of bank 3 suppressed, and on the copy with released_words at 128, where 10 of 12
+  runs passed (run verif-side-sign-bad).
+
 Clock gating
 ------------
 
@@ -182,15 +264,26 @@ is unknown at a rising edge once it has been known, so the four-state runs fail 
 to fail with one enable term left undriven.
 
 ``make gate-faults`` shows that each term of each enable matters. Each patch in
-``tests/gate_faults`` takes one term out of an enable in a copy of the RTL, and all twelve runs run
-on that copy, four-state, judged as in the four-state check. A baseline on the unpatched RTL must
-pass first. A fault in a generate loop is taken out of one index at a time and acts in all eight
-banks or lanes. Run on commit 3a6b294 (2 minutes), 42 of 45 faults were caught.
+``tests/gate_faults`` takes one term out of an enable in a copy of the RTL, or plants a fault in a
+bank's release report, and all twelve runs run on that copy, four-state, judged as in the
+four-state check. A baseline on the unpatched RTL must pass first. A fault in a generate loop is
+taken out of one index at a time and acts in all eight banks or lanes.
+
+The patches apply without fuzz, so the bank's patches were made again against the two-role bank
+(design review A4). Four role faults (``bank_centre_pop``, ``bank_centre_push``,
+``bank_side_pop`` and ``bank_side_push``) replace the six of roles 0 to 2, and two faults of the
+release report are new: ``bank_release_armed`` (released_words at 128 while the side role is
+armed) and ``bank_release_both`` (the release as the lower of both roles' positions, the case of
+design review A2). In run gate-faults-a2 (commit fdc61e2) the baseline passed 12 of 12 runs and
+42 of 45 faults were caught. The three not caught are those of release 1.3
+(``bank_param0_flush``, ``geometry_memory_enable`` and ``geometry_memory_reset``). A first run on
+the RTL before the gather gate's own flag (run verif-gate-faults) gave the same result for every
+fault.
 
 =================================  ===========  ===================================================
 faults                             runs failed  first failure
 =================================  ===========  ===================================================
-role gates, pop (3) and push (3)   12 each      wrong records of the workload run, or an unknown
+role gates, pop (2) and push (2)   12 each      wrong records of the workload run, or an unknown
                                                 sample bit that the lane's range_in_byte assertion
                                                 and the bench both flag
 queue entry without its hold       12           wrong records of the workload run (P1)
@@ -218,6 +311,11 @@ geometry sram_men, memory reset    none         not caught
 ring decoder, whole frame          12           an unknown gate enable, the ring acknowledge
                                                 missing
 ring decoder, read in progress     7            a STATUS read with a wrong byte
+release at 128 while the side      2            ``write_after_fetch`` in random seed 1 (611
+role is armed                                   firings, the bench passes), and wrong records
+                                                after 336 firings in seed 2
+release as the lower of both       12           ``release_monotone`` of the RTL alone; the bench's
+roles                                           checks pass
 =================================  ===========  ===================================================
 
 The faults that no run catches, or that only the RTL's assertions catch, are:
@@ -239,48 +337,83 @@ The faults that no run catches, or that only the RTL's assertions catch, are:
   gate, which always comes before the sweep's read, so it is late but never lost.
 * The memory reset term in the geometry gate. The SRAM's write and read enables are set only
   with sram_men, which already opens the gate, so the term is redundant with it.
+* The release as the lower of both roles. The report falls when the side role arms on a lower
+  line, and the top's delayed copies stay safe only because line S + 4 waits until sweep S + 1
+  has started (design review A2), so the records do not change. Only release_monotone fires.
 
-Each stays as designed, since the specification's rule asks for every condition under which a
-register changes, and each is a listed weakness below.
+Each gate term stays as designed, since the specification's rule asks for every condition under
+which a register changes, and each fault is a listed weakness below.
 
 Coverage and mutants
 --------------------
 
 The sign-off coverage check (lines and branches of the RTL over all runs) and its mutant check both
-pass. On the gated RTL of release 1.1, in the whole sign-off run rec2, 837 of 845 lines and 315 of
-320 branches were covered, and 27 of 30 drawn mutants and 18 of 20 control mutants were caught, two
-of each draw proved equivalent. Release 1.0 had 835 of 843 lines, 325 of 329 branches and the same
-mutant counts. The bench also passes on the synthesized and the final netlist from three random
-starts and from all ones (gatesim in rec2). Coverage and mutants are measured again on the folded
-RTL of release 1.3, which adds the flag's register and its AND:
-838 of 846 lines (99.1%) and 315 of 320 branches (98.4%) are covered, and 27 of 30 drawn mutants
-and 18 of 20 control mutants are caught, two of each draw proved equivalent, with the same five
-survivors as before (run rec4).
+pass on release 1.4's RTL. The whole sign-off run rec5 (configuration vfb_143, on the RTL of commit
+fdc61e2) gives the figures of the release. Its ir check failed, because its power source points
+lie on no power wire, which bears on none of the figures here. The earlier releases and a first
+run of release 1.4 on the RTL before the gather gate's own flag (run verif-function) are given
+for comparison.
 
-The uncovered code is the saturation of the recursive average, which the specification shows
-can never act, two arbitration branches of the bank port (``vfb_bank.sv`` at its second and
-third eligible fetch role), and the hold of a bank parameter set (the implicit else after its
-load). That hold is kept by the gating rule, because the set's load is not its gate's enable, but
-the gate opens only for a flush or a load of the set, so outside shift mode no clock edge reaches
-the set without one of them. Eight stimulus settings, with the prior stream up to 90% idle and
-displacements of up to 700/64 cells, did not reach the arbitration branches; they need one fetch
-role blocked while the next in the rotation can fetch, and may be unreachable.
+======================  ===========  ===========  ===========  ===========  =====================
+RTL                     run          lines        branches     mutants,     mutants, control
+                                                               all
+======================  ===========  ===========  ===========  ===========  =====================
+release 1.1             rec2         837 of 845   315 of 320   27 of 30     18 of 20
+release 1.3             rec4         838 of 846   315 of 320   27 of 30     18 of 20
+                                     (99.1%)      (98.4%)
+release 1.4, before     verif-       822 of 826   308 of 311   26 of 30     18 of 20
+the gather gate's flag  function     (99.5%)      (99.0%)
+release 1.4             rec5         824 of 828   308 of 311   26 of 30     17 of 20
+                                     (99.5%)      (99.0%)
+======================  ===========  ===========  ===========  ===========  =====================
 
-Five mutants survive. Each was examined and run with all twelve runs:
+In rec2 and rec4 two mutants of each draw were proved equivalent and replaced. In verif-function
+and rec5 one of the whole draw and two of the control draw were. Two roles take fewer lines and
+branches than three, and the gather gate's flag adds two lines. The bench also passes on the
+synthesized and the final netlist from three random starts and from all ones (gatesim, 24 of 24
+in rec5).
 
-* The sine/cosine SRAM's clock inverted: in a zero-delay simulation the macro reads half a cycle
-  earlier, and the result is used two edges after the read, so nothing changes at the ports. It
-  is a timing fault, which the sign-off equivalence and timing checks see (clock edge of every
+The uncovered code is the saturation of the recursive average (four lines and two branches of
+``vfb_lane.sv``), which the specification shows can never act, and the hold of a bank parameter
+set (the implicit else after its load). That hold is kept by the gating rule, because the set's
+load is not its gate's enable, but the gate opens only for a flush or a load of the set, so
+outside shift mode no clock edge reaches the set without one of them. The two arbitration
+branches of the bank port that release 1.3 left uncovered went with the third role, and both
+orders of the two-role rotation are covered.
+
+Seven mutants survive in rec5, four of the whole draw and three of the control draw. Four are of
+the kinds that survived in release 1.3, where each was examined and run with all twelve runs:
+
+* 14, the sine/cosine SRAM's clock inverted. In a zero-delay simulation the macro reads half a
+  cycle earlier, and the result is used two edges after the read, so nothing changes at the ports.
+  It is a timing fault, which the sign-off equivalence and timing checks see (clock edge of every
   register and macro pin) and no functional test can.
-* The sixth entry of a read queue loaded on every push, or loaded from the capture register
-  whenever its role gate opens: that entry is read only once the queue holds six words, which is
-  reached only through the correct load, so the mutant has no effect.
-* Bit 3 of a range-interpolation product inverted: the other addend has its low six bits at 32,
-  so bits 0 to 4 of the product never carry into the used bits 13 to 6; the mutant has no effect.
-* The sweep parameter load inverted in one bank, or held one cycle longer in the sequencer: the
-  rewritten slot belongs to the sweep whose geometry is still pending, and the repeated load
-  writes the same values. The only visible change can be in rec_tdata while rec_tvalid is low,
-  which the specification leaves undefined.
+* 20, the sixth entry of the centre role's queue in bank 6 loaded whenever its role gate opens.
+  That entry is read only once the queue holds six words, which is reached only through the
+  correct load, so the mutant has no effect.
+* 29, bit 3 of a range-interpolation product inverted. The other addend has its low six bits at
+  32, so bits 0 to 4 of the product never carry into the used bits 13 to 6, and the mutant has no
+  effect.
+* 111, the sweep parameter load held one cycle longer in the sequencer. The rewritten slot
+  belongs to the sweep whose geometry is still pending, and the repeated load writes the same
+  values. The only visible change can be in rec_tdata while rec_tvalid is low, which the
+  specification leaves undefined.
+
+Three are new in release 1.4:
+
+* 21, ``param_side_low[1]`` stuck at 1 where bank 7 forms the release report. Only the report
+  reads this copy, and a sweep of tag 1 with c ≤ 0 then reports ``{σ − 1, f}`` as with c > 0.
+  That report is lower and still monotone, so a prior beat can only be held off longer, and only
+  the timing of prior_tready changes, which the specification allows.
+* 99, ``fetch_valid[3]`` stuck at 1 in the push of the side role in bank 2. The flush clears
+  fetch_valid but not fetch_side, so after a flush that comes one or two cycles after a side fetch
+  a stale word would be pushed into the side queue. The locked bench never restarts a train while
+  a side role is fetching, and a golden case cannot set the timing of a restart, so no case in
+  ``tests/cases`` can catch it either. It is a listed weakness.
+* 91, the gather gate's copy of the prior byte flag (``gather_valid``) in bank 4 without its
+  reset. The copy is loaded at every edge and only opens the gather gate, and after a reset all
+  seven gathered bytes of a word are shifted in again before the word is committed, so we expect
+  no effect at the ports. This mutant first appeared in rec5 and was not run on its own.
 
 The proofs of the sign-off command did not settle these within its time, so they stay listed as
 survivors.
@@ -310,13 +443,28 @@ Known weaknesses
   gate and geo_done of the geometry gate (see Clock gating). On the final netlist, which has no
   assertions, those two would pass. The run that would catch the tag 1 flush at the ports is an
   azimuth error at the first beat of a second sweep with a restart far away in azimuth.
+* A release report that falls (the planted fault ``bank_release_both``, design review A2) is
+  caught only by the RTL's release_monotone assertion, and in 12 of 12 runs every check of the
+  bench passes. A release of all of line σ − 1 while the side role is armed reaches the records
+  in random seed 2 alone, and write_after_fetch sees it in both random runs.
+* A release about one word early, as from the centre role by the side role's rule, is seen
+  neither by the bench nor by write_after_fetch, because the two roles move almost in step and
+  the release passes several register stages before it reaches the loader (see Two read roles).
+* A flush that comes one or two cycles after a side fetch is never tried while the side role is
+  fetching, since the locked bench never restarts a train then and a golden case cannot set the
+  timing of a restart. The surviving mutant 99 of rec5, which would push a stale side word after
+  such a flush, is therefore caught by no case (see Coverage and mutants).
+* Most sign changes of c between sweeps come from the random, commit, reset_crossing, ring_phase
+  and table_traffic runs. The reset_both, framing,prior_error and ring runs see none, so the two
+  read roles are not tried across a sign change together with those runs' resets, framing errors
+  and ring traffic.
 
 Own checks of the final layout
 ------------------------------
 
-``make own-checks`` runs these on ``build/flow/final``. Each was seen to fail on a deliberately bad
-input. The timing checks
-read the final parasitics with the sign-off's capacitance scale at each corner.
+``make own-checks`` runs these, the layout checks on ``build/flow/final``. Each was seen to fail on
+a deliberately bad input. The timing checks read the final parasitics with the sign-off's
+capacitance scale at each corner.
 
 ==================  ==============================================================================
 check               what it measures
@@ -342,6 +490,9 @@ check-sram-offset   the clock offset of the eight banks and the reciprocal table
                     mode against the window of the specification, SRAM clock offset, and the hold
                     cells at SRAM inputs (seen to fail on release 1.2's layout, which has no
                     offset)
+check-side-sign     the twelve runs of the bench on the RTL with a monitor in each window bank,
+                    where every bank must see c change sign between consecutive sweeps both ways
+                    (see Two read roles)
 ==================  ==============================================================================
 
 Both chain checks (check-scan and check-floorplan-final) leave out a spare flip-flop by its name
@@ -368,10 +519,10 @@ the bench passes on the folded RTL.
 * On release 1.2's RTL, which drives no flag, the bench fails 3 of its 12 runs (golden, reset_core
   and commit).
 * The flag's three planted faults (``tests/faults``) are faults of the base configuration, so every
-  whole sign-off run plants each one and expects the bench to fail. On release 1.2.1's patched RTL
-  the flag taken one beat late failed all 12 four-state runs, the flag at 254 and over failed 8, and
-  the flag stuck at zero failed golden, reset_core and commit. The workload run alone does not
-  catch the last one.
+  whole sign-off run plants each one and expects the bench to fail. In rec5 the golden run caught
+  all three. On release 1.2.1's patched RTL the flag taken one beat late failed all 12 four-state
+  runs, the flag at 254 and over failed 8, and the flag stuck at zero failed golden, reset_core
+  and commit. The workload run alone does not catch the last one.
 
 In both configurations the sign-off runs the bench at the period of the design's clock in
 ``design.json`` (8.0 ns). Only the power workload of the grade's configuration runs at 7.0 ns.
@@ -390,9 +541,9 @@ and leave the scan outputs out.
 comparison                     by                result
 =============================  ================  ===========================================================
 synthesized netlist against    sign-off, rtl     106 of 106 outputs, 2,582 of 2,582 macro inputs and every
-the RTL                                          register's clock and reset proved; 16,836 of 17,401
-                                                 registers' next states proved. 565 of 54,809 compare points
-                                                 (among them ``g_hyp[0].u_bank.role_reach[10]`` and
+the RTL                                          register's clock and reset proved; 13,368 of 13,925
+                                                 registers' next states proved. 557 of 44,381 compare points
+                                                 (among them ``g_hyp[0].u_bank.role_reach[11]`` and
                                                  ``role_written``) rest on 64 random runs of 20,000 cycles
                                                  without a difference, so this comparison is not a full proof
 final netlist against the      sign-off, equiv   every output, register next state, clock, reset and macro
@@ -402,15 +553,14 @@ final netlist against the RTL  ``make equiv``    equivalent, with a proof certif
                                                  its register first
 =============================  ================  ===========================================================
 
-The sign-off figures are those of rec2 on the gated RTL of release 1.1 (release 1.0.1 had
-16,845 of 17,413 and 568 of 54,845). The fold of
-``make equiv`` first shows that each copy has its register's cell type and that every input but
-the scan input comes from the same net through buffers or inverter pairs, and stops otherwise
-(seen to stop when one copy's D input was moved to another register's output). The comparison
-took 37 s with the copies folded on the gated layout of rec2 (36 s in run ci-4 on release 1.0.1's);
-on release 1.0.1's netlist, with them left in, it found no relation within its 18-minute
-budget, in both the replace and the settled mode, which was not tried again on the gated one. The RTL and the final netlist are therefore
-proved equal by ``make equiv`` alone, and through the sign-off's two checks only up to the 565
+The sign-off figures are those of rec5 on release 1.4 (rec2 on release 1.1 had 16,836 of 17,401
+and 565 of 54,809). On the layout of rec5, ``make equiv`` found the final netlist equivalent to
+the RTL in 37 s (run equiv-a1). The fold of ``make equiv`` first shows that each copy has its
+register's cell type and that every input but the scan input comes from the same net through
+buffers or inverter pairs, and stops otherwise (seen to stop when one copy's D input was moved to
+another register's output). On release 1.0.1's netlist, with the copies left in, the comparison found no relation within its 18-minute
+budget, in both the replace and the settled mode. The RTL and the final netlist are therefore
+proved equal by ``make equiv`` alone, and through the sign-off's two checks only up to the 557
 compare points that its rtl check takes from simulation.
 
 ``checks/flow_results.py`` holds the routed flow's own slack and router markers to zero unless
