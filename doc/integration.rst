@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-``vfb`` is one hard macro of the chip, a 3:2 rectangle of 2,688.96 µm by 1,795.50 µm with a core of
-2,669.76 µm by 1,780.38 µm (release 1.3). Its four streams leave the north edge, and its clocks,
+``vfb`` is one hard macro of the chip, a 3:2 rectangle of 2,532.48 µm by 1,693.44 µm with a core of
+2,513.28 µm by 1,678.32 µm (release 1.4; release 1.3 was 2,688.96 µm by 1,795.50 µm). Its four streams leave the north edge, and its clocks,
 scan and ring ports the west edge. From release 1.3 the one layout is signed off at two speed grades
 of the core clock, 143 MHz and the specification's 125 MHz (see Clocks and resets). It works with
 the map store, which sends prior records and takes updated records, with the video source, with the
@@ -25,6 +25,12 @@ the record stream.
 * The block holds prior_tready low while the words that a beat would replace are still in use,
   so the prior stream runs at most about one line ahead of the video and waits while the video
   waits. A train needs three whole lines (3,072 beats) before its first video beat.
+* From release 1.4 each bank reads only the two lines that its hypothesis needs in a sweep (line
+  a and line a − 1 where c is above zero, else line a + 1). Against release 1.3 a line is released
+  earlier where no bank reads it, never later, and a sweep whose banks all have c above zero no
+  longer waits for line a + 1. Under a slow prior stream the block can therefore accept prior and
+  video beats earlier, and each record then leaves earlier by as much. For the same accepted beats
+  the records and detections are the same, 14 cycles after their video beat.
 * The record stream has no TREADY. The record of the video beat accepted at edge t is valid at
   edge t + 14, and the map store must take a beat in every cycle in which rec_tvalid is high. The
   records of sweep a form the new line a, with rec_tlast on cell 1023.
@@ -108,15 +114,20 @@ Port timing
 
 The port budgets are given in the design specification, Timing budget. They count from the mean
 clock arrival at the block's port registers, which the block's timing views give as its clock
-latency. The outside delays in ns are the same at both grades. On release 1.3's final layout
-(``make check-port-clocks`` on the flow's extraction) that arrival is:
+latency. The outside delays in ns are the same at both grades and did not change in release 1.4.
+On release 1.4's final layout (``make check-port-clocks`` on the flow's extraction, run own-a1) that
+arrival is:
 
 =========  ========  ========  ========  ===========================================
 clock      slow      typical   fast      port registers, largest distance from mean
 =========  ========  ========  ========  ===========================================
-clk        2.570 ns  1.621 ns  1.085 ns  198, 0.086 ns at slow (bound 0.5 ns)
-clk_ring   0.942 ns  0.597 ns  0.403 ns  24, 0.010 ns at slow (bound 1.2 ns)
+clk        2.789 ns  1.726 ns  1.136 ns  199, 0.129 ns at slow (bound 0.5 ns)
+clk_ring   0.810 ns  0.511 ns  0.340 ns  24, 0.036 ns at slow (bound 1.2 ns)
 =========  ========  ========  ========  ===========================================
+
+Release 1.3's layout gave 2.570, 1.621 and 1.085 ns on clk. The block's clock latency therefore
+grows by about 0.2 ns at the slow corner, which the chip's tree must take from the new timing
+views.
 
 The arrival is that of the registers only, so the SRAM clock offset does not change it. Every stream
 input of the block goes to a register next to its pin, and every output comes from one, so the
@@ -241,25 +252,30 @@ The block has eight scan chains, from scan_in[k] to scan_out[k]. Chain 0 holds t
 flip-flops and chains 1 to 7 the clk ones. They shift at 25 MHz with scan_en and scan_mode high,
 and every scan port has 18 ns of the 40 ns period on each side. In functional operation both
 inputs are held low. On release 1.3's final layout chain 0 holds 142 flip-flops and chains 1 to 7
-hold 2,458 or 2,459, so a full load takes 2,459 shift cycles. That layout has no register copy,
-since no register met the copying step's thresholds at 7.0 ns. Each
+hold 2,458 or 2,459, so a full load takes 2,459 shift cycles. Release 1.4's layout has 13,884 scan
+flip-flops: chain 0 holds 142 and chains 1 to 7 hold 1,961 to 1,968 with 12 register copies among
+them, so a full load takes 1,968 shift cycles (run own-a1, ``make check-scan``). Each
 chain ends on a flip-flop with a reset, so scan_out is known from reset on in the functional mode.
 
 Changes in metal
 ----------------
 
-From release 1.2 on, the block carries 166 groups of spare cells over its rows (design
+From release 1.2 on, the block carries groups of spare cells (166 up to release 1.3, 154 from
+release 1.4) over its rows (design
 specification, Spare cells), so that a change after the chip's base layers are made needs new
 metal masks only. A change keeps the block's outline, pins and abstract, and only its timing models
 can change. The first change, release 1.2.1's saturation flag, kept release 1.2's LEF in every pin
 and obstruction and added a clock-to-output arc from clk on det_tdata[11].
 
 From release 1.3 the flag is in the RTL and the layout is built anew at 7.0 ns, so release 1.3's
-base layers differ from release 1.2's, and its outline is one site (0.48 µm) wider. A chip that
-takes release 1.3 takes all its layers and its new abstract. The spare
-groups stand on the same grid, and a later change is made on release 1.3's base, whose digest
-(``runs/base-1.3.digest``) the rebuilt base must match before the change. Release 1.2.1 stays
-buildable from its own commit (8ae3782).
+base layers differ from release 1.2's, and its outline is one site (0.48 µm) wider. Release 1.4
+reads two lines a bank and is built anew again: its outline is 156.48 µm narrower and 102.06 µm
+lower than release 1.3's, and its pins keep their order and edges but not their positions. A chip
+that takes release 1.4 takes all its layers, its new abstract and its new pin positions from
+``vfb_pins.csv``. The spare groups stand on a grid of the same pitch over the new outline (154
+groups), and a later change is made on release 1.4's base, whose digest (``runs/base-1.4.digest``)
+the rebuilt base must match before the change. Releases 1.3 and 1.2.1 stay buildable from their own
+commits (0d18870 and 8ae3782).
 
 Views
 -----
