@@ -531,7 +531,7 @@ leave.
 The main sizes follow from the cell area, the macro sizes and the strip. The values are those of
 release 1.4's synthesized netlist, A_cell = 1.280 mm², which the floorplan script read (run
 area-trial). Its core is 2,513.28 by 1,678.32 µm at 61.9% and its die 2,532.48 by 1,693.44 µm,
-4,288,562 µm². Releases 1.1 to 1.3 read 1.615 mm² and had a core of 2,669.76 by 1,780.38 µm (die
+4,288,603 µm². Releases 1.1 to 1.3 read 1.615 mm² and had a core of 2,669.76 by 1,780.38 µm (die
 4,828,028 µm² for release 1.3), and release 1.0's netlist (commit 9d24b56) had 1.653 mm² and a core
 of 2,687 by 1,792 µm.
 

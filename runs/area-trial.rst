@@ -59,7 +59,7 @@ figure                  release 1.3               two roles
 ======================  ========================  ========================
 core (µm)               2,669.76 × 1,780.38       2,513.28 × 1,678.32
 die (µm)                2,688.96 × 1,795.50       2,532.48 × 1,693.44
-die area (µm²)          4,828,028                 4,288,562
+die area (µm²)          4,828,028                 4,288,603
 utilization, floorplan  62.0%                     61.9%
 strip between pairs     150.0 µm                  150.0 µm
 east margin (bank 7)    179.7 µm                  23.2 µm
