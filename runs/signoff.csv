@@ -1,34 +1,34 @@
 name,figure,value
 vfb,bench_cells_per_kcycle,1000
 vfb,bench_latency_cycles,14
-vfb,cell_area_um2,2.02903e+06
-vfb,core_area_um2,4.75319e+06
-vfb,die_area_um2,4.82803e+06
-vfb,excepted_endpoints,6358
+vfb,cell_area_um2,1.62573e+06
+vfb,core_area_um2,4.21809e+06
+vfb,die_area_um2,4.2886e+06
+vfb,excepted_endpoints,5822
 vfb,exceptions,16
-vfb,hold_slack_ns,0.081538
+vfb,hold_slack_ns,0.091059
 vfb,max_delays_ns,26
 vfb,period_ns,8
-vfb,power_mw,41.8457
-vfb,setup_slack_ns,1.65027
-vfb,synth_cells,98810
-vfb,timed_endpoints,76358
-vfb,wire_length_um,7.23751e+06
+vfb,power_mw,35.3186
+vfb,setup_slack_ns,1.46361
+vfb,synth_cells,77538
+vfb,timed_endpoints,61934
+vfb,wire_length_um,5.86338e+06
 vfb_143,bench_cells_per_kcycle,1000
 vfb_143,bench_latency_cycles,14
-vfb_143,cell_area_um2,2.02903e+06
-vfb_143,core_area_um2,4.75319e+06
-vfb_143,die_area_um2,4.82803e+06
-vfb_143,excepted_endpoints,6358
+vfb_143,cell_area_um2,1.62573e+06
+vfb_143,core_area_um2,4.21809e+06
+vfb_143,die_area_um2,4.2886e+06
+vfb_143,excepted_endpoints,5822
 vfb_143,exceptions,16
-vfb_143,hold_slack_ns,0.081538
+vfb_143,hold_slack_ns,0.091059
 vfb_143,max_delays_ns,25
 vfb_143,period_ns,7
-vfb_143,power_mw,45.9104
-vfb_143,setup_slack_ns,0.650268
-vfb_143,synth_cells,98810
-vfb_143,timed_endpoints,76358
-vfb_143,wire_length_um,7.23751e+06
+vfb_143,power_mw,38.8579
+vfb_143,setup_slack_ns,0.46361
+vfb_143,synth_cells,77538
+vfb_143,timed_endpoints,61934
+vfb_143,wire_length_um,5.86338e+06
 vfb_eco1,bench_cells_per_kcycle,1000
 vfb_eco1,bench_latency_cycles,14
 vfb_eco1,cell_area_um2,2.04061e+06
