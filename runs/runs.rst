@@ -123,6 +123,30 @@ drc-extra-    0d18870   DRC, extra rules     n/a         n/a     n/a         n/a
                                                                                                  stopped at 147 min)
 density-1.3   0d18870   DRC, density rules   n/a         n/a     n/a         n/a         11      minimums fail without fill;
               layout                                                                     rules   no maximum; 24 min
+area-1        0d18870   synthesis, 1.3 RTL   not timed   n/a     n/a         n/a         n/a     1,614,527 µm² by unit and
+                                                                                                 register group
+area-place1   2f28724   placement at 7.0 ns  −0.241      −0.642  not read    n/a         n/a     77,440 cells; 6 failing
+                        (ideal clocks)                                                           from wr_valid
+area-place2   d2c3517   placement at 7.0 ns  −0.394      −0.629  not read    n/a         n/a     5 failing from the copies'
+                        (ideal clocks)                                                           chain links
+area-trial    543f0c0   placement at 7.0 ns  +0.333      0       not read    n/a         n/a     77,548 cells, −20.7% area;
+                        (ideal clocks)                                                           0 failing, 1 within 5%
+area-flow1    543f0c0   routed at 7.0 ns     +0.417      0       +0.092      none        0       offset check fails: bank 5
+              before    (flow)                                                                   0.416 ns fast
+              trim
+area-flow     543f0c0   routed at 7.0 ns     +0.464      0       +0.091      none        0       offsets 1.111 to 1.171 /
+                        (flow)                                                                   0.450 to 0.488 ns
+gate-faults-  fdc61e2   planted faults       n/a         n/a     n/a         n/a         n/a     42 of 45 caught, the same 3
+a2                                                                                               not caught as release 1.3
+rec5 first    45b3d22   sign-off, vfb_143,   +0.464      0       +0.091      none        0       SIGNOFF FAIL: ir, feed
+                        --record (7.0 ns)                                                        points off the new die
+ir-a1         961e8c6   --only ir, vfb_143   n/a         n/a     n/a         n/a         n/a     0.061 / 0.055%, pass
+rec5          961e8c6   sign-off, vfb_143,   +0.464      0       +0.091      none        0       38.86 mW; SIGNOFF PASS
+                        --record (7.0 ns)                                                        with lock, faults 3/3
+rec5          961e8c6   sign-off, vfb,       +1.464      0       +0.091      none        0       35.32 mW; SIGNOFF PASS
+                        --record (8.0 ns)                                                        with lock, faults 3/3
+own-a1        961e8c6   own checks           n/a         n/a     n/a         n/a         n/a     10 of 10 pass; make equiv
+                                                                                                 EQUIVALENT in 37 s
 ============  ========  ===================  ==========  ======  ==========  ==========  ======  ==========================
 
 A clean clone of commit 8ee10ca ran the CI command ``bash .ci/run`` (``make ci``) in 13 minutes:
@@ -158,3 +182,8 @@ both configurations, with the SRAM clock offset per macro and the attempts that 
 ``release-1.3.rst`` records the release run of both configurations from a clean clone, and
 ``density-1.2.1.rst`` and ``drc-extra-1.2.1.rst`` the kit's density deck and extra rules on
 release 1.2.1's GDS, and ``drc-extra-1.3.rst`` and ``density-1.3.rst`` the same on release 1.3's.
+``area-1.rst`` splits release 1.3's synthesized area by unit and register group, ``area-trial.rst``
+records the synthesis, floorplan and placements of the two-role bank at 7.0 ns (area-place1,
+area-place2 and area-trial), and ``rec5.rst`` the whole sign-off of release 1.4's layout by both
+configurations, its first run's drop failure, the SRAM offsets per macro and the own checks;
+``signoff.csv`` holds rec5's rows for vfb_143 and vfb.
