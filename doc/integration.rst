@@ -167,10 +167,11 @@ Release 1.0's layout, at 63.5 mW, had 0.090%, 0.098% and 0.124% on VDD at the sa
 TopMetal1 straps kept their places when release 1.1's outline shrank, so the feed points are the
 same.
 
-At 143 MHz the block draws 45.91 mW at the workload, and the sign-off's drop on release 1.3's layout
-at the 100 µm feed is 0.092% on VDD and 0.088% on VSS (run rec4), still far within the block's
-share; at 125 MHz it draws 41.85 mW with 0.081% and 0.078%. The wider pitches were not run on this
-layout.
+At 143 MHz the block draws 38.86 mW at the workload, and the sign-off's drop on release 1.4's layout
+at the 100 µm feed is 0.061% on VDD and 0.055% on VSS (run rec5), still far within the block's
+share; at 125 MHz it draws 35.32 mW with 0.053% and 0.048%. Release 1.3 drew 45.91 mW at 143 MHz
+with 0.092% and 0.088%. Release 1.4's outline is smaller, so its feed points were made again over
+the new die (714 on each net). The wider pitches were not run on this layout.
 
 The block draws nothing on TopMetal2. Where the chip's TopMetal2 lines are wider than 5 µm and run
 side by side for more than 50 µm, they must stand at least 5 µm apart (the kit's TM2.bR), in
@@ -243,7 +244,8 @@ must run on the merged layout with the block's GDS in place, where it sees the b
 not on the abstract. Fill on TopMetal2 over the block is the chip's own, under the spacing rule
 above. Fill adds capacitance to the block's wires that its timing views do not hold. At 7.0 ns the
 room for it is the sign-off's setup slack at the slow corner and hold slack at the fast corner,
-+0.650 ns and +0.082 ns (run rec4; the flow's own figures are +0.628 ns and +0.082 ns). At 8.0 ns every setup path has 1.0 ns more.
++0.464 ns and +0.091 ns on release 1.4's layout (run rec5; the flow's own figures are +0.464 ns and
++0.091 ns). At 8.0 ns every setup path has 1.0 ns more.
 
 Scan
 ----
