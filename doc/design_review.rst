@@ -417,7 +417,8 @@ consecutive sweeps of each bank.
      - Minor, the planted-fault run breaks
      - The bank's patches are made again against the new bank, with four role faults (pop and push
        of each role) in place of six, and the other bank faults carried over.
-     - make gate-faults (release-1.4)
+     - ``make gate-faults`` (run gate-faults-a2): 42 of 45 faults caught, the four role faults and both
+       release faults among them
    * - A5
      - The plan expected the sample selects to get shorter. The lane still picks its pair by la at
        S5 and the bank its samples at S4, so only the port rotation gets shorter, and the bank

@@ -147,6 +147,9 @@ rec5          961e8c6   sign-off, vfb,       +1.464      0       +0.091      non
                         --record (8.0 ns)                                                        with lock, faults 3/3
 own-a1        961e8c6   own checks           n/a         n/a     n/a         n/a         n/a     10 of 10 pass; make equiv
                                                                                                  EQUIVALENT in 37 s
+release-1.4   61ae9ba   clean clone,         +0.464      0       +0.091      none        0       both SIGNOFF PASS with
+                        make release         (+1.464                                             lock, goals, record; own
+                                             at 8.0)                                             10/10; 55 min
 ============  ========  ===================  ==========  ======  ==========  ==========  ======  ==========================
 
 A clean clone of commit 8ee10ca ran the CI command ``bash .ci/run`` (``make ci``) in 13 minutes:
@@ -186,4 +189,5 @@ release 1.2.1's GDS, and ``drc-extra-1.3.rst`` and ``density-1.3.rst`` the same 
 records the synthesis, floorplan and placements of the two-role bank at 7.0 ns (area-place1,
 area-place2 and area-trial), and ``rec5.rst`` the whole sign-off of release 1.4's layout by both
 configurations, its first run's drop failure, the SRAM offsets per macro and the own checks;
-``signoff.csv`` holds rec5's rows for vfb_143 and vfb.
+``signoff.csv`` holds rec5's rows for vfb_143 and vfb. ``release-1.4.rst`` records the release run of
+both configurations from a clean clone of 61ae9ba.
