@@ -211,9 +211,9 @@ Fill and density
 The block carries filler cells in every free site but no metal or front-end fill. Without fill
 the global minimums cannot pass on the block, and TopMetal2's 25% needs shapes on a layer that the
 block leaves to the chip. The kit's density deck therefore runs on the released GDS as a record for
-the chip's fill, and the kit's extra DRC rules must be clean on the same GDS. On release 1.3's GDS
-both ran through the sign-off command's drc check, each in a run of its own (runs density-1.3 and
-drc-extra-1.3). The figures below come from ``flow/density.py`` on that GDS, which counts the
+the chip's fill, and the kit's extra DRC rules must be clean on the same GDS. On release 1.4's GDS
+both ran through the sign-off command's drc check, each in a run of its own (runs density-1.4 and
+drc-extra-1.4). The figures below come from ``flow/density.py`` on that GDS, which counts the
 layers as the deck does (drawn and filler shapes, less slits, over the die outline); on release
 1.0.1's GDS it agreed with every figure that the deck reported (run density-1). Windows are 800 x
 800 µm, stepped by 400 µm from the lower-left corner, with a row and a column ending on the top and
@@ -222,30 +222,31 @@ right edges, 24 in all.
 ==========  ========  ===============  ====================  ===================  ==================
 layer       whole     global limits    lowest window         highest window       window limits
 ==========  ========  ===============  ====================  ===================  ==================
-Activ       35.09%    35% to 55%       32.90%                36.93%               25% to 65%
-GatPoly     21.23%    at least 15%     20.00%                22.41%               none
-Metal1      31.22%    35% to 60%       29.43%                33.95%               25% to 75%
-Metal2      18.61%    35% to 60%       10.23%                32.10%               25% to 75%
-Metal3      21.46%    35% to 60%       14.07%                33.24%               25% to 75%
-Metal4      22.93%    35% to 60%       10.40%                41.17%               25% to 75%
-Metal5      11.22%    35% to 60%       3.17%                 18.08%               25% to 75%
-TopMetal1   9.21%     25% to 70%       7.93%                 10.50%               none
+Activ       34.68%    35% to 55%       32.79%                36.65%               25% to 65%
+GatPoly     21.48%    at least 15%     19.90%                22.90%               none
+Metal1      30.89%    35% to 60%       28.73%                33.73%               25% to 75%
+Metal2      19.17%    35% to 60%       9.41%                 31.82%               25% to 75%
+Metal3      22.16%    35% to 60%       13.83%                33.10%               25% to 75%
+Metal4      23.65%    35% to 60%       8.53%                 41.17%               25% to 75%
+Metal5      10.53%    35% to 60%       3.43%                 17.22%               25% to 75%
+TopMetal1   9.43%     25% to 70%       9.17%                 10.50%               none
 TopMetal2   0%        25% to 70%       0%                    0%                   none
 ==========  ========  ===============  ====================  ===================  ==================
 
-Activ meets its global minimum (35.09%). The deck failed the global minimum of Metal1 to Metal5
-(M1.j to M5.j), TopMetal1 (TM1.c) and TopMetal2 (TM2.c), and the window minimum of Metal2 in 18
-windows, Metal3 in 18, Metal4 in 13 and Metal5 in 24 (run density-1.3). The lowest windows of Metal2 to Metal4 lie in the logic above the banks, and those of
-Metal5 over the banks along the south edge, where Metal5 carries little more than the grid. The
-chip's fill must therefore bring the block's area to these minimums on Metal1 to Metal5 and
-TopMetal1, as it does for its own logic, and Activ stands at its minimum with no margin. TopMetal2
-is the chip's own. The block's LEF closes Metal1 to TopMetal1 over its whole outline, so that fill
-must run on the merged layout with the block's GDS in place, where it sees the block's own wires,
-not on the abstract. Fill on TopMetal2 over the block is the chip's own, under the spacing rule
-above. Fill adds capacitance to the block's wires that its timing views do not hold. At 7.0 ns the
-room for it is the sign-off's setup slack at the slow corner and hold slack at the fast corner,
-+0.464 ns and +0.091 ns on release 1.4's layout (run rec5; the flow's own figures are +0.464 ns and
-+0.091 ns). At 8.0 ns every setup path has 1.0 ns more.
+The deck failed the global minimum of Activ (AFil.g), Metal1 to Metal5 (M1.j to M5.j), TopMetal1
+(TM1.c) and TopMetal2 (TM2.c), and the window minimum of Metal2 in 18 windows, Metal3 in 17, Metal4
+in 12 and Metal5 in 24 (run density-1.4). Release 1.3 met the Activ minimum at 35.09%, and release
+1.4's smaller die, with the same macros and fewer standard cells, comes to 34.68%. The lowest windows
+of Metal2 to Metal4 lie in the logic above the banks, and those of Metal5 over the banks along the
+south edge, where Metal5 carries little more than the grid. The chip's fill must therefore bring the
+block's area to these minimums on Activ, Metal1 to Metal5 and TopMetal1, as it does for its own
+logic. TopMetal2 is the chip's own. The block's LEF closes Metal1 to TopMetal1 over its whole
+outline, so that fill must run on the merged layout with the block's GDS in place, where it sees the
+block's own wires, not on the abstract. Fill on TopMetal2 over the block is the chip's own, under the
+spacing rule above. Fill adds capacitance to the block's wires that its timing views do not hold. At
+7.0 ns the room for it is the sign-off's setup slack at the slow corner and hold slack at the fast
+corner, +0.464 ns and +0.091 ns on release 1.4's layout (run rec5; the flow's own figures are
++0.464 ns and +0.091 ns). At 8.0 ns every setup path has 1.0 ns more.
 
 Scan
 ----
