@@ -153,6 +153,8 @@ release-1.4   61ae9ba   clean clone,         +0.464      0       +0.091      non
 density-1.4   61ae9ba   DRC, density rules   n/a         n/a     n/a         n/a         12      minimums fail without fill,
               layout                                                                     rules   Activ among them; no
                                                                                                  maximum; 20 min
+drc-extra-    61ae9ba   DRC, extra rules     n/a         n/a     n/a         n/a         0       47 min, clean, 862 rules
+1.4           layout
 ============  ========  ===================  ==========  ======  ==========  ==========  ======  ==========================
 
 A clean clone of commit 8ee10ca ran the CI command ``bash .ci/run`` (``make ci``) in 13 minutes:
@@ -195,5 +197,5 @@ records the synthesis, floorplan and placements of the two-role bank at 7.0 ns (
 area-place2 and area-trial), and ``rec5.rst`` the whole sign-off of release 1.4's layout by both
 configurations, its first run's drop failure, the SRAM offsets per macro and the own checks;
 ``signoff.csv`` holds rec5's rows for vfb_143 and vfb. ``release-1.4.rst`` records the release run of
-both configurations from a clean clone of 61ae9ba, and ``density-1.4.rst`` the kit's density deck
-on its GDS.
+both configurations from a clean clone of 61ae9ba, and ``density-1.4.rst`` and ``drc-extra-1.4.rst``
+the kit's density deck and extra rules on its GDS.

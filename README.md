@@ -7,7 +7,8 @@ hypotheses: each lane reads the prior integrated map at the position the target 
 earlier, interpolates it bilinearly and averages it recursively with the new amplitude. The block
 returns the eight updated bytes as one 64-bit record and streams the largest with its hypothesis
 index and a saturation flag, at one cell per clock and a fixed latency of 14 cycles. It holds eight
-512x64 window banks, a 512x32 reciprocal table and a 256x32 sine/cosine table.
+512x64 window banks, a 512x32 reciprocal table and a 256x32 sine/cosine table. From release 1.4
+each bank reads only the two window lines that its hypothesis needs in a sweep.
 
 ![Placed layout: banks in mirrored pairs along the south edge, tables in the west](runs/placed.png)
 
@@ -17,78 +18,93 @@ clock offset), `interface.rst` (ports, streams, registers, resets), `integration
 
 ## Targets and results
 
-The figures are from run `rec4` on commit ddc361d (record `runs/rec4.rst`), the whole
-sign-off of release 1.3's layout by both configurations: `signoff/vfb_143.toml` with the grade's
-locked limits (clk at 7.0 ns) and `signoff/vfb.toml` with the specification's (clk at 8.0 ns).
-Run `release-1.3` on commit 0d18870 rebuilt the layout byte for byte from a clean clone and gave
-the same figures. Figures are the sign-off command's, or the own checks' where the source says so.
-Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the stated uncertainty, hold also at
-the fast corner, on parasitics extracted from the routed layout. The design has one level, so its
-timing is flat.
+The figures are from run `rec5` on commit 961e8c6 (record `runs/rec5.rst`), the whole sign-off of
+release 1.4's layout by both configurations: `signoff/vfb_143.toml` with the grade's locked limits
+(clk at 7.0 ns) and `signoff/vfb.toml` with the specification's (clk at 8.0 ns). Run
+`release-1.4` on commit 61ae9ba rebuilt the layout byte for byte from a clean clone and gave the
+same figures. Figures are the sign-off command's, or the own checks' where the source says so. Timing is at the
+slow corner (1.08 V, 125 C) with 5% OCV and the stated uncertainty, hold also at the fast corner, on
+parasitics extracted from the routed layout. The design has one level, so its timing is flat.
 
 | target | required | 143 MHz grade (vfb_143) | 125 MHz (vfb) | source |
 |---|---|---|---|---|
-| core clock | 7.0 ns or 8.0 ns, setup uncertainty 240 ps | setup slack +0.650 ns (a bank read) | setup slack +1.650 ns | slack |
+| core clock | 7.0 ns or 8.0 ns, setup uncertainty 240 ps | setup slack +0.464 ns (prior_tvalid to prior_tready) | setup slack +1.464 ns | slack |
 | ring clock | 25 MHz, asynchronous | met in both modes | same | slack |
-| hold | uncertainty 50 ps, slow and fast | +0.082 ns (fast) | +0.082 ns | slack |
-| SRAM clock offset | 0.9 to 1.2 ns at slow, at least 0.42 ns at fast, nine macros, both modes (specification, SRAM clock offset) | 1.108 to 1.184 ns; 0.455 to 0.506 ns | same layout | own check-sram-offset |
-| hold cells at SRAM inputs | fewer than release 1.2's (1,311 in run rec2; 1,647 on release 1.2's layout by the offset check) | 65, all at the sine/cosine table; none at the nine offset macros | same | own check-sram-offset |
-| clock gates | enable setup and hold at every gate, both modes and corners | 109 gates, every enable met | same | slack |
+| hold | uncertainty 50 ps, slow and fast | +0.091 ns (fast) | +0.091 ns | slack |
+| SRAM clock offset | 0.9 to 1.2 ns at slow, at least 0.42 ns at fast, nine macros, both modes (specification, SRAM clock offset) | 1.111 to 1.171 ns; 0.450 to 0.488 ns | same layout | own check-sram-offset |
+| hold cells at SRAM inputs | fewer than release 1.2's (1,647 on release 1.2's layout by the offset check) | 94: 71 at the sine/cosine table, 23 at the offset macros (release 1.3: 65) | same | own check-sram-offset |
+| clock gates | enable setup and hold at every gate, both modes and corners | 101 gates, every enable met | same | slack |
 | port budgets | in 3.2 ns; out 3.6 ns records, 4.0 ns detections and others; 18 ns ring | met | met | sdc, slack |
-| port registers | within the skew bound of the mean arrival | 0.115 ns of 0.5 ns, 195 port registers | same | clocks |
-| modes | func, and scan shift at 25 MHz | both timed; shift setup slack +1.922 ns (ring crossing bound of 7.0 ns) | shift +2.922 ns | slack |
+| port registers | within the skew bound of the mean arrival | 0.140 ns of 0.5 ns, 196 port registers | same | clocks |
+| modes | func, and scan shift at 25 MHz | both timed; shift setup slack +3.956 ns | shift +4.956 ns | slack |
 | throughput | one cell per cycle | 1000 beats per 1000 cycles | same | bench workload, goals |
 | latency | constant, at most 16 cycles | 14 in every run; 14 on the final netlist | same | bench, goals, own check-latency |
 | fanout | at most 24 per signal net | at most 8 | same | electrical |
-| clock slew | 150 ps at typical; 0.2 ns at the SRAM clock pins | 75.7 ps; 0.106 ns at slow | same | clocks, own check-clock-slew |
-| outline | about 3:2, die at most 4,900,000 um2 | core 2,669.76 x 1,780.38 um (1.50), die 4,828,028 um2 | same | placement, goals |
-| utilization | 62% | 62.0% at the floorplan; 70.7% placed | same | floorplan log, placement |
-| synthesized area | at most 2.5% over release 1.2's (die limit, specification, Floorplan) | 1,614,527 um2, +0.02% (run grade-trial) | same | synthesis report |
-| spare cells | groups on a grid of about 150 um over the free rows (specification, Spare cells) | 166 groups, 2,988 cells | same | floorplan and place logs |
+| clock slew | 150 ps at typical; 0.2 ns at the SRAM clock pins | 77.7 ps; 0.122 ns at slow | same | clocks, own check-clock-slew |
+| outline | about 3:2; die at most 4,900,000 um2 (limits), at most 4,500,000 um2 for release 1.4 | core 2,513.28 x 1,678.32 um (1.50), die 4,288,603 um2 | same | placement, goals |
+| utilization | 62% | 61.9% at the floorplan; 70.1% placed | same | floorplan log, placement |
+| synthesized area | at most 1,409,000 um2 for release 1.4 (specification, Floorplan) | 1,280,073 um2, -20.7% against release 1.3's 1,614,527 (run area-trial) | same | synthesis report, make area-breakdown |
+| spare cells | groups on a grid of about 150 um over the free rows (specification, Spare cells) | 154 groups, 2,772 cells | same | floorplan and place logs |
 | pins | north and west edges in the stated order | 83 of 83 items pass | same | own check-floorplan-final |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | met; no TopMetal2 shape | same | routing, own check-topmetal2 |
-| IR drop | at most 3% per rail | VDD 0.092%, VSS 0.088% at 45.91 mW | VDD 0.081%, VSS 0.078% at 41.85 mW | ir, fed at the assumed TopMetal2 crossings |
+| IR drop | at most 3% per rail | VDD 0.061%, VSS 0.055% at 38.86 mW | VDD 0.053%, VSS 0.048% at 35.32 mW | ir, fed at the assumed TopMetal2 crossings |
 | DRC, LVS | clean, no waiver | clean | clean | drc, lvs |
-| extra DRC rules | clean on the released GDS | clean, 862 rules, 0 markers | same GDS | drc with the kit's extra rules, run drc-extra-1.3 |
-| density | run on the released GDS as a record, fill left to the chip | run: minimums of Metal1 to Metal5, TopMetal1 and TopMetal2 fail without fill, no maximum, Activ 35.09% | same GDS | drc with density rules, run density-1.3 |
+| extra DRC rules | clean on the released GDS | clean, 862 rules, 0 markers | same GDS | drc with the kit's extra rules, run drc-extra-1.4 |
+| density | run on the released GDS as a record, fill left to the chip | run: minimums of Activ (34.68%), Metal1 to Metal5, TopMetal1 and TopMetal2 fail without fill, no maximum | same GDS | drc with density rules, run density-1.4 |
 | antennas | the kit's ratios | met | same | antenna |
-| equivalence | final netlist equal to the RTL | full proof against the RTL (`make equiv`, 68 s; the layout has no register copy to fold); full proof against the synthesized netlist (equiv); the synthesized netlist against the RTL leaves 535 of 54,745 compare points to random runs of 20,000 cycles (rtl), so that comparison is not a full proof | same | make equiv, equiv, rtl |
-| scan | eight chains | 17,352 flops shift through all chains; the 166 spare flip-flops are on none | same | own check-scan |
-| size | about 103,000 synthesized cells planned (specification), the sign-off's basis 190,000 | 98,810 synthesized (LANES = 8) | same | size |
-| coverage, mutants | the sign-off's bars | 99.1% of lines, 98.4% of branches; 27 of 30 and 18 of 20 | same | coverage, mutants |
-| planted faults | each caught | 3 of 3 (the saturation flag's) caught by the golden run | same | faults |
+| equivalence | final netlist equal to the RTL | full proof against the RTL (`make equiv`, 37 s, with the 12 register copies folded first); full proof against the synthesized netlist (equiv); the synthesized netlist against the RTL leaves 557 of 44,381 compare points to random runs of 20,000 cycles (rtl), so that comparison is not a full proof | same | make equiv, equiv, rtl |
+| scan | eight chains | 13,884 flops shift through all chains; the 154 spare flip-flops are on none | same | own check-scan |
+| size | about 103,000 synthesized cells planned (specification), the sign-off's basis 190,000 | 77,538 synthesized (LANES = 8) | same | size |
+| coverage, mutants | the sign-off's bars | 99.5% of lines, 99.0% of branches; 26 of 30 and 17 of 20 | same | coverage, mutants |
+| planted faults | each caught | 3 of 3 (the saturation flag's) caught by the golden run; the own clock-gate and release faults 42 of 45 (three listed in `doc/verification.rst`) | same | faults, make gate-faults |
+| sign of c | a change between consecutive sweeps in every bank | 8 of 8 banks, both ways, 16 to 23 changes a bank over the locked bench's runs | same RTL | own check-side-sign |
 | bench at the grade | every run on the RTL and the final netlist, four states | 12 of 12 on each at 7.0 ns | 12 of 12 on each at 8.0 ns (sign-off, two states) | own check-bench-four-state, bench, gatesim |
-| power | at most 52 mW at the workload, the specification's target (Power) | 45.91 mW at 7.0 ns | 41.85 mW at 8.0 ns | power, goals |
+| power | at most 52 mW at the workload (specification, Power); at most 45.91 mW at 7.0 ns for release 1.4 | 38.86 mW at 7.0 ns | 35.32 mW at 8.0 ns | power, goals |
+
+## Release 1.4: two read roles per bank
+
+Release 1.4 makes the block smaller with the same records and detections for the same accepted
+beats, at latency 14, at both grades.
+
+- A sweep gives weight to at most two of its three window lines in a bank, since the angular shift
+  has the sign of c. Each bank now has a centre role (line a) and a side role (line a - 1 when the
+  sweep's c is above zero, else line a + 1), with one bit, c > 0, in each bank parameter set; the
+  lane takes four samples in place of six; two reads and one write per eight beats; the limit over
+  both roles and the release from the side role alone, which stays monotone (assertion
+  `release_monotone`). The queues hold 6,144 registers in place of 9,216.
+- Where the area was (run `area-1`): the queue registers and their entry selects held 834,000 um2 of
+  1,614,527. Synthesis at 7.0 ns now gives 77,548 cells and 1,280,073 um2 (run `area-trial`), the
+  die 4,288,603 um2 in place of 4,828,028, and the power at the workload fell from 45.91 to 38.86 mW.
+- Placement at 7.0 ns first failed on two causes, each fixed at its root: the gather gate beside
+  the macro loaded the write decision's flag over 1 mm (it now has its own flag), and register
+  copies joined the scan chain behind their register, so the chain link loaded the register's own
+  output (a copy now joins its chain behind the nearest flop).
+- Routing moved the SRAM clock offsets by up to 0.13 ns, more than the tree's aim allowed; the
+  routed ECO stage now measures each offset on extracted wires and moves a macro that leaves the
+  window to the neighbouring cell of its list, which gained a trim cell for the delays between
+  single cells.
+- The bank's planted gate faults were made again (four role faults in place of six) with two new
+  faults of the release report, and `make check-side-sign` shows the locked bench changing the sign
+  of c between consecutive sweeps in every bank. A new base digest is in `runs/base-1.4.digest`.
+
+**Release 1.4 is commit 61ae9ba.** A clean clone of that commit, with an empty build folder and the
+locked files beside it, ran `make release` (run `release-1.4`, record `runs/release-1.4.rst`, 55
+minutes): every stage and view rebuilt from the committed files, byte-identical to rec5's layout and
+matching `runs/base-1.4.digest`; SIGNOFF PASS vfb_143 and SIGNOFF PASS vfb, each with 31 checks
+passed (the lock, the three planted faults, the release's die and power goals and the record among
+them); all ten own checks and the views' check passed. On its GDS the kit's extra DRC rules are
+clean (run `drc-extra-1.4`, 862 rules, 0 markers) and the density deck is recorded for the chip's
+fill (run `density-1.4`). Commits after 61ae9ba change only run records, the README and the notes.
 
 ## Release 1.3: the 143 MHz grade
 
-Release 1.3 closes the same function, cycle for cycle, at 7.0 ns, and signs the same layout off
-against the 125 MHz specification too.
-
-- The saturation flag of release 1.2.1 is folded into the RTL, the reference model, the bench and
-  the golden cases; its register stands beside det_tdata[11]'s pin, and its three planted faults
-  are the base's. The change in metal (`eco/`, `signoff/vfb_eco1.toml`) has left main.
-- The constraints take the core period from `CLK_PERIOD`: 7.0 ns in the flow and in
-  `signoff/vfb_143.toml`, 8.0 ns in `signoff/vfb.toml`. Each configuration names its own modes.
-  The crossing and reset bounds follow the period in force, and the grade's power workload runs
-  at 7.0 ns.
-- The banks' and the reciprocal table's reads take 6.3 to 6.7 ns at the slow corner, so these nine
-  SRAMs are clocked about 1.1 ns ahead of their registers. Before the tree the constraints give
-  their clock pins an ideal latency of -1.05 ns; after it `flow/clock_offset.tcl` hangs each pin on
-  a cell of its own from an earlier net of its branch, and `make check-sram-offset` measures the
-  offset of each macro at three corners in both modes. The hold cells at SRAM inputs fell from
-  1,647 to 65.
-- The trial at 7.0 ns (run `grade-trial`) needed no RTL change: synthesis grew the cell area by
-  0.02% and placed timing kept +0.054 ns with no failing endpoint.
-- The views add the 125 MHz functional constraints beside the grade's; a new base digest is in
-  `runs/base-1.3.digest`.
-
-**Release 1.3 is commit 0d18870.** A clean clone of that commit, with an empty build folder and the
-locked files beside it, ran `make release` (run `release-1.3`, record `runs/release-1.3.rst`, 61
-minutes): every stage and view rebuilt from the committed files, byte-identical to rec4's layout and
-matching `runs/base-1.3.digest`; SIGNOFF PASS vfb_143 and SIGNOFF PASS vfb, each with 31 checks
-passed (the lock, the three planted faults and the record among them); all nine own checks and the
-views' check passed. Commits after 0d18870 change only run records, the README and the notes.
+**Release 1.3 is commit 0d18870** (run `release-1.3`, record `runs/release-1.3.rst`): the same
+function at 7.0 ns with the SRAMs clocked about 1.1 ns ahead of their registers, one layout signed
+off at 7.0 ns and at 8.0 ns (45.91 mW at 7.0 ns, setup +0.650 ns; die 4,828,028 um2), the
+saturation flag folded into the RTL. Its layout is rebuilt from its own commit: a clean clone of
+0d18870 with the locked files of that release beside it and `make release`, which matches
+`runs/base-1.3.digest` of that commit. The kit's extra DRC rules and its density deck were run on
+its GDS (runs `drc-extra-1.3` and `density-1.3`).
 
 ## Release 1.2.1 and earlier
 
@@ -108,29 +124,31 @@ record `runs/release-1.1.rst`): 109 clock gates took the power at the workload f
 
 ## Status
 
-Closed: the RTL at full size with LANES = 8, gated for power, with the saturation flag; the
-reference model and golden cases; the bench (twelve runs, locked, each also passing four-state on
-the RTL and the final netlist at 7.0 ns); the constraints of both grades and both modes; the flow
-from synthesis to GDS with scan, register copies from placed timing (none on this layout), gate placement, spare cells, the clock tree with
-the SRAM clock offset, routing and ECO; the whole sign-off of one layout at 7.0 ns and at 8.0 ns
-(run rec4, and release-1.3 from a clean clone); the hand-off views and the integration notes.
+Closed: the RTL at full size with LANES = 8, gated for power, with the saturation flag and two read
+roles per bank; the reference model and golden cases; the bench (twelve runs, locked, each also
+passing four-state on the RTL and the final netlist at 7.0 ns); the constraints of both grades and
+both modes; the flow from synthesis to GDS with scan, register copies from placed timing (12 on
+this layout), gate placement, spare cells, the clock tree with the SRAM clock offset, routing and
+the routed ECO with the offset trim; the whole sign-off of one layout at 7.0 ns and at 8.0 ns (run
+rec5, and release-1.4 from a clean clone); the hand-off views and the integration notes.
 
 Open:
 
-- After the tree, on the placement estimate, four of the nine offsets read 1.208 to 1.254 ns at
+- After the tree, on the placement estimate, four of the nine offsets read 1.203 to 1.239 ns at
   the slow corner, over the window's 1.2 ns (`make sram-offset-cts` fails there). The tree aims
-  high on purpose, because the routed parasitics take 0.03 to 0.08 ns off, and on the final layout
-  all nine lie within the window. A placement that met the window at both stages was tried (a
-  lower aim, and a second trim cell) and was dropped, since the taps near the root then moved the
-  other macros' offsets by up to 0.3 ns.
-- Density: the block has no fill, so the kit's density minimums fail on it; the chip's fill must
-  add what the integration notes list.
-- Five mutants survive; `doc/verification.rst` gives the reason for each, and the known weaknesses
-  of the bench.
-- The drop figure assumes the chip's TopMetal2 feed; wider pitches than 400 um were not run.
+  high on purpose, because routing takes 0.01 to 0.13 ns off, and on the final layout all nine lie
+  within the window after the routed ECO stage.
+- Density: the block has no fill, so the kit's density minimums fail on it, Activ's too from
+  release 1.4 (34.68% against 35%); the chip's fill must add what the integration notes list.
+- Seven mutants survive (two of them new with the side role, one with the gather flag);
+  `doc/verification.rst` gives the reason for each, and the known weaknesses of the bench: no run
+  restarts a train while a side role is still fetching, and a release one word early, as the
+  centre role would give it, is seen neither by the bench nor by `write_after_fetch`.
+- The drop figure assumes the chip's TopMetal2 feed at a 100 um pitch; wider pitches were not run
+  on release 1.4's layout.
 - The equivalence checker proves a final netlist only with each register copy folded into its
-  register after a structural check of the copy; release 1.3's layout has no copy. The sign-off's
-  comparison of the synthesized netlist with the RTL rests on simulation for 535 compare points.
+  register after a structural check of the copy. The sign-off's comparison of the synthesized
+  netlist with the RTL rests on simulation for 557 compare points.
 - The sign-off runs the bench at design.json's 8.0 ns in both configurations; only the grade's
   power workload and the own four-state check run it at 7.0 ns.
 
@@ -159,14 +177,16 @@ bench. The IHP SG13G2 kit is read from `$PDK_ROOT` and the flow platform from `$
 | command | what it does |
 |---|---|
 | `make` | synthesis to the merged GDS in `build/flow/`, at 7.0 ns, with the views in `build/views/` |
-| `make ci` | the test command: model tests and golden cases, the bench with coverage and mutants, the flow through detailed routing, the early constraint check on the placed design, the routed slack and router markers, the floorplan check on the final database, the SRAM clock offset, the bench in four-state mode on the RTL and the final netlist, the placement, macro and grid checks, the equivalence of the final netlist, and the views with their check |
+| `make ci` | the test command: model tests and golden cases, the bench with coverage and mutants, the flow through detailed routing, the early constraint check on the placed design, the routed slack and router markers, the floorplan check on the final database, the SRAM clock offset, the bench in four-state mode on the RTL and the final netlist, the sign of c in every bank, the placement, macro and grid checks, the equivalence of the final netlist, and the views with their check |
 | `make signoff` | every stage from the committed files, the whole sign-off at 7.0 ns and at 8.0 ns, and the own checks (about an hour) |
 | `make release` | the same, with the views, under the release bars |
-| `make own-checks` | the project's own checks of the final layout |
+| `make own-checks` | the project's own checks of the final layout, and the sign of c in every bank over the bench's runs (`make check-side-sign`) |
+| `make area-breakdown` | the synthesized area by unit and register group |
+| `make classes` | placed endpoints by class at the slow corner with ideal clocks |
 | `make sram-offset-cts` | the SRAM clock offset on the database after the tree |
-| `make gate-faults` | the bench on a copy of the RTL for each planted clock-gate enable fault (`tests/gate_faults`) |
+| `make gate-faults` | the bench on a copy of the RTL for each planted clock-gate enable or release fault (`tests/gate_faults`) |
 | `make spare-probes` | the scan and floorplan checks on probe layouts with an unstitched flip-flop and with spares |
-| `make base-digest-check` | the base-layer digest of the rebuilt layout against `runs/base-1.3.digest` |
+| `make base-digest-check` | the base-layer digest of the rebuilt layout against `runs/base-1.4.digest` |
 | `make power-breakdown POWER_RUN=...` | a power check's per-instance table split by cell class, unit and register group |
 | `make branches-cts`, `make branches-final` | each clock branch's latency, skew to the free clock and hold buffers |
 
