@@ -349,10 +349,11 @@ Coverage and mutants
 
 The sign-off coverage check (lines and branches of the RTL over all runs) and its mutant check both
 pass on release 1.4's RTL. The whole sign-off run rec5 (configuration vfb_143, on the RTL of commit
-fdc61e2) gives the figures of the release. Its ir check failed, because its power source points
-lie on no power wire, which bears on none of the figures here. The earlier releases and a first
-run of release 1.4 on the RTL before the gather gate's own flag (run verif-function) are given
-for comparison.
+fdc61e2, which release 1.4 keeps) gives the figures of the release, and run release-1.4 gave the
+same. The first run of rec5 failed its drop check on stale feed points, which bears on none of
+these figures, and the run made again passed whole. The earlier releases and a first run of
+release 1.4 on the RTL before the gather gate's own flag (run verif-function) are given for
+comparison.
 
 ======================  ===========  ===========  ===========  ===========  =====================
 RTL                     run          lines        branches     mutants,     mutants, control
