@@ -512,7 +512,7 @@ class Design:
             if index in units:
                 continue
             found = {units[load] if load is not None else "top" for load, _ in self.fanout(index)}
-            units[index] = found.pop() if len(found) == 1 else "shared/top"
+            units[index] = found.pop() if len(found) == 1 else "top (several units)"
         return units
 
 
@@ -676,7 +676,7 @@ def main():
     rows.append(["total", format(len(standard), ","), area_text(total_area), share(total_area, total_area)])
     lines += table(rows, ["unit", "cells", "area um2", "share"])
     lines.append("")
-    lines.append("Unnamed logic counts to the unit that holds all its loads, else to shared/top.")
+    lines.append("Unnamed logic counts to the unit that holds all its loads, else to top (several units).")
 
     if by_hypothesis:
         lines += ["", "BANKS AND LANES BY HYPOTHESIS", ""]

@@ -28,9 +28,9 @@ Units
 
 A cell counts to its unit by the prefix of its instance name (``g_hyp[h].u_bank``,
 ``u_geometry`` and so on). Logic with a generated name (``_087914_``) counts to the unit that holds
-every one of its loads, taken in reverse topological order, and to shared/top where its loads lie in
-more than one unit. Named cells without a unit prefix (``pair_recip``, ``release_pos`` and the like)
-are the top level.
+every one of its loads, taken in reverse topological order, and to "top (several units)" where its
+loads lie in more than one unit. Named cells without a unit prefix (``pair_recip``,
+``release_pos`` and the like) are the top level.
 
 =========================  =======  ===========  =======
 unit                       cells    µm²          share
@@ -45,7 +45,7 @@ top level                  1,044    18,695.0     1.16%
 ring                       320      8,473.4      0.52%
 sequencer                  410      8,406.9      0.52%
 loader                     370      7,925.8      0.49%
-shared/top                 773      6,213.7      0.38%
+top (several units)        773      6,213.7      0.38%
 reset synchronizers (3)    6        293.9        0.02%
 total                      98,810   1,614,527.0  100%
 =========================  =======  ===========  =======
