@@ -1,4 +1,4 @@
-// Counts the sign changes of c between consecutive sweeps of one window bank, for simulation only.
+// Counts the sign changes of c between consecutive sweeps of one window bank and the flushes after a side fetch.
 module side_sign_monitor (
   input logic       clk,
   input logic       rst_core_n,
@@ -9,7 +9,9 @@ module side_sign_monitor (
   input logic       side_armed,
   input logic       side_params,
   input logic [3:0] side_sweep,
-  input logic       side_positive
+  input logic       side_positive,
+  input logic       side_fetch,
+  input logic       side_push
 );
 
   // PARAMETER LOADS
@@ -69,7 +71,39 @@ module side_sign_monitor (
     end
   end
 
+  // FLUSHES AFTER A SIDE FETCH
+  // A side fetch is a cycle in which the port schedule grants the side role a word, zero words
+  // included. The flush clears fetch_valid but not fetch_side, so a flush one or two cycles later
+  // meets that word in the fetch pipeline.
+  int         flush_after_fetch_1;
+  int         flush_after_fetch_2;
+  logic [2:1] fetch_before;                // side fetch one and two cycles ago
+  logic [3:1] fetch_kept;                  // the same, up to three cycles, unless flushed
+
+  always @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      fetch_before <= 2'b00;
+      fetch_kept <= 3'b000;
+    end else begin
+      if (flush && fetch_before[1]) begin
+        flush_after_fetch_1 <= flush_after_fetch_1 + 1;
+      end
+      if (flush && fetch_before[2]) begin
+        flush_after_fetch_2 <= flush_after_fetch_2 + 1;
+      end
+      fetch_before <= {fetch_before[1], side_fetch};
+      fetch_kept <= {fetch_kept[2:1] & {2{~flush}}, side_fetch};
+    end
+  end
+
+  // Every push into the side queue carries the word of a side fetch three cycles before, with no
+  // flush in between.
+  side_push_fetched : assert property (@(posedge clk) disable iff (!rst_core_n)
+    side_push |-> fetch_kept[3]);
+
   initial begin
+    flush_after_fetch_1 = 0;
+    flush_after_fetch_2 = 0;
     loads = 0;
     load_changes = 0;
     load_rises = 0;
@@ -81,8 +115,9 @@ module side_sign_monitor (
   // REPORT
   // One line a bank, named by the bank's instance path.
   final begin
-    $display("SIDE_SIGN %m loads %0d sign_changes %0d to_positive %0d side_armed_positive %0d side_armed_other %0d side_armed_changes %0d",
-      loads, load_changes, load_rises, armed_positive, armed_other, armed_changes);
+    $display("SIDE_SIGN %m loads %0d sign_changes %0d to_positive %0d side_armed_positive %0d side_armed_other %0d side_armed_changes %0d flush_after_side_fetch_1 %0d flush_after_side_fetch_2 %0d",
+      loads, load_changes, load_rises, armed_positive, armed_other, armed_changes, flush_after_fetch_1,
+      flush_after_fetch_2);
   end
 
 endmodule
@@ -97,5 +132,7 @@ bind vfb_bank side_sign_monitor u_side_sign_monitor (
   .side_armed    (role_armed[SIDE]),
   .side_params   (role_params[SIDE]),
   .side_sweep    (role_sweep[SIDE]),
-  .side_positive (param_side_low[role_tag[SIDE]])
+  .side_positive (param_side_low[role_tag[SIDE]]),
+  .side_fetch    (grant[SIDE]),
+  .side_push     (push[SIDE])
 );

@@ -262,6 +262,90 @@ Clocks and resets.
 The two modes are ``func``, with scan_en and scan_mode held at 0 by case analysis, and ``shift``,
 with both held at 1, both clocks at 40 ns and 18 ns of budget on every port.
 
+Registers without a defined value
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register of the netlist that has a reset, and every register that steers the block (states,
+counters, valid bits, tags, SRAM enables and clock-gate enables), holds a known value from the edge
+at which its domain's reset ends, as long as every input is known. The registers below have no reset
+and carry data that is used only under a valid bit or a load of its own. Each one is undefined from
+power-up until its first load, and from then on it stays known, because both tables must be written
+in full before the first train (interface specification, Register ring). A reset does not make any
+of them undefined again. Names are those of the netlist, and ``*`` stands for any index or any
+ending of a name.
+
+===============  ====================================  ========================  ====================
+group            registers                             undefined because         known from
+===============  ====================================  ========================  ====================
+ring hold        ``u_ring.xfer_addr``,                 held address and data of  the first write that
+                 ``u_ring.xfer_data``,                 a ring write, valid with  enters the crossing
+                 ``u_ring.xfer_space``                 xfer_req
+table write      ``u_regs.tbl_wr_addr``,               core copy of a table      the first table
+                 ``u_regs.tbl_wr_data``,               write, valid with         write
+                 ``u_regs.tbl_wr_space``               tbl_wr_valid
+table ports      ``u_recip.sram_din``,                 write data and address    the first write to
+                 ``u_recip.snoop_addr``,               of a table, loaded by a   that table
+                 ``u_geometry.sram_din``               write
+table address    ``u_geometry.sram_addr``              sine/cosine address,      the first access to
+                                                       valid with the macro's    the sine/cosine
+                                                       enable                    table
+bank ports       ``g_hyp[*].u_bank.sram_addr``,        address and write data    the first prior word
+                 ``g_hyp[*].u_bank.sram_din``          of a window bank, valid   written to the bank
+                                                       with the macro's enable
+prior gather     ``g_hyp[*].u_bank.gather``            bytes of the word being   the seventh prior
+                                                       gathered                  beat that the bank
+                                                                                 stores
+read capture     ``g_hyp[*].u_bank.capture``,          read data of an SRAM,     the first read of a
+                 ``u_recip.capture``,                  valid in the cycle after  written word
+                 ``u_geometry.capture``                the read
+window queues    ``g_hyp[*].u_bank.entry``             queued words, valid up    the first push into
+                                                       to the role's count       each entry
+samples          ``g_hyp[*].u_bank.sample_a``,         samples of a cell, valid  the first cell of
+                 ``g_hyp[*].u_bank.sample_b``          with the lane's valid     the first train
+                                                       bit
+reciprocal       ``u_recip.queue``,                    reciprocal entries ahead  the first train
+                 ``u_recip.recip_value``,              of and at the range
+                 ``u_recip.upper``,                    position
+                 ``u_sequencer.beat_recip``,
+                 ``pair_recip``
+train azimuth    ``u_sequencer.train_azimuth``,        azimuth of the waiting    the first train
+                 ``u_sequencer.geo_az``,               beat, of the next         start
+                 ``u_loader.prior_restart_line``       geometry and of the
+                                                       restart line (valid with
+                                                       prior_restart)
+geometry         ``u_geometry.azimuth``,               snapshot of the           the first geometry,
+                 ``u_geometry.east``,                  configuration, and the    which the first
+                 ``u_geometry.north``,                 products and sums of one  train start begins
+                 ``u_geometry.gain``,                  computation, valid with
+                 ``u_geometry.sine``,                  geo_done
+                 ``u_geometry.cosine``,
+                 ``u_geometry.operand_*``,
+                 ``u_geometry.product_*``,
+                 ``u_geometry.work_*``,
+                 ``u_geometry.geo_c``,
+                 ``u_geometry.geo_d``,
+                 ``u_geometry.geo_gain``
+lane parameters  ``g_hyp[*].u_lane.coefficient``,      the lane's copy of a      the first load of
+                 ``g_hyp[*].u_lane.range_weight``,     sweep parameter set, one  that set
+                 ``g_hyp[*].u_lane.gain``              set per tag
+lane pipeline    ``g_hyp[*].u_lane.amplitude``,        operands and results of   the first cell that
+                 ``g_hyp[*].u_lane.shift_product``,    a cell, valid with the    reaches the stage
+                 ``g_hyp[*].u_lane.pair_low``,         lane's valid bit of the
+                 ``g_hyp[*].u_lane.azimuth_weight*``,  stage
+                 ``g_hyp[*].u_lane.near_*``,
+                 ``g_hyp[*].u_lane.far_*``,
+                 ``g_hyp[*].u_lane.prior``,
+                 ``g_hyp[*].u_lane.average``,
+                 ``g_hyp[*].u_lane.y``
+reducer          ``u_reducer.record_s1*``,             record, maximum and       the first record
+                 ``u_reducer.max_s1*``,                index of a cell, valid
+                 ``u_reducer.index_s1*``,              with the valid stage
+                 ``u_reducer.rec_tdata``,              bits, rec_tvalid and
+                 ``u_reducer.det_max``,                det_tvalid
+                 ``u_reducer.det_index``,
+                 ``u_reducer.det_saturated``
+===============  ====================================  ========================  ====================
+
 SRAM clock offset
 -----------------
 
