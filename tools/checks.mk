@@ -95,7 +95,13 @@ check-xprop:
 # THE BENCH IN FOUR STATES
 # Every run of the bench, on the RTL and on the final netlist, four at a time, with clk at the layout's grade. The
 # sign-off runs the bench two-state, where an unknown is never seen, and at the period of design.json.
+# In the netlist runs a register check is bound into the top level. checks/netlist_registers.py finds every
+# flip-flop and clock gate of the netlist and writes the check, which reads each register at every falling edge of
+# its clock from the end of its domain's reset. A register that the specification's table of registers without a
+# defined value lists is read from its first known value on. A netlist run passes only with the check's result line
+# and no unknown register.
 BENCH_PERIOD ?= $(CLK_PERIOD)
+REGISTER_UNDEFINED ?= doc/specification.rst
 BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ":") for a in json.load(open("tb/bench.json"))["plusargs"]))')
 BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("tb/bench.json"))["files"]))')
 # A patched bench of a change replaces the files, and reads its golden cases from the folder that BENCH_CASES
@@ -105,112 +111,200 @@ BENCH_CASES ?=
 
 check-bench-four-state:
 	@start=$$(date +%s); status=0; summary=""; out=$(CHECKS_BUILD)/bench_four_state; mkdir -p $$out; rm -f $$out/*.log; \
-	$(call need_files,$(CHECKS_NETLIST)); \
+	$(call need_files,$(CHECKS_NETLIST) $(REGISTER_UNDEFINED)); \
+	views="rtl"; \
+	rm -f $$out/register_check.sv $$out/registers.tsv $$out/unknown.rpt; \
+	if [ $$status -eq 0 ]; then \
+	  if $(PYTHON) checks/netlist_registers.py $(CHECKS_NETLIST) --liberty $(CHECKS_LIBERTY) \
+	      --undefined $(REGISTER_UNDEFINED) --checker $$out/register_check.sv --table $$out/registers.tsv \
+	      > $$out/registers.rpt 2>&1; then \
+	    views="rtl netlist"; \
+	  else \
+	    status=1; summary="register query: $$(tail -n 1 $$out/registers.rpt), see $$out/registers.rpt; "; \
+	  fi; \
+	fi; \
 	cases=""; \
 	if [ -n "$(BENCH_CASES)" ]; then \
 	  cases=$$out/cases.sv; echo '`define VFB_TB_CASES "$(BENCH_CASES)"' > $$cases; \
 	fi; \
 	printf '%s\n' $(CHECKS_SRAM_MODELS) checks/clock_gates.v $(CHECKS_RTL) $$cases $(BENCH_SOURCES) > $$out/rtl.f; \
 	printf '%s\n' $(CHECKS_STDCELL_VERILOG)/sg13g2_udp.v $(CHECKS_STDCELL_VERILOG)/sg13g2_stdcell.v \
-	  $(CHECKS_SRAM_MODELS) $(CHECKS_NETLIST) $$cases $(BENCH_SOURCES) > $$out/netlist.f; \
+	  $(CHECKS_SRAM_MODELS) $(CHECKS_NETLIST) $$out/register_check.sv $$cases $(BENCH_SOURCES) > $$out/netlist.f; \
 	index=0; for run in $(BENCH_RUNS); do \
 	  index=$$((index + 1)); \
-	  for view in rtl netlist; do echo "$$view $$index $$run"; done; \
+	  for view in $$views; do echo "$$view $$index $$run"; done; \
 	done > $$out/runs.txt; \
 	while read -r view index run; do \
 	  echo "$(SIM_RUN) -DFUNCTIONAL -nospecify -f $$out/$$view.f --top $(BENCH_TOP) --timescale 1ns/1ps --seed 1 \
 	    --threads 2 $${run//:/ } +period_ns=$(BENCH_PERIOD) > $$out/$$view.$$index.log 2>&1"; \
 	done < $$out/runs.txt | xargs -P 4 -I{} bash -c '{}' || true; \
-	for view in rtl netlist; do \
+	for view in $$views; do \
 	  total=0; passed=0; failing=""; \
 	  while read -r run_view index run; do \
-	    [ $$run_view = $$view ] || continue; total=$$((total + 1)); \
-	    if [ "$$(tail -n 1 $$out/$$view.$$index.log 2>/dev/null)" = "BENCH PASS" ] && \
-	       ! grep -q "ERROR" $$out/$$view.$$index.log; then passed=$$((passed + 1)); \
+	    [ $$run_view = $$view ] || continue; total=$$((total + 1)); log=$$out/$$view.$$index.log; \
+	    if [ "$$(grep -v '^REGISTERS ' $$log 2>/dev/null | tail -n 1)" = "BENCH PASS" ] && ! grep -q "ERROR" $$log && \
+	       { [ $$view = rtl ] || grep -q '^REGISTERS .*(0 never loaded).*, 0 unknown$$' $$log; }; then \
+	      passed=$$((passed + 1)); \
 	    else status=1; failing="$$failing $${run//:/ }"; fi; \
 	  done < $$out/runs.txt; \
 	  summary="$$summary$$view: $$passed of $$total runs passed$${failing:+ (failed:$$failing)}; "; \
 	done; \
+	if [ -f $$out/registers.tsv ]; then \
+	  while read -r run_view index run; do \
+	    [ $$run_view = netlist ] && sed -n "s/^UNKNOWN /$${run//:/ }: /p" $$out/netlist.$$index.log; \
+	  done < $$out/runs.txt > $$out/unknown.rpt; \
+	  unknown=$$(cut -d: -f2 $$out/unknown.rpt | sort -u | wc -l); \
+	  summary="$$summary$$(grep -h -m1 '^checked ' $$out/registers.rpt), $$unknown registers unknown"; \
+	  summary="$$summary in the netlist runs$$( [ $$unknown -eq 0 ] || echo ", see $$out/unknown.rpt"); "; \
+	fi; \
 	[ -n "$(BENCH_RUNS)" ] || { status=1; summary="no runs in tb/bench.json; "; }; \
 	summary="$${summary%; } at $(BENCH_PERIOD) ns"; \
 	$(call check_result,check-bench-four-state)
 
 # SIGN OF C BETWEEN SWEEPS
-# Every run of the bench on the RTL, four at a time, with a monitor bound into each window bank. The side role
-# changes line when c changes sign between consecutive sweeps, so every bank must see a change in some run, and a
-# change from c <= 0 to c > 0 among them, the case in which a release taken over both roles would fall. Each run
-# must pass and print one monitor line for each bank.
+# Every run of the bench on the RTL, four at a time, with a monitor and the release check bound into each window
+# bank. The side role changes line when c changes sign between consecutive sweeps, so every bank must see a change
+# in some run, and a change from c <= 0 to c > 0 among them, the case in which a release taken over both roles
+# would fall. Every bank must also see a flush exactly one and exactly two cycles after a side fetch, and in every
+# run of a test in SIDE_SIGN_CHANGE_TESTS each bank must see a sign change. Each run must exit 0 with the bench's
+# pass line and no error, and print one monitor line and one release check line for each bank.
 SIDE_SIGN_MONITOR ?= checks/side_sign_monitor.sv
+RELEASE_CHECK ?= checks/release_check.sv
+SIDE_SIGN_BINDS = $(SIDE_SIGN_MONITOR) $(RELEASE_CHECK)
 SIDE_SIGN_BANKS := 8
+SIDE_SIGN_CHANGE_TESTS ?= reset_both framing ring
+SIDE_SIGN_TIMEOUT ?= 300
+SIDE_SIGN_FIELDS := loads sign_changes to_positive side_armed_positive side_armed_other side_armed_changes \
+  flush_after_side_fetch_1 flush_after_side_fetch_2
+RELEASE_CHECK_FIELDS := release_covers_reads loader_copy_covers_reads
+
+# Prints "name count" for every assertion that failed in the logs $(1). The release check reports only its first
+# failures, so its counts come from its own lines.
+define assertion_counts
+	{ cat $(1) 2>/dev/null | grep -h 'Scope: ' | grep -v '\.u_release_check\.' | \
+	    sed 's/.*Scope: *//; s/[[:space:]].*//; s/.*\.//; s/$$/ 1/'; \
+	  cat $(1) 2>/dev/null | awk '/^RELEASE_CHECK / {for (i = 3; i < NF; i += 2) print $$i, $$(i + 1)}'; } | \
+	  awk '{count[$$1] += $$2} END {for (name in count) if (count[name] > 0) print name, count[name]}' | sort
+endef
+
+# Appends "run bank value.." to the report $(2) for the lines of prefix $(1) in the log $$log, one field of
+# $(3) a column. Fails on a line without one of them.
+define bank_lines
+	grep "^$(1) " $$log 2>/dev/null | awk -v run=$$name -v fields="$(3)" \
+	  'BEGIN {count = split(fields, names, " ")} {delete value; for (i = 3; i < NF; i += 2) value[$$i] = $$(i + 1); \
+	  bank = $$2; sub(/\.u_[a-z_]*$$/, "", bank); line = run " " bank; \
+	  for (i = 1; i <= count; i++) {if (!(names[i] in value) || value[names[i]] !~ /^[0-9]+$$/) {bad = 1; next} \
+	  line = line " " value[names[i]]} print line} END {exit bad}' >> $(2)
+endef
 
 .PHONY: check-side-sign
 
 check-side-sign:
-	@start=$$(date +%s); status=0; summary=""; out=$(CHECKS_BUILD)/side_sign; mkdir -p $$out; rm -f $$out/*.log; \
-	printf '%s\n' $(CHECKS_SRAM_MODELS) checks/clock_gates.v $(CHECKS_RTL) $(SIDE_SIGN_MONITOR) $(BENCH_FILES) \
-	  > $$out/rtl.f; \
-	index=0; for run in $(BENCH_RUNS); do index=$$((index + 1)); echo "$$index $$run"; done > $$out/runs.txt; \
-	while read -r index run; do \
-	  echo "$(SIM_RUN) -DFUNCTIONAL -nospecify -f $$out/rtl.f --top $(BENCH_TOP) --timescale 1ns/1ps --seed 1 \
-	    --threads 1 $${run//:/ } > $$out/run$$index.log 2>&1"; \
-	done < $$out/runs.txt | xargs -P 4 -I{} bash -c '{}' || true; \
-	total=0; passed=0; failing=""; incomplete=""; \
-	echo "run bank loads sign_changes to_positive side_armed_positive side_armed_other side_armed_changes" \
-	  > $$out/side_sign.rpt; \
-	while read -r index run; do \
-	  log=$$out/run$$index.log; name=$$(echo "$$run" | tr -d + | tr : ,); total=$$((total + 1)); \
-	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|ERROR' $$log; then passed=$$((passed + 1)); \
-	  else status=1; failing="$$failing $$name"; fi; \
-	  banks=$$(grep '^SIDE_SIGN ' $$log | awk '{print $$2}' | sort -u | wc -l); \
-	  [ $$banks -eq $(SIDE_SIGN_BANKS) ] || { status=1; incomplete="$$incomplete $$name ($$banks banks)"; }; \
-	  grep '^SIDE_SIGN ' $$log | awk -v run=$$name '{sub(/\.u_side_sign_monitor$$/, "", $$2); \
-	    print run, $$2, $$4, $$6, $$8, $$10, $$12, $$14}' >> $$out/side_sign.rpt; \
-	done < $$out/runs.txt; \
-	banks="$$(sed 1d $$out/side_sign.rpt | awk '{changes[$$2] += $$4; rises[$$2] += $$5} \
-	  END {for (bank in changes) {total++; if (changes[bank] > 0 && rises[bank] > 0) seen++; \
-	  else missing = missing " " bank; if (fewest == "" || changes[bank] < fewest) {fewest = changes[bank]; at = bank}} \
-	  printf "%d of %d banks see c change sign both ways, fewest changes %d (%s)%s", seen, total, fewest, at, \
-	  missing == "" ? "" : ", not in" missing}')"; \
-	echo "$$banks" | grep -q "^$(SIDE_SIGN_BANKS) of $(SIDE_SIGN_BANKS) banks" || status=1; \
-	summary="$$banks; $$passed of $$total runs passed$${failing:+ (failed:$$failing)}"; \
-	summary="$$summary$${incomplete:+; monitor lines missing in$$incomplete}"; \
-	[ $$total -gt 0 ] || { status=1; summary="no runs in tb/bench.json"; }; \
+	@start=$$(date +%s); status=0; summary=""; out=$(CHECKS_BUILD)/side_sign; mkdir -p $$out; \
+	rm -f $$out/*.log $$out/*.status $$out/*.rpt; \
+	$(call need_files,$(SIDE_SIGN_BINDS)); \
+	if [ $$status -eq 0 ]; then \
+	  printf '%s\n' $(CHECKS_SRAM_MODELS) checks/clock_gates.v $(CHECKS_RTL) $(SIDE_SIGN_BINDS) $(BENCH_FILES) \
+	    > $$out/rtl.f; \
+	  index=0; for run in $(BENCH_RUNS); do index=$$((index + 1)); echo "$$index $$run"; done > $$out/runs.txt; \
+	  while read -r index run; do \
+	    echo "timeout $(SIDE_SIGN_TIMEOUT) $(SIM_RUN) -DFUNCTIONAL -nospecify -f $$out/rtl.f --top $(BENCH_TOP) \
+	      --timescale 1ns/1ps --seed 1 --threads 1 --build-threads 1 $${run//:/ } > $$out/run$$index.log 2>&1; \
+	      echo \$$? > $$out/run$$index.status"; \
+	  done < $$out/runs.txt | xargs -P 4 -I{} bash -c '{}' || true; \
+	  total=0; passed=0; failing=""; incomplete=""; unparsed=""; fired=""; unchanged=""; \
+	  echo "run bank $(SIDE_SIGN_FIELDS)" > $$out/side_sign.rpt; \
+	  echo "run bank $(RELEASE_CHECK_FIELDS)" > $$out/release_check.rpt; \
+	  echo "run assertion failures" > $$out/assertions.rpt; \
+	  while read -r index run; do \
+	    log=$$out/run$$index.log; name=$$(echo "$$run" | tr -d + | tr : ,); total=$$((total + 1)); \
+	    code=$$(cat $$out/run$$index.status 2>/dev/null); \
+	    if [ "$$code" = 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|ERROR' $$log; then \
+	      passed=$$((passed + 1)); \
+	    else status=1; failing="$$failing $$name (exit $${code:-none})"; fi; \
+	    counts="$$($(call assertion_counts,$$log))"; \
+	    [ -z "$$counts" ] || { echo "$$counts" | sed "s/^/$$name /" >> $$out/assertions.rpt; \
+	      fired="$$fired $$name ($$(echo "$$counts" | tr '\n' ',' | sed 's/,$$//; s/,/, /g'))"; }; \
+	    for prefix in SIDE_SIGN RELEASE_CHECK; do \
+	      banks=$$(grep "^$$prefix " $$log 2>/dev/null | awk '{print $$2}' | sort -u | wc -l); \
+	      [ $$banks -eq $(SIDE_SIGN_BANKS) ] || { status=1; incomplete="$$incomplete $$name ($$prefix, $$banks banks)"; }; \
+	    done; \
+	    $(call bank_lines,SIDE_SIGN,$$out/side_sign.rpt,$(SIDE_SIGN_FIELDS)) || \
+	      { status=1; unparsed="$$unparsed $$name"; }; \
+	    $(call bank_lines,RELEASE_CHECK,$$out/release_check.rpt,$(RELEASE_CHECK_FIELDS)) || \
+	      { status=1; unparsed="$$unparsed $$name"; }; \
+	    tests=" $$(echo "$$run" | tr ':' '\n' | sed -n 's/^+test=//p' | tr ',' ' ') "; \
+	    for test in $(SIDE_SIGN_CHANGE_TESTS); do \
+	      case "$$tests" in *" $$test "*) ;; *) continue;; esac; \
+	      still=$$(awk -v run=$$name '$$1 == run && $$4 == 0 {bank = $$2; gsub(/.*\[|\].*/, "", bank); \
+	        printf "%s%s", sep, bank; sep = " "}' $$out/side_sign.rpt); \
+	      [ -z "$$still" ] || { status=1; unchanged="$$unchanged $$name (banks $$still)"; }; \
+	      break; \
+	    done; \
+	  done < $$out/runs.txt; \
+	  banks="$$(sed 1d $$out/side_sign.rpt | awk '{changes[$$2] += $$4; rises[$$2] += $$5} \
+	    END {for (bank in changes) {total++; if (changes[bank] > 0 && rises[bank] > 0) seen++; \
+	    else missing = missing " " bank; if (fewest == "" || changes[bank] < fewest) {fewest = changes[bank]; at = bank}} \
+	    printf "%d of %d banks see c change sign both ways, fewest changes %d (%s)%s", seen, total, fewest, at, \
+	    missing == "" ? "" : ", not in" missing}')"; \
+	  echo "$$banks" | grep -q "^$(SIDE_SIGN_BANKS) of $(SIDE_SIGN_BANKS) banks" || status=1; \
+	  flushes="$$(sed 1d $$out/side_sign.rpt | awk '{bank = $$2; gsub(/.*\[|\].*/, "", bank); \
+	    one[bank] += $$9; two[bank] += $$10} END {for (bank in one) {total++; \
+	    if (one[bank] > 0 && two[bank] > 0) seen++; else missing = missing " " bank; ones += one[bank]; twos += two[bank]} \
+	    printf "%d of %d banks see a flush 1 and 2 cycles after a side fetch (%d and %d in all)%s", seen, total, \
+	    ones, twos, missing == "" ? "" : ", not in" missing}')"; \
+	  echo "$$flushes" | grep -q "^$(SIDE_SIGN_BANKS) of $(SIDE_SIGN_BANKS) banks" || status=1; \
+	  summary="$$banks; $$flushes; $$passed of $$total runs passed$${failing:+ (failed:$$failing)}"; \
+	  summary="$$summary$${fired:+; assertions failed in$$fired}"; \
+	  summary="$$summary$${unchanged:+; no sign change in$$unchanged}"; \
+	  summary="$$summary$${incomplete:+; lines missing in$$incomplete}"; \
+	  summary="$$summary$${unparsed:+; lines not parsed in$$unparsed}"; \
+	  [ $$total -gt 0 ] || { status=1; summary="no runs in tb/bench.json"; }; \
+	fi; \
 	$(call check_result,check-side-sign)
 
 # PLANTED GATE FAULTS
 # Each patch in tests/gate_faults takes one term out of a clock gate enable, or plants a fault in a bank's release
-# report, in its own copy of the RTL, and every bench run then runs on that copy, judged as in the four-state check. A fault is caught when a run fails. A patch
-# that does not apply and a run that ends without the bench's verdict (a crash or a time-out) are errors and fail
-# the target. So does a baseline run on the unpatched copy, which must pass first.
+# report or queues, in its own copy of the RTL, and every bench run then runs on that copy with the side sign
+# monitor and the release check bound in, judged as in check-side-sign. A fault is caught when a run fails, by the
+# bench or by an assertion. A patch that does not apply and a run that ends without the bench's verdict (a crash or
+# a time-out) are errors and fail the target. So does a baseline run on the unpatched copy, which must pass first.
 GATE_FAULTS_BUILD ?= build/gate_faults
 GATE_FAULTS_RTL ?= rtl
 GATE_FAULTS_PATCHES ?= $(sort $(wildcard tests/gate_faults/*.patch))
 GATE_FAULTS_CPUS ?= 7,8 9,10 11,12 13,14
+GATE_FAULTS_SIM_THREADS ?= 2
 GATE_FAULTS_TIMEOUT ?= 300
 
 .PHONY: gate-faults
 
-# Runs every job of $(1), one "folder index plusargs" a line, each pinned to one CPU pair of GATE_FAULTS_CPUS.
+# Runs every job of $(1), one "folder index plusargs" a line, each pinned to one CPU set of GATE_FAULTS_CPUS.
 define gate_fault_runs
 	xargs -r -P $(words $(GATE_FAULTS_CPUS)) -L 1 --process-slot-var=slot bash -c 'cpus=($(GATE_FAULTS_CPUS)); \
 	  timeout $(GATE_FAULTS_TIMEOUT) taskset -c $${cpus[$$slot]} $(SIM_RUN) -DFUNCTIONAL -nospecify -f $$0/files.f \
-	    --top $(BENCH_TOP) --timescale 1ns/1ps --seed 1 --threads 2 $${2//:/ } > $$0/run$$1.log 2>&1; \
+	    --top $(BENCH_TOP) --timescale 1ns/1ps --seed 1 --threads $(GATE_FAULTS_SIM_THREADS) \
+	    --build-threads $(GATE_FAULTS_SIM_THREADS) $${2//:/ } > $$0/run$$1.log 2>&1; \
 	  echo $$? > $$0/run$$1.status' < $(1)
 endef
 
-# Judges the runs in the folder $dir. A run without the bench's verdict line, killed or timed out, is an error.
-# A failing run whose verdict is BENCH PASS failed on an assertion of the RTL alone, which the netlist does not have.
+# Judges the runs in the folder $dir and writes its runs.rpt. A run without the bench's verdict line, killed or
+# timed out, is an error. A failing run whose verdict is BENCH PASS failed on an assertion of the RTL or of the
+# bound checks alone, which the netlist does not have.
 define gate_fault_judge
 	passed=0; failed=0; bench_failed=0; errors=0; failing=""; broken=""; first=""; \
+	printf 'run\texit\tverdict\tassertion failures\n' > $$dir/runs.rpt; \
 	while read -r index run; do \
 	  log=$$dir/run$$index.log; code=$$(cat $$dir/run$$index.status 2>/dev/null); \
+	  counts="$$($(call assertion_counts,$$log) | tr '\n' ',' | sed 's/,$$//; s/,/, /g')"; \
+	  printf '%s\t%s\t%s\t%s\n' "$${run//:/ }" "$${code:-none}" \
+	    "$$(grep -h -m1 '^BENCH \(PASS\|FAIL\)' $$log 2>/dev/null)" "$$counts" >> $$dir/runs.rpt; \
 	  if [ -z "$$code" ] || [ $$code -eq 124 ] || [ $$code -gt 128 ] || \
 	     ! grep -q '^BENCH \(PASS\|FAIL\)' $$log; then \
 	    errors=$$((errors + 1)); broken="$$broken; $${run//:/ } (exit $${code:-none})"; \
-	  elif [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "ERROR" $$log; then \
+	  elif [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|ERROR' $$log; then \
 	    passed=$$((passed + 1)); \
 	  else \
-	    failed=$$((failed + 1)); failing="$$failing; $${run//:/ }"; \
+	    failed=$$((failed + 1)); failing="$$failing; $${run//:/ }$${counts:+ ($$counts)}"; \
 	    grep -q '^BENCH FAIL' $$log && bench_failed=$$((bench_failed + 1)); \
 	    [ -n "$$first" ] || first="$${run//:/ }: $$(awk '/ERROR/ && line == "" {line = $$0; getline scope; \
 	      if (scope ~ /^ *Time:/) {sub(/^ */, "", scope); line = line ", " scope}} {last = $$0} \
@@ -222,12 +316,13 @@ endef
 
 gate-faults:
 	@out=$(GATE_FAULTS_BUILD); status=0; rm -rf $$out; mkdir -p $$out; \
+	for file in $(SIDE_SIGN_BINDS); do [ -f $$file ] || { echo "gate-faults: missing $$file"; exit 1; }; done; \
 	index=0; for run in $(BENCH_RUNS); do index=$$((index + 1)); echo "$$index $$run"; done > $$out/runs.txt; \
 	total=$$(wc -l < $$out/runs.txt); \
 	[ $$total -gt 0 ] || { echo "gate-faults: no runs in tb/bench.json"; exit 1; }; \
 	dir=$$out/baseline; mkdir -p $$dir/rtl; cp -r $(GATE_FAULTS_RTL)/. $$dir/rtl/; \
-	printf '%s\n' $(CHECKS_SRAM_MODELS) checks/clock_gates.v $(addprefix $$dir/,$(CHECKS_RTL)) $(BENCH_FILES) \
-	  > $$dir/files.f; \
+	printf '%s\n' $(CHECKS_SRAM_MODELS) checks/clock_gates.v $(addprefix $$dir/,$(CHECKS_RTL)) $(SIDE_SIGN_BINDS) \
+	  $(BENCH_FILES) > $$dir/files.f; \
 	sed "s|^|$$dir |" $$out/runs.txt > $$out/baseline.jobs; \
 	$(call gate_fault_runs,$$out/baseline.jobs); \
 	$(call gate_fault_judge); \
@@ -244,8 +339,8 @@ gate-faults:
 	  fault=$$(basename $$patch_file .patch); dir=$$out/$$fault; \
 	  mkdir -p $$dir/rtl; cp -r $(GATE_FAULTS_RTL)/. $$dir/rtl/; \
 	  if patch -p1 -d $$dir --batch --forward --fuzz=0 < $$patch_file > $$dir/patch.log 2>&1; then \
-	    printf '%s\n' $(CHECKS_SRAM_MODELS) checks/clock_gates.v $(addprefix $$dir/,$(CHECKS_RTL)) $(BENCH_FILES) \
-	      > $$dir/files.f; \
+	    printf '%s\n' $(CHECKS_SRAM_MODELS) checks/clock_gates.v $(addprefix $$dir/,$(CHECKS_RTL)) \
+	      $(SIDE_SIGN_BINDS) $(BENCH_FILES) > $$dir/files.f; \
 	    sed "s|^|$$dir |" $$out/runs.txt; \
 	  else \
 	    touch $$dir/not_applied; \
@@ -265,7 +360,7 @@ gate-faults:
 	      result=error; line="error, $$errors runs without a verdict: $$broken"; \
 	    elif [ $$failed -gt 0 ]; then \
 	      result=yes; line="caught, $$failed of $$total runs failed$$( [ $$bench_failed -gt 0 ] || \
-	        echo " on RTL assertions alone"): $$failing"; \
+	        echo " on assertions alone"): $$failing"; \
 	    else \
 	      result=no; line="not caught, $$total of $$total runs passed"; \
 	    fi; \
