@@ -61,9 +61,9 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=reset_core,reset_ring",
-      "+test=reset_both",
-      "+test=framing,prior_error",
-      "+test=commit",
+      "+test=reset_both,prior_ahead",
+      "+test=framing,prior_error,azimuth_restart",
+      "+test=commit,restart_side",
       "+test=ring",
       "+test=reset_crossing",
       "+test=ring_phase",

@@ -14,6 +14,7 @@ module vfb_tb;
   localparam real RING_NOMINAL = 40.0;
   localparam real NEVER = 1.0e18;
   localparam int MAX_REPORTED = 40;
+  localparam real EDGE_TOLERANCE = 0.25;   // either count of clk edges applies this close to an edge
 
   string test_name;
   int seed;
@@ -174,11 +175,11 @@ module vfb_tb;
     end
   endfunction
 
-  // An error flag may take up to ten clk cycles to be set after its beat. Every set is
-  // kept, even of a flag that is already set, because a later STATUS clear may fall
-  // before it.
+  // An error sets its flag at the second clk edge after the edge that accepted the beat that
+  // shows it. Every set is kept, even of a flag that is already set, because a later STATUS
+  // clear may fall before it.
   function automatic void flag_raise(int flag, real when);
-    flag_push(flag, when, when + 10.0 * period_ns, 1);
+    flag_push(flag, when + 2.0 * period_ns, when + 2.0 * period_ns, 1);
   endfunction
 
   // A change to the value that the flag already has leaves a read certain
@@ -192,29 +193,28 @@ module vfb_tb;
     return value;
   endfunction
 
-  // STATUS write clearing a flag. The write reaches the core within five clk cycles of
-  // byte 0, and a set in the same clk cycle wins, so a set that may land in that span
-  // leaves either value and a set after it leaves the flag set.
+  // STATUS write clearing a flag, performed at the third clk edge after the clk_ring edge that
+  // drives its byte 0 on. A set at the same clk edge wins. Within EDGE_TOLERANCE of a clk edge
+  // the clear may fall one edge later, so a set at the earlier of the two edges leaves either
+  // value.
   function automatic void flag_clear(int flag, real drive_time);
     change_t later[$];
     change_t last;
-    real arrival;
-    int value;
-    arrival = drive_time + 5.0 * period_ns;
-    while (flag_changes[flag].size() > 0 && flag_changes[flag][flag_changes[flag].size() - 1].low > drive_time) begin
+    real first_edge;
+    real last_edge;
+    real margin;
+    margin = period_ns / 4.0;
+    first_edge = clk_edge_after(drive_time - EDGE_TOLERANCE, 3);
+    last_edge = clk_edge_after(drive_time + EDGE_TOLERANCE, 3);
+    while (flag_changes[flag].size() > 0 && flag_changes[flag][flag_changes[flag].size() - 1].low > first_edge - margin) begin
       last = flag_changes[flag][flag_changes[flag].size() - 1];
       later.push_front(last);
       void'(flag_changes[flag].pop_back());
     end
-    value = 0;
-    if (flag_changes[flag].size() > 0) begin
-      last = flag_changes[flag][flag_changes[flag].size() - 1];
-      if (last.value != 0 && last.high >= drive_time - period_ns) value = 2;
-    end
-    if (flag_now(flag) != 0 || value != 0) flag_push(flag, drive_time, arrival + period_ns, value);
+    if (flag_now(flag) != 0) flag_push(flag, first_edge, last_edge, 0);
     for (int k = 0; k < later.size(); k++) begin
       last = later[k];
-      if (last.value == 1 && last.low <= arrival) last.value = 2;
+      if (last.value == 1 && last.low < last_edge - margin) last.value = 2;
       flag_push(flag, last.low, last.high, last.value);
     end
   endfunction
@@ -496,21 +496,37 @@ module vfb_tb;
     for (int k = -1; k <= count; k++) sincos_needed[(first + k) & 255] = 1'b1;
   endfunction
 
+  // Entries whose last acknowledged write gave them the values of build_tables. The tables outlive
+  // the resets, so a later test of the run need not write these again.
+  bit recip_kept[512];
+  bit sincos_kept[256];
+
+  function automatic void note_kept_entry(int space, int entry, logic [31:0] data);
+    if (space == 1) recip_kept[entry] = (data == {16'(recip_value(2 * entry + 1)), 16'(recip_value(2 * entry))});
+    else sincos_kept[entry] = (data == sincos_entry(entry));
+  endfunction
+
   // TABLE CHANGES
-  // A write that changes an entry may be seen by reads from the edge that drives its byte 0
-  // on, and is certain 12 clk cycles later. The model's tables hold the newest values, and
-  // each change is kept long enough for the sweeps that may still read around it.
+  // A write that changes an entry lands in its table at one of the clk edges 5 to 9 after the
+  // clk_ring edge that drives its byte 0 on, the first clk edge after it being edge 1, and a read
+  // at a clk edge sees it if it landed at that edge or earlier. Within EDGE_TOLERANCE of a clk
+  // edge both counts apply. The model's tables hold the newest values, and each change is kept
+  // long enough for the sweeps that may still read around it.
   localparam int T_PLAIN = 0;    // no change near the read
   localparam int T_OLD = 1;      // read before a change, old value required
   localparam int T_NEW = 2;      // read after a recent change, new value required
   localparam int T_EITHER = 3;
+  localparam int LAND_FIRST = 5;
+  localparam int LAND_LAST = 9;
+  localparam int READ_EDGES = 16;   // reciprocal reads counted by clk edge after byte 0
 
   typedef struct {
     int space;
     int entry;
     int unsigned old_value;
     int unsigned new_value;
-    real low;
+    real drive_time;
+    real low;    // earliest and latest clk edge at which it lands
     real high;
   } table_change_t;
 
@@ -519,6 +535,12 @@ module vfb_tb;
   int sincos_reads[4];
   int recip_distinct[4];   // reads whose record the other value would have changed
   int sincos_distinct[4];
+  int recip_edge_reads[READ_EDGES];
+  int recip_edge_distinct[READ_EDGES];
+
+  function automatic real clk_edge_after(real t, int count);
+    return next_clk_edge(t) + (count - 1) * period_ns;
+  endfunction
 
   function automatic int unsigned table_value(int space, int entry);
     return (space == 1) ? recip[entry] : sincos[entry];
@@ -531,34 +553,56 @@ module vfb_tb;
     change.entry = entry;
     change.old_value = table_value(space, entry);
     change.new_value = data;
-    change.low = drive_time;
-    change.high = drive_time + 12.0 * period_ns;
+    change.drive_time = drive_time;
+    change.low = clk_edge_after(drive_time - EDGE_TOLERANCE, LAND_FIRST);
+    change.high = clk_edge_after(drive_time + EDGE_TOLERANCE, LAND_LAST);
+    if (core_in_reset) change.high = NEVER;
     table_changes.push_back(change);
     if (space == 1) recip[entry] = data;
     else sincos[entry] = data;
-    while (table_changes.size() > 0 && table_changes[0].high < $realtime - 100000.0) void'(table_changes.pop_front());
+    while (table_changes.size() > 0 && table_changes[0].low < $realtime - 100000.0) void'(table_changes.pop_front());
   endfunction
 
-  // Values that a read between low and high may return, oldest first
+  // A core reset may hold a write in the crossing until it ends, so a change that has not
+  // certainly landed is taken as landing up to 12 clk cycles after the reset ends.
+  function automatic void table_changes_at_reset();
+    foreach (table_changes[k]) if (table_changes[k].high > $realtime) table_changes[k].high = NEVER;
+  endfunction
+
+  function automatic real table_landed(table_change_t change);
+    if (change.high < NEVER) return change.high;
+    if (core_end_time < NEVER) return core_end_time + 12.0 * period_ns;
+    return NEVER;
+  endfunction
+
+  // Values that a read at a clk edge from low to high may return, oldest first. For a reciprocal
+  // read (low equal to high) the read's clk edge counted from byte 0 of the change that decides
+  // its kind comes back too.
   function automatic void table_candidates(int space, int entry, real low, real high,
                                            output int unsigned values[4], output int count, output int kind,
-                                           output int unsigned other);
+                                           output int unsigned other, output int read_edge);
     bit first;
+    real margin;
+    margin = period_ns / 4.0;
     first = 1'b1;
     count = 1;
     values[0] = table_value(space, entry);
     other = values[0];
     kind = T_PLAIN;
+    read_edge = -READ_EDGES;
     foreach (table_changes[k]) begin
+      real landed;
       if (table_changes[k].space != space || table_changes[k].entry != entry) continue;
       if (first) values[0] = table_changes[k].old_value;
       first = 1'b0;
-      if (table_changes[k].high < low) begin
+      landed = table_landed(table_changes[k]);
+      read_edge = int'((low - next_clk_edge(table_changes[k].drive_time)) / period_ns) + 1;
+      if (landed <= low + margin) begin
         count = 1;
         values[0] = table_changes[k].new_value;
         other = table_changes[k].old_value;
-        kind = (table_changes[k].high >= low - 20000.0) ? T_NEW : T_PLAIN;
-      end else if (table_changes[k].low <= high) begin
+        kind = (landed >= low - 20000.0) ? T_NEW : T_PLAIN;
+      end else if (table_changes[k].low <= high + margin) begin
         if (count < 4) values[count++] = table_changes[k].new_value;
         kind = T_EITHER;
       end else begin
@@ -594,7 +638,6 @@ module vfb_tb;
   // edges later, and the write is performed again only if the core samples the request before
   // then. Within EDGE_TOLERANCE of a deciding edge both outcomes are taken. A ring reset may drop
   // the request.
-  localparam real EDGE_TOLERANCE = 0.25;
 
   typedef struct {
     int address;
@@ -615,10 +658,12 @@ module vfb_tb;
     return period_ns / 2.0 + period_ns * ($floor((t - period_ns / 2.0) / period_ns) + 1.0);
   endfunction
 
+  // The simulator puts clk_ring edges on whole picoseconds, so a time within 1 ps of an edge is
+  // taken as that edge.
   function automatic real next_ring_edge(real t);
     real first;
     first = ring_phase_ns + ring_period / 2.0;
-    return first + ring_period * ($floor((t - first) / ring_period) + 1.0);
+    return first + ring_period * ($floor((t - first + 0.001) / ring_period) + 1.0);
   endfunction
 
   function automatic bit near_ring_edge(real t);
@@ -731,6 +776,7 @@ module vfb_tb;
     for (int flag = 0; flag < 4; flag++) flag_push(flag, $realtime, $realtime + period_ns, 0);
     flag_push(F_CORE_RESET, $realtime, $realtime + 2.0 * ring_period, 1);
     store_inject = 0;
+    table_changes_at_reset();
     plan_replays();
   endfunction
 
@@ -916,6 +962,8 @@ module vfb_tb;
       int sincos_kind;
       int unsigned recip_other;
       int unsigned sincos_other;
+      int recip_edge;
+      int sincos_edge;
       int set_mask;
       int matched_sets;
       int matched_sincos;
@@ -930,9 +978,9 @@ module vfb_tb;
 
       // Every allowed configuration set and table value
       table_candidates(1, item.range_cell >> 1, item.accept_time, item.accept_time,
-                       recip_values, recip_count, recip_kind, recip_other);
+                       recip_values, recip_count, recip_kind, recip_other, recip_edge);
       table_candidates(2, sweep.azimuth & 255, sweep.geometry_low, sweep.geometry_high,
-                       sincos_values, sincos_count, sincos_kind, sincos_other);
+                       sincos_values, sincos_count, sincos_kind, sincos_other, sincos_edge);
       matched_sets = 0;
       matched_sincos = 0;
       matched_set = 0;
@@ -965,6 +1013,9 @@ module vfb_tb;
         if (recip_count > 1 || sincos_count > 1)
           $display("    %0d reciprocal and %0d sine/cosine values were allowed (table write window)",
                    recip_count, sincos_count);
+        if (recip_kind == T_OLD || recip_kind == T_NEW)
+          $display("    reciprocal entry %0d read at clk edge %0d after byte 0 of its change, %s value required",
+                   item.range_cell >> 1, recip_edge, (recip_kind == T_OLD) ? "old" : "new");
       end else begin
         sweep.sincos_mask &= matched_sincos;
         if (sweep.feed.mode == 2) begin
@@ -977,11 +1028,15 @@ module vfb_tb;
       end
       // Exact reads around a change, and whether the other value would have shown
       recip_reads[recip_kind]++;
+      if (recip_kind != T_PLAIN && recip_edge >= 0 && recip_edge < READ_EDGES) recip_edge_reads[recip_edge]++;
       if (item.range_cell == 1023) sincos_reads[sincos_kind]++;
       if (matched_sets != 0 && (recip_kind == T_OLD || recip_kind == T_NEW)) begin
         want = record_with(sweep.azimuth, item.range_cell, item.amplitude,
                            matched_set ? sweep.feed.new_set : sweep.feed.old_set, recip_other, sincos_values[matched_index]);
-        if (want !== rec_tdata) recip_distinct[recip_kind]++;
+        if (want !== rec_tdata) begin
+          recip_distinct[recip_kind]++;
+          if (recip_edge >= 0 && recip_edge < READ_EDGES) recip_edge_distinct[recip_edge]++;
+        end
       end
       if (matched_sets != 0 && (sincos_kind == T_OLD || sincos_kind == T_NEW)) begin
         want = record_with(sweep.azimuth, item.range_cell, item.amplitude,
@@ -1069,10 +1124,9 @@ module vfb_tb;
       if (sweep.unchecked_from > prior_error_cycle - LATENCY) sweep.unchecked_from = prior_error_cycle - LATENCY;
       sweeps[current_sweep] = sweep;
     end
+    // Between sweeps and while a train waits, the next sweep to arrive is discarded
     case (sequencer_state)
-      S_SWEEP: sequencer_state = S_DISCARD;
-      S_BOUNDARY: begin_train();
-      S_TRAIN: begin_train();
+      S_SWEEP, S_BOUNDARY, S_TRAIN: sequencer_state = S_DISCARD;
       default: ;
     endcase
   endfunction
@@ -1308,6 +1362,16 @@ module vfb_tb;
       store_beat_faulty = 1'b1;
       store_inject = 0;
       note($sformatf("map store leaves out the TLAST of line %0d", store_line));
+    end else if (store_inject == 3 && store_cell == store_inject_cell && store_may_inject(1'b1)) begin
+      prior_tlast = 1'b1;
+      store_beat_faulty = 1'b1;
+      store_inject = 0;
+      note($sformatf("map store ends the late line %0d early at cell %0d", store_line, store_cell));
+    end else if (store_inject == 4 && store_cell == store_inject_cell && loader_loading && restart_phase == R_IDLE) begin
+      prior_tlast = 1'b1;
+      store_beat_faulty = 1'b1;
+      store_inject = 0;
+      note($sformatf("map store ends line %0d early at cell %0d between sweeps", store_line, store_cell));
     end
   endfunction
 
@@ -1562,6 +1626,7 @@ module vfb_tb;
     last_write_time = drive_time;
     if (core_in_reset) crossing_after_reset = 1'b1;
     if (space != 0) begin
+      note_kept_entry(space, address, data);
       table_write_seen(space, address, data, drive_time);
       return;
     end
@@ -1660,6 +1725,9 @@ module vfb_tb;
     if (wild_inputs) begin
       ring_in_start = random32() % 2;
       ring_in_data = 8'(random32());
+      // Random frames may write any table entry
+      recip_kept = '{default: 1'b0};
+      sincos_kept = '{default: 1'b0};
       return;
     end
     if (ring_current_active) begin
@@ -1805,6 +1873,36 @@ module vfb_tb;
     return set;
   endfunction
 
+  // A set in which c of hypothesis h changes sign between the azimuths turn[h] and turn[h] + 1,
+  // rising to c > 0 where rising[h] is set and falling to c <= 0 elsewhere. A displacement of length
+  // R at the angle theta gives c = R sin(theta - a), which passes zero at a = theta and again,
+  // the other way, at a = theta + 512.
+  function automatic config_t turning_set(int turn[8], bit [7:0] rising);
+    config_t set;
+    for (int h = 0; h < 8; h++) begin
+      bit found;
+      found = 1'b0;
+      for (int attempt = 0; attempt < 16 && !found; attempt++) begin
+        real radius;
+        real angle;
+        int radial_shift;
+        int earlier;
+        int later;
+        radius = real'(random_between(1200, 2040));
+        angle = real'(turn[h] + (rising[h] ? 512 : 0)) + 0.25 + 0.005 * real'(random_below(101));
+        angle = 2.0 * 3.14159265358979323846 * angle / 1024.0;
+        set.east[h] = int'($floor(radius * $sin(angle) + 0.5));
+        set.north[h] = int'($floor(radius * $cos(angle) + 0.5));
+        geometry(turn[h] & 1023, set.east[h], set.north[h], radial_shift, earlier);
+        geometry((turn[h] + 1) & 1023, set.east[h], set.north[h], radial_shift, later);
+        found = rising[h] ? (earlier <= 0 && later > 0) : (earlier > 0 && later <= 0);
+      end
+      if (!found) fail($sformatf("bench: no displacement of hypothesis %0d that turns at azimuth %0d", h, turn[h] & 1023));
+    end
+    set.gain = random_below(256);
+    return set;
+  endfunction
+
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
   endtask
@@ -1927,6 +2025,27 @@ module vfb_tb;
     wait_ring_quiet();
   endtask
 
+  // As bring_up, but without the table entries that an earlier test of the run left at their values
+  task automatic bring_up_kept();
+    int kept;
+    #1;
+    reset_both_minimum();
+    wait_cycles(2);
+    @(posedge clk_ring);
+    kept = 0;
+    for (int k = 0; k < 512; k++) begin
+      if (recip_kept[k]) kept++;
+      else ring_write(1, k, recip[k], K_TABLE);
+    end
+    for (int i = 0; i < 256; i++) begin
+      if (!sincos_needed[i]) continue;
+      if (sincos_kept[i]) kept++;
+      else ring_write(2, i, sincos[i], K_TABLE);
+    end
+    if (kept > 0) note($sformatf("%0d table entries kept from the test before", kept));
+    wait_ring_quiet();
+  endtask
+
   task automatic configure(config_t set);
     ring_write_set(set);
     ring_commit();
@@ -1972,9 +2091,50 @@ module vfb_tb;
     build_tables();
   endtask
 
+  // PRIOR LEAD
+  // At every processed video beat from the second sweep of a train on, the prior beats that the
+  // loader has kept since the restart of the train, less the video beats up to this one. Lines
+  // are numbered from the restart, so line 0 is a - 1 of the train's first sweep a, which is
+  // line 1. The model's state is read at the falling clk edge, after the rising edge's updates.
+  longint lead_prior = -1;       // prior beats kept, -1 while the restart is not answered
+  int lead_first_sweep = -1;     // first sweep of the train in progress
+  longint lead_samples = 0;
+  longint lead_max = 0;
+  longint lead_min = 0;
+  real lead_sum = 0.0;
+
+  always @(negedge clk) measure_prior_lead();
+
+  function automatic void measure_prior_lead();
+    expect_t item;
+    longint lead;
+    if (!checks_on || wild_inputs || core_in_reset || scan_mode) begin
+      lead_prior = -1;
+      lead_first_sweep = -1;
+      return;
+    end
+    if (prior_taken && restart_answer_cycle == cycle) lead_prior = 1;
+    else if (prior_taken && lead_prior > 0) lead_prior++;
+    if (restart_phase == R_REQUESTED || !loader_loading || prior_error_due) lead_prior = -1;
+    if (!video_taken || !beat_processed || expect_q.size() == 0) return;
+    item = expect_q[expect_q.size() - 1];
+    if (item.accept_cycle != cycle) return;
+    if (item.range_cell == 0 && last_copy_train) lead_first_sweep = item.sweep;
+    if (lead_first_sweep < 0 || lead_prior < 0 || item.sweep - lead_first_sweep < 1) return;
+    lead = lead_prior - (1024 * longint'(item.sweep - lead_first_sweep + 1) + item.range_cell + 1);
+    if (lead_samples == 0 || lead > lead_max) lead_max = lead;
+    if (lead_samples == 0 || lead < lead_min) lead_min = lead;
+    lead_sum += lead;
+    lead_samples++;
+  endfunction
+
   function automatic void finish_run();
     if (latency_seen >= 0) $display("FIGURE latency_cycles %0d", latency_worst);
     else $display("FIGURE latency_cycles 0");
+    $display("FIGURE prior_lead_beats_max %0d", lead_max);
+    $display("FIGURE prior_lead_lines_mean %0.3f", (lead_samples > 0) ? lead_sum / lead_samples / 1024.0 : 0.0);
+    note($sformatf("prior lead over %0d video beats from the second sweep of each train: %0d to %0d beats, mean %0.1f",
+                   lead_samples, lead_min, lead_max, (lead_samples > 0) ? lead_sum / lead_samples : 0.0));
     note($sformatf("%0d records checked (%0d by value), %0d trains, %0d sweeps completed, %0d beats discarded",
                    records_checked, records_value_checked, trains_started, sweeps_completed, beats_discarded));
     note($sformatf("%0d detections with the saturation flag", detections_flagged));
@@ -2385,6 +2545,8 @@ module vfb_tb;
 
   task automatic test_reset_both();
     int first;
+    int turns[8];
+    bit [7:0] rising;
     config_t set;
     first = random_below(1024);
     need_azimuths(first, 4);
@@ -2413,21 +2575,34 @@ module vfb_tb;
     @(posedge clk_ring);
     ring_table_writes();
     wait_ring_quiet();
-    set = random_set();
+    // c changes sign in every bank between the first two sweeps after the resets, and back again
+    // with the set that the second sweep copies
+    rising = 8'(random32());
+    turns = '{first, first, first, first, first, first, first, first};
+    set = turning_set(turns, rising);
     configure(set);
     push_junk(3);
     for (int k = 0; k < 3; k++) push_sweep((first + k) & 1023, 1023, 1024);
+    wait_trains(1);
+    ring_write_set(signed_set((first + 2) & 1023, 2, ~rising, random_between(-1300, 1300)));
+    ring_commit();
     wait_video_drained();
     if (sweeps_completed != 3) fail($sformatf("%0d of 3 sweeps completed", sweeps_completed));
   endtask
 
   task automatic test_framing();
     int first;
+    int turns[8];
+    bit [7:0] rising;
     config_t set;
     first = random_below(1024);
     need_azimuths(first, 14);
     bring_up();
-    set = random_set();
+    // c changes sign in every bank next to an error, between sweeps that one train loads: before
+    // the skip and the repeat, around the early and the missing TLAST, before the one-beat sweep
+    rising = 8'(random32());
+    turns = '{first + 1, first + 5, first + 6, first + 8, first + 11, first + 4, first + 7, first + 9};
+    set = turning_set(turns, rising);
     configure(set);
     push_junk(1);
     push_sweep(first, 1023, 1024);
@@ -2454,6 +2629,9 @@ module vfb_tb;
     ring_status_read();
     wait_ring_quiet();
     wait_ring_cycles(8);
+    // The last train turns every bank the other way, with a set that the one-beat sweep copies
+    turns = '{first + 12, first + 13, first + 12, first + 13, first + 12, first + 13, first + 12, first + 13};
+    configure(turning_set(turns, ~rising));
     // Wrong azimuth on a one-beat sweep, which ends the train at once
     push_sweep((first + 40) & 1023, 0, 1);
     push_sweep((first + 12) & 1023, 1023, 1024);
@@ -2571,47 +2749,140 @@ module vfb_tb;
     if (sweeps_completed != 7) fail($sformatf("%0d of 7 sweeps completed", sweeps_completed));
   endtask
 
-  // A STATUS clear of VFRAME with an early TLAST near its arrival, moved by one clk cycle
-  // from trial to trial, so that some trial puts the clear and the set into one cycle
-  task automatic clear_against_error(int azimuth);
-    int checked_set;
-    int checked_clear;
-    checked_set = 0;
-    checked_clear = 0;
-    for (int trial = 0; trial < 10; trial++) begin
-      int offset;
-      int index;
-      real drive_time;
-      offset = (trial == 0) ? -12 : (trial == 9) ? 7 : trial - 4;
-      push_sweep(azimuth, 1023, 1024);
+  // STATUS CLEAR AGAINST A NEW ERROR
+  // A STATUS clear performed at clk edge C against an error whose flag is set at clk edge S, with S
+  // from C - 2 to C + 2 for VFRAME (early TLAST), AZIM (wrong azimuth on a sweep's first beat) and
+  // PFRAME (early prior TLAST). The flag must stay set when S is C or later. Every trial starts a
+  // train, and the beat that shows the error is released one clk cycle before the edge at which it
+  // must be accepted. A delay seen between release and acceptance is taken off the next trial.
+  localparam int CLEAR_SPAN = 2;
+
+  task automatic clear_trial(int flag, int azimuth, int wanted, int lag, output int step, output int delay);
+    int errors;
+    real drive_time;
+    real first_edge;
+    real last_edge;
+    real aim;
+    real accept_time;
+    real set_time;
+    int expected;
+    case (flag)
+      F_VFRAME: errors = framing_errors;
+      F_AZIM: errors = azimuth_errors;
+      default: errors = prior_errors;
+    endcase
+    push_sweep(azimuth, 1023, 1024);
+    if (flag == F_AZIM) begin
+      push_sweep(azimuth, 1, 2);
+      wait_cell(1000);
+      do begin
+        @(posedge clk);
+        #0.5;
+      end while (sequencer_state != S_BOUNDARY);
+      video_hold = 1'b1;
+    end else begin
       wait_cell(120);
-      wait_ring_quiet();
-      @(posedge clk_ring);
-      #0.1;
-      // Byte 0 is sampled at the next ring edge and driven on eight edges later
-      drive_time = $realtime - 0.1 + 9.0 * ring_period;
-      ring_status_clear(1);
-      index = int'(9.0 * ring_period / period_ns) + offset;
-      video_q[index].last = 1'b1;
-      while (video_q.size() > index + 1) void'(video_q.pop_back());
-      wait_video_drained();
-      wait_cycles(40);
-      ring_status_read();
-      wait_ring_quiet();
-      wait_ring_cycles(8);
-      if (status_read_expect[F_VFRAME] == 1) checked_set++;
-      if (status_read_expect[F_VFRAME] == 0) checked_clear++;
-      if (verbose)
-        note($sformatf("error beat %0.1f ns after the clear's byte 0: VFRAME %0d, expected %0d",
-                       framing_error_time - drive_time, status_read_value & 1, status_read_expect[F_VFRAME]));
     end
-    note($sformatf("STATUS clear against a new error: %0d trials left VFRAME set, %0d cleared, the rest either",
-                   checked_set, checked_clear));
-    if (checked_set == 0 || checked_clear == 0) fail("the clear-against-error trials checked no outcome of one kind");
+
+    // Byte 0 is sampled at the next ring edge and driven on eight edges later
+    wait_ring_quiet();
+    @(posedge clk_ring);
+    #0.1;
+    drive_time = $realtime - 0.1 + 9.0 * ring_period;
+    ring_status_clear(1 << flag);
+    first_edge = clk_edge_after(drive_time - EDGE_TOLERANCE, 3);
+    last_edge = clk_edge_after(drive_time + EDGE_TOLERANCE, 3);
+    aim = clk_edge_after(drive_time, 3) + (wanted - 2 - lag) * period_ns;
+    while ($realtime < aim - 1.5 * period_ns) @(posedge clk);
+    #0.5;
+    case (flag)
+      F_VFRAME: begin
+        int index;
+        index = video_tvalid ? 1 : 0;
+        video_q[index].last = 1'b1;
+        while (video_q.size() > index + 1) void'(video_q.pop_back());
+      end
+      F_AZIM: video_hold = 1'b0;
+      default: begin
+        store_inject = 1;
+        store_inject_cell = (prior_tvalid && !prior_taken) ? store_cell + 1 : store_cell;
+      end
+    endcase
+
+    // Edge that accepts the beat with the error
+    do begin
+      @(posedge clk);
+      #0.5;
+    end while ((flag == F_VFRAME ? framing_errors : flag == F_AZIM ? azimuth_errors : prior_errors) == errors &&
+               $realtime < aim + 100.0 * period_ns);
+    accept_time = $realtime - 0.5;
+    if ($realtime >= aim + 100.0 * period_ns) begin
+      fail($sformatf("STATUS clear trial of flag %0d: no error within 100 clk cycles", flag));
+      store_inject = 0;
+      video_hold = 1'b0;
+    end
+    // A prior error ends the sweep in a discard, which a TLAST a few beats later cuts short
+    if (flag == F_PFRAME && video_q.size() > 5) begin
+      video_q[4].last = 1'b1;
+      while (video_q.size() > 5) void'(video_q.pop_back());
+    end
+    wait_video_drained();
+    wait_cycles(40);
+    ring_status_read();
+    wait_ring_quiet();
+    wait_ring_cycles(8);
+
+    set_time = accept_time + 2.0 * period_ns;
+    step = int'((set_time - clk_edge_after(drive_time, 3)) / period_ns);
+    delay = int'((accept_time - aim) / period_ns);
+    expected = (set_time >= last_edge - period_ns / 4.0) ? 1 : (set_time < first_edge - period_ns / 4.0) ? 0 : 2;
+    if (expected != 2 && status_read_expect[flag] != expected)
+      fail($sformatf("bench: STATUS model expects flag %0d at %0d, the clear rule gives %0d (set %0d clk cycles after the clear)",
+                     flag, status_read_expect[flag], expected, step));
+    if (expected != 2 && ((status_read_value >> flag) & 1) != expected)
+      note($sformatf("the read above closes the trial of flag %0d set %0d clk cycles after the clear (byte 0 at %0.1f ns)",
+                     flag, step, drive_time));
+    if (expected == 2) step = -100;
+    if (verbose)
+      note($sformatf("flag %0d set %0d clk cycles after the clear (byte 0 at %0.1f ns): read %0d, expected %0d",
+                     flag, step, drive_time, (status_read_value >> flag) & 1, expected));
+  endtask
+
+  task automatic clear_against_error(int azimuth);
+    int tried[3][2 * CLEAR_SPAN + 1];
+    int either;
+    string line;
+    either = 0;
+    for (int flag = 0; flag < 3; flag++)
+      for (int k = 0; k <= 2 * CLEAR_SPAN; k++) tried[flag][k] = 0;
+    for (int flag = F_VFRAME; flag <= F_PFRAME; flag++) begin
+      int lag;
+      lag = 0;
+      for (int wanted = -CLEAR_SPAN; wanted <= CLEAR_SPAN; wanted++) begin
+        for (int attempt = 0; attempt < 3 && tried[flag][wanted + CLEAR_SPAN] == 0; attempt++) begin
+          int step;
+          clear_trial(flag, azimuth, wanted, lag, step, lag);
+          if (step == -100) either++;
+          else if (step >= -CLEAR_SPAN && step <= CLEAR_SPAN) tried[flag][step + CLEAR_SPAN]++;
+        end
+      end
+    end
+    for (int flag = F_VFRAME; flag <= F_PFRAME; flag++) begin
+      line = "";
+      for (int k = 0; k <= 2 * CLEAR_SPAN; k++) line = {line, $sformatf(" %0d", tried[flag][k])};
+      note($sformatf("STATUS clear against a new error, flag %0d, trials with the set %0d to %0d clk cycles after the clear:%s",
+                     flag, -CLEAR_SPAN, CLEAR_SPAN, line));
+      for (int k = 0; k <= 2 * CLEAR_SPAN; k++)
+        if (tried[flag][k] == 0) fail($sformatf("no STATUS clear trial of flag %0d with the set %0d clk cycles after the clear and one outcome",
+                                               flag, k - CLEAR_SPAN));
+    end
+    note($sformatf("%0d clear trials near a clk edge took either outcome", either));
   endtask
 
   task automatic test_ring();
     int first;
+    int turns[8];
+    bit [7:0] rising;
     config_t set;
     frame_t frame;
     first = random_below(1024);
@@ -2677,9 +2948,16 @@ module vfb_tb;
     end
     wait_ring_quiet();
 
-    // Configuration back to back, then traffic that checks nothing stray was written
-    set = random_set();
+    // Configuration back to back, then traffic that checks nothing stray was written. c changes
+    // sign in every bank between sweeps that one train loads, next to the early TLAST, the azimuth
+    // skip, the prior framing error and the STATUS clears.
+    rising = 8'(random32());
+    turns = '{first, first + 1, first + 2, first + 4, first + 10, first + 11, first + 12, first + 1};
+    set = turning_set(turns, rising);
     configure(set);
+    // The set written again after the core reset below turns every bank the other way
+    turns = '{first + 5, first + 6, first + 7, first + 8, first + 5, first + 6, first + 7, first + 8};
+    set = turning_set(turns, ~rising);
     push_junk(1);
     for (int k = 0; k < 2; k++) push_sweep((first + k) & 1023, 1023, 1024);
     wait_sweeps(1);
@@ -2746,11 +3024,19 @@ module vfb_tb;
 
   task automatic test_prior_error();
     int first;
+    int turns[8];
+    bit [7:0] rising;
     config_t set;
     first = random_below(1024);
     need_azimuths(first, 12);
     bring_up();
-    set = random_set();
+    // c changes sign in every bank between two of the sweeps around the framing errors. Each train
+    // loads the sweep after its last, so every pair of neighbouring sweeps is compared. Rising and
+    // falling banks alternate, so some bank has c <= 0 in every sweep and waits for the late line
+    // that takes the missing TLAST.
+    rising = 8'h55;
+    turns = '{first + 1, first + 2, first + 3, first + 4, first + 5, first + 6, first + 7, first + 8};
+    set = turning_set(turns, rising);
     configure(set);
     push_junk(1);
     for (int k = 0; k < 12; k++) push_sweep((first + k) & 1023, 1023, 1024);
@@ -2807,69 +3093,158 @@ module vfb_tb;
   endfunction
 
   // CORE RESET ACROSS A TRANSFER
-  // rst_n at its minimum length, asserted offset clk cycles after the first clk edge at or
-  // after the clk_ring edge that drives byte 0 of the next frame, plus 2 ns
-  task automatic reset_across_next_frame(int offset, output real drive_time);
-    longint sent;
+  // Unless the run sets its own ring period, clk_ring runs at 40.3 ns in this test, so byte 0 of
+  // successive writes meets clk at every phase. Each reset offset is tried with byte 0 in three
+  // different eighths of the clk cycle, and only where every edge that decides the outcome is
+  // clear of the other clock.
+  localparam int CROSSING_FIRST = -20;
+  localparam int CROSSING_LAST = 40;
+  localparam int CROSSING_PHASES = 3;
+  localparam real CROSSING_MARGIN = 0.5;
+
+  int crossing_seen[CROSSING_LAST - CROSSING_FIRST + 1];   // eighths of clk seen, one bit each
+  string crossing_trials[CROSSING_LAST - CROSSING_FIRST + 1];
+
+  // clk_ring takes the new period from its next rising edge on
+  task automatic set_ring_period(real period);
+    real next_rise;
+    if ($realtime == 0.0) begin
+      ring_period = period;
+      return;
+    end
+    @(negedge clk_ring);
+    #1;
+    next_rise = $realtime - 1.0 + ring_period / 2.0;
+    ring_period = period;
+    ring_phase_ns = next_rise - ring_period / 2.0;
+  endtask
+
+  function automatic bit near_ring_edge_by(real t, real margin);
+    return next_ring_edge(t - margin) <= t + margin;
+  endfunction
+
+  // rst_n asserted offset clk cycles after the first clk edge at or after the clk_ring edge
+  // that drives byte 0 on, plus 2 ns, and kept clear of clk_ring edges
+  function automatic real crossing_reset_time(real drive_time, int offset);
     real first_edge;
     real reset_time;
+    first_edge = period_ns / 2.0 + period_ns * $ceil((drive_time - period_ns / 2.0) / period_ns);
+    reset_time = first_edge + 2.0 + offset * period_ns;
+    if (near_ring_edge_by(reset_time, CROSSING_MARGIN)) reset_time += 1.0;
+    return reset_time;
+  endfunction
+
+  // The release of rst_n and the core's first look at the request after the reset must be clear
+  // of clk_ring edges too, as must be the fall of the request.
+  function automatic bit crossing_exact(real drive_time, int offset);
+    real reset_time;
+    real rise_time;
+    real sample;
+    real request_fall;
+    reset_time = crossing_reset_time(drive_time, offset);
+    rise_time = reset_time + 8.0 * period_ns;
+    sample = next_clk_edge(rise_time) + 2.0 * period_ns;
+    request_fall = next_ring_edge(next_clk_edge(drive_time) + 2.0 * period_ns) + 2.0 * ring_period;
+    if (near_ring_edge_by(reset_time, CROSSING_MARGIN) || near_ring_edge_by(rise_time, CROSSING_MARGIN)) return 0;
+    return sample < request_fall - CROSSING_MARGIN || sample > request_fall + CROSSING_MARGIN;
+  endfunction
+
+  function automatic int crossing_count(int offset);
+    int count;
+    count = 0;
+    for (int k = 0; k < 8; k++) count += (crossing_seen[offset - CROSSING_FIRST] >> k) & 1;
+    return count;
+  endfunction
+
+  // Returns just after a clk_ring edge at which a frame pushed into the quiet ring drives its
+  // byte 0 on in an eighth of clk that the offset still needs. After 100 edges without one the
+  // trial takes a phase already seen, and the count of phases fails the run.
+  task automatic wait_crossing_phase(int offset);
+    longint limit;
+    limit = ring_cycle + 100;
+    forever begin
+      real drive_time;
+      @(posedge clk_ring);
+      #2;
+      drive_time = next_drive_time();
+      if (crossing_exact(drive_time, offset) && (crossing_count(offset) >= CROSSING_PHASES || ring_cycle > limit ||
+          !crossing_seen[offset - CROSSING_FIRST][phase_bin(drive_time)])) return;
+    end
+  endtask
+
+  task automatic reset_across_next_frame(int offset, output real drive_time);
+    longint sent;
+    real expected_drive;
+    expected_drive = next_drive_time();
     sent = last_frame_edge;
     while (last_frame_edge == sent) @(posedge clk_ring);
     drive_time = $realtime + 8.0 * ring_period;
-    first_edge = period_ns / 2.0 + period_ns * $ceil((drive_time - period_ns / 2.0) / period_ns);
-    // Kept clear of clk_ring edges, at which the outcome is not defined
-    reset_time = first_edge + 2.0 + offset * period_ns;
-    if (near_ring_edge(reset_time)) reset_time += 1.0;
-    #(reset_time - $realtime);
+    if (drive_time > expected_drive + 0.1 || drive_time < expected_drive - 0.1)
+      fail($sformatf("bench: byte 0 driven on at %0.3f ns, expected at %0.3f ns", drive_time, expected_drive));
+    crossing_seen[offset - CROSSING_FIRST] |= 1 << phase_bin(drive_time);
+    #(crossing_reset_time(drive_time, offset) - $realtime);
     core_reset_pulse(8);
   endtask
 
   task automatic test_reset_crossing();
-    localparam int FIRST_OFFSET = -20;
-    localparam int LAST_OFFSET = 40;
     localparam int SINCOS_TRIALS = 6;
     int first;
     int base;
     int outcome[3];
     int refused;
     int visible;
+    int sparse;
     int unsigned old_recip[int];
     int sincos_offsets[SINCOS_TRIALS];
     config_t set;
     real drive_time;
     first = random_below(1024);
     need_azimuths(first, SINCOS_TRIALS + 1);
+    if (!$test$plusargs("ring_period_ns")) set_ring_period(RING_NOMINAL + 0.3);
+    note($sformatf("clk_ring at %0.3f ns", ring_period));
+    for (int k = 0; k <= CROSSING_LAST - CROSSING_FIRST; k++) begin
+      crossing_seen[k] = 0;
+      crossing_trials[k] = "";
+    end
     bring_up();
     ring_random_idle = 1'b1;
 
     // A commit crossing into the core, reset in each clk cycle from twenty before its byte 0
     // is driven on, when the ring's copy of the reset is released around byte 0, to forty
-    // after, when its acknowledge is back and the crossing idle. COMMITTED afterwards shows
-    // whether the commit was performed after the reset.
+    // after, when its acknowledge is back and the crossing idle, in two rounds. COMMITTED
+    // afterwards shows whether the commit was performed after the reset.
     outcome = '{0, 0, 0};
     refused = 0;
-    for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
-      int refusals;
-      if (commit_open || commit_uncertain) begin
-        @(posedge clk);
-        #2;
-        core_reset_pulse(8);
+    for (int round = 0; round < 2; round++) begin
+      for (int offset = CROSSING_FIRST; offset <= CROSSING_LAST; offset++) begin
+        int refusals;
+        string result;
+        if (commit_open || commit_uncertain) begin
+          @(posedge clk);
+          #2;
+          core_reset_pulse(8);
+        end
+        wait_ring_quiet();
+        wait_ring_cycles(4);
+        wait_crossing_phase(offset);
+        refusals = ring_refusals;
+        ring_commit();
+        reset_across_next_frame(offset, drive_time);
+        wait_ring_quiet();
+        if (ring_refusals != refusals) refused++;
+        wait_ring_cycles(4);
+        ring_status_read();
+        wait_ring_quiet();
+        wait_ring_cycles(8);
+        outcome[status_read_expect[F_COMMITTED]]++;
+        result = (ring_refusals != refusals) ? "refused" : (status_read_expect[F_COMMITTED] == 1) ? "set" :
+                 (status_read_expect[F_COMMITTED] == 0) ? "clear" : "either";
+        crossing_trials[offset - CROSSING_FIRST] = {crossing_trials[offset - CROSSING_FIRST],
+                                                    $sformatf(" %0d:%s", phase_bin(drive_time), result)};
+        if (verbose)
+          note($sformatf("commit with reset %0d clk cycles after byte 0: COMMITTED %0d, expected %0d",
+                         offset, status_read_value[F_COMMITTED], status_read_expect[F_COMMITTED]));
       end
-      wait_ring_quiet();
-      wait_ring_cycles(4);
-      refusals = ring_refusals;
-      ring_commit();
-      reset_across_next_frame(offset, drive_time);
-      wait_ring_quiet();
-      if (ring_refusals != refusals) refused++;
-      wait_ring_cycles(4);
-      ring_status_read();
-      wait_ring_quiet();
-      wait_ring_cycles(8);
-      outcome[status_read_expect[F_COMMITTED]]++;
-      if (verbose)
-        note($sformatf("commit with reset %0d clk cycles after byte 0: COMMITTED %0d, expected %0d",
-                       offset, status_read_value[F_COMMITTED], status_read_expect[F_COMMITTED]));
     end
     note($sformatf("commit against a core reset: %0d refused, COMMITTED %0d times required set, %0d times required clear, %0d times either",
                    refused, outcome[1], outcome[0], outcome[2]));
@@ -2883,14 +3258,17 @@ module vfb_tb;
     // Reciprocal and sine/cosine writes with new values, reset the same way. Every write
     // must be in its table afterwards, and no other entry changed.
     base = random_below(512);
-    for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+    for (int offset = CROSSING_FIRST; offset <= CROSSING_LAST; offset++) begin
       int entry;
-      entry = (base + 5 * (offset - FIRST_OFFSET)) & 511;
+      entry = (base + 5 * (offset - CROSSING_FIRST)) & 511;
       old_recip[entry] = recip[entry];
       wait_ring_quiet();
       wait_ring_cycles(4);
+      wait_crossing_phase(offset);
       ring_write(1, entry, changed_recip(entry), K_TABLE);
       reset_across_next_frame(offset, drive_time);
+      crossing_trials[offset - CROSSING_FIRST] = {crossing_trials[offset - CROSSING_FIRST],
+                                                  $sformatf(" %0d:table", phase_bin(drive_time))};
     end
     sincos_offsets = '{-3, 0, 2, 5, 12, 17};
     for (int k = 0; k < SINCOS_TRIALS; k++) begin
@@ -2898,10 +3276,19 @@ module vfb_tb;
       entry = (first + k) & 255;
       wait_ring_quiet();
       wait_ring_cycles(4);
+      wait_crossing_phase(sincos_offsets[k]);
       ring_write(2, entry, changed_sincos(entry), K_TABLE);
       reset_across_next_frame(sincos_offsets[k], drive_time);
     end
     wait_ring_quiet();
+
+    // Phases of byte 0 by reset offset, with the outcome of each commit
+    sparse = 0;
+    for (int offset = CROSSING_FIRST; offset <= CROSSING_LAST; offset++) begin
+      note($sformatf("reset offset %0d: %0d phases,%s", offset, crossing_count(offset), crossing_trials[offset - CROSSING_FIRST]));
+      if (crossing_count(offset) < CROSSING_PHASES) sparse++;
+    end
+    if (sparse > 0) fail($sformatf("%0d reset offsets saw byte 0 in fewer than %0d eighths of clk", sparse, CROSSING_PHASES));
 
     // Records of one train over every changed entry
     wait_cycles(20);
@@ -2963,8 +3350,12 @@ module vfb_tb;
         sincos_done[j] = 1'b1;
       end else if (chance(75)) begin
         int range_cell;
-        // Cell that the video reaches when byte 0 is driven on, then moved by up to 24 cells
-        range_cell = sequencer_cell + int'((next_drive_time() - $realtime) / period_ns) + random_between(-24, 24);
+        int target;
+        // Cell that the video reaches at clk edge target after byte 0, up to 24 edges either side.
+        // A third of these put a cell of the entry on edge 4 or 9, the last edges that must give
+        // the old and the new value.
+        target = chance(33) ? (chance(50) ? LAND_FIRST - 1 : LAND_LAST) : random_between(-24, 24);
+        range_cell = sequencer_cell + int'((clk_edge_after(next_drive_time(), target) - next_clk_edge($realtime)) / period_ns);
         if (range_cell < 0 || range_cell > 1023) continue;
         ring_write(1, range_cell >> 1, changed_recip(range_cell >> 1), K_TABLE);
       end else begin
@@ -2979,6 +3370,7 @@ module vfb_tb;
     localparam int COUNT = 7;
     int first;
     int sincos_plan[8];
+    string edges;
     first = random_below(1024);
     need_azimuths(first, COUNT + 1);
     sincos_plan = '{SINCOS_LATE, SINCOS_MIDDLE, SINCOS_EARLY, SINCOS_LATE, SINCOS_EARLY, SINCOS_MIDDLE, SINCOS_LATE, SINCOS_LATE};
@@ -2999,10 +3391,16 @@ module vfb_tb;
     if (sweeps_completed != COUNT) fail($sformatf("%0d of %0d sweeps completed", sweeps_completed, COUNT));
     note($sformatf("reciprocal reads next to a change: %0d before it (%0d differ with the new value), %0d after it (%0d differ with the old value), %0d inside its window",
                    recip_reads[T_OLD], recip_distinct[T_OLD], recip_reads[T_NEW], recip_distinct[T_NEW], recip_reads[T_EITHER]));
+    edges = "";
+    for (int k = 0; k < 12; k++) edges = {edges, $sformatf(" %0d:%0d/%0d", k, recip_edge_reads[k], recip_edge_distinct[k])};
+    note({"reciprocal reads by clk edge after byte 0 of the change, reads/exact reads that the other value would change:", edges});
     note($sformatf("sine/cosine sweeps next to a change: %0d before it, %0d after it, %0d inside its window (%0d and %0d records differ with the other value)",
                    sincos_reads[T_OLD], sincos_reads[T_NEW], sincos_reads[T_EITHER], sincos_distinct[T_OLD], sincos_distinct[T_NEW]));
     if (recip_distinct[T_OLD] == 0 || recip_distinct[T_NEW] == 0 || recip_reads[T_EITHER] == 0)
       fail("no reciprocal read before and after a change that would show the other value, or none inside a window");
+    if (recip_edge_distinct[LAND_FIRST - 1] == 0 || recip_edge_distinct[LAND_LAST] == 0)
+      fail($sformatf("no reciprocal read at clk edge %0d or %0d after byte 0 that the other value would show",
+                     LAND_FIRST - 1, LAND_LAST));
     if (sincos_distinct[T_OLD] == 0 || sincos_distinct[T_NEW] == 0 || sincos_reads[T_EITHER] == 0)
       fail("no sine/cosine sweep before and after a change that would show the other value, or none inside a window");
   endtask
@@ -3078,6 +3476,349 @@ module vfb_tb;
                    crossing_phases[0], crossing_phases[1], crossing_phases[2], crossing_phases[3],
                    crossing_phases[4], crossing_phases[5], crossing_phases[6], crossing_phases[7]));
     if (sparse > 0) fail($sformatf("%0d phases of the crossing saw fewer than 4 writes", sparse));
+  endtask
+
+  // ======================================================================
+  // TRAIN RESTARTS WHILE THE SIDE ROLE FETCHES
+  // ======================================================================
+
+  // A set whose c has the sign asked for in each hypothesis, clear of zero, at the azimuths first
+  // to first + span - 1, and whose d lies near the shift given in every hypothesis. Turning (d, c) by
+  // the azimuth gives (e, n).
+  function automatic config_t signed_set(int first, int span, bit [7:0] positive, int shift);
+    config_t set;
+    real angle;
+    angle = 2.0 * 3.14159265358979323846 * real'(first + span / 2) / 1024.0;
+    for (int h = 0; h < 8; h++) begin
+      bit found;
+      found = 1'b0;
+      for (int attempt = 0; attempt < 16 && !found; attempt++) begin
+        int radial;
+        int lateral;
+        radial = shift + random_between(-96, 96);
+        lateral = random_between(200, 1400);
+        if (!positive[h]) lateral = -lateral;
+        set.east[h] = int'($floor(radial * $sin(angle) + lateral * $cos(angle) + 0.5));
+        set.north[h] = int'($floor(radial * $cos(angle) - lateral * $sin(angle) + 0.5));
+        found = set.east[h] >= -2048 && set.east[h] <= 2047 && set.north[h] >= -2048 && set.north[h] <= 2047;
+        for (int k = 0; k < span; k++) begin
+          int radial_shift;
+          int coeff;
+          geometry((first + k) & 1023, set.east[h], set.north[h], radial_shift, coeff);
+          if (positive[h] ? coeff <= 0 : coeff >= 0) found = 1'b0;
+        end
+      end
+      if (!found) fail($sformatf("bench: no displacement of hypothesis %0d with the sign asked for", h));
+    end
+    set.gain = random_between(16, 160);
+    return set;
+  endfunction
+
+  task automatic wait_trains(int count);
+    longint limit;
+    limit = cycle + 40000;
+    while (trains_started < count) begin
+      @(posedge clk);
+      if (cycle > limit) begin
+        fail($sformatf("train %0d never started", count));
+        finish_run();
+      end
+    end
+  endtask
+
+  localparam int RESTART_EARLY_TLAST = 0;
+  localparam int RESTART_AZIMUTH = 1;
+  localparam int RESTART_PRIOR = 2;
+  localparam int RESTART_PRIOR_BETWEEN = 3;   // the faulty prior beat while the video waits between sweeps
+
+  typedef struct {
+    int kind;
+    int azimuth;
+    int position;       // cell of the early TLAST, or of the faulty prior beat
+    int phase;          // prior cell modulo 16 at which the next train's first beat is offered, -1 at once
+    int video_bubble;   // from 16 cells before the early TLAST
+    bit [7:0] positive; // hypotheses with c > 0
+    int shift;          // d of every hypothesis, give or take 1.5 cells
+  } restart_trial_t;
+
+  // A full first sweep, then the sweep in which the train ends
+  function automatic void push_restart_trial(restart_trial_t trial);
+    push_sweep(trial.azimuth, 1023, 1024);
+    case (trial.kind)
+      RESTART_EARLY_TLAST: push_sweep((trial.azimuth + 1) & 1023, trial.position, trial.position + 1);
+      RESTART_AZIMUTH: push_sweep((trial.azimuth + 201) & 1023, 0, 1);
+      RESTART_PRIOR: push_sweep((trial.azimuth + 1) & 1023, trial.position + 300, trial.position + 301);
+      default: ;
+    endcase
+  endfunction
+
+  // The map store holds back line a + 1 of each train's second sweep until that sweep is due, so
+  // where c < 0 the side role fetches each word of the line as it is written and is still fetching
+  // when the train ends. The early TLASTs fall at every cell position modulo 16, and the next
+  // train's first beat comes at every prior cell modulo 16, which puts the flush at its start at
+  // every distance from the last side fetch.
+  task automatic test_restart_side();
+    localparam int EARLY = 16;
+    localparam int TRIALS = EARLY + 4;
+    restart_trial_t trials[TRIALS];
+    int first;
+    int residue;
+    first = random_below(1024);
+    need_azimuths(first, 3 * TRIALS + 2);
+
+    // PLAN
+    // The first eight early TLASTs have no video bubbles and c < 0 in every bank, so each distance
+    // occurs once in every bank whatever the bubbles of the others do.
+    residue = 0;
+    for (int t = 0; t < TRIALS; t++) begin
+      restart_trial_t trial;
+      trial.azimuth = (first + 3 * t) & 1023;
+      trial.phase = -1;
+      trial.video_bubble = 0;
+      trial.positive = 8'h00;
+      trial.shift = random_between(-1300, 1300);
+      if (t == 5 || t == 11) begin
+        trial.kind = RESTART_AZIMUTH;
+        trial.position = 0;
+        if (t == 11) begin
+          trial.phase = random_below(16);
+          trial.positive = 8'hf0;
+        end
+      end else if (t == 8 || t == 17) begin
+        trial.kind = (t == 8) ? RESTART_PRIOR : RESTART_PRIOR_BETWEEN;
+        trial.position = random_between(112, 180);
+        if (t == 17) trial.positive = 8'hff;
+      end else begin
+        trial.kind = RESTART_EARLY_TLAST;
+        trial.position = 48 + 16 * random_between(0, 5) + residue;
+        trial.phase = residue;
+        if (residue >= 8) trial.video_bubble = random_between(5, 25);
+        if (residue == 12) trial.positive = 8'h55;
+        if (residue == 15) trial.positive = 8'haa;
+        residue++;
+      end
+      trials[t] = trial;
+    end
+
+    bring_up_kept();
+    configure(signed_set(trials[0].azimuth, 3, trials[0].positive, trials[0].shift));
+    push_junk(1);
+    push_restart_trial(trials[0]);
+    for (int t = 0; t < TRIALS; t++) begin
+      restart_trial_t trial;
+      int completed;
+      trial = trials[t];
+      if (verbose) note($sformatf("restart trial %0d: kind %0d, cell %0d, phase %0d, video bubbles %0d%%, c > 0 in %h",
+                                  t, trial.kind, trial.position, trial.phase, trial.video_bubble, trial.positive));
+      wait_trains(t + 1);
+      completed = sweeps_completed;
+      store_hold = 1'b1;
+
+      // Next train's set
+      if (t + 1 < TRIALS) begin
+        ring_write_set(signed_set(trials[t + 1].azimuth, 3, trials[t + 1].positive, trials[t + 1].shift));
+        ring_commit();
+        wait_ring_quiet();
+      end
+      if (sweeps_completed != completed) fail("bench: the ring writes outlasted the train's first sweep");
+      wait_sweeps(1);
+      store_hold = 1'b0;
+      if (trial.kind == RESTART_PRIOR) begin
+        store_inject = 3;
+        store_inject_cell = trial.position;
+      end
+      // The second sweep arrives after the error and is discarded whole
+      if (trial.kind == RESTART_PRIOR_BETWEEN) begin
+        store_inject = 4;
+        store_inject_cell = trial.position;
+        wait_prior_errors(prior_errors + 1);
+        push_sweep((trial.azimuth + 1) & 1023, trial.position + 300, trial.position + 301);
+      end
+      if (trial.video_bubble > 0) begin
+        wait_cell(trial.position - 16);
+        video_bubble = trial.video_bubble;
+      end
+
+      // Next train, offered once the sequencer may start it
+      if (t + 1 < TRIALS) begin
+        if (trial.phase >= 0) begin
+          longint limit;
+          while (video_q.size() > 0) @(posedge clk);
+          wait_cycles(12);
+          limit = cycle + 64;
+          while (store_cell % 16 != trial.phase && cycle < limit) @(posedge clk);
+          if (cycle >= limit) fail("bench: the prior stream stopped before the next train");
+        end
+        push_restart_trial(trials[t + 1]);
+        while (restart_phase != R_REQUESTED) @(posedge clk);
+      end else begin
+        wait_video_drained();
+      end
+      video_bubble = 0;
+      if (store_inject != 0) fail("bench: the map store found no place for its framing error");
+      store_inject = 0;
+    end
+
+    note($sformatf("%0d restarts: %0d after an early TLAST, 2 after an azimuth error, 2 after a prior framing error, one of them between sweeps",
+                   TRIALS, EARLY));
+    if (trains_started != TRIALS) fail($sformatf("%0d trains started, expected %0d", trains_started, TRIALS));
+    if (azimuth_errors != 2) fail($sformatf("%0d azimuth errors, expected 2", azimuth_errors));
+    if (prior_errors != 2) fail($sformatf("%0d prior framing errors, expected 2", prior_errors));
+  endtask
+
+  // ======================================================================
+  // AZIMUTH ERROR AT THE FIRST BEAT OF A TRAIN'S SECOND SWEEP
+  // ======================================================================
+
+  // The word offset k / 8 of a hypothesis's sweep at an azimuth, with k = floor(-d / 64)
+  function automatic int word_offset(int azimuth, config_t set, int h);
+    int radial_shift;
+    int coeff;
+    geometry(azimuth & 1023, set.east[h], set.north[h], radial_shift, coeff);
+    return (-radial_shift) >>> 9;
+  endfunction
+
+  // The start after such an error flushes both parameter sets of every bank while set 1 still holds
+  // the ended train's first sweep, which has the same sweep number as the new train's first sweep.
+  // Each new train starts far away in azimuth, where k / 8 differs in every hypothesis, so a set
+  // that outlived the flush would put words of the old offset into its records. The trains vary
+  // the discard after the error, the pause before the next train and the map store's answer.
+  task automatic test_azimuth_restart();
+    localparam int TRAINS = 6;
+    int distances[TRAINS];
+    int azimuths[TRAINS];
+    int first;
+    config_t set;
+    bit apart;
+    first = random_below(1024);
+    distances = '{0, 512, 64, 576, 200, 700};
+    for (int i = 0; i < TRAINS; i++) begin
+      azimuths[i] = (first + distances[i]) & 1023;
+      need_azimuths(azimuths[i], 2);
+    end
+
+    // Radial motion near the first azimuth, so that d is large and changes sign across the turn
+    apart = 1'b0;
+    for (int attempt = 0; attempt < 16 && !apart; attempt++) begin
+      for (int h = 0; h < 8; h++) begin
+        real radius;
+        real angle;
+        radius = real'(random_between(1400, 2000));
+        angle = 2.0 * 3.14159265358979323846 * real'(first + random_between(-40, 40)) / 1024.0;
+        set.east[h] = int'($floor(radius * $sin(angle) + 0.5));
+        set.north[h] = int'($floor(radius * $cos(angle) + 0.5));
+      end
+      set.gain = random_between(16, 160);
+      apart = 1'b1;
+      for (int i = 1; i < TRAINS; i++)
+        for (int h = 0; h < 8; h++)
+          if (word_offset(azimuths[i - 1], set, h) == word_offset(azimuths[i], set, h)) apart = 1'b0;
+    end
+    if (!apart) fail("bench: no set whose word offset changes from train to train in every hypothesis");
+
+    bring_up_kept();
+    configure(set);
+    push_junk(1);
+    // Second sweeps, each with a wrong azimuth
+    for (int i = 0; i < TRAINS; i++) begin
+      int wrong;
+      push_sweep(azimuths[i], 1023, 1024);
+      if (i + 1 == TRAINS) break;
+      wait_trains(i + 1);
+      wrong = (i % 2 == 0) ? azimuths[i + 1] : (azimuths[i] + 300) & 1023;
+      store_delay_low = 0;
+      store_delay_high = 0;
+      case (i)
+        0: push_sweep(wrong, 0, 1);
+        1: begin
+          push_sweep(wrong, 39, 40);
+          store_delay_low = 300;
+          store_delay_high = 600;
+        end
+        2: push_sweep(wrong, 0, 1);
+        3: begin
+          wait_sweeps(1);
+          wait_cycles(random_between(50, 150));
+          push_sweep(wrong, 99, 100);
+        end
+        default: begin
+          push_sweep(wrong, 0, 1);
+          store_delay_low = 1;
+          store_delay_high = 60;
+        end
+      endcase
+      while (video_q.size() > 0) @(posedge clk);
+      if (i == 2) wait_cycles(random_between(100, 300));
+    end
+    wait_video_drained();
+    if (trains_started != TRAINS) fail($sformatf("%0d trains started, expected %0d", trains_started, TRAINS));
+    if (sweeps_completed != TRAINS) fail($sformatf("%0d sweeps completed, expected %0d", sweeps_completed, TRAINS));
+    if (azimuth_errors != TRAINS - 1) fail($sformatf("%0d azimuth errors, expected %0d", azimuth_errors, TRAINS - 1));
+    if (framing_errors != 3) fail($sformatf("%0d framing errors, expected 3", framing_errors));
+  endtask
+
+  // ======================================================================
+  // PRIOR STREAM AHEAD OF A SLOW VIDEO
+  // ======================================================================
+
+  int prior_lead_most;       // lines from the sweep in progress to the prior beat offered
+  longint prior_held_cycles; // prior beats offered and held off during sweeps
+
+  task automatic watch_prior_lead();
+    while (!video_done) begin
+      @(posedge clk);
+      if (sequencer_state == S_SWEEP && prior_tvalid === 1'b1) begin
+        int lead;
+        lead = (store_line - sequencer_azimuth) & 1023;
+        if (lead < 8 && lead > prior_lead_most) prior_lead_most = lead;
+        if (prior_tready !== 1'b1) prior_held_cycles++;
+      end
+    end
+  endtask
+
+  // The map store offers a beat in every cycle while the video has bubbles and stops before each
+  // sweep, so the loader writes as far ahead as the hand-over lets it, behind the side roles'
+  // releases. A commit in every second sweep turns c over in the banks, both ways in every bank.
+  task automatic test_prior_ahead();
+    localparam int COUNT = 8;
+    bit [7:0] positive[5];
+    int first;
+    first = random_below(1024);
+    need_azimuths(first, COUNT + 2);
+    positive = '{8'h00, 8'hff, 8'h3c, 8'hc3, 8'h00};
+
+    bring_up_kept();
+    configure(signed_set(first, 3, positive[0], random_between(-1300, 1300)));
+    video_bubble = random_between(40, 60);
+    prior_lead_most = 0;
+    prior_held_cycles = 0;
+    video_done = 1'b0;
+    push_junk(1);
+    fork
+      watch_prior_lead();
+      begin
+        for (int k = 0; k < COUNT; k++) begin
+          if (k > 0) begin
+            while (sweeps_completed < k) @(posedge clk);
+            wait_cycles(random_between(100, 1500));
+          end
+          push_sweep((first + k) & 1023, 1023, 1024);
+          wait_cell(1);
+          // The set of sweeps k + 2 and k + 3, copied at the first beat of sweep k + 1
+          if (k % 2 == 0) begin
+            ring_write_set(signed_set((first + k + 2) & 1023, 3, positive[k / 2 + 1], random_between(-1300, 1300)));
+            ring_commit();
+            wait_ring_quiet();
+          end
+        end
+        wait_video_drained();
+        video_done = 1'b1;
+      end
+    join
+    note($sformatf("prior stream up to %0d lines ahead of the sweep in progress, held off in %0d cycles",
+                   prior_lead_most, prior_held_cycles));
+    if (sweeps_completed != COUNT) fail($sformatf("%0d of %0d sweeps completed", sweeps_completed, COUNT));
+    if (prior_lead_most < 3) fail("the prior stream never reached line a + 3 during sweep a");
   endtask
 
   // ======================================================================
@@ -3299,6 +4040,9 @@ module vfb_tb;
       "reset_crossing": test_reset_crossing();
       "ring_phase": test_ring_phase();
       "table_traffic": test_table_traffic();
+      "restart_side": test_restart_side();
+      "azimuth_restart": test_azimuth_restart();
+      "prior_ahead": test_prior_ahead();
       default: fail({"unknown test ", name});
     endcase
   endtask
