@@ -10,7 +10,9 @@ stream and crossing rules. Rows P1 to P5 come from the review of the power recov
 to release 1.1's clock gates, rows E1 to E9 from the review of the spare cell and change plan
 of releases 1.2 and 1.2.1, rows G1 to G14 from the review of the 143 MHz speed grade plan of
 release 1.3, and rows A1 to A5 from the review of the area recovery plan of release 1.4, which
-reads two lines a bank instead of three. That review found no serious fault.
+reads two lines a bank instead of three. That review found no serious fault. Rows V1 to V8 are
+the weaknesses that the verification notes of release 1.4 listed, closed by the bench and checks
+of release 1.4.1, which keeps the RTL and the layout.
 
 Bench runs are named by their plusargs (``test=workload`` and so on), and each covers its cases
 once it passes. Layout and gate-level results are from the whole sign-off run vfb-3 (commit
@@ -21,7 +23,10 @@ the breakdown of release 1.3's synthesized area (area-1), the synthesis and plac
 7.0 ns (area-trial), the whole sign-off runs of both configurations on the new layout (rec5), the
 release run (release-1.4), the bank's assertions on every RTL run of the bench, and the own check
 ``make check-side-sign``, which counts in every bench run the changes of the sign of c between
-consecutive sweeps of each bank.
+consecutive sweeps of each bank. Rows V1 to V8 name the runs of release 1.4.1 on commit 53681b4:
+the sign-off's function checks (fn-141), the own checks check-side-sign (side-141) and
+check-bench-four-state (4s-141), the planted faults (gf-141), and the release run
+(release-1.4.1).
 
 .. list-table::
    :header-rows: 1
@@ -427,3 +432,69 @@ consecutive sweeps of each bank.
      - No timing gain is counted for the selects, and the trial sorts the failing endpoints by
        class.
      - The placed classes of area-trial at 7.0 ns, and the sign-off's setup at 7.0 ns (rec5)
+   * - V1
+     - A fault that pushes a stale side word after a flush one or two cycles after a side fetch
+       (surviving mutant 99) passed every run, because no run restarted a train while a side role
+       was fetching.
+     - Minor, a fault no run could see
+     - restart_side ends 20 trains at every cell position modulo 16 with the side role fetching a
+       late line, so the flush falls at every distance from a side fetch. check-side-sign counts
+       these flushes per bank and asserts that every side push has its fetch.
+     - commit,restart_side fails on ``bank_side_stale_push`` with 800 wrong records (gf-141); every
+       bank sees both distances (side-141); mutants of fn-141
+   * - V2
+     - A release report about one word early, as from the centre role by the side role's rule,
+       passed every check, because eight clk edges lie between a report and the write it allows.
+     - Minor, a fault no check could see
+     - The release check asserts at the report that no reported word is one that the side role
+       still has to read, with no margin (core microarchitecture, Progress reports). prior_ahead
+       runs the prior stream at full speed against a slowed video.
+     - ``release_covers_reads`` fires in 11 of 12 runs on ``bank_release_centre`` (gf-141) and in
+       none on the RTL (side-141)
+   * - V3
+     - The flush term of the bank's tag 1 parameter gate was caught only by the RTL's set_kept
+       assertion, so a netlist with that fault would pass.
+     - Minor, a fault seen only by an assertion
+     - azimuth_restart ends trains with an azimuth error at the first beat of the second sweep and
+       restarts 64 to 512 lines away, where k/8 changes in every bank.
+     - ``bank_param1_flush`` fails at the ports in azimuth_restart, restart_side and ring (gf-141)
+   * - V4
+     - reset_both, framing, prior_error and ring saw no change of sign of c, so the two read roles
+       were not tried across a sign change together with resets, framing errors and ring traffic.
+     - Minor, a gap in the stimulus
+     - Those tests draw displacements that turn c in every bank both ways next to their events, and
+       check-side-sign requires a change in every bank in each of their runs.
+     - check-side-sign (side-141): 2 to 16 changes per bank in each of those runs
+   * - V5
+     - reset_crossing ran clk_ring at 40 ns, so each reset offset met clk at one phase.
+     - Minor, a gap in the stimulus
+     - clk_ring at 40.3 ns in reset_crossing, three trials per offset at distinct eighths of the clk
+       cycle, and a phase count per offset that fails below three.
+     - reset_crossing in fn-141: 55 offsets with three phases and 6 with four; fails at 40 ns
+   * - V6
+     - The four-state netlist runs had no check inside the netlist, so an unknown was seen only
+       where it reached a port.
+     - Minor, a gap in the checks
+     - A query of the netlist finds every register and clock gate, and a bound check holds each one
+       known from its domain's reset end, or from its first load for those that the design
+       specification lists without a defined value.
+     - check-bench-four-state (4s-141): 2,722 bits from the reset end and 11,263 from their first
+       load, 0 unknown; fails on netlists with one reset cut
+   * - V7
+     - The interface left open when a cell reads its reciprocal entry and the outcome of a STATUS
+       clear and a new error in one cycle, so the bench accepted either value in a 12-cycle window
+       and either flag value at the meeting cycle.
+     - Minor, an open cycle in the interface
+     - The interface specification, Register ring, gives the read at the edge that accepts the beat,
+       table writes landing at edges 5 to 9 and a register write at edge 3 after byte 0, the flag set
+       two edges after the faulty beat and the set winning over a clear on one edge. The bench checks
+       each exactly.
+     - table_traffic and ring in fn-141; each fails on two planted faults that release 1.4's bench
+       passed
+   * - V8
+     - The interface gave the prior stream about one line ahead of the video and the
+       microarchitecture about three lines.
+     - Minor, two documents that disagree
+     - Every run prints the lead. With both streams offered without bubbles it is 2,052 beats, line
+       a + 2 during sweep a, and both documents now say so.
+     - FIGURE prior_lead_beats_max of the workload run in fn-141

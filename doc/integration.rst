@@ -23,8 +23,9 @@ the record stream.
   prior_tuser high on that first beat and low on every other beat. It may cut its current line
   short to do so. prior_restart stays high until that beat is accepted.
 * The block holds prior_tready low while the words that a beat would replace are still in use,
-  so the prior stream runs at most about one line ahead of the video and waits while the video
-  waits. A train needs three whole lines (3,072 beats) before its first video beat.
+  so the prior stream runs at most three lines ahead of the video's sweep (line a + 3 during
+  sweep a), and two lines (line a + 2) when both streams run without bubbles. It waits while the
+  video waits. A train needs three whole lines (3,072 beats) before its first video beat.
 * From release 1.4 each bank reads only the two lines that its hypothesis needs in a sweep (line
   a and line a − 1 where c is above zero, else line a + 1). Against release 1.3 a line is released
   earlier where no bank reads it, never later, and a sweep whose banks all have c above zero no
@@ -78,12 +79,13 @@ rules.
 * After a ring reset, send again the last write that was acknowledged before it, because it may
   not have been performed. Frames inside the node during the reset are lost. Every write is
   idempotent, so a repeat does no harm.
-* Table writes during traffic are allowed. A cell that reads the entry between the write's
-  acknowledge and 12 clk cycles after its first byte left the node may use the old or the new
-  value. To keep every record exact, a table is rewritten between trains, or with the values it
-  already holds.
+* Table writes during traffic are allowed. A cell whose beat is accepted at clk edges 5 to 8
+  after the write's first byte left the node may use the old or the new value, earlier cells the
+  old and later ones the new (interface specification, Register ring). To keep every record
+  exact, a table is rewritten between trains, or with the values it already holds.
 * The sticky flags VFRAME, AZIM and PFRAME are cleared by writing one to their bits in STATUS.
   A STATUS read shows a flag two to three clk_ring cycles after it changes.
+  An error whose flag is set on the clk edge at which the clear acts, or later, stands.
 
 Clocks and resets
 -----------------

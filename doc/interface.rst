@@ -179,8 +179,9 @@ Normal operation
 Throughput
   When the video and the prior stream are both offered without bubbles from the start of a train,
   video_tready is high in every cycle after the first beat of the train, and the block accepts
-  one cell per cycle across sweep boundaries. The prior stream then runs about one line ahead of
-  the video, held off by the hand-over rules below. Under other timing the block can stall either
+  one cell per cycle across sweep boundaries. The prior stream then loads line a + 2 during
+  sweep a, 2,052 beats (two lines and four beats) ahead of the video's cell and one line ahead of
+  the window's leading line a + 1, held off by the hand-over rules below. Under other timing the block can stall either
   stream at any beat, but every result is the same.
 
 Framing errors
@@ -395,8 +396,16 @@ Acknowledge rule
   A read is taken for STATUS only, whenever the ring is out of reset and the frame's byte 0 was
   sampled after the ring reset ended, also during a core reset and while a write is crossing. Writes and reads that are refused leave the frame with ack low,
   and the ring master must send them again. A taken write reaches the core within 5 clk cycles
-  after the clk_ring edge at which its byte 0 is driven onto ring_out_data, and a table write is
-  in its table within 12 clk cycles.
+  after the clk_ring edge E at which its byte 0 is driven onto ring_out_data.
+
+  Write timing
+    We count clk edges from E, the first clk edge after E being edge 1. When E falls within
+    0.25 ns of a clk edge, either of the two neighbouring counts applies.
+
+    * A register write, STATUS included, is performed at edge 3.
+    * A table write is in its table at one of the edges 5 to 9. Two edges are the synchronizer,
+      one the decode, one the table port register and one the table's own clock edge, and the
+      write waits for up to four cycles in which sweep reads hold the port.
 
 Registers (space 0)
   ========  =========  ======================================================================
@@ -413,13 +422,23 @@ Registers (space 0)
   ========  =========  ======================================================================
 
   The flags in STATUS are read through synchronizers, so a read shows a flag two to three clk_ring
-  cycles after it changed in the core. A flag that is set in the same clk cycle as a STATUS write
-  clears it stays set.
+  cycles after it changed in the core. A video framing error or an azimuth error sets its flag at
+  the second clk edge after the edge that accepted the video beat that shows it, and a prior
+  framing error at the second clk edge after the edge that accepted the faulty prior beat. A STATUS
+  write clears its flags at edge 3 of Write timing. When the clear and a new set fall on the same
+  clk edge the set wins and the flag stays set. A set at an earlier edge is cleared, and one at a
+  later edge stands.
 
 Tables (spaces 1 and 2)
   Space 1 addresses 0 to 511 are the reciprocal table and space 2 addresses 0 to 255 the
   sine/cosine table, with the entry formats of Arithmetic. Other addresses in these spaces do not
   exist. Tables can only be written.
+
+  A cell reads its reciprocal entry as the table holds it at the clk edge that accepts the cell's
+  video beat. A write that is in its table at that edge or earlier is seen, and a later one is not.
+  The block reads entries ahead of the cells, so it must correct an entry read early when a write
+  to it lands before the cell's beat is accepted. A sweep reads its sine/cosine entry once, at some
+  edge between the copy point that starts its geometry and the acceptance of its first beat.
 
   Both tables must be written in full before the first train. At the first beat of every sweep
   the geometry reads the sine/cosine entry of the predicted azimuth (the sweep's azimuth plus one),
@@ -455,10 +474,9 @@ Where requests meet
 requests                              outcome
 ====================================  ===========================================================
 ring write and sweep reads of a       the reads have priority and the write waits for a free port
-table                                 cycle (at most 4 clk cycles). A read in the window between
-                                      the write's acknowledgement and 12 clk cycles after its byte 0
-                                      was driven on may return the old or the new entry; later
-                                      reads return the new entry.
+table                                 cycle (at most 4 clk cycles). Counted as in Write timing,
+                                      a read at edge 4 or earlier returns the old entry, one at
+                                      edge 9 or later the new entry, and one in between either.
 prior write and sweep reads in one    they never meet on one word: the hand-over rules above hold
 bank                                  off the one that would. Their order on the port is free and
                                       does not change any result.

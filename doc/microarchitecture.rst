@@ -191,6 +191,19 @@ have this property. In a bank with k = 0, c ≤ 0 in sweep S and c > 0 in S + 1,
 role arms for S + 1 on line S. The top's delayed copies would then be safe only because line S + 4
 waits for sweep S + 1 to start.
 
+While the side role reads the line below its sweep, the report is never above the lowest word
+that the role still has to read from the macro. That word is the one in the port registers when
+a side read is there, else the next word to fetch, taken as 0 while it lies below the line. With
+c > 0 the report equals that word after every side read, so the bound holds with no margin and
+does not rest on the register stages behind the bank. Those stages leave 8 clk edges between the
+bank state that forms a report and the earliest prior write that it allows (the bank's report,
+the top's two copies, prior_tready, the prior beat, the write copy, the port registers and the
+macro's edge). A read granted up to five cycles after the report still comes before that write,
+so a report that ran a word or so ahead would not be seen at the ports. The bound itself is therefore checked inside the
+bank (see the verification notes, Two read roles). Lines at or above a role's own sweep are not
+bounded by the report. Their slots wait for the next sweep, which cannot start before the bank's
+limit covers the role's last word.
+
 Line buffer depth
 ~~~~~~~~~~~~~~~~~
 
@@ -243,8 +256,10 @@ releases line S − 1 as soon as its side role arms for sweep S. A line is there
 earlier than with three roles where c allows it, and never later.
 
 A word leaves the bank's concern once it is in a queue, so the loader writes behind the side
-role's fetch pointer rather than behind the video. With the prior stream offered without bubbles
-it settles about three lines ahead of the video and never holds the video up.
+role's fetch pointer rather than behind the video. With both streams offered without bubbles it
+loads line S + 2 during sweep S, 2,052 beats ahead of the video's cell, and never holds the video
+up. It reaches line S + 3 only while the video waits (3,507 beats at most in the bench's
+prior_ahead test).
 
 The ready register of the prior port looks at prior_tvalid at the pin. It is computed for the beat
 at the pin and for the one after it, so a beat that would have to wait is never taken.

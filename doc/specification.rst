@@ -127,9 +127,9 @@ Window slots
   A bank holds four line slots of 128 words. During sweep a three slots hold lines a − 1, a and
   a + 1, and the fourth receives line a + 2 from the prior stream. When sweep a ends, the slot of
   line a − 1 is retired and receives line a + 3. Hand-over is word by word, so the prior stream
-  can run up to about one line ahead of the video without stalling it. The loader holds a prior
-  beat off while the word it belongs to is still needed, and the sequencer holds a sweep off while
-  a word it needs has not been written. The rules as seen at the ports are in the interface
+  can run one line ahead of the window's leading line a + 1 without stalling the video. The
+  loader holds a prior beat off while the word it belongs to is still needed, and the sequencer
+  holds a sweep off while a word it needs has not been written. The rules as seen at the ports are in the interface
   specification, Prior stream.
 
 Read roles

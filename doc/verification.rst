@@ -4,8 +4,8 @@ Verification
 The block is verified at three levels: a bit-exact reference model of the arithmetic, a
 self-checking testbench of the whole block written from the interface specification, and the
 project's own checks of the final layout for what the sign-off command does not measure. This
-note covers release 1.4, which reads two window lines a bank instead of three, and says what each
-level covers, what was run, and what is known to be weak.
+note covers release 1.4.1, which keeps release 1.4's RTL and layout and grows the bench, and says
+what each level covers, what was run, and what is known to be weak.
 
 Reference model
 ---------------
@@ -30,57 +30,73 @@ sweep uses and which window lines it reads, and accepts either outcome only wher
 specification leaves the order free. Every run prints ``FIGURE latency_cycles`` and fails if the
 latency is not constant or exceeds 16 cycles.
 
-The sign-off command takes at most twelve runs, so three runs carry two tests one after the
-other (``+test=golden,edges``). Each test draws its stimulus from its own name and the seed, so
+The sign-off command takes at most twelve runs, so six runs carry two or three tests one after
+the other (``+test=golden,edges``). Each test draws its stimulus from its own name and the seed, so
 it sees the same stimulus alone or second in a run. A second test starts from the drained block
 and the resets at its own start, not from power-up.
 
-==============  ==========================  ===============================================================
-test            run                         cases
-==============  ==========================  ===============================================================
-workload        workload                    back-to-back sweeps with both streams offered without bubbles;
-                                            prints ``FIGURE cells_per_kcycle`` and gives the activity for
-                                            power
-golden          golden,edges                scenarios A, B and C bit for bit against the reference
-                                            model's files, all 16 bits of det_tdata included
-edges           golden,edges                both clamps (R4), cells outside the line, ties in the maximum
-                                            (R9), gain 0 and 255
-random          random, seeds 1 and 2       bubbles on video and prior, the prior stream early and late,
-                                            random configurations and commits, identical table writes
-                                            during traffic, and changed reciprocal and sine/cosine entries
-                                            between trains
-reset_core      reset_core,reset_ring       core reset alone in mid-traffic at its minimum length, at a
-                                            sweep boundary, during table writes (R13), access in the first
-                                            cycle after it ends
-reset_ring      reset_core,reset_ring       ring reset alone at its minimum length, asserted in each cycle
-                                            of a ring-to-core transfer in turn (S6), access in the first
-                                            cycle after it ends
-reset_both      reset_both                  both resets together from a random start state, and a
-                                            scan_mode phase in which the resets act directly
-framing         framing,prior_error         azimuth skip and repeat (R1, S2), early and missing TLAST (R2),
-                                            the beat after a discard's TLAST (S4), a one-beat sweep with
-                                            both errors
-prior_error     framing,prior_error         early and missing prior TLAST and the restart that follows (S1)
-commit          commit                      commits at random cells including the first and last of a sweep
-                                            (R3), writes refused while a committed set waits (S3)
-ring            ring                        acknowledges during each reset and back to back (R5), STATUS
-                                            read and clear, a clear moved across a new error, refused
-                                            addresses, cut-short frames, other nodes
-reset_crossing  reset_crossing              core reset alone at its minimum length, asserted in each clk
-                                            cycle from 20 before to 40 after the clk_ring edge that drives
-                                            byte 0 of a COMMIT on, then of a write that changes a
-                                            reciprocal entry, and at six points of writes that change
-                                            sine/cosine entries; COMMITTED after every reset, and one train
-                                            over every changed entry
-ring_phase      ring_phase                  clk_ring at 40.3 ns, so that byte 0 meets clk at every phase;
-                                            configuration sets, commits a few clk cycles either side of a
-                                            copy point, changed reciprocal entries and STATUS reads and
-                                            clears during back-to-back video
-table_traffic   table_traffic               reciprocal entries changed while the video reaches their cells,
-                                            and one sine/cosine entry per sweep changed before its geometry
-                                            is computed, while it is computed, or after the sweep has
-                                            started, each read checked against the old or the new value
-==============  ==========================  ===============================================================
+================  ==========================  ===============================================================
+test              run                         cases
+================  ==========================  ===============================================================
+workload          workload                    back-to-back sweeps with both streams offered without bubbles;
+                                              prints ``FIGURE cells_per_kcycle`` and gives the activity for
+                                              power
+golden            golden,edges                scenarios A, B and C bit for bit against the reference
+                                              model's files, all 16 bits of det_tdata included
+edges             golden,edges                both clamps (R4), cells outside the line, ties in the maximum
+                                              (R9), gain 0 and 255
+random            random, seeds 1 and 2       bubbles on video and prior, the prior stream early and late,
+                                              random configurations and commits, identical table writes
+                                              during traffic, and changed reciprocal and sine/cosine entries
+                                              between trains
+reset_core        reset_core,reset_ring       core reset alone in mid-traffic at its minimum length, at a
+                                              sweep boundary, during table writes (R13), access in the first
+                                              cycle after it ends
+reset_ring        reset_core,reset_ring       ring reset alone at its minimum length, asserted in each cycle
+                                              of a ring-to-core transfer in turn (S6), access in the first
+                                              cycle after it ends
+reset_both        reset_both,prior_ahead      both resets together from a random start state, and a
+                                              scan_mode phase in which the resets act directly; c changes
+                                              sign in every bank, both ways, in the sweeps after the resets
+prior_ahead       reset_both,prior_ahead      one train of eight sweeps with the prior stream offered in
+                                              every cycle and the video slowed (40 to 60% bubbles, held
+                                              before each sweep), c changing sign both ways in every bank;
+                                              fails unless the prior stream gets three lines ahead
+framing           framing,prior_error,        azimuth skip and repeat (R1, S2), early and missing TLAST (R2),
+                  azimuth_restart             the beat after a discard's TLAST (S4), a one-beat sweep with
+                                              both errors; c changes sign in every bank next to each error
+prior_error       framing,prior_error,        early and missing prior TLAST and the restart that follows
+                  azimuth_restart             (S1); c changes sign in every bank between sweeps
+azimuth_restart   framing,prior_error,        six trains, each of the first five ended by an azimuth error at
+                  azimuth_restart             the first beat of its second sweep, the next starting 64 to 512
+                                              lines away so that k/8 changes in every bank
+commit            commit,restart_side         commits at random cells including the first and last of a sweep
+                                              (R3), writes refused while a committed set waits (S3)
+restart_side      commit,restart_side         20 short trains ended by an early TLAST at every cell position
+                                              modulo 16, by azimuth errors and by prior framing errors, the
+                                              next train timed so that the flush falls at every distance from
+                                              the last side fetch, with c ≤ 0 and late prior lines
+ring              ring                        acknowledges during each reset and back to back (R5), STATUS
+                                              read and clear, clears at −2 to +2 clk edges from a new VFRAME,
+                                              AZIM and PFRAME, refused addresses, cut-short frames, other
+                                              nodes; c changes sign in every bank next to the traffic
+reset_crossing    reset_crossing              clk_ring at 40.3 ns; core reset alone at its minimum length,
+                                              asserted in each clk cycle from 20 before to 40 after the
+                                              clk_ring edge that drives byte 0 of a COMMIT on (twice), then
+                                              of a write that changes a reciprocal entry, each trial at a new
+                                              phase of clk, and at six points of writes that change
+                                              sine/cosine entries; COMMITTED after every reset, and one train
+                                              over every changed entry
+ring_phase        ring_phase                  clk_ring at 40.3 ns, so that byte 0 meets clk at every phase;
+                                              configuration sets, commits a few clk cycles either side of a
+                                              copy point, changed reciprocal entries and STATUS reads and
+                                              clears during back-to-back video
+table_traffic     table_traffic               reciprocal entries changed while the video reaches their cells,
+                                              a third of them with a cell exactly at edge 4 or 9 of the
+                                              write, and one sine/cosine entry per sweep changed before its
+                                              geometry is computed, while it is computed, or after the sweep
+                                              has started, each read checked against the old or the new value
+================  ==========================  ===============================================================
 
 Core reset across a transfer
   The bench holds every write to the rule of the interface specification, Writes at a core
@@ -91,28 +107,62 @@ Core reset across a transfer
   and a register write is cleared by it. After the reset the core performs it again only if it
   samples the ring's request before the request falls, two clk_ring cycles after the acknowledge
   was seen, and the bench works that out from the reset's end too. Both outcomes are taken only
-  within 0.25 ns of a deciding edge, and reset_crossing places its resets at least 0.5 ns away
-  from clk_ring edges, so each of its trials has one outcome and the run fails on a trial that
+  within 0.25 ns of a deciding edge, and reset_crossing places its resets, the release of rst_n
+  and the core's first sample of the request after the reset at least 0.5 ns away from the
+  deciding clk_ring edges, so each of its trials has one outcome and the run fails on a trial that
   has none. A write taken while a write repeated after the reset may still be crossing is
   accepted with either answer up to six clk_ring cycles after rst_n rises.
 
-  A table write holds its new value afterwards in every case, and no other entry changes. With
-  seed 1 (clk_ring phase 5.4 ns), 18 commits were refused and repeated, 25 were performed after
-  the reset (resets up to 4 clk cycles after the first clk edge following byte 0), 36 were
-  cleared by it and none had two outcomes. All 61 changed reciprocal entries showed in the
-  records of the check train. Runs with seeds 2 to 5, outside the sign-off's set, passed too. Seed
-  2 (phase 9.9 ns, where the clk_ring edge falls late in the clk cycle) moves the boundary one
-  clk cycle earlier, as the specification gives.
+  A table write holds its new value afterwards in every case, and no other entry changes.
+
+  Release 1.4.1 runs clk_ring at 40.3 ns in reset_crossing, within 1% of its period, so byte 0
+  moves 0.3 ns against clk in every clk_ring cycle. Each reset offset from −20 to 40 clk cycles is
+  tried three times (two commits and one reciprocal write), and before each trial the test waits
+  for a clk_ring edge that puts byte 0 into an eighth of the clk cycle that the offset has not seen
+  yet. It prints the phases and outcomes of every offset and fails if an offset saw fewer than
+  three eighths. In the sign-off's run at 8.0 ns (run fn-141), 55 offsets saw three eighths and 6
+  saw four. Of 122 commit trials, 35 were refused and repeated, COMMITTED was required set 49
+  times and clear 73 times, and none had two outcomes. The outcome changed with the phase at
+  offsets −1 (set at one phase, refused at another) and 4 (set, then cleared), which the rule
+  predicts from the clk_ring edge at which the ring's copy of the reset ends. All 61 changed
+  reciprocal entries showed in the records of the check train. At 40 ns the same test fails
+  ("61 reset offsets saw byte 0 in fewer than 3 eighths of clk").
 
 Table writes under traffic
-  A cell reads its reciprocal at the edge that accepts its beat, where the design specification
-  registers R(r) with the beat. A sweep reads its sine/cosine entry between the copy point that
-  starts its geometry and the acceptance of its first beat. A read before byte 0 of a write is
-  driven on must give the old value, a read more than 12 clk cycles after it the new value, and a
-  read in between either. With seed 1 the run checked 28 reciprocal reads just before a change,
-  439 after one and 48 inside the window, and sine/cosine sweeps 3 before, 2 after and 2 inside.
-  The run fails unless both exact cases occur for both tables with a record that the other value
-  would have changed, and the window case occurs too.
+  The interface specification, Register ring, states that a cell reads its reciprocal entry as the
+  table holds it at the clk edge that accepts its beat, and that a taken table write is in its
+  table at one of clk edges 5 to 9 counted from the clk_ring edge that drives its byte 0 on. The
+  bench holds every run to these rules. A reciprocal read at edge 4 or earlier must give the old
+  value, one at edge 9 or later the new value, and one in between either. A sweep reads its
+  sine/cosine entry anywhere between the copy point that starts its geometry and the acceptance
+  of its first beat, and the same landing window decides which value it may give. A third of
+  table_traffic's reciprocal writes are aimed so that a cell of the entry is accepted exactly at
+  edge 4 or edge 9. In run fn-141 (8.0 ns) the run checked 53 reciprocal reads before a change,
+  436 after one and 25 inside the window, 17 of them exactly at edge 4 and 17 at edge 9, all with a
+  record that the other value would have changed, and sine/cosine sweeps 3 before, 2 after and 2
+  inside. The run fails unless both exact cases occur for both tables with a record that the
+  other value would have changed, edges 4 and 9 each have such a reciprocal read, and the window
+  case occurs too. Before release 1.4.1 the window ran from byte 0 to 12 clk cycles after it.
+
+STATUS clear against a new error
+  The interface specification states that an error sets its flag at the second clk edge after
+  the edge that accepted the beat that shows it, that a STATUS write clears at edge 3 of its write
+  timing, and that the set wins when both fall on one edge. The bench checks every STATUS read of
+  every run against this, and the ring run places a clear at −2, −1, 0, +1 and +2 clk edges from a
+  new VFRAME (early TLAST), AZIM (wrong azimuth at a second sweep) and PFRAME (early prior TLAST).
+  It fails unless each flag has a trial with one outcome at each of the five steps. Only a trial
+  whose byte 0 falls within 0.25 ns of a clk edge may take either of two neighbouring outcomes, and
+  such a trial is repeated. In run fn-141 every flag had one trial at every step and none fell near
+  an edge. The flag was cleared at −2 and −1 and stayed set at 0, +1 and +2, as the rule gives.
+
+Prior lead
+  Every run prints how far the prior stream runs ahead of the video: at each processed video beat
+  from a train's second sweep on, the prior beats kept since the train's restart less the beats up
+  to and including the video's own, with line 0 the train's line a − 1. With both streams offered
+  without bubbles (workload, run fn-141) the lead is constant at 2,052 beats, two lines and four
+  beats, so the prior stream loads line a + 2 during sweep a, one line ahead of the window's
+  leading line a + 1. It grows only while the video waits: 3,093 beats at most in random seed 2
+  and 3,507 in reset_both,prior_ahead.
 
 Crossing phase
   At 40.3 ns byte 0 moves 0.3 ns against clk every clk_ring cycle, and ring_phase counts the
@@ -150,14 +200,78 @@ The last three rows were planted for the exact rule of Writes at a core reset. T
 check of the bench (below) was seen to fail on a copy of the bench that forces rec_tdata bit 3
 unknown for one valid cycle, ring_out_data bit 6 for 100 ns, and video_tready for 10 ns.
 
-The twelve runs take about 6 s together on an idle machine.
+The rules of release 1.4.1 were seen to fail on these copies of the RTL, each run with all twelve
+runs of the new bench and of release 1.4's bench (the other eleven runs passed every copy):
+
+==================================================  ========================================  ================
+planted fault                                       release 1.4.1 bench                       release 1.4 bench
+==================================================  ========================================  ================
+the reciprocal reader's correction of entries read  table_traffic (old value at edges 9 and   passes
+before a write is removed                           10)
+a reciprocal write takes the port only after five   table_traffic (old value at edges 9 and   passes
+waiting cycles (lands at edge 10 or later)          10)
+a STATUS clear wins over a set in the same cycle    ring (the same-edge trial of each flag)   passes
+a STATUS clear performed one clk cycle late         ring (the same-edge trial of each flag)   passes
+the ring takes writes on rst_n instead of its own   reset_crossing (a COMMIT acknowledged     reset_crossing
+copy of the core reset                              during the ring's copy of the reset)
+==================================================  ========================================  ================
+
+Wrong expectations in copies of the bench failed as well: the old value required at edge 5 (five
+records show the new value there, so the lower bound is reached), reset_crossing at 40 ns, the
+clear trials aimed three cycles late, and a same-edge set taken as either outcome. None of these
+copies was committed.
+
+The twelve runs take about 7 s of processor time together on an idle machine, about 1.3 s more
+than release 1.4's bench, and 18 s under the sign-off's parallel load (run fn-141).
+
+Changes to the bench in release 1.4.1
+  Every run of release 1.2.1's bench stays with its plusargs, and new tests are appended to three
+  of them. Each check is at least as strict as before.
+
+  * restart_side (after commit), azimuth_restart (after framing,prior_error) and prior_ahead
+    (after reset_both), for the flush after a side fetch, the tag 1 flush term at the ports and the
+    release report under a prior stream at full speed (see Two read roles).
+  * reset_both, framing, prior_error and ring draw displacements that turn the sign of c in every
+    bank, both ways, next to their resets, framing errors and ring traffic, so the two read roles
+    are tried across a sign change in those runs too.
+  * Table writes land at edges 5 to 9 instead of 0 to 12, STATUS clears and sets are exact, and
+    reset_crossing drifts clk_ring, as above.
+  * Every run prints the prior lead (FIGURE prior_lead_beats_max and prior_lead_lines_mean).
+  * Two faults of the bench itself were fixed. After a prior framing error between sweeps or while
+    a train waits for its first beat, the interface specification discards the next sweep, and the
+    bench started a new train instead. No run of release 1.4's bench reached the case, and
+    restart_side now does. At 40.3 ns the bench's next clk_ring edge could come out one edge early
+    for a time exactly on an edge, which moved the end of the ring's copy of the reset one edge
+    early in its model. No run of release 1.4's bench hit it.
+  * The three new tests write only the table entries that an earlier test of the run left changed.
 
 Four-state runs
   The sign-off runs the bench two-state, where an unknown value is never seen. ``make
   check-bench-four-state`` runs all twelve in the simulator's four-state mode on the RTL and on
-  the final netlist (kit cell models without timing), four at a time, in about 20 s. In this
+  the final netlist (kit cell models without timing), four at a time, in about 45 s. In this
   mode the bench also fails on an unknown stream control, ring output or prior_restart_line once a
   reset has ended, and on an unknown bit of a record or detection while its valid is high.
+
+  From release 1.4.1 a register check is bound into the netlist runs. ``checks/netlist_registers.py``
+  queries the final netlist with the kit's Liberty for every flip-flop and clock gate, traces each
+  clock pin to clk or clk_ring and each reset pin to rst_n or rst_ring_n through the
+  synchronizers, and writes the check. It reads every register at every falling edge of its clock
+  from the edge at which its domain's reset ends (cycle 0), while that reset stays high. A
+  register outside the design specification's table of registers without a defined value must be
+  known at every read. A register in the table must stay known from its first known value on, and
+  must have one by the end of the run. Nothing is sampled. On release 1.4's netlist the query
+  finds 14,038 flip-flops, of which the 154 spares are left out, and 101 clock gates, whose enable
+  is read. 2,621 registers and the 101 enables (2,722 bits) are held from cycle 0 and 11,263 bits
+  from their first load, and all 12 runs pass with no unknown register (run fn-141's layout, 44 s).
+  The query fails with no flip-flop, a cell it does not know, a clock or reset it cannot trace, a
+  table entry that matches nothing, or a register with a reset in the table.
+
+  The check failed 12 of 12 runs on copies of the netlist with the reset of
+  ``g_hyp[5].u_bank.role_armed[1]`` or ``u_sequencer.mode[0]`` tied off, where the bench alone
+  passed all 12 in the first case. It also failed the ring run of a copy of the bench without the
+  sine/cosine write of entry first + 13 (described below), naming 134 registers, the bank's role
+  state and param_k among them. Not read are the time a reset is asserted and the two synchronizer
+  edges after it, and the latch of a clock gate apart from its enable.
 
   Before release 1.0.1 the ring run failed the window bank's ``offset_of_cell`` assertion from
   349 µs on, on the RTL only. The cause was the bench. Its last sweeps repeat azimuth
@@ -180,80 +294,104 @@ Two read roles
 Release 1.4 keeps two read roles in each window bank (core microarchitecture, Read roles). The
 centre role reads line σ, and the side role reads line σ − 1 when the sweep's c is above zero and
 line σ + 1 otherwise. The records and detections are the same for the same accepted beats, but a
-beat may be accepted earlier than in release 1.3. The locked bench times every record from the
-acceptance of its beat and judges only the stall rules that the interface specification states,
-so it needs no change. All twelve runs pass on the RTL, and on the synthesized and the final
-netlist (rec5).
+beat may be accepted earlier than in release 1.3. The bench times every record from the
+acceptance of its beat and judges only the stall rules that the interface specification states.
 
-The new risk is the release report, which now comes from the side role alone (core
-microarchitecture, Progress reports, and design review A2). A release that runs ahead lets the
-loader overwrite a word that a role has yet to fetch, and the bench sees that only when the prior
-stream is far enough ahead of the video for the loader to get there first. Two assertions of the
-bank watch it in every RTL run:
+The risk is the release report, which comes from the side role alone (core microarchitecture,
+Progress reports, and design review A2). A release that runs ahead lets the loader overwrite a
+word that a role has yet to fetch, and the bench sees that only when the prior stream is far
+enough ahead of the video for the loader to get there first. Two assertions of the bank watch it
+in every RTL run:
 
 * ``write_after_fetch``, one for each role, fails when a prior word lands in a slot on a word that
   the armed role has yet to fetch from the slot's old line.
 * ``release_monotone`` fails when the release report falls between train starts.
 
-Both were seen to fail on temporary bad copies of the RTL, which were not committed. The first two
-are also planted faults (``bank_release_armed`` and ``bank_release_both``, see Clock gating), and
-run gate-faults-a2 (commit fdc61e2) gave the figures below. The other two were run on the RTL
-before the gather gate's own flag (run verif-assert).
+Release 1.4.1 adds a check of the report itself (``checks/release_check.sv``), bound into every
+bank by ``make check-side-sign`` and ``make gate-faults``. While a role is armed on the line below
+its sweep, ``release_covers_reads`` fails when the report is above the lowest word that the role
+still has to read from the macro (the word of a read in the port registers, or else the next word
+to fetch, taken as 0 below the line). ``loader_copy_covers_reads`` holds the copy that the loader
+acts on, two cycles later and cleared by a flush, to the same bound. With c > 0 the report equals
+that word after every side read, so the bound has no margin. A report one word higher failed all
+12 runs on a copy of the RTL, and no other assertion of the bank fires on that copy. The core
+microarchitecture, Progress reports, states the bound and the eight clk edges between a report and
+the earliest write that it allows, which is why a report a word early is not seen at the ports.
+
+``make check-side-sign`` also counts, in every bank, the flushes that fall exactly one and two
+cycles after a side fetch (a cycle in which the port schedule grants the side role a word), and
+asserts that every push into the side queue follows a side fetch three cycles before with no
+flush in between (``side_push_fetched``). The stale side word of mutant 99 needs such a flush.
 
 ==============================================  ==================================================
 bad copy                                        result
 ==============================================  ==================================================
-released_words at 128 while the side role is    random seed 1: write_after_fetch of the side role
-armed, whatever the sign of c                   fired 611 times in banks 0, 1, 4, 6 and 7 while the
-                                                bench passed. Seed 2: 336 firings, then wrong
-                                                records (the bench counted 800 errors). The other
-                                                ten runs passed
-the release as the lower of both roles'         ``release_monotone`` fired in 12 of 12 runs (575
-positions (design review A2)                    firings), and every check of the bench passed
-a waiting side role releases all of line σ − 1  ``release_monotone`` fired in 12 of 12 runs
-the release taken from the centre role by the   nothing fired and every run passed
-same rule
+released_words at 128 while the side role is    random seed 2 and reset_both,prior_ahead fail at
+armed, whatever the sign of c                   the ports (wrong records); the release check fires
+                                                in 12 of 12 runs, write_after_fetch in both random
+                                                runs and in reset_both,prior_ahead
+the release as the lower of both roles'         ``release_monotone`` fires in 12 of 12 runs, and
+positions (design review A2)                    ``loader_copy_covers_reads`` in 11; every check
+                                                of the bench passes
+the release taken from the centre role by the   ``release_covers_reads`` fires in 11 of 12 runs
+same rule (about one word early)                (28,330 firings); every check of the bench passes
+fetch_valid[3] stuck at 1 in the side push      commit,restart_side fails at the ports (800 record
+(mutant 99, ``bank_side_stale_push``)           errors) and on side_push_fetched; with release
+                                                1.4's bench no run failed
 ==============================================  ==================================================
 
-The last copy releases about one word early. The two roles move almost in step, and the
-release passes several register stages before it reaches the loader, so neither the bench nor
-``write_after_fetch`` sees the difference. It is a listed weakness.
+These are planted faults of ``make gate-faults`` (run gf-141, commit 53681b4). Before release
+1.4.1 the copy with the release from the centre role passed every check, and the stale side push
+every run.
+
+Flushes after a side fetch
+  restart_side ends 20 short trains, 16 of them by an early TLAST at every cell position modulo 16,
+  with the map store holding back the line that the side role reads when c ≤ 0, so that the role
+  fetches each word as it arrives and is still fetching when the train ends. The next train's first
+  beat is offered so that the flush falls at every distance from the last side fetch. In the
+  sign-off's run every bank saw two flushes one cycle and one flush two cycles after a side fetch
+  (16 and 8 over the eight banks). Only a bank with c ≤ 0 gives these, because a side role on the
+  complete line σ − 1 refills its queue within a few cycles, and a train starts only after 12
+  cycles without a taken beat. The check fails unless every bank sees both distances.
 
 Sign of c between sweeps
   The release rule depends on the sign of c, and the case of design review A2 needs c ≤ 0 in one
-  sweep and c > 0 in the next in the same bank. The locked bench was written before the two
-  roles, so ``make check-side-sign`` shows that its runs reach both. It runs all twelve runs on
-  the RTL with a monitor (``checks/side_sign_monitor.sv``) bound into each bank, which compares the
-  c > 0 bit of every parameter load with that of the previous sweep's load and counts the changes,
-  and among them those to c > 0. The check fails unless every run passes, every run prints one
-  monitor line for each bank, and every bank sees a change in both directions over all runs.
+  sweep and c > 0 in the next in the same bank. ``make check-side-sign`` runs every run on the RTL
+  with a monitor (``checks/side_sign_monitor.sv``) bound into each bank, which compares the c > 0
+  bit of every parameter load with that of the previous sweep's load and counts the changes, and
+  among them those to c > 0. The check fails unless every run exits with the bench's pass line and
+  no failed assertion, every run prints one monitor line and one release check line for each bank,
+  every bank sees a change in both directions over all runs, and every bank sees a change in each
+  run of reset_both, framing and ring. From release 1.4.1 those runs turn the sign in every bank.
 
-  On commit fdc61e2 the check passed, with 8 of 8 banks seeing c change sign both ways, 16
-  changes at the fewest (bank 3), and 12 of 12 runs passing. The sign changes per run and bank
-  were:
+  On commit 53681b4 (run side-141) the check passed: 12 of 12 runs, 8 of 8 banks with both
+  directions, 25 changes at the fewest (bank 3), and no assertion fired. The changes per run and
+  bank were:
 
-  =====================  ===  ===  ===  ===  ===  ===  ===  ===
-  run                    0    1    2    3    4    5    6    7
-  =====================  ===  ===  ===  ===  ===  ===  ===  ===
-  workload               0    1    0    0    0    0    0    0
-  golden,edges           1    1    0    0    0    3    0    0
-  random, seed 1         5    2    2    2    4    3    1    3
-  random, seed 2         2    6    5    2    4    3    3    3
-  reset_core,reset_ring  1    1    1    2    1    0    1    1
-  reset_both             0    0    0    0    0    0    0    0
-  framing,prior_error    0    0    0    0    0    0    0    0
-  commit                 4    2    3    1    1    4    2    2
-  ring                   0    0    0    0    0    0    0    0
-  reset_crossing         3    4    4    3    3    3    4    4
-  ring_phase             3    3    3    2    3    1    4    3
-  table_traffic          4    0    0    4    4    4    4    2
-  all runs               23   20   18   16   20   21   19   18
-  of them to c > 0       13   10   9    11   12   10   10   7
-  =====================  ===  ===  ===  ===  ===  ===  ===  ===
+  ======================================  ===  ===  ===  ===  ===  ===  ===  ===
+  run                                     0    1    2    3    4    5    6    7
+  ======================================  ===  ===  ===  ===  ===  ===  ===  ===
+  workload                                0    1    0    0    0    0    0    0
+  golden,edges                            1    1    0    0    0    3    0    0
+  random, seed 1                          5    2    2    2    4    3    1    3
+  random, seed 2                          2    6    5    2    4    3    3    3
+  reset_core,reset_ring                   1    1    1    2    1    0    1    1
+  reset_both,prior_ahead                  6    6    4    4    4    4    6    6
+  framing,prior_error,azimuth_restart     3    3    3    3    3    3    3    3
+  commit,restart_side                     7    4    6    3    5    7    6    5
+  ring                                    2    2    2    2    2    2    16   2
+  reset_crossing                          3    3    2    3    1    4    3    3
+  ring_phase                              3    3    3    2    3    1    4    3
+  table_traffic                           2    2    2    2    0    2    2    2
+  all runs                                35   34   30   25   27   32   45   31
+  of them to c > 0                        19   17   16   15   17   16   31   15
+  ======================================  ===  ===  ===  ===  ===  ===  ===  ===
 
-  The check was seen to fail with the monitor's count of changes held at zero (0 of 8 banks),
-  with the line of bank 3 suppressed, and on the copy with released_words at 128, where 10 of 12
-  runs passed (run verif-side-sign-bad).
+  With release 1.4's bench the same check fails: no flush after a side fetch in any bank, and no
+  sign change in reset_both, framing,prior_error and ring. The earlier parts of the check were
+  seen to fail with the monitor's count held at zero, with the line of one bank suppressed, and
+  on the copy with released_words at 128 (run verif-side-sign-bad). A monitor without the two new
+  fields failed as unparsed, and a missing bind file stops the check.
 
 Clock gating
 ------------
@@ -280,6 +418,13 @@ design review A2). In run gate-faults-a2 (commit fdc61e2) the baseline passed 12
 the RTL before the gather gate's own flag (run verif-gate-faults) gave the same result for every
 fault.
 
+Release 1.4.1 binds the bank monitor and the release check into every run of ``make gate-faults``
+and judges a run by its exit status as well, so a fault that only those checks see is caught and
+shown as caught on assertions alone. Two faults are new: ``bank_release_centre`` (the release
+taken from the centre role by the side role's rule) and ``bank_side_stale_push`` (the change of
+mutant 99). In run gf-141 (commit 53681b4, the new bench) the baseline passed 12 of 12 runs and 44
+of 47 faults were caught, the three of release 1.4 still not. The table gives gf-141.
+
 =================================  ===========  ===================================================
 faults                             runs failed  first failure
 =================================  ===========  ===================================================
@@ -292,14 +437,18 @@ capture, sample, gather, SRAM      12 each      an unknown bit in a valid record
 write data                                      range_in_byte assertion flags first
 bank parameter load, tag 0 and 1   12 each      video_tready low in back-to-back traffic, or the
                                                 offset_of_cell assertion and the watchdog
-bank parameter flush, tag 1, and   2 each       reset_both and ring, on the set_kept assertion of
-both tags (P2)                                  the RTL alone; the bench's checks pass
+bank parameter flush, tag 1, and   4 each       at the ports in three: azimuth_restart (the
+both tags (P2)                                  first beat after the first restart is never
+                                                accepted, watchdog), commit,restart_side and ring
+                                                (wrong records); reset_both,prior_ahead on set_kept
+                                                alone. Release 1.4's bench: 2, set_kept alone
 bank parameter flush, tag 0        none         not caught
 lane parameter load, tag 0 and 1   12 each      an unknown bit in a valid record
 lane gate, beat_valid, valid[9]    12 each      a missing record, or a record with no beat in
                                                 flight
-lane gate, valid[3] to valid[8]    2 each       both random runs (latency changed, a missing
-                                                record)
+lane gate, valid[3] to valid[8]    3, valid[8]  both random runs and reset_both,prior_ahead
+                                   4            (latency changed, a missing record), and
+                                                commit,restart_side for valid[8]
 pending displacement 0 to 7,       12 each      wrong records of the workload run
 gain, next set
 held table write                   12           an unknown geometry gate enable, and the ring
@@ -311,11 +460,14 @@ geometry sram_men, memory reset    none         not caught
 ring decoder, whole frame          12           an unknown gate enable, the ring acknowledge
                                                 missing
 ring decoder, read in progress     7            a STATUS read with a wrong byte
-release at 128 while the side      2            ``write_after_fetch`` in random seed 1 (611
-role is armed                                   firings, the bench passes), and wrong records
-                                                after 336 firings in seed 2
-release as the lower of both       12           ``release_monotone`` of the RTL alone; the bench's
-roles                                           checks pass
+release at 128 while the side      12           the release check in every run; wrong records in
+role is armed                                   random seed 2 and reset_both,prior_ahead
+release as the lower of both       12           ``release_monotone`` and the loader's copy of the
+roles                                           release check; the bench's checks pass
+release from the centre role       11           ``release_covers_reads`` alone (all but the
+                                                workload run); the bench's checks pass
+stale side push (mutant 99)        1            commit,restart_side, 800 wrong records, and
+                                                side_push_fetched
 =================================  ===========  ===================================================
 
 The faults that no run catches, or that only the RTL's assertions catch, are:
@@ -324,13 +476,14 @@ The faults that no run catches, or that only the RTL's assertions catch, are:
   reads only set 1, and the sequencer reloads set 0 with sweep 2 about 25 cycles later, long
   before a role reaches sweep 2, so a stale valid flag of set 0 is never read. No run at the
   ports can catch it.
-* The flush term of the tag 1 gate (P2). In framing and prior_error every restart comes after
-  sweep 3's parameters have loaded, so the stale set 1 carries another sweep id. In reset_both and
-  ring the stale set holds sweep 1, and the roles arm at once with the old k, but the new k falls
-  in the same 8-cell word, so the same words are fetched and the records do not change. Only the
-  set_kept assertion fires. A run with an azimuth error at the first beat of a train's second
-  sweep, restarting far from the old azimuth so that k/8 changes, would catch it at the ports; a
-  copy of the bench with such a run, outside the locked bench, caught it on four seeds of four.
+* The flush term of the tag 1 gate (P2). With release 1.4's bench, in framing and prior_error
+  every restart came after sweep 3's parameters had loaded, so the stale set 1 carried another
+  sweep id, and in reset_both and ring the new k fell in the same 8-cell word as the old, so only
+  the set_kept assertion fired. azimuth_restart now ends five trains with an azimuth error at the
+  first beat of the second sweep and starts the next 64 to 512 lines away, where k/8 changes in
+  every bank, and the fault is caught at the ports there, in restart_side and in ring (gf-141).
+  On this copy the block does not start the next train at all, which the bench's watchdog
+  reports.
 * geo_done in the geometry gate. Without it geo_done stays high until the next start, so the
   parameters load again with the same values, and only set_kept sees it.
 * sram_men in the geometry gate. A sine/cosine write is then done at the next opening of the
@@ -339,7 +492,11 @@ The faults that no run catches, or that only the RTL's assertions catch, are:
   with sram_men, which already opens the gate, so the term is redundant with it.
 * The release as the lower of both roles. The report falls when the side role arms on a lower
   line, and the top's delayed copies stay safe only because line S + 4 waits until sweep S + 1
-  has started (design review A2), so the records do not change. Only release_monotone fires.
+  has started (design review A2), so the records do not change. Only release_monotone and the
+  release check fire.
+* The release from the centre role. It runs about one word ahead of the side role, and the
+  eight clk edges between a report and the write that it allows hide that at the ports. Only
+  release_covers_reads fires.
 
 Each gate term stays as designed, since the specification's rule asks for every condition under
 which a register changes, and each fault is a listed weakness below.
@@ -422,43 +579,34 @@ survivors.
 Known weaknesses
 ----------------
 
-* A STATUS clear and a new error in the same clk cycle: the bench checks the trials on either
-  side exactly, but accepts either result for the one trial that may fall in the same cycle,
-  because the specification bounds both delays only from above.
+Release 1.4.1 closes eight weaknesses that release 1.4 listed: the STATUS clear against a new
+error in the same cycle, the reciprocal read cycle, reset_crossing at one phase of clk_ring, the
+netlist runs without a check inside the netlist, the tag 1 flush term seen only by an assertion,
+the release about one word early, the flush after a side fetch (mutant 99) and the runs without
+a sign change of c (see design review V1 to V8). What is left:
+
 * The sine/cosine entry of a sweep may be read anywhere between the copy point that starts its
   geometry and its first beat, so a write that lands in that span, about one sweep, is accepted
   with either value. The read cycle itself is not checked.
-* The specification does not say when a cell reads its reciprocal. The bench takes the edge that
-  accepts the beat, which a design that let a prefetched entry outlive the write window would
-  fail while meeting a reading by SRAM access.
-* reset_crossing runs clk_ring at 40 ns, so each reset offset is tried at one phase of clk.
 * reset_crossing's check train did not show a repeated table write whose data differed in bits 0
   and 16 alone (see the planted faults), because the records of those cells round the change
   away.
 * A write taken after a core reset while a write repeated after it may still be crossing is
   accepted with either answer for six clk_ring cycles.
-* The four-state netlist runs have no assertions, so an unknown inside the netlist is seen only
-  where it reaches a port.
 * No run catches the flush term of the bank's tag 0 parameter gate, sram_men or the memory reset
-  of the geometry gate, and only the RTL's set_kept assertion catches the flush term of the tag 1
-  gate and geo_done of the geometry gate (see Clock gating). On the final netlist, which has no
-  assertions, those two would pass. The run that would catch the tag 1 flush at the ports is an
-  azimuth error at the first beat of a second sweep with a restart far away in azimuth.
-* A release report that falls (the planted fault ``bank_release_both``, design review A2) is
-  caught only by the RTL's release_monotone assertion, and in 12 of 12 runs every check of the
-  bench passes. A release of all of line σ − 1 while the side role is armed reaches the records
-  in random seed 2 alone, and write_after_fetch sees it in both random runs.
-* A release about one word early, as from the centre role by the side role's rule, is seen
-  neither by the bench nor by write_after_fetch, because the two roles move almost in step and
-  the release passes several register stages before it reaches the loader (see Two read roles).
-* A flush that comes one or two cycles after a side fetch is never tried while the side role is
-  fetching, since the locked bench never restarts a train then and a golden case cannot set the
-  timing of a restart. The surviving mutant 99 of rec5, which would push a stale side word after
-  such a flush, is therefore caught by no case (see Coverage and mutants).
-* Most sign changes of c between sweeps come from the random, commit, reset_crossing, ring_phase
-  and table_traffic runs. The reset_both, framing,prior_error and ring runs see none, so the two
-  read roles are not tried across a sign change together with those runs' resets, framing errors
-  and ring traffic.
+  of the geometry gate, and only the RTL's set_kept assertion catches geo_done of the geometry
+  gate (see Clock gating). On the final netlist, which has no assertions, geo_done would pass.
+* A release report that falls (``bank_release_both``) and a release from the centre role
+  (``bank_release_centre``) are caught only by assertions in the RTL runs (release_monotone and
+  the release check). In every run the bench's own checks pass, because the register stages
+  between the report and the loader hide both at the ports.
+* A prior framing error while a train waits for its first beat is tried only by a probe outside
+  the committed bench, which the RTL passed. restart_side tries it between sweeps.
+* The netlist's register check does not read a domain while its reset is asserted or during the
+  two synchronizer edges after it, and reads a clock gate only at its enable.
+* Most sign changes of c still come from the random, commit, reset_crossing, ring_phase and
+  table_traffic runs and the new tests. golden,edges, workload and reset_core,reset_ring change
+  the sign in some banks only.
 
 Own checks of the final layout
 ------------------------------
@@ -475,7 +623,9 @@ check-scan          a shift through every chain of the final netlist in the shif
 check-xprop         a four-state run of the RTL and of the final netlist in which every control
                     output is known from the edge after each reset ends
 check-bench-four-   the twelve runs of the bench in four-state mode on the RTL and on the final
-state               netlist (seen to fail on the ring run's earlier table load)
+state               netlist, with every register of the netlist held known from the reset end or
+                    from its first load (seen to fail on the ring run's earlier table load and on
+                    netlists with one register's reset cut)
 check-clock-slew    slew at every clock-tree pin at each corner and mode, and at the SRAM clock pins
                     against 0.2 ns (review R12)
 check-port-clocks   insertion delay and spread of the port registers' clock arrivals per clock,
@@ -491,9 +641,11 @@ check-sram-offset   the clock offset of the eight banks and the reciprocal table
                     mode against the window of the specification, SRAM clock offset, and the hold
                     cells at SRAM inputs (seen to fail on release 1.2's layout, which has no
                     offset)
-check-side-sign     the twelve runs of the bench on the RTL with a monitor in each window bank,
-                    where every bank must see c change sign between consecutive sweeps both ways
-                    (see Two read roles)
+check-side-sign     the twelve runs of the bench on the RTL with a monitor and the release check in
+                    each window bank: every bank must see c change sign between consecutive sweeps
+                    both ways, and in each run of reset_both, framing and ring, and a flush one
+                    and two cycles after a side fetch, with no assertion failing (see Two read
+                    roles)
 ==================  ==============================================================================
 
 Both chain checks (check-scan and check-floorplan-final) leave out a spare flip-flop by its name
@@ -510,8 +662,8 @@ The saturation flag
 -------------------
 
 Release 1.3 folds the saturation flag of release 1.2.1 into the RTL, the reference model, the
-bench and the golden cases. ``tb/`` equals release 1.2.1's patched bench, which stays locked, and
-the bench passes on the folded RTL.
+bench and the golden cases. Up to release 1.4 ``tb/`` equalled release 1.2.1's patched bench,
+and the bench passes on the folded RTL.
 
 * The bench compares all 16 bits of det_tdata with the detection of the beat's own record on every
   valid beat after the first reset, including beats whose record value the bench does not predict.
@@ -528,9 +680,9 @@ the bench passes on the folded RTL.
 In both configurations the sign-off runs the bench at the period of the design's clock in
 ``design.json`` (8.0 ns). Only the power workload of the grade's configuration runs at 7.0 ns.
 The own check ``check-bench-four-state`` runs all twelve runs at the layout's grade instead
-(``+period_ns=7.0``), in four states on the folded RTL and on the final netlist, and all 24 pass.
-In reset_crossing at 7.0 ns, 20 commits were refused and repeated, 26 were performed after the
-reset, 35 were cleared by it and none had two outcomes.
+(``+period_ns=7.0``), in four states on the RTL and on the final netlist, and all 24 pass. In
+reset_crossing at 7.0 ns, 37 commits were refused and repeated, COMMITTED was required set 52
+times and clear 70 times, none had two outcomes, and 56 offsets saw three phases and 5 saw four.
 
 Equivalence
 -----------
