@@ -222,7 +222,7 @@ clear trials aimed three cycles late, and a same-edge set taken as either outcom
 copies was committed.
 
 The twelve runs take about 7 s of processor time together on an idle machine, about 1.3 s more
-than release 1.4's bench, and 18 s under the sign-off's parallel load (run fn-141).
+than release 1.4's bench, and 15 s under the sign-off's parallel load (run fn-141).
 
 Changes to the bench in release 1.4.1
   Every run of release 1.2.1's bench stays with its plusargs, and new tests are appended to three
@@ -505,15 +505,13 @@ Coverage and mutants
 --------------------
 
 The sign-off coverage check (lines and branches of the RTL over all runs) and its mutant check both
-pass on release 1.4's RTL. The whole sign-off run rec5 (configuration vfb_143, on the RTL of commit
-fdc61e2, which release 1.4 keeps) gives the figures of the release, and run release-1.4 gave the
-same. The first run of rec5 failed its drop check on stale feed points, which bears on none of
-these figures, and the run made again passed whole. The earlier releases and a first run of
-release 1.4 on the RTL before the gather gate's own flag (run verif-function) are given for
-comparison.
+pass on the RTL of release 1.4, which release 1.4.1 keeps. Run fn-141 (configuration vfb_143,
+``--only lock,design,bench,gatesim,coverage,mutants`` on commit 53681b4 with the new bench) gives
+the figures of release 1.4.1, and the release run gave the same (run release-1.4.1). The earlier
+releases are given for comparison.
 
 ======================  ===========  ===========  ===========  ===========  =====================
-RTL                     run          lines        branches     mutants,     mutants, control
+RTL and bench           run          lines        branches     mutants,     mutants, control
                                                                all
 ======================  ===========  ===========  ===========  ===========  =====================
 release 1.1             rec2         837 of 845   315 of 320   27 of 30     18 of 20
@@ -523,24 +521,29 @@ release 1.4, before     verif-       822 of 826   308 of 311   26 of 30     18 o
 the gather gate's flag  function     (99.5%)      (99.0%)
 release 1.4             rec5         824 of 828   308 of 311   26 of 30     17 of 20
                                      (99.5%)      (99.0%)
+release 1.4.1 (new      fn-141       824 of 828   308 of 311   26 of 30     18 of 20
+bench)                               (99.5%)      (99.0%)
 ======================  ===========  ===========  ===========  ===========  =====================
 
-In rec2 and rec4 two mutants of each draw were proved equivalent and replaced. In verif-function
-and rec5 one of the whole draw and two of the control draw were. Two roles take fewer lines and
-branches than three, and the gather gate's flag adds two lines. The bench also passes on the
+In rec2 and rec4 two mutants of each draw were proved equivalent and replaced. In verif-function,
+rec5 and fn-141 one of the whole draw and two of the control draw were. Two roles take fewer lines
+and branches than three, and the gather gate's flag adds two lines. The bench also passes on the
 synthesized and the final netlist from three random starts and from all ones (gatesim, 24 of 24
-in rec5).
+in fn-141). The draw of fn-141 is that of rec5, since the RTL did not change.
 
 The uncovered code is the saturation of the recursive average (four lines and two branches of
 ``vfb_lane.sv``), which the specification shows can never act, and the hold of a bank parameter
 set (the implicit else after its load). That hold is kept by the gating rule, because the set's
 load is not its gate's enable, but the gate opens only for a flush or a load of the set, so
-outside shift mode no clock edge reaches the set without one of them. The two arbitration
-branches of the bank port that release 1.3 left uncovered went with the third role, and both
-orders of the two-role rotation are covered.
+outside shift mode no clock edge reaches the set without one of them. The new tests reach no
+further line or branch.
 
-Seven mutants survive in rec5, four of the whole draw and three of the control draw. Four are of
-the kinds that survived in release 1.3, where each was examined and run with all twelve runs:
+Mutant 99 of rec5, ``fetch_valid[3]`` stuck at 1 in the push of the side role in bank 2, is caught
+in fn-141 by commit,restart_side. The flush clears fetch_valid but not fetch_side, so after a
+flush one or two cycles after a side fetch the mutant pushes a stale word into the side queue, and
+the records of the next train are wrong (800 errors in the run, the bench's limit). Six mutants
+survive, four of the whole draw and two of the control draw. Each was examined again against the
+new tests:
 
 * 14, the sine/cosine SRAM's clock inverted. In a zero-delay simulation the macro reads half a
   cycle earlier, and the result is used two edges after the read, so nothing changes at the ports.
@@ -549,29 +552,24 @@ the kinds that survived in release 1.3, where each was examined and run with all
 * 20, the sixth entry of the centre role's queue in bank 6 loaded whenever its role gate opens.
   That entry is read only once the queue holds six words, which is reached only through the
   correct load, so the mutant has no effect.
+* 21, ``param_side_low[1]`` stuck at 1 where bank 7 forms the release report. Only the report
+  reads this copy, and a sweep of tag 1 with c ≤ 0 then reports ``{σ − 1, f}`` as with c > 0.
+  That report is lower and still monotone, so a prior beat can only be held off longer, and only
+  the timing of prior_tready changes, which the specification allows. The release check holds
+  the report from above only, so it does not fire either.
 * 29, bit 3 of a range-interpolation product inverted. The other addend has its low six bits at
   32, so bits 0 to 4 of the product never carry into the used bits 13 to 6, and the mutant has no
   effect.
+* 91, the gather gate's copy of the prior byte flag (``gather_valid``) in bank 4 without its
+  reset. The copy is loaded at every edge and only opens the gather gate, and after a reset all
+  seven gathered bytes of a word are shifted in again before the word is committed. Run on its
+  own (run m91-141, with the mutant binary of fn-141) all twelve runs passed from all ones, and
+  the workload, reset_both,prior_ahead, commit,restart_side and random seed 1 runs passed from
+  three random starts. It costs only power, in the first cycles after a reset.
 * 111, the sweep parameter load held one cycle longer in the sequencer. The rewritten slot
   belongs to the sweep whose geometry is still pending, and the repeated load writes the same
   values. The only visible change can be in rec_tdata while rec_tvalid is low, which the
   specification leaves undefined.
-
-Three are new in release 1.4:
-
-* 21, ``param_side_low[1]`` stuck at 1 where bank 7 forms the release report. Only the report
-  reads this copy, and a sweep of tag 1 with c ≤ 0 then reports ``{σ − 1, f}`` as with c > 0.
-  That report is lower and still monotone, so a prior beat can only be held off longer, and only
-  the timing of prior_tready changes, which the specification allows.
-* 99, ``fetch_valid[3]`` stuck at 1 in the push of the side role in bank 2. The flush clears
-  fetch_valid but not fetch_side, so after a flush that comes one or two cycles after a side fetch
-  a stale word would be pushed into the side queue. The locked bench never restarts a train while
-  a side role is fetching, and a golden case cannot set the timing of a restart, so no case in
-  ``tests/cases`` can catch it either. It is a listed weakness.
-* 91, the gather gate's copy of the prior byte flag (``gather_valid``) in bank 4 without its
-  reset. The copy is loaded at every edge and only opens the gather gate, and after a reset all
-  seven gathered bytes of a word are shifted in again before the word is committed, so we expect
-  no effect at the ports. This mutant first appeared in rec5 and was not run on its own.
 
 The proofs of the sign-off command did not settle these within its time, so they stay listed as
 survivors.

@@ -155,6 +155,27 @@ density-1.4   61ae9ba   DRC, density rules   n/a         n/a     n/a         n/a
                                                                                                  maximum; 20 min
 drc-extra-    61ae9ba   DRC, extra rules     n/a         n/a     n/a         n/a         0       47 min, clean, 862 rules
 1.4           layout
+side-141      53681b4   own check-side-sign  n/a         n/a     n/a         n/a         n/a     PASS, 12 of 12 runs; flush
+                        on the new bench                                                         after a side fetch 16/8;
+                                                                                                 release check 0 firings
+4s-141        53681b4   own check-bench-     n/a         n/a     n/a         n/a         n/a     PASS, 24 of 24 runs at 7.0
+                        four-state                                                               ns; 0 registers unknown
+gf-141        53681b4   make gate-faults     n/a         n/a     n/a         n/a         n/a     44 of 47 caught; stale
+                        on the new bench                                                         side push and tag 1 flush
+                                                                                                 caught at the ports
+fn-141        53681b4   sign-off vfb_143,    n/a         n/a     n/a         n/a         n/a     bench 16/16, gatesim 24/24,
+                        --only function                                                          99.5/99.0%, mutants 26/30,
+                                                                                                 18/20 (99 caught)
+m91-141       53681b4   mutant 91 alone,     n/a         n/a     n/a         n/a         n/a     12 of 12 runs pass from all
+                        all runs                                                                 ones, 4 runs from 3 random
+                                                                                                 starts: survives
+release-      f5e0d04   clean clone,         +0.464      0       +0.091      none        0       stopped: vfb_143 failed
+1.4.1 first             make release                                                             record only (the two prior
+                                                                                                 lead figures not in
+                                                                                                 signoff.csv), 30 passed
+rec-141       f5e0d04   --only design,bench  n/a         n/a     n/a         n/a         n/a     both configurations: the
+                        --record                                                                 two lead figures (2,052
+                                                                                                 beats, 2.004 lines) added
 ============  ========  ===================  ==========  ======  ==========  ==========  ======  ==========================
 
 A clean clone of commit 8ee10ca ran the CI command ``bash .ci/run`` (``make ci``) in 13 minutes:

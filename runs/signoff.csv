@@ -1,6 +1,8 @@
 name,figure,value
 vfb,bench_cells_per_kcycle,1000
 vfb,bench_latency_cycles,14
+vfb,bench_prior_lead_beats_max,2052
+vfb,bench_prior_lead_lines_mean,2.004
 vfb,cell_area_um2,1.62573e+06
 vfb,core_area_um2,4.21809e+06
 vfb,die_area_um2,4.2886e+06
@@ -16,6 +18,8 @@ vfb,timed_endpoints,61934
 vfb,wire_length_um,5.86338e+06
 vfb_143,bench_cells_per_kcycle,1000
 vfb_143,bench_latency_cycles,14
+vfb_143,bench_prior_lead_beats_max,2052
+vfb_143,bench_prior_lead_lines_mean,2.004
 vfb_143,cell_area_um2,1.62573e+06
 vfb_143,core_area_um2,4.21809e+06
 vfb_143,die_area_um2,4.2886e+06
