@@ -279,8 +279,10 @@ lower than release 1.3's, and its pins keep their order and edges but not their 
 that takes release 1.4 takes all its layers, its new abstract and its new pin positions from
 ``vfb_pins.csv``. The spare groups stand on a grid of the same pitch over the new outline (154
 groups), and a later change is made on release 1.4's base, whose digest (``runs/base-1.4.digest``)
-the rebuilt base must match before the change. Releases 1.3 and 1.2.1 stay buildable from their own
-commits (0d18870 and 8ae3782).
+the rebuilt base must match before the change. Release 1.4.1 keeps release 1.4's layout and views
+byte for byte. It grows the bench and states the cycles at which table writes land and STATUS
+clears act (interface specification, Register ring), which the block already met. Releases 1.3
+and 1.2.1 stay buildable from their own commits (0d18870 and 8ae3782).
 
 Views
 -----

@@ -176,6 +176,10 @@ release-      f5e0d04   clean clone,         +0.464      0       +0.091      non
 rec-141       f5e0d04   --only design,bench  n/a         n/a     n/a         n/a         n/a     both configurations: the
                         --record                                                                 two lead figures (2,052
                                                                                                  beats, 2.004 lines) added
+release-      2df2bdd   clean clone,         +0.464      0       +0.091      none        0       both SIGNOFF PASS, 31
+1.4.1                   make release         (+1.464                                             checks, record 19/19; own
+                                             at 8.0)                                             10/10; layout byte-identical
+                                                                                                 to rec5; 59 min
 ============  ========  ===================  ==========  ======  ==========  ==========  ======  ==========================
 
 A clean clone of commit 8ee10ca ran the CI command ``bash .ci/run`` (``make ci``) in 13 minutes:
@@ -219,4 +223,6 @@ area-place2 and area-trial), and ``rec5.rst`` the whole sign-off of release 1.4'
 configurations, its first run's drop failure, the SRAM offsets per macro and the own checks;
 ``signoff.csv`` holds rec5's rows for vfb_143 and vfb. ``release-1.4.rst`` records the release run of
 both configurations from a clean clone of 61ae9ba, and ``density-1.4.rst`` and ``drc-extra-1.4.rst``
-the kit's density deck and extra rules on its GDS.
+the kit's density deck and extra rules on its GDS. ``release-1.4.1.rst`` records the release run of release
+1.4.1 from a clean clone of 2df2bdd, with the new bench; ``signoff.csv`` gained the two prior lead
+figures of both configurations (run rec-141).

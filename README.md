@@ -18,11 +18,14 @@ clock offset), `interface.rst` (ports, streams, registers, resets), `integration
 
 ## Targets and results
 
-The figures are from run `rec5` on commit 961e8c6 (record `runs/rec5.rst`), the whole sign-off of
-release 1.4's layout by both configurations: `signoff/vfb_143.toml` with the grade's locked limits
-(clk at 7.0 ns) and `signoff/vfb.toml` with the specification's (clk at 8.0 ns). Run
-`release-1.4` on commit 61ae9ba rebuilt the layout byte for byte from a clean clone and gave the
-same figures. Figures are the sign-off command's, or the own checks' where the source says so. Timing is at the
+The layout's figures are from run `rec5` on commit 961e8c6 (record `runs/rec5.rst`), the whole
+sign-off of release 1.4's layout by both configurations: `signoff/vfb_143.toml` with the grade's
+locked limits (clk at 7.0 ns) and `signoff/vfb.toml` with the specification's (clk at 8.0 ns).
+Release 1.4.1 keeps that RTL and layout and grows the bench. Its bench, coverage, mutant and
+planted-fault figures are from run `fn-141` (the sign-off's function checks) and the own checks
+`side-141`, `4s-141` and `gf-141`, all on commit 53681b4, and run `release-1.4.1` on commit 2df2bdd
+rebuilt the layout byte for byte from a clean clone and gave the same figures with the new
+bench. Figures are the sign-off command's, or the own checks' where the source says so. Timing is at the
 slow corner (1.08 V, 125 C) with 5% OCV and the stated uncertainty, hold also at the fast corner, on
 parasitics extracted from the routed layout. The design has one level, so its timing is flat.
 
@@ -55,11 +58,46 @@ parasitics extracted from the routed layout. The design has one level, so its ti
 | equivalence | final netlist equal to the RTL | full proof against the RTL (`make equiv`, 37 s, with the 12 register copies folded first); full proof against the synthesized netlist (equiv); the synthesized netlist against the RTL leaves 557 of 44,381 compare points to random runs of 20,000 cycles (rtl), so that comparison is not a full proof | same | make equiv, equiv, rtl |
 | scan | eight chains | 13,884 flops shift through all chains; the 154 spare flip-flops are on none | same | own check-scan |
 | size | about 103,000 synthesized cells planned (specification), the sign-off's basis 190,000 | 77,538 synthesized (LANES = 8) | same | size |
-| coverage, mutants | the sign-off's bars | 99.5% of lines, 99.0% of branches; 26 of 30 and 17 of 20 | same | coverage, mutants |
-| planted faults | each caught | 3 of 3 (the saturation flag's) caught by the golden run; the own clock-gate and release faults 42 of 45 (three listed in `doc/verification.rst`) | same | faults, make gate-faults |
-| sign of c | a change between consecutive sweeps in every bank | 8 of 8 banks, both ways, 16 to 23 changes a bank over the locked bench's runs | same RTL | own check-side-sign |
-| bench at the grade | every run on the RTL and the final netlist, four states | 12 of 12 on each at 7.0 ns | 12 of 12 on each at 8.0 ns (sign-off, two states) | own check-bench-four-state, bench, gatesim |
+| coverage, mutants | the sign-off's bars | 99.5% of lines, 99.0% of branches; 26 of 30 and 18 of 20 (mutant 99 of release 1.4 now caught) | same | coverage, mutants |
+| planted faults | each caught | 3 of 3 (the saturation flag's) caught by the golden run; the own clock-gate, release and side-push faults 44 of 47 (three listed in `doc/verification.rst`) | same | faults, make gate-faults |
+| sign of c | a change between consecutive sweeps in every bank, and in every bank in each reset, framing and ring run | 8 of 8 banks, both ways, 25 to 45 changes a bank; 2 to 16 in each bank in those runs | same RTL | own check-side-sign |
+| flush after a side fetch | one and two cycles after, in every bank | 16 and 8 over the eight banks (2 and 1 in each) | same RTL | own check-side-sign |
+| release report | never above the side role's lowest word still to read, no margin (microarchitecture, Progress reports) | 0 firings in 12 runs | same RTL | own check-side-sign |
+| bench at the grade | every run on the RTL and the final netlist, four states | 12 of 12 on each at 7.0 ns, every netlist register known from its reset end or first load | 12 of 12 on each at 8.0 ns (sign-off, two states) | own check-bench-four-state, bench, gatesim |
+| interface cycles | reciprocal read, table write landing, STATUS clear against a new error (interface, Register ring) | checked exactly in every run: 17 reads at edge 4 and 17 at edge 9; clears at -2 to +2 edges for each flag | same | bench |
+| prior lead | measured | 2,052 beats (line a + 2 during sweep a) with both streams without bubbles | same | bench figure |
 | power | at most 52 mW at the workload (specification, Power); at most 45.91 mW at 7.0 ns for release 1.4 | 38.86 mW at 7.0 ns | 35.32 mW at 8.0 ns | power, goals |
+
+## Release 1.4.1: a stronger bench for the two read roles
+
+Release 1.4.1 keeps release 1.4's RTL and layout and closes the weaknesses that release 1.4's
+verification notes listed (design review V1 to V8).
+
+- New bench tests, appended to three runs so that every earlier run keeps its plusargs:
+  restart_side flushes the queues at every distance from a side fetch and catches the stale side
+  push of mutant 99 (800 wrong records); azimuth_restart catches the tag 1 flush term of the bank's
+  parameter gate at the ports; prior_ahead runs the prior stream at full speed against a slowed
+  video. reset_both, framing, prior_error and ring now turn the sign of c in every bank.
+- The interface states when a cell reads its reciprocal entry (at the edge that accepts its beat),
+  when a table write lands (clk edges 5 to 9 after its byte 0) and when a STATUS clear acts
+  against a new error (the set wins on one edge), and the bench checks each exactly. reset_crossing
+  tries every reset offset at three or more phases of clk_ring. The prior stream's lead is measured
+  (two lines), and both documents now say so.
+- A release check at the report itself (no margin) caught the release taken from the centre role
+  in 11 of 12 runs, which nothing caught before. The four-state netlist runs hold every register
+  that the design specification does not list as undefined known from the reset end, found by a
+  query of the netlist.
+- Two faults of the bench itself were fixed (a prior framing error between sweeps, and a clk_ring
+  edge rounding at 40.3 ns); neither was reached by release 1.4's runs. No test failed on the RTL.
+
+**Release 1.4.1 is commit 2df2bdd.** A clean clone of that commit, with an empty build folder and the
+locked files beside it, ran `make release` (run `release-1.4.1`, record `runs/release-1.4.1.rst`,
+59 minutes): the layout rebuilt byte for byte, matching `runs/base-1.4.digest` (13 of 13);
+SIGNOFF PASS vfb_143 and SIGNOFF PASS vfb with the new bench; all ten own checks and the views'
+check passed. A first release run on f5e0d04 failed only its record check, because the two new
+prior lead figures were not yet in `runs/signoff.csv`; they were recorded (run `rec-141`) and the
+release run was made again. Commits after 2df2bdd change only run records, the README and the
+notes.
 
 ## Release 1.4: two read roles per bank
 
@@ -94,7 +132,7 @@ matching `runs/base-1.4.digest`; SIGNOFF PASS vfb_143 and SIGNOFF PASS vfb, each
 passed (the lock, the three planted faults, the release's die and power goals and the record among
 them); all ten own checks and the views' check passed. On its GDS the kit's extra DRC rules are
 clean (run `drc-extra-1.4`, 862 rules, 0 markers) and the density deck is recorded for the chip's
-fill (run `density-1.4`). Commits after 61ae9ba change only run records, the README and the notes.
+fill (run `density-1.4`). Its bench was release 1.2.1's, held fixed while the RTL changed.
 
 ## Release 1.3: the 143 MHz grade
 
@@ -125,12 +163,14 @@ record `runs/release-1.1.rst`): 109 clock gates took the power at the workload f
 ## Status
 
 Closed: the RTL at full size with LANES = 8, gated for power, with the saturation flag and two read
-roles per bank; the reference model and golden cases; the bench (twelve runs, locked, each also
-passing four-state on the RTL and the final netlist at 7.0 ns); the constraints of both grades and
+roles per bank; the reference model and golden cases; the bench (twelve runs, each also passing
+four-state on the RTL and the final netlist at 7.0 ns, with the netlist's registers checked), the
+bank checks of the release report and the flushes after a side fetch; the constraints of both grades and
 both modes; the flow from synthesis to GDS with scan, register copies from placed timing (12 on
 this layout), gate placement, spare cells, the clock tree with the SRAM clock offset, routing and
 the routed ECO with the offset trim; the whole sign-off of one layout at 7.0 ns and at 8.0 ns (run
-rec5, and release-1.4 from a clean clone); the hand-off views and the integration notes.
+rec5, release-1.4 from a clean clone, and release-1.4.1 with the new bench); the hand-off views
+and the integration notes.
 
 Open:
 
@@ -140,10 +180,13 @@ Open:
   within the window after the routed ECO stage.
 - Density: the block has no fill, so the kit's density minimums fail on it, Activ's too from
   release 1.4 (34.68% against 35%); the chip's fill must add what the integration notes list.
-- Seven mutants survive (two of them new with the side role, one with the gather flag);
-  `doc/verification.rst` gives the reason for each, and the known weaknesses of the bench: no run
-  restarts a train while a side role is still fetching, and a release one word early, as the
-  centre role would give it, is seen neither by the bench nor by `write_after_fetch`.
+- Six mutants survive (14, 20, 21, 29, 91 and 111); `doc/verification.rst` gives the reason for
+  each (mutant 91 was run on its own, run m91-141), and the bench's known weaknesses: a
+  sine/cosine write landing inside a sweep's read span is accepted with either value; the flush
+  terms of the tag 0 parameter gate and of the geometry gate's SRAM enables are caught by no run,
+  and geo_done, a falling release report and a release from the centre role only by assertions in
+  the RTL runs; a prior framing error while a train waits is tried only by a probe outside the
+  bench.
 - The drop figure assumes the chip's TopMetal2 feed at a 100 um pitch; wider pitches were not run
   on release 1.4's layout.
 - The equivalence checker proves a final netlist only with each register copy folded into its
@@ -177,10 +220,10 @@ bench. The IHP SG13G2 kit is read from `$PDK_ROOT` and the flow platform from `$
 | command | what it does |
 |---|---|
 | `make` | synthesis to the merged GDS in `build/flow/`, at 7.0 ns, with the views in `build/views/` |
-| `make ci` | the test command: model tests and golden cases, the bench with coverage and mutants, the flow through detailed routing, the early constraint check on the placed design, the routed slack and router markers, the floorplan check on the final database, the SRAM clock offset, the bench in four-state mode on the RTL and the final netlist, the sign of c in every bank, the placement, macro and grid checks, the equivalence of the final netlist, and the views with their check |
+| `make ci` | the test command: model tests and golden cases, the bench with coverage and mutants, the flow through detailed routing, the early constraint check on the placed design, the routed slack and router markers, the floorplan check on the final database, the SRAM clock offset, the bench in four-state mode on the RTL and the final netlist with the netlist's registers checked, the bank checks, the placement, macro and grid checks, the equivalence of the final netlist, and the views with their check |
 | `make signoff` | every stage from the committed files, the whole sign-off at 7.0 ns and at 8.0 ns, and the own checks (about an hour) |
 | `make release` | the same, with the views, under the release bars |
-| `make own-checks` | the project's own checks of the final layout, and the sign of c in every bank over the bench's runs (`make check-side-sign`) |
+| `make own-checks` | the project's own checks of the final layout, and the bank checks over the bench's runs (`make check-side-sign`: the sign of c, flushes after a side fetch, the release report) |
 | `make area-breakdown` | the synthesized area by unit and register group |
 | `make classes` | placed endpoints by class at the slow corner with ideal clocks |
 | `make sram-offset-cts` | the SRAM clock offset on the database after the tree |
