@@ -195,7 +195,10 @@ matched in the clone (run ``ci-6``). A clean clone of commit 0d18870 (release 1.
 HOME, gave ``ci: 13 passed, 0 failed`` in 11 minutes, with the SRAM clock offset check as a new step,
 the bench in four states at 7.0 ns and the views' check of both grades' constraints (run ``ci-7``).
 A clean clone of commit 6a72c4f (release 1.4's scripts and records), with an empty HOME, gave ``ci:
-14 passed, 0 failed`` in 11 minutes, with the sign of c in every bank as a new step (run ``ci-8``).
+14 passed, 0 failed`` in 11 minutes, with the sign of c in every bank as a new step (run ``ci-8``). A clean clone of commit
+acb27bf (release 1.4.1's bench, checks and records), with an empty HOME, gave ``ci: 14 passed, 0
+failed`` in 10 minutes, with the bank checks and the netlist's register check inside the existing
+steps (run ``ci-9``).
 
 Records: ``place-1.rst`` (trial synthesis and first placement), ``vfb-1.rst`` (routing and the first
 whole sign-off), ``vfb-2.rst`` (setup lost to slow long nets), ``vfb-3.rst`` (the passing run, with
