@@ -146,9 +146,12 @@ def test_geometry_rounds_each_product(e, n, expected):
     (5000, 65535, 64),
     (127, 512, 64),
     (-63, 1024, -63),
-    (-64, 1024, -63),
-    (-5000, 65535, -63),
+    (-64, 1024, -64),
+    (-65, 1024, -64),
+    (-5000, 65535, -64),
     (-127, 512, -63),
+    (-128, 512, -64),
+    (-129, 512, -64),
     (1, 512, 1),
     (-1, 512, 0),
 ])
@@ -163,11 +166,31 @@ def test_angular_shift_rounding_and_clamp(c, R, expected):
     (0, 20),
     (-32, 52),
     (-63, 83),
-    (-9999, 83),
+    (-64, 84),
+    (-9999, 84),
 ])
 def test_azimuth_position(c, expected):
     lines = constant_lines(10, 20, 84)
     assert model.interpolated_prior(300, 0, c, 1024, lines) == expected
+
+
+def test_clamp_towards_next_line_takes_it_alone():
+    # c * R(r) rounds beyond one line towards line a + 1: s is clamped to -64, so pa = 64
+    # and the prior is line a + 1 alone, interpolated in range only.
+    lines = constant_lines(0, 0, 0)
+    lines[2][8] = 255
+    lines[2][9] = 129
+    assert model.angular_shift(-1368, 0xffff) == -64
+    assert model.interpolated_prior(0, -518, -1368, 0xffff, lines) == 243
+    assert model.cell(0, 217, -518, -1368, 0xffff, 125, lines) == 230
+
+
+def test_clamp_towards_previous_line_takes_it_alone():
+    lines = constant_lines(0, 0, 0)
+    lines[0][8] = 255
+    lines[0][9] = 129
+    assert model.angular_shift(1368, 0xffff) == 64
+    assert model.interpolated_prior(0, -518, 1368, 0xffff, lines) == 243
 
 
 # RANGE CELLS OUTSIDE 0 TO 1023

@@ -107,7 +107,7 @@ def reciprocal_of(r, recip):
 
 
 def angular_shift(c, R):
-    return saturate(round_shift(c * R, 10), -63, 64)
+    return saturate(round_shift(c * R, 10), -64, 64)
 
 
 def sample(line, cell):
@@ -131,9 +131,10 @@ def interpolated_prior(r, d, c, R, lines):
     ir = pr >> 6
     wr = pr & 63
 
-    # lines[0..2] are lines a - 1, a, a + 1, so line a + la sits at la + 1
+    # lines[0..2] are lines a - 1, a, a + 1, so line a + la sits at la + 1. At pa = 64
+    # line a + 1 is taken alone (weight 0 on the far line), so no line a + 2 is read.
     near = lines[la + 1]
-    far = lines[la + 2]
+    far = lines[la + 2] if wa else near
     v0 = interpolate(sample(near, ir), sample(near, ir + 1), wr)
     v1 = interpolate(sample(far, ir), sample(far, ir + 1), wr)
     return interpolate(v0, v1, wa)

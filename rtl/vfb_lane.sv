@@ -98,34 +98,35 @@ module vfb_lane (
   end
 
   // S4 CLAMP AND AZIMUTH WEIGHT
-  // pa = -s lies in -64 to 63, so its sign selects the line pair and its low bits
-  // are the weight.
+  // pa = -s lies in -64 to 64. Bit 6 of pa is set for -64 to -1 and for 64, where the
+  // near line is the side line (a-1 below zero, a+1 at 64), and the low bits are the
+  // weight of the far line.
   logic signed [21:0] shift_rounded;
-  logic signed [6:0]  position;
-  logic               pair_low;            // lines a-1 and a
+  logic signed [7:0]  position;
+  logic               near_side;           // near line from the side role
   logic [5:0]         azimuth_weight;
 
   assign shift_rounded = 22'((shift_product + 32'sd512) >>> 10);
 
   always_comb begin
     if (shift_rounded > 22'sd64) begin
-      position = -7'sd64;
-    end else if (shift_rounded < -22'sd63) begin
-      position = 7'sd63;
+      position = -8'sd64;
+    end else if (shift_rounded < -22'sd64) begin
+      position = 8'sd64;
     end else begin
-      position = 7'(-shift_rounded);
+      position = 8'(-shift_rounded);
     end
   end
 
   always_ff @(posedge lane_clk) begin
-    pair_low <= position[6];
+    near_side <= position[6];
     azimuth_weight <= position[5:0];
   end
 
   // S5 SAMPLES OF THE LINE PAIR
-  // The bank's side line is a-1 when c > 0 and a+1 otherwise, and pa < 0 only when
-  // c > 0. Where pa = 0 the far line has weight 0, so either side line gives the same
-  // result.
+  // The bank's side line is a-1 when c > 0 and a+1 otherwise; pa < 0 only when c > 0
+  // and pa = 64 only when c < 0. Where pa = 0 the far line has weight 0, so either side
+  // line gives the same result.
   logic [7:0] near_a;
   logic [7:0] near_b;
   logic [7:0] far_a;
@@ -133,7 +134,7 @@ module vfb_lane (
   logic [5:0] azimuth_weight_s5;
 
   always_ff @(posedge lane_clk) begin
-    if (pair_low) begin
+    if (near_side) begin
       near_a <= sample_a[1];
       near_b <= sample_b[1];
       far_a <= sample_a[0];

@@ -70,20 +70,22 @@ module vfb_prior_loader (
   logic        framing_error;
   logic        store;
 
+  // The answer to a restart is kept, so its TLAST is checked like that of every line
+  // beat; its position is cell 0 of line 0.
   assign first_beat = accepted & accepted_pending & in_user & (mode == PENDING);
   assign line_beat = accepted & (mode == LOADING);
   assign cell_end = (position[9:0] == 10'd1023);
-  assign framing_error = line_beat & (in_last != cell_end);
-  assign beat_store = first_beat | (line_beat & ~framing_error);
+  assign framing_error = (first_beat | line_beat) & (in_last != cell_end);
+  assign beat_store = (first_beat | line_beat) & ~framing_error;
   assign store = beat_store & ~restart_request;
 
   always_comb begin
     if (restart_request) begin
       mode_next = PENDING;
-    end else if (first_beat) begin
-      mode_next = LOADING;
     end else if (framing_error) begin
       mode_next = DISCARD;
+    end else if (first_beat) begin
+      mode_next = LOADING;
     end else begin
       mode_next = mode;
     end
@@ -198,6 +200,10 @@ module vfb_prior_loader (
   end
 
   // CHECKS
+  // One request at a time: a train starts only after the previous request was answered.
+  request_not_pending : assert property (@(posedge clk) disable iff (!rst_core_n)
+    restart_request |-> !prior_restart && (mode != PENDING));
+
   stored_beat_allowed : assert property (@(posedge clk) disable iff (!rst_core_n)
     store && !first_beat |-> allowed(position, sweep_started, release_pos));
 

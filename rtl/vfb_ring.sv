@@ -40,7 +40,12 @@ module vfb_ring (
   logic pframe_sync;
   logic committed_sync;
 
-  vfb_reset_sync u_core_reset_ring (
+  // Asserted through both stages as well, so the copy is a clk_ring signal and every
+  // register that reads it (the take of a write, which drives both the request and the
+  // acknowledge, and the STATUS byte) sees the same value.
+  vfb_reset_sync #(
+    .SYNC_ASSERT(1'b1)
+  ) u_core_reset_ring (
     .clk      (clk_ring),
     .rst_in_n (rst_n),
     .scan_mode(scan_mode),

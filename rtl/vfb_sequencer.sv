@@ -105,7 +105,9 @@ module vfb_sequencer (
   assign processed = train_beat & ~azimuth_error;
   assign sweep_begin = processed & cell_first;
   assign abort = train_abort & ~train_start;
-  assign start_now = (mode == IDLE) & in_valid & drained;
+  // A prior framing error that arrives while no train runs holds the start back by one
+  // cycle, so a train never starts in the cycle in which an abort arrives.
+  assign start_now = (mode == IDLE) & in_valid & drained & ~train_abort;
 
   always_comb begin
     mode_beat = mode;

@@ -129,7 +129,7 @@ package vfb_tb_model;
     int y;
     geometry(a, east, north, d, c);
     s = round_shift(longint'(c) * recip_of(r), 10);
-    if (s < -63) s = -63;
+    if (s < -64) s = -64;
     if (s > 64) s = 64;
     pa = -s;
     la = pa >>> 6;
