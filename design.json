@@ -57,17 +57,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=golden,edges",
+      "+test=golden,edges,clamp_edges",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=reset_core,reset_ring",
       "+test=reset_both,prior_ahead",
       "+test=framing,prior_error,azimuth_restart",
       "+test=commit,restart_side",
-      "+test=ring",
+      "+test=ring,answer_tlast",
       "+test=reset_crossing",
       "+test=ring_phase",
-      "+test=table_traffic"
+      "+test=table_traffic,restart_error"
     ]
   },
   "spec": "doc/specification.rst",

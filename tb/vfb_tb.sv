@@ -15,6 +15,7 @@ module vfb_tb;
   localparam real NEVER = 1.0e18;
   localparam int MAX_REPORTED = 40;
   localparam real EDGE_TOLERANCE = 0.25;   // either count of clk edges applies this close to an edge
+  localparam int CORE_RESET_MINIMUM = 12;  // clk cycles of rst_n
 
   string test_name;
   int seed;
@@ -368,13 +369,27 @@ module vfb_tb;
 
   int restart_phase;
   int restart_line;
+  longint restart_rise_cycle;    // clk edge at which prior_restart last rose
   longint restart_answer_cycle;
   int restarts_answered;
   bit loader_loading;
   bit prior_error_due;
   longint prior_error_cycle;
+  real prior_error_time;
   int prior_errors;
   int spurious_beats;
+
+  // A faulty beat is judged one clk edge after it is accepted, when the port shows whether
+  // prior_restart rose at that same edge, which leaves the beat unchecked
+  bit fault_waiting;
+  longint fault_cycle;
+  real fault_time;
+
+  // Port protocol of the restart
+  bit restart_high;             // prior_restart at the clk edge before
+  logic [9:0] restart_held_line;
+  bit restart_answered;         // answer accepted at the clk edge before
+  longint restart_rises;
 
   // VIDEO SOURCE
   typedef struct packed {
@@ -417,6 +432,10 @@ module vfb_tb;
   bit store_beat_faulty;
   bit store_beat_answer;
   int store_spurious;
+  longint store_fault_cycle;   // clk edge that must accept a beat with its TLAST inverted, or -1
+  bit store_fault_user;        // that beat also carries prior_tuser high
+  bit store_answer_hold;       // the answer waits until the test releases it
+  bit store_answer_faulty;     // the next answer carries prior_tlast high
   bit prior_taken;
 
   // RING MASTER
@@ -556,7 +575,7 @@ module vfb_tb;
     change.drive_time = drive_time;
     change.low = clk_edge_after(drive_time - EDGE_TOLERANCE, LAND_FIRST);
     change.high = clk_edge_after(drive_time + EDGE_TOLERANCE, LAND_LAST);
-    if (core_in_reset) change.high = NEVER;
+    if (met_by_core_reset(drive_time)) change.high = NEVER;
     table_changes.push_back(change);
     if (space == 1) recip[entry] = data;
     else sincos[entry] = data;
@@ -749,7 +768,7 @@ module vfb_tb;
   always @(posedge rst_n) begin
     if (checks_on && !scan_mode) begin
       core_rise_time = $realtime;
-      flag_push(F_CORE_RESET, $realtime, $realtime + 5.0 * ring_period, 0);
+      flag_push(F_CORE_RESET, $realtime, $realtime + 2.0 * ring_period + EDGE_TOLERANCE, 0);
     end
   end
 
@@ -766,33 +785,50 @@ module vfb_tb;
     pending_set = zero_set();
     pending_known = '1;
     next_set = zero_set();
-    if (commit_open) commit_open = 1'b0;
+    // The ring's synchronized COMMITTED can lag the clear only if it was set
+    if (commit_open || commit_uncertain) commit_certain_time = $realtime;
+    commit_open = 1'b0;
     commit_uncertain = 1'b0;
-    commit_certain_time = $realtime;
     next_feed.mode = 0;
     next_feed.old_set = zero_set();
     next_feed.new_set = zero_set();
     next_feed.commit = -1;
     for (int flag = 0; flag < 4; flag++) flag_push(flag, $realtime, $realtime + period_ns, 0);
-    flag_push(F_CORE_RESET, $realtime, $realtime + 2.0 * ring_period, 1);
+    flag_push(F_CORE_RESET, $realtime, $realtime + 2.0 * ring_period + EDGE_TOLERANCE, 1);
     store_inject = 0;
+    fault_waiting = 1'b0;
     table_changes_at_reset();
     plan_replays();
   endfunction
 
   // Ring acknowledge as far as the core reset decides it: 0 refused, 1 taken, 2 either. The
-  // ring's copy of the core reset falls with rst_n and rises at the second clk_ring edge after
-  // rst_n rises, so a write driven on at that edge is still refused.
+  // ring's copy of the core reset is asserted and released through two clk_ring stages, so a
+  // write driven on at the first or second clk_ring edge after rst_n falls is still taken, and
+  // one driven on from the third edge up to the second edge after rst_n rises is refused. Where
+  // rst_n changes within EDGE_TOLERANCE of a clk_ring edge, either count of edges applies.
   function automatic int core_reset_allows(real drive_time);
-    real ring_release;
-    if (drive_time < core_fall_time - EDGE_TOLERANCE) return 1;
-    if (drive_time <= core_fall_time + EDGE_TOLERANCE) return 2;
+    real refuse_early;
+    real refuse_late;
+    real release_early;
+    real release_late;
+    refuse_early = next_ring_edge(core_fall_time - EDGE_TOLERANCE) + 2.0 * ring_period;
+    refuse_late = next_ring_edge(core_fall_time + EDGE_TOLERANCE) + 2.0 * ring_period;
+    if (drive_time < refuse_early - ring_period / 2.0) return 1;
+    if (drive_time < refuse_late - ring_period / 2.0) return 2;
     if (core_rise_time == NEVER) return 0;
-    if (near_ring_edge(core_rise_time)) return (drive_time < core_rise_time + 1.5 * ring_period) ? 0 : 2;
-    ring_release = next_ring_edge(next_ring_edge(core_rise_time));
-    if (drive_time < ring_release + ring_period / 2.0) return 0;
+    release_early = next_ring_edge(core_rise_time - EDGE_TOLERANCE) + ring_period;
+    release_late = next_ring_edge(core_rise_time + EDGE_TOLERANCE) + ring_period;
+    if (drive_time < release_early + ring_period / 2.0) return 0;
+    if (drive_time < release_late + ring_period / 2.0) return 2;
     if (crossing_after_reset && drive_time < core_rise_time + 6.0 * ring_period) return 2;
     return 1;
+  endfunction
+
+  // A write taken while the core is in reset, or at the first or second clk_ring edge after
+  // rst_n fell, is performed once the reset ends and not before
+  function automatic bit met_by_core_reset(real drive_time);
+    if (core_in_reset) return 1'b1;
+    return core_fall_time <= drive_time + EDGE_TOLERANCE && core_end_time < NEVER && core_end_time > drive_time;
   endfunction
 
   // ======================================================================
@@ -871,6 +907,8 @@ module vfb_tb;
       if (core_reset_acted && (prior_restart !== 1'b0 || rec_tvalid !== 1'b0 || det_tvalid !== 1'b0))
         fail("prior_restart, rec_tvalid or det_tvalid high during core reset");
       if (!rst_n) core_reset_acted = 1'b1;
+      restart_high = 1'b0;
+      restart_answered = 1'b0;
       video_taken = 1'b0;
       prior_taken = 1'b0;
       if (ends_now) core_in_reset = 1'b0;
@@ -878,10 +916,12 @@ module vfb_tb;
     end
     if (core_reset_acted) check_known();
     if (core_reset_acted) check_detection();
+    if (core_reset_acted) check_restart_protocol();
     if (!checks_on || wild_inputs) return;
 
     check_records();
     observe_restart();
+    if (fault_waiting && cycle == fault_cycle + 1) judge_fault();
     if (prior_taken) prior_accepted();
     if (prior_error_due && cycle == prior_error_cycle + 2) prior_error_effect();
     check_video_ready();
@@ -911,6 +951,31 @@ module vfb_tb;
     if (det_tdata !== detection(rec_tdata))
       fail($sformatf("detection %h for record %h, expected %h", det_tdata, rec_tdata, detection(rec_tdata)));
     if (det_tdata[11] === 1'b1) detections_flagged++;
+  endfunction
+
+  // PRIOR RESTART PROTOCOL
+  // One request at a time, in every run and under random inputs as well: prior_restart_line holds
+  // while prior_restart is high, and prior_restart falls in the cycle after its answer is
+  // accepted and at no other time, so a new request always follows that fall.
+  function automatic void check_restart_protocol();
+    bit high;
+    if (scan_mode || scan_en) begin
+      restart_high = 1'b0;
+      restart_answered = 1'b0;
+      return;
+    end
+    high = (prior_restart === 1'b1);
+    if (restart_high && restart_answered && high)
+      fail("prior_restart still high in the cycle after its answer was accepted");
+    if (restart_high && !restart_answered && !high)
+      fail("prior_restart fell with no answer accepted");
+    if (restart_high && high && prior_restart_line !== restart_held_line)
+      fail($sformatf("prior_restart_line changed from %0d to %0d while prior_restart was high",
+                     restart_held_line, prior_restart_line));
+    if (!restart_high && high) restart_rises++;
+    restart_high = high;
+    restart_held_line = prior_restart_line;
+    restart_answered = high && prior_tvalid === 1'b1 && prior_tready === 1'b1 && prior_tuser === 1'b1;
   endfunction
 
   function automatic void check_ring_known();
@@ -1060,15 +1125,18 @@ module vfb_tb;
   endfunction
 
   // PRIOR RESTART HANDSHAKE
+  // The port protocol is checked by check_restart_protocol. Here every request must belong to a
+  // train that waits for its first beat and has no request yet.
   function automatic void observe_restart();
     case (restart_phase)
       R_IDLE: begin
         if (prior_restart === 1'b1) begin
-          if (sequencer_state != S_TRAIN || video_tvalid !== 1'b1 || train_restart_done)
+          if (sequencer_state != S_TRAIN || video_tvalid !== 1'b1 || video_tready === 1'b1 || train_restart_done)
             fail("prior_restart raised while no sweep train is starting");
           else if (prior_restart_line !== 10'((video_tuser - 1) & 1023))
             fail($sformatf("prior_restart_line %0d for a train at azimuth %0d", prior_restart_line, video_tuser));
           restart_phase = R_REQUESTED;
+          restart_rise_cycle = cycle - 1;
           restart_line = int'(prior_restart_line);
           loader_loading = 1'b0;
           store_answer_due = 1'b1;
@@ -1077,16 +1145,10 @@ module vfb_tb;
         end
       end
       R_REQUESTED: begin
-        if (prior_restart !== 1'b1) begin
-          fail("prior_restart fell before its answer was accepted");
-          restart_phase = R_IDLE;
-        end else if (int'(prior_restart_line) != restart_line) begin
-          fail("prior_restart_line changed while the restart was pending");
-        end
+        if (prior_restart !== 1'b1) restart_phase = R_IDLE;
       end
       default: begin
-        if (prior_restart !== 1'b1) restart_phase = R_IDLE;
-        else if (cycle >= restart_answer_cycle + 2) fail("prior_restart still high two cycles after its answer");
+        restart_phase = R_IDLE;
       end
     endcase
   endfunction
@@ -1105,16 +1167,31 @@ module vfb_tb;
       spurious_beats++;
     end
     if (restart_phase != R_REQUESTED && loader_loading && store_beat_faulty) begin
-      prior_error_due = 1'b1;
-      prior_error_cycle = cycle;
-      prior_errors++;
-      flag_raise(F_PFRAME, $realtime);
-      note($sformatf("prior framing error accepted at cycle %0d", cycle));
+      fault_waiting = 1'b1;
+      fault_cycle = cycle;
+      fault_time = $realtime;
     end
     store_accepted();
   endfunction
 
-  // The train in progress ends two cycles after the faulty prior beat
+  // A faulty beat that the loader keeps is a prior framing error. One accepted at the clk edge
+  // at which prior_restart rose is discarded unchecked.
+  function automatic void judge_fault();
+    fault_waiting = 1'b0;
+    if (restart_phase == R_REQUESTED && restart_rise_cycle == fault_cycle) begin
+      note($sformatf("faulty prior beat accepted at cycle %0d, the edge at which prior_restart rose, left unchecked", fault_cycle));
+      return;
+    end
+    prior_error_due = 1'b1;
+    prior_error_cycle = fault_cycle;
+    prior_error_time = fault_time;
+    prior_errors++;
+    flag_raise(F_PFRAME, fault_time);
+    note($sformatf("prior framing error accepted at cycle %0d", fault_cycle));
+  endfunction
+
+  // The train in progress ends two cycles after the faulty prior beat. Before prior_restart has
+  // risen no train runs, and the error only sets PFRAME.
   function automatic void prior_error_effect();
     prior_error_due = 1'b0;
     loader_loading = 1'b0;
@@ -1124,9 +1201,11 @@ module vfb_tb;
       if (sweep.unchecked_from > prior_error_cycle - LATENCY) sweep.unchecked_from = prior_error_cycle - LATENCY;
       sweeps[current_sweep] = sweep;
     end
-    // Between sweeps and while a train waits, the next sweep to arrive is discarded
+    // Between sweeps and while a train waits for its first beat, the next sweep to arrive is
+    // discarded
     case (sequencer_state)
-      S_SWEEP, S_BOUNDARY, S_TRAIN: sequencer_state = S_DISCARD;
+      S_SWEEP, S_BOUNDARY: sequencer_state = S_DISCARD;
+      S_TRAIN: if (train_restart_done) sequencer_state = S_DISCARD;
       default: ;
     endcase
   endfunction
@@ -1308,9 +1387,10 @@ module vfb_tb;
     end
   endfunction
 
+  // After an answer with TLAST the line goes on from cell 1
   function automatic void store_accepted();
     store_next_is_answer = store_next_is_answer && !store_beat_answer;
-    if (prior_tlast === 1'b1 || store_cell == 1023) begin
+    if ((prior_tlast === 1'b1 && !(store_beat_answer && store_beat_faulty)) || store_cell == 1023) begin
       store_line = (store_line + 1) & 1023;
       store_cell = 0;
     end else begin
@@ -1328,8 +1408,12 @@ module vfb_tb;
   endfunction
 
   function automatic void drive_store();
+    if (store_fault_cycle >= 0 && store_fault_cycle <= cycle) begin
+      fail($sformatf("bench: no faulty prior beat could be offered for clk edge %0d", store_fault_cycle));
+      store_fault_cycle = -1;
+    end
     if (prior_tvalid && !prior_taken) return;
-    if (store_answer_due && cycle >= store_answer_cycle) begin
+    if (store_answer_due && !store_answer_hold && cycle >= store_answer_cycle) begin
       store_answer_due = 1'b0;
       store_line = store_answer_line;
       store_cell = 0;
@@ -1350,6 +1434,20 @@ module vfb_tb;
     prior_tuser = store_next_is_answer;
     store_beat_answer = store_next_is_answer;
     prior_tlast = (store_cell == 1023);
+    if (store_beat_answer && store_answer_faulty) begin
+      prior_tlast = 1'b1;
+      store_beat_faulty = 1'b1;
+      store_answer_faulty = 1'b0;
+      note($sformatf("map store answers with TLAST on cell 0 of line %0d", store_line));
+    end
+    // prior_tready for the next clk edge is already out
+    if (store_fault_cycle == cycle + 1) begin
+      if (prior_tready !== 1'b1) fail($sformatf("bench: prior_tready low at clk edge %0d, which must accept the faulty beat", cycle + 1));
+      prior_tlast = ~prior_tlast;
+      prior_tuser = store_fault_user;
+      store_beat_faulty = 1'b1;
+      store_fault_cycle = -1;
+    end
     if (!store_next_is_answer && store_spurious > 0 && store_may_inject(1'b0) && chance(store_spurious))
       prior_tuser = 1'b1;
     if (store_inject == 1 && store_cell == store_inject_cell && store_may_inject(1'b0)) begin
@@ -1623,8 +1721,10 @@ module vfb_tb;
 
   function automatic void perform_write(int space, int address, logic [31:0] data, real drive_time);
     crossing_write_t write;
+    bit deferred;
     last_write_time = drive_time;
-    if (core_in_reset) crossing_after_reset = 1'b1;
+    deferred = met_by_core_reset(drive_time);
+    if (deferred) crossing_after_reset = 1'b1;
     if (space != 0) begin
       note_kept_entry(space, address, data);
       table_write_seen(space, address, data, drive_time);
@@ -1636,9 +1736,11 @@ module vfb_tb;
     write.perform_time = next_clk_edge(drive_time) + 2.0 * period_ns;
     write.reset_time = core_fall_time;
     write.certain = 1'b1;
-    // Decided during a core reset that fell after byte 0, so performed once it ends
-    if (core_in_reset) begin
+    // Performed once the reset ends. The decision comes one clk_ring cycle after byte 0, by
+    // which time a reset that fell just before byte 0 may already have ended.
+    if (deferred) begin
       replay_q.push_back(write);
+      if (!core_in_reset) apply_replays();
       return;
     end
     while (recent_writes.size() > 0 && recent_writes[0].drive_time < drive_time - 10.0 * ring_period)
@@ -2005,7 +2107,7 @@ module vfb_tb;
     rst_ring_n = 1'b0;
     fork
       begin
-        #(8.0 * period_ns);
+        #(CORE_RESET_MINIMUM * period_ns);
         rst_n = 1'b1;
       end
       begin
@@ -2115,7 +2217,7 @@ module vfb_tb;
     end
     if (prior_taken && restart_answer_cycle == cycle) lead_prior = 1;
     else if (prior_taken && lead_prior > 0) lead_prior++;
-    if (restart_phase == R_REQUESTED || !loader_loading || prior_error_due) lead_prior = -1;
+    if (restart_phase == R_REQUESTED || !loader_loading || prior_error_due || fault_waiting) lead_prior = -1;
     if (!video_taken || !beat_processed || expect_q.size() == 0) return;
     item = expect_q[expect_q.size() - 1];
     if (item.accept_cycle != cycle) return;
@@ -2400,7 +2502,7 @@ module vfb_tb;
     for (int h = 0; h < 8; h++) ring_write_displacement(h, set.east[h], set.north[h]);
     wait_cycles(random_between(0, 40));
     #3;
-    core_reset_pulse(8);
+    core_reset_pulse(CORE_RESET_MINIMUM);
     ring_status_read();
     ring_write_set(set);
     ring_commit();
@@ -2418,7 +2520,7 @@ module vfb_tb;
       sent = last_frame_edge;
       while (last_frame_edge == sent || ring_cycle < last_frame_edge + 8) @(posedge clk_ring);
       #(1.0 + offset * period_ns);
-      core_reset_pulse(8);
+      core_reset_pulse(CORE_RESET_MINIMUM);
       wait_ring_quiet();
     end
     for (int i = 0; i < 4; i++) begin
@@ -2426,7 +2528,7 @@ module vfb_tb;
       wait_ring_quiet();
       @(posedge clk);
       #2;
-      core_reset_pulse(8);
+      core_reset_pulse(CORE_RESET_MINIMUM);
     end
     wait_cycles(10);
     set = random_set();
@@ -2439,7 +2541,7 @@ module vfb_tb;
     // Reset right after a sweep's TLAST, with beats offered throughout
     while (!(sequencer_state == S_BOUNDARY)) @(posedge clk);
     #2;
-    core_reset_pulse(8);
+    core_reset_pulse(CORE_RESET_MINIMUM);
     ring_write_set(set);
     ring_commit();
     push_sweep((first + 8) & 1023, 1023, 1024);
@@ -2486,7 +2588,10 @@ module vfb_tb;
       while (last_frame_edge == sent) @(posedge clk_ring);
       frame_edge = last_frame_edge;
       while (ring_cycle < frame_edge + 5) @(posedge clk_ring);
+      // Keep the reset off clk_ring edges, where the bench would race it. At 7 ns one offset
+      // lands on an edge.
       #(2.0 + offset * period_ns);
+      if (near_ring_edge($realtime)) #1;
       ring_reset_pulse(4);
       // Lost and refused writes go out again
       wait (!ring_in_reset);
@@ -2816,6 +2921,7 @@ module vfb_tb;
     end while ((flag == F_VFRAME ? framing_errors : flag == F_AZIM ? azimuth_errors : prior_errors) == errors &&
                $realtime < aim + 100.0 * period_ns);
     accept_time = $realtime - 0.5;
+    if (flag == F_PFRAME) accept_time = prior_error_time;
     if ($realtime >= aim + 100.0 * period_ns) begin
       fail($sformatf("STATUS clear trial of flag %0d: no error within 100 clk cycles", flag));
       store_inject = 0;
@@ -3097,7 +3203,7 @@ module vfb_tb;
   // successive writes meets clk at every phase. Each reset offset is tried with byte 0 in three
   // different eighths of the clk cycle, and only where every edge that decides the outcome is
   // clear of the other clock.
-  localparam int CROSSING_FIRST = -20;
+  localparam int CROSSING_FIRST = -26;
   localparam int CROSSING_LAST = 40;
   localparam int CROSSING_PHASES = 3;
   localparam real CROSSING_MARGIN = 0.5;
@@ -3142,7 +3248,7 @@ module vfb_tb;
     real sample;
     real request_fall;
     reset_time = crossing_reset_time(drive_time, offset);
-    rise_time = reset_time + 8.0 * period_ns;
+    rise_time = reset_time + CORE_RESET_MINIMUM * period_ns;
     sample = next_clk_edge(rise_time) + 2.0 * period_ns;
     request_fall = next_ring_edge(next_clk_edge(drive_time) + 2.0 * period_ns) + 2.0 * ring_period;
     if (near_ring_edge_by(reset_time, CROSSING_MARGIN) || near_ring_edge_by(rise_time, CROSSING_MARGIN)) return 0;
@@ -3172,7 +3278,7 @@ module vfb_tb;
     end
   endtask
 
-  task automatic reset_across_next_frame(int offset, output real drive_time);
+  task automatic reset_across_next_frame(int offset, output real drive_time, output real reset_time);
     longint sent;
     real expected_drive;
     expected_drive = next_drive_time();
@@ -3182,9 +3288,63 @@ module vfb_tb;
     if (drive_time > expected_drive + 0.1 || drive_time < expected_drive - 0.1)
       fail($sformatf("bench: byte 0 driven on at %0.3f ns, expected at %0.3f ns", drive_time, expected_drive));
     crossing_seen[offset - CROSSING_FIRST] |= 1 << phase_bin(drive_time);
-    #(crossing_reset_time(drive_time, offset) - $realtime);
-    core_reset_pulse(8);
+    reset_time = crossing_reset_time(drive_time, offset);
+    #(reset_time - $realtime);
+    core_reset_pulse(CORE_RESET_MINIMUM);
   endtask
+
+  // Place of byte 0's clk_ring edge E against a reset of the minimum length. A fall before E
+  // puts E at the first, second or third clk_ring edge after it, later up to the second edge
+  // after the rise, or after that. A fall at or after E lies within one clk_ring cycle of it,
+  // or later.
+  localparam int X_FIRST = 0;
+  localparam int X_SECOND = 1;
+  localparam int X_THIRD = 2;
+  localparam int X_HELD = 3;
+  localparam int X_RELEASED = 4;
+  localparam int X_NEXT_CYCLE = 5;
+  localparam int X_LATER = 6;
+  localparam int X_CLASSES = 7;
+
+  int crossing_class_commits[X_CLASSES];
+  int crossing_class_tables[X_CLASSES];
+
+  function automatic string crossing_class_name(int place);
+    case (place)
+      X_FIRST: return "E at F1";
+      X_SECOND: return "E at F2";
+      X_THIRD: return "E at F3";
+      X_HELD: return "E from F4 to U2";
+      X_RELEASED: return "E after U2";
+      X_NEXT_CYCLE: return "fall within E + 1";
+      default: return "fall after E + 1";
+    endcase
+  endfunction
+
+  function automatic int crossing_class(real drive_time, real reset_time);
+    real first_edge;
+    if (reset_time >= drive_time) return (reset_time < drive_time + ring_period) ? X_NEXT_CYCLE : X_LATER;
+    first_edge = next_ring_edge(reset_time);
+    if (drive_time < first_edge + ring_period / 2.0) return X_FIRST;
+    if (drive_time < first_edge + 1.5 * ring_period) return X_SECOND;
+    if (drive_time < first_edge + 2.5 * ring_period) return X_THIRD;
+    if (drive_time < next_ring_edge(reset_time + CORE_RESET_MINIMUM * period_ns) + 1.5 * ring_period) return X_HELD;
+    return X_RELEASED;
+  endfunction
+
+  // The acknowledge rule at a core reset, apart from the bench's model: refused from F3 up to
+  // U2, and otherwise taken. Only a write whose fall came more than one clk_ring cycle after E
+  // was performed before the reset alone, so only then is a commit gone after it.
+  function automatic void check_crossing_rule(int place, bit refused, bit commit);
+    bit refuse;
+    refuse = (place == X_THIRD || place == X_HELD);
+    if (refused != refuse)
+      fail($sformatf("%s write with %s: %s, the acknowledge rule gives %s", commit ? "commit" : "table",
+                     crossing_class_name(place), refused ? "refused" : "taken", refuse ? "refused" : "taken"));
+    if (commit && status_read_expect[F_COMMITTED] != ((place == X_LATER) ? 0 : 1))
+      fail($sformatf("bench: COMMITTED expected %0d after a commit with %s", status_read_expect[F_COMMITTED],
+                     crossing_class_name(place)));
+  endfunction
 
   task automatic test_reset_crossing();
     localparam int SINCOS_TRIALS = 6;
@@ -3198,6 +3358,8 @@ module vfb_tb;
     int sincos_offsets[SINCOS_TRIALS];
     config_t set;
     real drive_time;
+    real reset_time;
+    string classes;
     first = random_below(1024);
     need_azimuths(first, SINCOS_TRIALS + 1);
     if (!$test$plusargs("ring_period_ns")) set_ring_period(RING_NOMINAL + 0.3);
@@ -3206,30 +3368,35 @@ module vfb_tb;
       crossing_seen[k] = 0;
       crossing_trials[k] = "";
     end
+    for (int k = 0; k < X_CLASSES; k++) begin
+      crossing_class_commits[k] = 0;
+      crossing_class_tables[k] = 0;
+    end
     bring_up();
     ring_random_idle = 1'b1;
 
-    // A commit crossing into the core, reset in each clk cycle from twenty before its byte 0
-    // is driven on, when the ring's copy of the reset is released around byte 0, to forty
-    // after, when its acknowledge is back and the crossing idle, in two rounds. COMMITTED
-    // afterwards shows whether the commit was performed after the reset.
+    // A commit crossing into the core, reset in each clk cycle from 26 before its byte 0 is
+    // driven on, when the ring's copy of the reset is released before byte 0, to forty after,
+    // when its acknowledge is back and the crossing idle, in two rounds. COMMITTED afterwards
+    // shows whether the commit was performed after the reset.
     outcome = '{0, 0, 0};
     refused = 0;
     for (int round = 0; round < 2; round++) begin
       for (int offset = CROSSING_FIRST; offset <= CROSSING_LAST; offset++) begin
         int refusals;
+        int place;
         string result;
         if (commit_open || commit_uncertain) begin
           @(posedge clk);
           #2;
-          core_reset_pulse(8);
+          core_reset_pulse(CORE_RESET_MINIMUM);
         end
         wait_ring_quiet();
         wait_ring_cycles(4);
         wait_crossing_phase(offset);
         refusals = ring_refusals;
         ring_commit();
-        reset_across_next_frame(offset, drive_time);
+        reset_across_next_frame(offset, drive_time, reset_time);
         wait_ring_quiet();
         if (ring_refusals != refusals) refused++;
         wait_ring_cycles(4);
@@ -3237,6 +3404,9 @@ module vfb_tb;
         wait_ring_quiet();
         wait_ring_cycles(8);
         outcome[status_read_expect[F_COMMITTED]]++;
+        place = crossing_class(drive_time, reset_time);
+        crossing_class_commits[place]++;
+        check_crossing_rule(place, ring_refusals != refusals, 1'b1);
         result = (ring_refusals != refusals) ? "refused" : (status_read_expect[F_COMMITTED] == 1) ? "set" :
                  (status_read_expect[F_COMMITTED] == 0) ? "clear" : "either";
         crossing_trials[offset - CROSSING_FIRST] = {crossing_trials[offset - CROSSING_FIRST],
@@ -3253,20 +3423,27 @@ module vfb_tb;
     if (outcome[2] != 0) fail("a commit trial had no single outcome");
     @(posedge clk);
     #2;
-    core_reset_pulse(8);
+    core_reset_pulse(CORE_RESET_MINIMUM);
 
     // Reciprocal and sine/cosine writes with new values, reset the same way. Every write
     // must be in its table afterwards, and no other entry changed.
     base = random_below(512);
     for (int offset = CROSSING_FIRST; offset <= CROSSING_LAST; offset++) begin
       int entry;
+      int refusals;
+      int place;
       entry = (base + 5 * (offset - CROSSING_FIRST)) & 511;
       old_recip[entry] = recip[entry];
       wait_ring_quiet();
       wait_ring_cycles(4);
       wait_crossing_phase(offset);
+      refusals = ring_refusals;
       ring_write(1, entry, changed_recip(entry), K_TABLE);
-      reset_across_next_frame(offset, drive_time);
+      reset_across_next_frame(offset, drive_time, reset_time);
+      wait_ring_quiet();
+      place = crossing_class(drive_time, reset_time);
+      crossing_class_tables[place]++;
+      check_crossing_rule(place, ring_refusals != refusals, 1'b0);
       crossing_trials[offset - CROSSING_FIRST] = {crossing_trials[offset - CROSSING_FIRST],
                                                   $sformatf(" %0d:table", phase_bin(drive_time))};
     end
@@ -3278,7 +3455,7 @@ module vfb_tb;
       wait_ring_cycles(4);
       wait_crossing_phase(sincos_offsets[k]);
       ring_write(2, entry, changed_sincos(entry), K_TABLE);
-      reset_across_next_frame(sincos_offsets[k], drive_time);
+      reset_across_next_frame(sincos_offsets[k], drive_time, reset_time);
     end
     wait_ring_quiet();
 
@@ -3289,6 +3466,16 @@ module vfb_tb;
       if (crossing_count(offset) < CROSSING_PHASES) sparse++;
     end
     if (sparse > 0) fail($sformatf("%0d reset offsets saw byte 0 in fewer than %0d eighths of clk", sparse, CROSSING_PHASES));
+
+    // Every place of E against the reset, for commits and for table writes
+    classes = "";
+    for (int k = 0; k < X_CLASSES; k++)
+      classes = {classes, $sformatf("%s%s %0d/%0d", (k > 0) ? ", " : " ", crossing_class_name(k),
+                                    crossing_class_commits[k], crossing_class_tables[k])};
+    note({"writes against a core reset by place of E, commits/table writes:", classes});
+    for (int k = 0; k < X_CLASSES; k++)
+      if (crossing_class_commits[k] == 0 || crossing_class_tables[k] == 0)
+        fail($sformatf("no commit or no table write with %s", crossing_class_name(k)));
 
     // Records of one train over every changed entry
     wait_cycles(20);
@@ -3822,6 +4009,372 @@ module vfb_tb;
   endtask
 
   // ======================================================================
+  // PRIOR FRAMING ERROR AT A TRAIN START
+  // ======================================================================
+
+  // Every train is one sweep that ends on an early TLAST, and the next sweep's first beat is
+  // offered in the cycle after it, so the next restart rises a fixed number of clk edges after
+  // that TLAST. With each map store the first train measures that number without an error, and
+  // each of the others gets a beat with TLAST inverted, accepted k edges from the rise (k = -5
+  // to +1) while the prior stream runs without bubbles. A beat taken before the rise belongs to
+  // the old stream: PFRAME is set and the train runs on its own lines, one cycle late at k = -3
+  // only. At k = 0 the fast store's beat has prior_tuser high as well and must not count as the
+  // answer. The slow store leaves each request pending for over a thousand cycles. The fast one
+  // answers within 20 and its trains are single beats, so a waiting sweep discarded by mistake
+  // would bring the next request within about 15 cycles of the first.
+  localparam int ERROR_FIRST = -5;
+  localparam int ERROR_LAST = 1;
+
+  task automatic test_restart_error();
+    localparam int TRIALS = ERROR_LAST - ERROR_FIRST + 2;
+    int first;
+    int azimuth;
+    int lead;
+    int leads[2];
+    int trains;
+    int errors_expected;
+    longint discarded;
+    longint checked;
+    longint records_expected;
+    longint rises;
+    first = random_below(1024);
+    need_azimuths(first, 3 * (2 * TRIALS + 1) + 1);
+    bring_up_kept();
+    configure(random_set());
+    ring_status_clear(7);
+    wait_ring_quiet();
+
+    // Opening train
+    store_delay_low = 1100;
+    store_delay_high = 1600;
+    checked = records_checked;
+    rises = restart_rises;
+    push_junk(1);
+    azimuth = first;
+    push_sweep(azimuth, 63, 64);
+    trains = 1;
+    errors_expected = 0;
+    records_expected = 64;
+    wait_trains(1);
+    discarded = beats_discarded;
+    lead = 0;
+
+    for (int store = 0; store < 2; store++) begin
+      int last_cell;
+      last_cell = (store == 0) ? 63 : 0;
+      if (store == 1) begin
+        store_delay_low = 8;
+        store_delay_high = 20;
+      end
+      for (int trial = 0; trial < TRIALS; trial++) begin
+        bit faulty;
+        int offset;
+        int rise_lead;
+        int want_lead;
+        longint end_cycle;
+        faulty = (trial > 0);
+        offset = ERROR_FIRST + trial - 1;
+        azimuth = (azimuth + 3) & 1023;
+        push_sweep(azimuth, last_cell, last_cell + 1);
+        records_expected += last_cell + 1;
+
+        // The train before ends
+        do begin
+          @(posedge clk);
+          #0.5;
+        end while (sequencer_state != S_TRAIN || trains_started < trains);
+        end_cycle = train_end_cycle;
+        if (faulty) begin
+          store_fault_cycle = end_cycle + lead + offset;
+          store_fault_user = (store == 1 && offset == 0);
+          if (store_fault_cycle <= cycle + 1) fail("bench: the faulty prior beat is due before it can be placed");
+          if (offset < 0) errors_expected++;
+        end
+
+        // Its restart
+        while (restart_phase != R_REQUESTED) begin
+          @(posedge clk);
+          #0.5;
+          if (cycle > end_cycle + 200) begin
+            fail("no restart within 200 clk cycles of the end of the train before");
+            finish_run();
+          end
+        end
+        rise_lead = int'(restart_rise_cycle - end_cycle);
+        if (!faulty) begin
+          leads[store] = rise_lead;
+          lead = rise_lead;
+          note($sformatf("map store %0d: prior_restart rises %0d clk edges after the TLAST that ends the train before",
+                         store, rise_lead));
+          if (store == 1 && leads[1] != leads[0])
+            fail($sformatf("train start %0d clk edges after the TLAST with the fast map store, %0d with the slow one",
+                           leads[1], leads[0]));
+        end else begin
+          if (prior_errors != errors_expected || (offset < 0 && prior_error_cycle != end_cycle + lead + offset))
+            fail($sformatf("bench: the faulty prior beat for %0d clk edges from the train start was not judged there", offset));
+          want_lead = lead + ((offset == -3) ? 1 : 0);
+          if (rise_lead != want_lead)
+            fail($sformatf("prior framing error accepted %0d clk edges from the train start: prior_restart rose %0d edges after the TLAST, expected %0d",
+                           offset, rise_lead, want_lead));
+        end
+        trains++;
+
+        // PFRAME is set exactly when the beat came before the rise
+        ring_status_read();
+        ring_status_clear(7);
+        wait_ring_quiet();
+        wait_ring_cycles(8);
+        if (status_read_expect[F_PFRAME] != ((faulty && offset < 0) ? 1 : 0))
+          fail($sformatf("bench: PFRAME expected %0d for a faulty beat %0d clk edges from the train start",
+                         status_read_expect[F_PFRAME], offset));
+        if (verbose)
+          note($sformatf("map store %0d, %s: STATUS %h", store,
+                         faulty ? $sformatf("faulty beat %0d clk edges from the start", offset) : "no error", status_read_value));
+      end
+    end
+    wait_video_drained();
+
+    if (trains_started != trains) fail($sformatf("%0d trains started, expected %0d", trains_started, trains));
+    if (restart_rises - rises != trains)
+      fail($sformatf("prior_restart rose %0d times for %0d trains", restart_rises - rises, trains));
+    if (beats_discarded != discarded) fail($sformatf("%0d video beats discarded after a prior framing error between trains",
+                                                      beats_discarded - discarded));
+    if (records_checked - checked != records_expected)
+      fail($sformatf("%0d records, expected %0d", records_checked - checked, records_expected));
+    if (prior_errors != errors_expected) fail($sformatf("%0d prior framing errors, expected %0d", prior_errors, errors_expected));
+  endtask
+
+  // ======================================================================
+  // TLAST ON THE ANSWER TO A RESTART
+  // ======================================================================
+
+  // The map store answers with prior_tuser and prior_tlast both high on cell 0 of line a - 1 and
+  // then sends the line on from cell 1. The answer is a kept beat, so this is a prior framing
+  // error: PFRAME is set at the second clk edge after the answer, the waiting sweep is discarded up
+  // to its TLAST, and the sweep after it starts a train of its own. The answer is held until a
+  // STATUS clear of PFRAME is under way, then released so that the set falls from two clk edges
+  // before the clear to two after it, as in clear_trial. The flag must read set exactly when the
+  // set falls at the clear's edge or later.
+  localparam int ANSWER_WAITING_LAST = 40;
+  localparam int ANSWER_TRAIN_LAST = 99;
+
+  task automatic answer_trial(int azimuth, int wanted, int lag, output int step, output int delay);
+    int errors;
+    int answers;
+    real drive_time;
+    real first_edge;
+    real last_edge;
+    real aim;
+    real set_time;
+    int expected;
+    errors = prior_errors;
+    push_sweep(azimuth, ANSWER_WAITING_LAST, ANSWER_WAITING_LAST + 1);
+    push_sweep((azimuth + 1) & 1023, ANSWER_TRAIN_LAST, ANSWER_TRAIN_LAST + 1);
+    store_answer_hold = 1'b1;
+    do begin
+      @(posedge clk);
+      #0.5;
+    end while (restart_phase != R_REQUESTED);
+    answers = restarts_answered;
+
+    // Byte 0 is sampled at the next ring edge and driven on eight edges later
+    wait_ring_quiet();
+    @(posedge clk_ring);
+    #0.1;
+    drive_time = $realtime - 0.1 + 9.0 * ring_period;
+    ring_status_clear(1 << F_PFRAME);
+    first_edge = clk_edge_after(drive_time - EDGE_TOLERANCE, 3);
+    last_edge = clk_edge_after(drive_time + EDGE_TOLERANCE, 3);
+    aim = clk_edge_after(drive_time, 3) + (wanted - 2 - lag) * period_ns;
+    while ($realtime < aim - 1.5 * period_ns) @(posedge clk);
+    #0.5;
+    store_answer_faulty = 1'b1;
+    store_answer_hold = 1'b0;
+    store_answer_cycle = cycle;
+    do begin
+      @(posedge clk);
+      #0.5;
+    end while (prior_errors == errors && $realtime < aim + 100.0 * period_ns);
+    if (prior_errors == errors) begin
+      fail("an answer with TLAST gave no prior framing error within 100 clk cycles");
+      store_answer_faulty = 1'b0;
+    end
+    if (restarts_answered != answers + 1 || restart_answer_cycle != prior_error_cycle)
+      fail("bench: the prior framing error is not the answer's");
+
+    wait_video_drained();
+    wait_cycles(40);
+    ring_status_read();
+    wait_ring_quiet();
+    wait_ring_cycles(8);
+
+    set_time = prior_error_time + 2.0 * period_ns;
+    step = int'((set_time - clk_edge_after(drive_time, 3)) / period_ns);
+    delay = int'((prior_error_time - aim) / period_ns);
+    expected = (set_time >= last_edge - period_ns / 4.0) ? 1 : (set_time < first_edge - period_ns / 4.0) ? 0 : 2;
+    if (expected != 2 && status_read_expect[F_PFRAME] != expected)
+      fail($sformatf("bench: STATUS model expects PFRAME at %0d, the clear rule gives %0d (set %0d clk cycles after the clear)",
+                     status_read_expect[F_PFRAME], expected, step));
+    if (expected == 2) step = -100;
+    if (verbose)
+      note($sformatf("answer with TLAST, PFRAME set %0d clk cycles after the clear: read %0d, expected %0d",
+                     step, (status_read_value >> F_PFRAME) & 1, expected));
+  endtask
+
+  task automatic test_answer_tlast();
+    localparam int MOST_TRIALS = 3 * (2 * CLEAR_SPAN + 1);
+    int first;
+    int tried[2 * CLEAR_SPAN + 1];
+    int trials;
+    int either;
+    int lag;
+    longint discarded;
+    longint rises;
+    string line;
+    first = random_below(1024);
+    need_azimuths(first, 2 * MOST_TRIALS + 1);
+    bring_up_kept();
+    configure(random_set());
+    store_delay_low = 20;
+    store_delay_high = 60;
+    push_junk(1);
+    wait_video_drained();
+    discarded = beats_discarded;
+    rises = restart_rises;
+    for (int k = 0; k <= 2 * CLEAR_SPAN; k++) tried[k] = 0;
+    trials = 0;
+    either = 0;
+    lag = 0;
+    for (int wanted = -CLEAR_SPAN; wanted <= CLEAR_SPAN; wanted++) begin
+      for (int attempt = 0; attempt < 3 && tried[wanted + CLEAR_SPAN] == 0; attempt++) begin
+        int step;
+        answer_trial((first + 2 * trials) & 1023, wanted, lag, step, lag);
+        trials++;
+        if (step == -100) either++;
+        else if (step >= -CLEAR_SPAN && step <= CLEAR_SPAN) tried[step + CLEAR_SPAN]++;
+      end
+    end
+    line = "";
+    for (int k = 0; k <= 2 * CLEAR_SPAN; k++) line = {line, $sformatf(" %0d", tried[k])};
+    note($sformatf("answers with TLAST against a STATUS clear, trials with the set %0d to %0d clk cycles after the clear:%s, %0d near a clk edge",
+                   -CLEAR_SPAN, CLEAR_SPAN, line, either));
+    for (int k = 0; k <= 2 * CLEAR_SPAN; k++)
+      if (tried[k] == 0) fail($sformatf("no answer with TLAST whose PFRAME set came %0d clk cycles after the clear with one outcome",
+                                       k - CLEAR_SPAN));
+    if (prior_errors != trials) fail($sformatf("%0d prior framing errors in %0d trials", prior_errors, trials));
+    if (trains_started != trials) fail($sformatf("%0d trains started in %0d trials, expected one each", trains_started, trials));
+    if (restart_rises - rises != 2 * trials)
+      fail($sformatf("prior_restart rose %0d times in %0d trials, expected two each", restart_rises - rises, trials));
+    if (beats_discarded - discarded != trials * (ANSWER_WAITING_LAST + 1))
+      fail($sformatf("%0d video beats discarded, expected %0d", beats_discarded - discarded, trials * (ANSWER_WAITING_LAST + 1)));
+  endtask
+
+  // ======================================================================
+  // ANGULAR CLAMP AT BOTH EDGES
+  // ======================================================================
+
+  // Hypotheses 0 to 3 have c < 0, so that c R(r) rounds to -64 or below and the prior is line
+  // a + 1 alone (pa = 64), and hypotheses 4 to 7 have c > 0 and line a - 1 alone (pa = -64).
+  // The clamp holds over the whole sweep where |c| is large and over its near cells where |c| is
+  // small. Hypothesis 0 is the specification's example, d = -518 and c = -1368 with gain 125.
+  function automatic config_t clamp_set(int azimuth);
+    int radial[8];
+    int lateral[8];
+    real angle;
+    config_t set;
+    radial = '{-518, 300, -77, 5, 518, -300, 77, -5};
+    lateral = '{-1368, -560, -180, -90, 1368, 560, 180, 90};
+    angle = 2.0 * 3.14159265358979323846 * real'(azimuth) / 1024.0;
+    for (int h = 0; h < 8; h++) begin
+      set.east[h] = int'($floor(radial[h] * $sin(angle) + lateral[h] * $cos(angle) + 0.5));
+      set.north[h] = int'($floor(radial[h] * $cos(angle) - lateral[h] * $sin(angle) + 0.5));
+    end
+    set.gain = 125;
+    return set;
+  endfunction
+
+  // y of one hypothesis with s clamped at -63 instead of -64 (lines a and a + 1, weight 63/64 on
+  // line a + 1), so that clamp_edges can count the cells where the edge of the window matters
+  function automatic int update_inner_clamp(int a, int r, int x, int east, int north, int gain, int h);
+    int d;
+    int c;
+    int pr;
+    int ir;
+    int wr;
+    int v[2];
+    int p;
+    int y;
+    geometry(a, east, north, d, c);
+    pr = 64 * r - d;
+    ir = pr >>> 6;
+    wr = pr & 63;
+    for (int k = 0; k < 2; k++) begin
+      int sample_a;
+      int sample_b;
+      sample_a = sample(a + k, ir, h);
+      sample_b = sample(a + k, ir + 1, h);
+      v[k] = sample_a + round_shift(longint'(wr) * (sample_b - sample_a), 6);
+    end
+    p = v[0] + round_shift(longint'(63) * (v[1] - v[0]), 6);
+    y = p + round_shift(longint'(gain) * (x - p), 8);
+    if (y < 0) y = 0;
+    if (y > 255) y = 255;
+    return y;
+  endfunction
+
+  task automatic test_clamp_edges();
+    localparam int COUNT = 3;
+    int first;
+    int towards_next;      // cells with pa = 64
+    int towards_previous;  // cells with pa = -64
+    int distinct;          // of the first, cells whose record the clamp at -63 changes
+    longint checked;
+    config_t set;
+    first = random_below(1024);
+    need_azimuths(first, COUNT + 1);
+    set = clamp_set((first + 1) & 1023);
+    towards_next = 0;
+    towards_previous = 0;
+    distinct = 0;
+    for (int k = 0; k < COUNT; k++) begin
+      int azimuth;
+      azimuth = (first + k) & 1023;
+      for (int r = 0; r < 1024; r++) begin
+        for (int h = 0; h < 8; h++) begin
+          int d;
+          int c;
+          int s;
+          geometry(azimuth, set.east[h], set.north[h], d, c);
+          s = round_shift(longint'(c) * recip_of(r), 10);
+          if (s <= -64) begin
+            towards_next++;
+            if (update_inner_clamp(azimuth, r, video_value(azimuth, r), set.east[h], set.north[h], set.gain, h) !=
+                update(azimuth, r, video_value(azimuth, r), set.east[h], set.north[h], set.gain, h))
+              distinct++;
+          end else if (s >= 64) begin
+            towards_previous++;
+          end
+        end
+      end
+    end
+    note($sformatf("clamped cells: %0d at pa = 64 (%0d of them differ with the clamp at -63), %0d at pa = -64",
+                   towards_next, distinct, towards_previous));
+    if (towards_next == 0 || towards_previous == 0 || distinct == 0)
+      fail("the set clamps no cell at one of the edges, or none that the clamp at -63 would change");
+
+    bring_up_kept();
+    configure(set);
+    push_junk(1);
+    wait_video_drained();
+    checked = records_value_checked;
+    for (int k = 0; k < COUNT; k++) push_sweep((first + k) & 1023, 1023, 1024);
+    wait_video_drained();
+    if (sweeps_completed != COUNT) fail($sformatf("%0d of %0d sweeps completed", sweeps_completed, COUNT));
+    if (records_value_checked - checked != COUNT * 1024)
+      fail($sformatf("%0d of %0d records checked by value", records_value_checked - checked, COUNT * 1024));
+  endtask
+
+  // ======================================================================
   // MAIN
   // ======================================================================
 
@@ -3938,8 +4491,17 @@ module vfb_tb;
     loader_loading = 1'b0;
     prior_error_due = 1'b0;
     prior_error_cycle = 0;
+    prior_error_time = 0.0;
     prior_errors = 0;
     spurious_beats = 0;
+    restart_rise_cycle = -1;
+    fault_waiting = 1'b0;
+    fault_cycle = -1;
+    fault_time = 0.0;
+    restart_high = 1'b0;
+    restart_held_line = '0;
+    restart_answered = 1'b0;
+    restart_rises = 0;
     video_q.delete();
     video_bubble = 0;
     video_hold = 1'b0;
@@ -3970,6 +4532,10 @@ module vfb_tb;
     store_beat_faulty = 1'b0;
     store_beat_answer = 1'b0;
     store_spurious = 0;
+    store_fault_cycle = -1;
+    store_fault_user = 1'b0;
+    store_answer_hold = 1'b0;
+    store_answer_faulty = 1'b0;
     prior_taken = 1'b0;
     ring_tx_q.delete();
     ring_retry_q.delete();
@@ -4043,6 +4609,9 @@ module vfb_tb;
       "restart_side": test_restart_side();
       "azimuth_restart": test_azimuth_restart();
       "prior_ahead": test_prior_ahead();
+      "restart_error": test_restart_error();
+      "answer_tlast": test_answer_tlast();
+      "clamp_edges": test_clamp_edges();
       default: fail({"unknown test ", name});
     endcase
   endtask
