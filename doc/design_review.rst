@@ -64,19 +64,24 @@ check-bench-four-state (4s-141), the planted faults (gf-141), and the release ru
        either sweep is allowed.
      - ``test=commit``
    * - R4
-     - An angular shift of −1 line needs the pair (a + 1, a + 2), and line a + 2 is still loading,
-       or else a weight of 64. At short range a cross-range speed of 8 cells per scan clamps a
-       whole sweep, so the case is common.
+     - At short range a cross-range speed of 8 cells per scan clamps a whole sweep, so the edges of
+       the clamp are common. An angular shift of −1 line seems to need line a + 2, which is still
+       loading, or a weight of 64. It needs neither: the pair (a + 1, a + 2) with weight 0 needs no
+       sample of line a + 2, so a 6-bit weight reaches the edge, and line a + 1 is the line that the
+       side role reads when c is zero or below. A clamp short of the edge gives wrong records there.
      - Serious, wrong records in normal use
-     - The shift is clamped to −63/64 and +1 line.
-     - ``test=edges``
+     - The shift is clamped to −64 to 64 (−1 to +1 line), and pa = 64 takes line a + 1 alone.
+     - ``test=edges``; ``test=clamp_edges`` in the golden,edges run; the model's own tests of the
+       clamp
    * - R5
      - The ring could not refuse a write. A table write sent during a core reset is lost with
        nothing to show it, and a frame that starts just after a ring reset can be decoded shifted.
      - Serious, lost or false writes unseen
      - Every frame carries an acknowledge bit that is set only when the write is taken. None is
-       given during either reset and its tail or while a write is crossing, and the node acts only
-       on frames whose first byte it saw after the release.
+       given during a ring reset and its tail, from the third clk_ring edge of a core reset to the
+       end of its tail, or while a write is crossing. A write taken in the first two clk_ring
+       cycles of a core reset is performed after it. The node acts only on frames whose first byte
+       it saw after the release.
      - ``test=ring``, ``test=reset_core``, ``test=reset_ring``
    * - R6
      - Eight turned banks with 100 µm strips and a 440 µm west region need 2,771 µm against a core

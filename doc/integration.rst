@@ -22,6 +22,10 @@ the record stream.
 * When prior_restart rises, the map store must send line prior_restart_line from cell 0, with
   prior_tuser high on that first beat and low on every other beat. It may cut its current line
   short to do so. prior_restart stays high until that beat is accepted.
+* The answer may take any time. The block raises one request at a time and holds
+  prior_restart_line while prior_restart is high. A request that falls without its answer (at a
+  core reset) is withdrawn and must not be answered. An answer beat that is already offered stays
+  offered, as AXI4-Stream requires, and the block accepts and drops it.
 * The block holds prior_tready low while the words that a beat would replace are still in use,
   so the prior stream runs at most three lines ahead of the video's sweep (line a + 3 during
   sweep a), and two lines (line a + 2) when both streams run without bubbles. It waits while the
@@ -74,8 +78,8 @@ rules.
 * After a core reset, reload DISP, GAIN and COMMIT once STATUS reads CORE_RESET low. A core reset
   clears all three configuration sets and the flags, whatever was written before it, and with zero
   displacements and gain the records repeat the prior map. A register write acknowledged just
-  before the reset may stand after it, so the reload must not be skipped. The tables keep their
-  contents.
+  before the reset, or in its first two clk_ring cycles, may stand after it, so the reload must
+  not be skipped. The tables keep their contents.
 * After a ring reset, send again the last write that was acknowledged before it, because it may
   not have been performed. Frames inside the node during the reset are lost. Every write is
   idempotent, so a repeat does no harm.
@@ -94,9 +98,14 @@ Clocks and resets
   25 MHz, with no phase relation to clk. In scan shift both run at 25 MHz.
 * The block is closed with 0.24 ns of setup and 0.05 ns of hold uncertainty on each clock. The
   chip's jitter at the clock pins must stay within that.
-* rst_n must stay low for at least 8 clk cycles (56 ns at 143 MHz, 64 ns at 125 MHz), and rst_ring_n
-  for at least 4 clk_ring cycles (160 ns). Either can be asserted alone, and both together act as
-  each alone. Both may be asserted and released asynchronously.
+* rst_n must stay low for at least 12 clk cycles (84 ns at 143 MHz, 96 ns at 125 MHz), and
+  rst_ring_n for at least 4 clk_ring cycles (160 ns). Either can be asserted alone, and both
+  together act as each alone. Both may be asserted and released asynchronously.
+* The rst_n minimum keeps a write that the core performed just before the reset from being
+  performed again after it. The ring lowers the write's request 120 ns after its byte 0 left the
+  node, a core reset does not lower it, and the core samples it again at the third clk edge after
+  rst_n rises. The minimum also keeps rst_n low over the two clk_ring edges that the ring's copy of
+  the reset takes to be asserted.
 * The clock of a domain must run while its reset is low, because the SRAM enables and the
   synchronizers are cleared on clock edges.
 * A domain accepts no transfer before the third edge of its clock after its reset rises.
@@ -133,7 +142,9 @@ views.
 
 The arrival is that of the registers only, so the SRAM clock offset does not change it. Every stream
 input of the block goes to a register next to its pin, and every output comes from one, so the
-chip's own registers at the other end should be close to the block's pins. The budgets assume that
+chip's own registers at the other end should be close to the block's pins. The exceptions are the
+video_tready register, whose next value also sees video_tvalid and video_tlast at the pins, and the
+prior_tready register, whose next value also sees prior_tvalid at its pin. The budgets assume that
 each input is driven by a cell as strong as sg13g2_buf_4 and that each output drives no more than
 20 fF.
 

@@ -15,9 +15,10 @@ Ports
 -----
 
 Every data and handshake input is registered next to its pin, and every output comes from a
-register next to its pin. The one exception is the video_tready register, whose next value also
-sees video_tvalid and video_tlast at the pins (see Video stream). Clocks, resets and the scan
-controls are not registered.
+register next to its pin. The exceptions are the video_tready register, whose next value also
+sees video_tvalid and video_tlast at the pins (see Video stream), and the prior_tready register,
+whose next value also sees prior_tvalid at its pin. Clocks, resets and the scan controls are not
+registered.
 
 =====================  =====  ======  ======================================================
 port                   dir    width   use
@@ -64,9 +65,11 @@ Clocks and resets
 two clocks have no phase relation.
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer of its own
-clock. A reset is said to *end* at the second rising edge of its clock after the reset input
-rises. From that edge on the domain runs. No port of a domain accepts a transfer while the domain
-is in reset or before the edge after the reset ends.
+clock. The copy of the core reset that clears the memory enables, on clk, and the ring's copy of
+the core reset, on clk_ring, are asserted through their two stages as well. A reset is said to
+*end* at the second rising edge of its clock after the reset input rises. From that edge on the
+domain runs. No port of a domain accepts a transfer while the domain is in reset or before the
+edge after the reset ends.
 
 Both clocks must run during either reset, because the memory enables and the synchronizers are
 cleared on clock edges. Minimum reset lengths:
@@ -74,15 +77,22 @@ cleared on clock edges. Minimum reset lengths:
 ============  ==========================  =========================================================
 reset         minimum assertion           reason
 ============  ==========================  =========================================================
-rst_n         8 clk cycles                the memory enables are cleared by a copy of the reset that
-                                          is synchronized on both edges and takes two clk cycles;
-                                          the other six cycles are margin
+rst_n         12 clk cycles               the memory enables are cleared by a copy of the reset that
+                                          is synchronized on both edges and takes two clk cycles. A
+                                          write performed before the reset must not be performed
+                                          again: the ring lowers its request at E + 120 ns (see
+                                          Writes at a core reset), a core reset does not lower it,
+                                          and the core samples it again at the third clk edge after
+                                          rst_n rises, so the reset plus two clk cycles must exceed
+                                          the 80 ns from E + 40 ns to E + 120 ns. 12 cycles also
+                                          keep rst_n low over two clk_ring edges (80 ns), which the
+                                          ring's copy of the reset takes to be asserted
 rst_ring_n    4 clk_ring cycles (160 ns)  the ring's own synchronizers take two cycles; the core
                                           finishes a write that was in the crossing within four clk
                                           cycles, long before the ring can take another frame
 ============  ==========================  =========================================================
 
-Eight clk cycles are 56 ns at 143 MHz and 64 ns at 125 MHz.
+Twelve clk cycles are 84 ns at 143 MHz and 96 ns at 125 MHz.
 
 A core reset (rst_n alone):
 
@@ -95,14 +105,15 @@ A core reset (rst_n alone):
   registers have no asynchronous reset;
 * drives video_tready, prior_tready, prior_restart, rec_tvalid and det_tvalid low from the
   reset's assertion until the reset ends;
-* makes the ring refuse every write (no acknowledge) from its assertion until the second clk_ring
-  edge after rst_n rises (the release of the ring's own copy of the core reset);
+* makes the ring refuse every write (no acknowledge) whose byte 0 is sent on from the third
+  clk_ring edge after rst_n falls up to the second clk_ring edge after rst_n rises, while the ring's
+  own copy of the core reset is asserted (see Writes at a core reset);
 * does not cancel a write that is still in the crossing. Such a write is performed in the core
   after the reset ends (see Writes at a core reset).
 
 After a core reset the ring master writes DISP_0 to DISP_7, GAIN and COMMIT again once STATUS
-reads CORE_RESET low. A register write acknowledged shortly before the reset may stand after it,
-but the master cannot tell from the ring whether it does.
+reads CORE_RESET low. A register write acknowledged shortly before the reset, or in its first two
+clk_ring cycles, may stand after it, but the master cannot tell from the ring whether it does.
 
 Writes at a core reset
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -111,17 +122,24 @@ Let E be the clk_ring edge at which a write's byte 0 is driven onto ring_out_dat
 answer. The core performs a register write and acknowledges it at the third clk edge after E. A
 table write is acknowledged when its table port takes it, one clk cycle later when no sweep read
 holds the port. The ring samples the acknowledge at the clk_ring edge E plus one clk_ring cycle,
-and lowers its request two clk_ring cycles after that. The outcome of a write depends only on
-when rst_n falls against these edges, for a reset of at least the minimum length:
+and lowers its request two clk_ring cycles after that. A table write that sweep reads hold at its
+port can be acknowledged after E + 40 ns. The ring then samples the acknowledge one clk_ring cycle
+later, and for that write the last two rows below move by one clk_ring cycle. The outcome of a
+write depends only on when rst_n falls against these edges, for a reset of at least the minimum
+length:
 
 ===============================================  =================================================
 core reset                                       outcome
 ===============================================  =================================================
-E lies between the fall of rst_n and the second  the write is refused (ack low) and the ring
-clk_ring edge after rst_n rises, that edge       master sends it again
-included
+E is the third clk_ring edge after the fall of   the write is refused (ack low) and the ring
+rst_n or a later one, up to and including the    master sends it again
+second clk_ring edge after rst_n rises
+E is the first or second clk_ring edge after     the write is taken (ack high) and performed after
+the fall of rst_n                                the reset ends, not before it. A register write
+                                                 stands after the reset, and a COMMIT sets
+                                                 COMMITTED
 rst_n falls at or after E, before the clk_ring   the write is performed after the reset ends (it
-E plus one clk_ring cycle                        may also have been performed before the reset).
+edge at E plus one clk_ring cycle                may also have been performed before the reset).
                                                  A register write stands after the reset, and a
                                                  COMMIT sets COMMITTED
 rst_n falls after the clk_ring edge at E plus    the write was performed before the reset and is
@@ -143,6 +161,12 @@ before or after it. Before that cycle the write is performed after the reset, an
 is not. When rst_n falls within a flip-flop's setup and hold window of one of these clk_ring edges,
 either outcome is possible.
 
+For a fall of rst_n before E only clk_ring edges count, at both grades. The write is taken when E
+is the first or second clk_ring edge after the fall, and refused from the third on. When rst_n falls
+within a flip-flop's setup and hold window of a clk_ring edge, that edge may or may not count as
+the first, so a write whose E lies two clk_ring edges later may be taken or refused. Its
+acknowledge and its request into the core always agree.
+
 After a core reset the sequencer discards video up to and including the next beat with
 video_tlast high, and then starts a sweep train (see Video stream). The loader discards prior
 beats until a restart has been requested and its first beat has arrived (see Prior stream).
@@ -151,7 +175,8 @@ A ring reset (rst_ring_n alone):
 
 * clears the ring node, its frame decoder and the ring's side of the crossing;
 * drives ring_out_start low and ring_out_data to zero while it lasts; frames that were inside the
-  node are lost;
+  node are lost, and zero is driven in place of every byte sampled up to the edge at which the
+  reset ends;
 * does not change the core's state. A write that was in the crossing is either performed or not
   performed, but never performed with other data or at another address, because the held address
   and data registers have no reset. If it was acknowledged, the ring master must send it again
@@ -185,8 +210,9 @@ Throughput
   stream at any beat, but every result is the same.
 
 Framing errors
-  TLAST is checked on every beat. A *video framing error* is a beat with video_tlast high at a
-  cell other than 1023, or a beat at cell 1023 with video_tlast low.
+  TLAST is checked on every beat that is processed. A discarded beat is looked at only for the
+  TLAST that ends the discard. A *video framing error* is a beat with video_tlast high at a cell
+  other than 1023, or a beat at cell 1023 with video_tlast low.
 
   * The erroneous beat itself is processed as its cell and gives a record.
   * If the error was a missing TLAST, the beats that follow are discarded (accepted with
@@ -206,10 +232,9 @@ Azimuth errors
 Prior framing errors
   See Prior stream. They end the train in progress as well: the video beats of the sweep in
   progress that are accepted at or after the second clk edge after the one that accepted the faulty
-prior beat are discarded up
-  to and including the next beat with video_tlast high, and a new train starts with the next beat.
-  Records of the sweep in progress that were produced before that are not guaranteed to be
-  correct, because the window may hold the faulty line.
+  prior beat are discarded up to and including the next beat with video_tlast high, and a new
+  train starts with the next beat. Records of the sweep in progress that were produced before
+  that are not guaranteed to be correct, because the window may hold the faulty line.
 
 When video_tready falls
   video_tready comes from a register. So that not one beat too many is accepted, its next value
@@ -234,8 +259,9 @@ Restart
   its last value. The map store must then send line a − 1 from cell 0,
   with prior_tuser high on that first beat and low on every other beat. It may end its current
   line early to do so. While a restart is pending the loader accepts and discards every beat
-  whose prior_tuser is low. A beat with prior_tuser high while no restart is pending is taken as
-  an ordinary beat.
+  whose prior_tuser is low. A beat with prior_tuser high that is accepted before the clk edge at
+  which prior_restart rises is taken as an ordinary beat, and one accepted at that edge is
+  discarded.
 
   After a core reset, and after a prior framing error, the loader accepts and discards prior
   beats until the next restart has been requested and answered.
@@ -262,11 +288,18 @@ Hand-over
 
 Prior framing errors
   A beat with prior_tlast high at a cell other than 1023, or a cell 1023 with prior_tlast low, is a
-  *prior framing error*. TLAST is checked only on beats that the loader keeps, not on discarded
-  ones. The sticky flag PFRAME is set, the loader discards until the next restart is answered, and
-  the video train in progress ends (see Video stream). The same rule holds between sweeps and
-  while a train waits for its first beat: the next sweep that arrives is then discarded, and a new
-  train starts after it.
+  *prior framing error*. TLAST is checked only on beats that the loader keeps: the beats of the
+  lines being loaded that are accepted before the clk edge at which prior_restart next rises, and
+  the answer to a restart, on which prior_tlast high is an error. Beats accepted from that edge up
+  to the answer are discarded unchecked, like every other discarded beat. The sticky flag PFRAME is
+  set, the loader discards until the next restart is answered, and the video train in progress
+  ends (see Video stream). The same rule holds between sweeps and while a train waits for its
+  first beat: the next sweep that arrives is then discarded, and a new train starts after it.
+
+  A train runs from the clk edge at which its prior_restart rises. While no train runs, a prior
+  framing error only sets PFRAME, and the next train starts normally. If the faulty beat is
+  accepted at clk edge e and prior_restart would rise at e + 3, the train start is held back by one
+  cycle and prior_restart rises at e + 4.
 
 Records and detections
 ----------------------
@@ -327,11 +360,12 @@ Per cell r (0 to 1023), for each hypothesis
   * Reciprocal: the reciprocal table entry ``r >> 1`` holds R(2k) in bits [15:0] and R(2k + 1) in
     bits [31:16], unsigned 16-bit with 10 fraction bits (software writes 1024 / (2 pi r), saturated
     to 0xffff).
-  * Angular shift: ``s = clamp(round(c·R(r) / 2^10), −63, 64)``, in 1/64 line. The clamp keeps the
-    position within the window, −63/64 to +1 line (a 6-bit weight cannot reach the far line of the
-    last pair).
-  * Azimuth position ``pa = −s`` (−64 to 63): line pair base ``la = pa >> 6`` (−1 or 0), weight
-    ``wa = pa & 63``. The pair is lines ``a + la`` and ``a + la + 1``.
+  * Angular shift: ``s = clamp(round(c·R(r) / 2^10), −64, 64)``, in 1/64 line. The clamp keeps the
+    position within the window, −1 to +1 line.
+  * Azimuth position ``pa = −s`` (−64 to 64): line pair base ``la = pa >> 6`` (−1, 0 or 1), weight
+    ``wa = pa & 63``. The pair is lines ``a + la`` and ``a + la + 1``. At pa = 64 (la = 1, wa = 0)
+    the prior is line a + 1 alone, interpolated in range only, and no sample of line a + 2 is
+    needed.
   * Range position ``pr = 64·r − d``: ``ir = pr >> 6``, weight ``wr = pr & 63``. The samples are the
     prior values at cells ir and ir + 1 of each line of the pair; a cell outside 0 to 1023 reads as
     zero.
@@ -382,13 +416,19 @@ Node
     can, and sets ack only if it did. For a read it replaces bytes 3 to 6 with the read data. A
     frame with op 0 or 3, or space 3, is only marked done.
 
+  Only a taken read changes bytes 3 to 6, and every byte after byte 0 of any other frame passes
+  unchanged.
+
 Acknowledge rule
   A write is taken, and acknowledged, only when all of these hold when its byte 0 is sent on:
 
   * the ring is out of reset, and the frame's byte 0 was sampled at or after the edge after the
     ring reset ended;
-  * the ring's copy of the core reset is released, including its two-cycle tail;
-  * no earlier write is still in the crossing;
+  * the ring's copy of the core reset is released. The copy is asserted at the second clk_ring
+    edge after rst_n falls and released at the second after rst_n rises (see Writes at a core
+    reset);
+  * no earlier write is still in the crossing. Outside a core reset, a taken write leaves the
+    crossing within seven clk_ring cycles of E, so the next frame is never refused for it;
   * the address exists (see Registers);
   * for a write to space 0 other than STATUS, no committed set is waiting to be copied
     (COMMITTED in STATUS is low).
@@ -421,13 +461,15 @@ Registers (space 0)
                        0 to 2 written as one clears its flag
   ========  =========  ======================================================================
 
+  Bits not listed are ignored on a write.
+
   The flags in STATUS are read through synchronizers, so a read shows a flag two to three clk_ring
-  cycles after it changed in the core. A video framing error or an azimuth error sets its flag at
-  the second clk edge after the edge that accepted the video beat that shows it, and a prior
-  framing error at the second clk edge after the edge that accepted the faulty prior beat. A STATUS
-  write clears its flags at edge 3 of Write timing. When the clear and a new set fall on the same
-  clk edge the set wins and the flag stays set. A set at an earlier edge is cleared, and one at a
-  later edge stands.
+  cycles after it changed in the core, counted to the clk_ring edge that drives byte 6 of the read.
+  A video framing error or an azimuth error sets its flag at the second clk edge after the edge
+  that accepted the video beat that shows it, and a prior framing error at the second clk edge
+  after the edge that accepted the faulty prior beat. A STATUS write clears its flags at edge 3 of
+  Write timing. When the clear and a new set fall on the same clk edge the set wins and the flag
+  stays set. A set at an earlier edge is cleared, and one at a later edge stands.
 
 Tables (spaces 1 and 2)
   Space 1 addresses 0 to 511 are the reciprocal table and space 2 addresses 0 to 255 the
@@ -454,10 +496,12 @@ one in use by the sweep in progress. Ring writes go to the pending set. A write 
 committed. At a *copy point* a committed set is copied to the next set and the mark is cleared.
 The copy points are:
 
-* the acceptance of the first beat of every sweep; the geometry of the following sweep is then
-  computed from the next set;
-* the start of a train, when the waiting beat's azimuth is read; the geometry of the train's first
-  sweep is then computed from the next set.
+* the acceptance of the first beat of every sweep (a discarded beat is no copy point, but the
+  first beat of an azimuth error is one); the geometry of the following sweep is then computed
+  from the next set;
+* the start of a train, when the waiting beat's azimuth is read (the clk edge at which
+  prior_restart rises); the geometry of the train's first sweep is then computed from the next
+  set.
 
 A sweep uses the displacements and the gain of the set from which its geometry was computed, so
 displacements and gain change together, on a sweep boundary. A commit takes part in a copy point

@@ -71,7 +71,7 @@ c of the sweep  s           la               lines with weight
 above zero      0 to 64     −1, 0 at s = 0   σ − 1 and σ (σ alone at s = 0, σ − 1 alone at
                                              s = 64)
 zero            0           0                σ alone
-below zero      −63 to 0    0                σ and σ + 1
+below zero      −64 to 0    0, 1 at s = −64  σ and σ + 1 (σ + 1 alone at s = −64)
 ==============  ==========  ===============  ===============================================
 
 A bank therefore has two read roles. The centre role reads line σ. The side role reads line σ − 1
@@ -87,14 +87,20 @@ line. At S5 the lane maps them by la:
 =====  ===========  ===========
 la     v0           v1
 =====  ===========  ===========
-−1     side line    centre line
+−1, 1  side line    centre line
 0      centre line  side line
 =====  ===========  ===========
 
 la = −1 needs s > 0, so c is above zero and the side line is σ − 1, the pair's first line. With
 la = 0 and c zero or below, the side line is σ + 1, the pair's second line. With la = 0 and c above
 zero, s is 0, so the side line σ − 1 is not the pair's second line, but wa is 0 and ``p = v0``. The
-side samples then carry no weight, and any value gives the same result bit for bit.
+side samples then carry no weight, and any value gives the same result bit for bit. la = 1 needs
+s = −64, so c is below zero and the side line is σ + 1, the pair's first line. wa is 0 there, so
+the centre samples stand in for line σ + 2, which no role reads.
+
+pa = −s lies in −64 to 64 and is held in 8 bits. At S4 the lane registers bit 6 of pa, which is
+set for la = −1 and la = 1 only, as the select of the table above (``near_side``), and the low six
+bits as wa.
 
 The window stays four lines a bank, in the same 512x64 macro. Which outer line a sweep reads is
 known only from its geometry, computed one sweep ahead, while the loader writes every line into
@@ -273,14 +279,17 @@ mode       behaviour
 DISCARD    after reset and after a prior framing error: every beat is taken and dropped
 PENDING    a restart is requested: beats with prior_tuser low are dropped, the first beat
            with prior_tuser high that was taken while prior_restart was high is cell 0 of
-           line 0
+           line 0 and is checked against TLAST like a line beat
 LOADING    beats are checked against TLAST, gathered and written, subject to the hand-over
 =========  ============================================================================
 
 prior_restart rises with the request and falls at the edge at which its answer is taken, so it is
 low in the cycle after that handshake. A framing error sets PFRAME and returns to DISCARD. It also
-ends the video train, except when a restart is requested in the same cycle, because the error then
-belongs to a stream that is already abandoned.
+ends the video train, except when a restart is requested in the same cycle or the next, because
+the error then belongs to a stream that is already abandoned. While no train runs it only sets
+PFRAME, and the sequencer holds a start back for the one cycle in which the abort arrives, so that
+a train never starts and aborts at once. An assertion checks that no restart is requested while
+one is pending.
 
 Sweep sequencer
 ---------------
@@ -339,7 +348,8 @@ missing TLAST              cell 1023 is processed, VFRAME is set, DISCARD follow
 azimuth error              the first beat is dropped, AZIM is set, DISCARD follows (IDLE if
                            that beat carries TLAST, which also sets VFRAME)
 prior framing error        beats taken from two cycles after the faulty prior beat go to
-                           DISCARD, in PREP and RUN alike
+                           DISCARD, in PREP and RUN alike; in IDLE a start due in the cycle
+                           in which the abort arrives waits one cycle
 =========================  ===============================================================
 
 The first beat of an azimuth error is a copy point like every other first beat, but it starts no

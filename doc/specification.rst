@@ -76,7 +76,7 @@ e, n            signed 12-bit, 6 fraction bits         ring registers DISP_h
 sin(a), cos(a)  signed 16-bit, 14 fraction bits        sine/cosine table, quadrant map in 17 bits
 d, c            signed 15-bit, 6 fraction bits         geometry unit, once a sweep
 R(r)            unsigned 16-bit, 10 fraction bits      reciprocal table
-s               1/64 line, clamped to −63 to 64        lane, S3 and S4
+s               1/64 line, clamped to −64 to 64        lane, S3 and S4
 wr, wa          6 bits                                 lane, S4
 g               unsigned 8-bit fraction of 256         ring register GAIN
 v, p, y         0 to 255                               lane, S6 to S9
@@ -93,9 +93,11 @@ wa·(v1 − v0)                    6 × 9         lane, S7
 g·(x − p)                       8 × 9         lane, S8
 ==============================  ============  ================================================
 
-The angular shift is clamped to −63/64 and +1 line because a 6-bit weight cannot reach the far
-line of the last pair. The clamp is common in practice (a cross-range speed of 8 cells per
-scan already clamps a whole sweep), so it is tested at both edges.
+The angular shift is clamped to −1 and +1 line, the edges of the window. A 6-bit weight reaches
+both edges. At −1 line (pa = 64) the pair is lines a + 1 and a + 2 with weight 0, so the prior is
+line a + 1 alone and no sample of line a + 2 is needed. Line a + 1 is the side role's line
+whenever c is zero or below, which pa = 64 requires. The clamp is common in practice (a cross-range speed of 8
+cells per scan already clamps a whole sweep), so it is tested at both edges.
 
 Memories and window slots
 -------------------------
@@ -252,8 +254,8 @@ synchronizer        output               clock       clears
 ``u_core_reset``    ``rst_core_n``       clk         the core and its side of the crossing
 ``u_mem_reset``     ``rst_mem_n``        clk         the SRAM enables through D, asserted two edges late
 ``u_ring_reset``    ``rst_ring_sync_n``  clk_ring    the register node and its side of the crossing
-in ``u_ring``       ring copy of rst_n   clk_ring    no state, blocks the acknowledge during a core
-                                                     reset and its tail
+in ``u_ring``       ring copy of rst_n   clk_ring    no state, blocks the acknowledge and shows
+                                                     CORE_RESET, asserted two edges late
 ==================  ===================  ==========  ==================================================
 
 What each reset alone does, and its minimum length, are given in the interface specification,
@@ -330,7 +332,7 @@ lane parameters  ``g_hyp[*].u_lane.coefficient``,      the lane's copy of a     
                  ``g_hyp[*].u_lane.gain``              set per tag
 lane pipeline    ``g_hyp[*].u_lane.amplitude``,        operands and results of   the first cell that
                  ``g_hyp[*].u_lane.shift_product``,    a cell, valid with the    reaches the stage
-                 ``g_hyp[*].u_lane.pair_low``,         lane's valid bit of the
+                 ``g_hyp[*].u_lane.near_side``,        lane's valid bit of the
                  ``g_hyp[*].u_lane.azimuth_weight*``,  stage
                  ``g_hyp[*].u_lane.near_*``,
                  ``g_hyp[*].u_lane.far_*``,
@@ -861,9 +863,10 @@ every port in shift                                18 ns                21.76 ns
 =================================================  ===================  ==================  ==================
 
 Every input is registered next to its pin and every output comes from a register next to its pin.
-The video_tready register is the one exception on the input side. Its D input also sees
-video_tvalid and video_tlast at the pins, so that path has only an input's budget (3.56 ns at
-7.0 ns) and must stay shallow. No path runs combinationally from TUSER to TREADY.
+The video_tready register is one exception on the input side, and the prior_tready register, whose
+next value also sees prior_tvalid at its pin, is the other. The D input of video_tready also sees
+video_tvalid and video_tlast at the pins. Each of these paths has only an input's budget (3.56 ns
+at 7.0 ns) and must stay shallow. No path runs combinationally from TUSER to TREADY.
 
 Long wires
   The amplitude, cell number and R(r) travel about 2 mm from the sequencer to the last lane pair.
