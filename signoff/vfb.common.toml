@@ -20,10 +20,17 @@ reason = "scan flops are swapped in and stitched into chains after the floorplan
 
 # CROSSINGS
 [[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_ring.u_core_reset_ring.*"]
+modes = ["func"]
+reason = "the ring's copy of the core reset is asserted and released through its two-stage synchroniser, so the take of a write, which drives both the request into the core and the acknowledge, reads one clk_ring register"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_ring_n"]
 modes = ["func"]
-reason = "asynchronous resets, asserted at once and released through two-stage synchronizers"
+reason = "asynchronous resets, asserted at once and released through two-stage synchronizers, but for the copy of rst_n that clears the memory enables, which its synchronizer asserts on clock edges"
 
 [[crossing]]
 scheme = "synchroniser"
