@@ -158,7 +158,7 @@ $(FLOW_BUILD)/final/vfb.gds: $(FLOW_BUILD)/gds/inputs.sha
 # BASE-LAYER DIGEST
 # The instances of the final DEF and the base layers of the final GDS, hashed. The base release commits its digest,
 # and a rebuilt base must match it before a metal-only change is made on it.
-BASE_DIGEST ?= runs/base-1.4.digest
+BASE_DIGEST ?= runs/base-1.5.digest
 LAYER_PROPERTIES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 BASE_DIGEST_RUN = $(GDS_PYTHON) flow/base_digest.py $(FLOW_BUILD)/final/vfb.def $(FLOW_BUILD)/final/vfb.gds \
   --layers $(LAYER_PROPERTIES) --output $(FLOW_BUILD)/final/base.digest
