@@ -4,16 +4,18 @@ Verification
 The block is verified at three levels: a bit-exact reference model of the arithmetic, a
 self-checking testbench of the whole block written from the interface specification, and the
 project's own checks of the final layout for what the sign-off command does not measure. This
-note covers release 1.4.1, which keeps release 1.4's RTL and layout and grows the bench, and says
-what each level covers, what was run, and what is known to be weak.
+note covers release 1.5, which mends four defects of the RTL (a prior framing error that meets a
+train start, the TLAST of a restart's answer, the ring's copy of the core reset and the angular
+clamp) on a new layout, and says what each level covers, what was run, and what is known to be
+weak.
 
 Reference model
 ---------------
 
 ``model/vfb_model.py`` follows the interface specification, Arithmetic, function by function.
 ``model/test_model.py`` holds hand-worked cases (quadrant mapping at a = 0, 255, 256, 511, 767,
-1023, rounding ties of both signs, both clamps, cells outside 0 to 1023, saturation, ties in the
-maximum) and properties. Each test was seen to fail on at least one of 33 deliberately wrong
+1023, rounding ties of both signs, both clamps and a cell clamped to each edge of the window,
+cells outside 0 to 1023, saturation, ties in the maximum) and properties. Each test was seen to fail on at least one of 33 deliberately wrong
 copies of the model. ``model/gen_cases.py`` writes the table contents and three golden four-sweep
 scenarios (A, B and C) into ``tests/cases``; ``make check-cases`` regenerates them and fails on any
 difference. A second implementation written from the specification text matched all 8,192
@@ -41,10 +43,13 @@ test              run                         cases
 workload          workload                    back-to-back sweeps with both streams offered without bubbles;
                                               prints ``FIGURE cells_per_kcycle`` and gives the activity for
                                               power
-golden            golden,edges                scenarios A, B and C bit for bit against the reference
+golden            golden,edges,clamp_edges    scenarios A, B and C bit for bit against the reference
                                               model's files, all 16 bits of det_tdata included
-edges             golden,edges                both clamps (R4), cells outside the line, ties in the maximum
+edges             golden,edges,clamp_edges    both clamps (R4), cells outside the line, ties in the maximum
                                               (R9), gain 0 and 255
+clamp_edges       golden,edges,clamp_edges    three whole sweeps with four hypotheses clamped to pa = 64 and
+                                              four to pa = −64, the model's hand-worked case among them;
+                                              fails unless both edges are reached
 random            random, seeds 1 and 2       bubbles on video and prior, the prior stream early and late,
                                               random configurations and commits, identical table writes
                                               during traffic, and changed reciprocal and sine/cosine entries
@@ -80,8 +85,11 @@ ring              ring                        acknowledges during each reset and
                                               read and clear, clears at −2 to +2 clk edges from a new VFRAME,
                                               AZIM and PFRAME, refused addresses, cut-short frames, other
                                               nodes; c changes sign in every bank next to the traffic
+answer_tlast      ring,answer_tlast           answers to a restart with prior_tlast high, PFRAME against
+                                              STATUS clears at −2 to +2 clk edges, the waiting sweep
+                                              discarded and the next train checked
 reset_crossing    reset_crossing              clk_ring at 40.3 ns; core reset alone at its minimum length,
-                                              asserted in each clk cycle from 20 before to 40 after the
+                                              asserted in each clk cycle from 26 before to 40 after the
                                               clk_ring edge that drives byte 0 of a COMMIT on (twice), then
                                               of a write that changes a reciprocal entry, each trial at a new
                                               phase of clk, and at six points of writes that change
@@ -96,13 +104,19 @@ table_traffic     table_traffic               reciprocal entries changed while t
                                               write, and one sine/cosine entry per sweep changed before its
                                               geometry is computed, while it is computed, or after the sweep
                                               has started, each read checked against the old or the new value
+restart_error     table_traffic,              prior framing errors accepted at each clk edge from five before
+                  restart_error               to one after the rise of prior_restart, with a map store that
+                                              answers over 1,000 cycles late and one that answers within 20
+                                              cycles behind single-beat sweeps
 ================  ==========================  ===============================================================
 
 Core reset across a transfer
   The bench holds every write to the rule of the interface specification, Writes at a core
   reset, with the clk_ring edge E at which byte 0 is driven on known from its own clocks. A
-  write is refused when E falls within the ring's copy of the core reset, up to the second
-  clk_ring edge after rst_n rises. A write taken at E and met by the reset before E plus one
+  write is refused when E falls within the ring's copy of the core reset, from the third clk_ring
+  edge after rst_n falls up to the second after it rises. A write whose E is the first or second
+  clk_ring edge after the fall is taken and performed once the reset ends. A write taken at E and
+  met by the reset before E plus one
   clk_ring cycle is performed after the reset ends; met later, it was performed before the reset
   and a register write is cleared by it. After the reset the core performs it again only if it
   samples the ring's request before the request falls, two clk_ring cycles after the acknowledge
@@ -115,18 +129,21 @@ Core reset across a transfer
 
   A table write holds its new value afterwards in every case, and no other entry changes.
 
-  Release 1.4.1 runs clk_ring at 40.3 ns in reset_crossing, within 1% of its period, so byte 0
-  moves 0.3 ns against clk in every clk_ring cycle. Each reset offset from −20 to 40 clk cycles is
-  tried three times (two commits and one reciprocal write), and before each trial the test waits
-  for a clk_ring edge that puts byte 0 into an eighth of the clk cycle that the offset has not seen
-  yet. It prints the phases and outcomes of every offset and fails if an offset saw fewer than
-  three eighths. In the sign-off's run at 8.0 ns (run fn-141), 55 offsets saw three eighths and 6
-  saw four. Of 122 commit trials, 35 were refused and repeated, COMMITTED was required set 49
-  times and clear 73 times, and none had two outcomes. The outcome changed with the phase at
-  offsets −1 (set at one phase, refused at another) and 4 (set, then cleared), which the rule
-  predicts from the clk_ring edge at which the ring's copy of the reset ends. All 61 changed
-  reciprocal entries showed in the records of the check train. At 40 ns the same test fails
-  ("61 reset offsets saw byte 0 in fewer than 3 eighths of clk").
+  reset_crossing runs clk_ring at 40.3 ns, within 1% of its period, so byte 0 moves 0.3 ns against
+  clk in every clk_ring cycle. Each reset offset from −26 to 40 clk cycles is tried three times
+  (two commits and one reciprocal write), and before each trial the test waits for a clk_ring edge
+  that puts byte 0 into an eighth of the clk cycle that the offset has not seen yet. It prints the
+  phases and outcomes of every offset and fails if an offset saw fewer than three eighths. It also
+  sorts every trial by the place of E against the reset and fails if a place has no commit or no
+  table write. In the sign-off's run at 8.0 ns (run rec6, vfb_143), 63 offsets saw three eighths
+  and 4 saw four. 23 commits were refused and repeated, COMMITTED was required set 61 times and
+  clear 73 times, and none had two outcomes. Commits and table writes by place: E at F1 8 and 6, at
+  F2 11 and 5, at F3 10 and 5, from F4 to U2 13 and 6, after U2 8 and 4, a fall within one clk_ring
+  cycle after E 11 and 5, and a later fall 73 and 36. The outcome changed with the phase at
+  offsets −11 (refused at one phase, set at another, as E moves between F2 and F3) and 4 (set, then
+  cleared), as the rule predicts. All 67 changed reciprocal entries showed in the records of the
+  check train. At 40 ns release 1.4.1's form of the test failed ("61 reset offsets saw byte 0 in
+  fewer than 3 eighths of clk", run fn-141).
 
 Table writes under traffic
   The interface specification, Register ring, states that a cell reads its reciprocal entry as the
@@ -169,6 +186,36 @@ Crossing phase
   writes taken during traffic by the eighth of the clk cycle in which byte 0 falls. It fails if
   any eighth has fewer than four. The same test at exactly 40 ns put all 158 writes into one
   eighth and failed that count.
+
+Prior restart
+  A monitor in every run holds the port protocol of the restart: prior_restart_line does not
+  change while prior_restart is high, prior_restart falls in the cycle after its answer is
+  accepted and at no other time, and every rise belongs to a train whose first beat waits and has
+  no request yet. restart_error ends each train with an early video TLAST and offers the next
+  sweep's first beat at once, so prior_restart rises a fixed number of clk edges after that TLAST
+  (15). The first train of each map store measures that number without an error, and each later
+  train gets a prior beat with TLAST inverted, accepted k edges from the rise, k = −5 to +1, with
+  both streams offered in every cycle. The test requires PFRAME for k < 0 only, the rise one cycle
+  late at k = −3 only, no discarded sweep and every record right, so every train runs on the lines
+  of its own azimuth. The slow map store answers 1,100 to 1,600 cycles after each rise. The fast
+  one answers within 8 to 20 cycles and its sweeps are single beats, so a sweep discarded by
+  mistake would put the next request within about 15 cycles of the first, while it is pending or
+  just answered. At k = 0 the fast store's faulty beat also carries prior_tuser high, and must not
+  count as the answer.
+
+Answer with TLAST
+  answer_tlast answers restarts with prior_tuser and prior_tlast high on cell 0 of line a − 1 and
+  continues the line from cell 1. It requires PFRAME at the second clk edge after the answer, with
+  STATUS clears placed at −2 to +2 clk edges from that set as for the other flags, the waiting
+  sweep discarded up to its TLAST, a second rise for the train after it, and that train's records.
+
+Clamp at the window's edges
+  clamp_edges writes displacements that clamp hypotheses 0 to 3 towards line a + 1 (hypothesis 0
+  is the reference model's hand-worked case, d = −518, c = −1,368, gain 125) and hypotheses 4 to 7
+  towards line a − 1, and checks three whole sweeps against the bench's model, which follows the
+  reference model. It counts the cells at each edge and fails if either count is zero. The
+  sign-off's run at 8.0 ns had 8,226 cells at pa = 64, of which 3,734 have a record that a clamp at
+  pa = 63 would change, and 8,226 at pa = −64.
 
 Each new test was seen to catch a fault planted in a copy of the RTL. The other runs pass on
 each copy.
@@ -216,6 +263,31 @@ the ring takes writes on rst_n instead of its own   reset_crossing (a COMMIT ack
 copy of the core reset                              during the ring's copy of the reset)
 ==================================================  ========================================  ================
 
+Each test of release 1.5 was run on the RTL before its change, with the whole RTL reverted and
+with only the file of its defect reverted. Each failed in both cases, and passes on the new RTL.
+
+=========================  ======================================================================
+file reverted              failing test, first error
+=========================  ======================================================================
+vfb_sequencer.sv           restart_error: first beat of a train accepted before the prior restart
+                           was answered (160 errors, among them a rise 15 edges after the TLAST
+                           where 16 were expected, and prior_restart_line changed while
+                           prior_restart was high)
+vfb_prior_loader.sv        answer_tlast: a record with no processed beat in flight, STATUS bit 2
+                           read 0 where 1 was expected (208 errors)
+vfb_ring.sv                reset_crossing: a COMMIT with E at the second clk_ring edge after the
+                           fall refused where the rule takes it (59 errors at 8.0 ns, 71 at 7.0 ns)
+vfb_lane.sv                clamp_edges, and every run with cells clamped towards line a + 1: the
+                           records of those cells differ (800 errors, the bench's limit)
+=========================  ======================================================================
+
+No simulation shows the ring's race itself, because it lies within the setup and hold window of
+one clk_ring edge. The sign-off's crossing check shows the structure instead: its entry takes
+rst_n into the ring's copy of the core reset as a two-stage synchroniser. On a netlist of the
+old RTL rst_n reached the clear pins of both stages, the reset entry took both crossings, and the
+synchroniser entry failed with "matches no crossing that an earlier entry has not taken". On the
+new netlist it takes one crossing, into stage 0, and passes (run cross-15).
+
 Wrong expectations in copies of the bench failed as well: the old value required at edge 5 (five
 records show the new value there, so the lower bound is reached), reset_crossing at 40 ns, the
 clear trials aimed three cycles late, and a same-edge set taken as either outcome. None of these
@@ -223,6 +295,25 @@ copies was committed.
 
 The twelve runs take about 7 s of processor time together on an idle machine, about 1.3 s more
 than release 1.4's bench, and 15 s under the sign-off's parallel load (run fn-141).
+
+Changes to the bench in release 1.5
+  Every run keeps its plusargs, and the three new tests are appended to three of them.
+
+  * restart_error (after table_traffic), answer_tlast (after ring) and clamp_edges (after
+    golden,edges), and the restart monitor in every run, as above.
+  * The bench's model follows the new rules: a prior framing error before the rise of
+    prior_restart only sets PFRAME, a beat accepted at the rise is discarded unchecked, and writes
+    met by a core reset follow the new refusal window. reset_crossing sorts every trial by the
+    place of E against the reset (first, second or third clk_ring edge after the fall, later up to
+    the second edge after the rise, after that, and falls within one clk_ring cycle after E or
+    later), checks each place against the rule directly as well as through the model, and fails
+    if a place has no commit or no table write. Its offsets start 26 clk cycles before byte 0.
+  * Resets at the minimum length last 12 clk cycles. The acknowledge of a commit after a core reset
+    is left unchecked only where COMMITTED was set at the reset, and the acknowledges after a
+    reset that rose near a clk_ring edge only for that edge. The CORE_RESET bit is allowed two
+    clk_ring cycles to clear.
+  * One reset_ring offset at 7.0 ns fell exactly on a clk_ring edge, where the bench raced the
+    block. It is moved off the edge.
 
 Changes to the bench in release 1.4.1
   Every run of release 1.2.1's bench stays with its plusargs, and new tests are appended to three
@@ -259,10 +350,12 @@ Four-state runs
   from the edge at which its domain's reset ends (cycle 0), while that reset stays high. A
   register outside the design specification's table of registers without a defined value must be
   known at every read. A register in the table must stay known from its first known value on, and
-  must have one by the end of the run. Nothing is sampled. On release 1.4's netlist the query
-  finds 14,038 flip-flops, of which the 154 spares are left out, and 101 clock gates, whose enable
-  is read. 2,621 registers and the 101 enables (2,722 bits) are held from cycle 0 and 11,263 bits
-  from their first load, and all 12 runs pass with no unknown register (run fn-141's layout, 44 s).
+  must have one by the end of the run. Nothing is sampled. On release 1.5's netlist the query
+  finds 14,030 flip-flops, of which the 154 spares are left out, and 101 clock gates, whose enable
+  is read. 2,613 registers and the 101 enables (2,714 bits) are held from cycle 0 and 11,263 bits
+  from their first load, and all 12 runs pass with no unknown register (run own-15, 85 s). On
+  release 1.4's netlist the counts were 14,038 flip-flops and 2,722 bits from cycle 0 (run fn-141's
+  layout).
   The query fails with no flip-flop, a cell it does not know, a clock or reset it cannot trace, a
   table entry that matches nothing, or a register with a reset in the table.
 
@@ -342,7 +435,7 @@ fetch_valid[3] stuck at 1 in the side push      commit,restart_side fails at the
 
 These are planted faults of ``make gate-faults`` (run gf-141, commit 53681b4). Before release
 1.4.1 the copy with the release from the centre role passed every check, and the stale side push
-every run.
+every run. On release 1.5's RTL and bench (run gf-15) each of them is caught again.
 
 Flushes after a side fetch
   restart_side ends 20 short trains, 16 of them by an early TLAST at every cell position modulo 16,
@@ -350,7 +443,7 @@ Flushes after a side fetch
   fetches each word as it arrives and is still fetching when the train ends. The next train's first
   beat is offered so that the flush falls at every distance from the last side fetch. In the
   sign-off's run every bank saw two flushes one cycle and one flush two cycles after a side fetch
-  (16 and 8 over the eight banks). Only a bank with c ≤ 0 gives these, because a side role on the
+  (16 and 8 over the eight banks; 16 and 16 with release 1.5's bench, run own-15). Only a bank with c ≤ 0 gives these, because a side role on the
   complete line σ − 1 refills its queue within a few cycles, and a train starts only after 12
   cycles without a taken beat. The check fails unless every bank sees both distances.
 
@@ -423,7 +516,9 @@ and judges a run by its exit status as well, so a fault that only those checks s
 shown as caught on assertions alone. Two faults are new: ``bank_release_centre`` (the release
 taken from the centre role by the side role's rule) and ``bank_side_stale_push`` (the change of
 mutant 99). In run gf-141 (commit 53681b4, the new bench) the baseline passed 12 of 12 runs and 44
-of 47 faults were caught, the three of release 1.4 still not. The table gives gf-141.
+of 47 faults were caught, the three of release 1.4 still not. The table gives gf-141. Run gf-15
+(release 1.5's RTL and bench) gave the same: 12 of 12 baseline runs, 44 of 47 caught, the same
+three not.
 
 =================================  ===========  ===================================================
 faults                             runs failed  first failure
@@ -505,10 +600,8 @@ Coverage and mutants
 --------------------
 
 The sign-off coverage check (lines and branches of the RTL over all runs) and its mutant check both
-pass on the RTL of release 1.4, which release 1.4.1 keeps. Run fn-141 (configuration vfb_143,
-``--only lock,design,bench,gatesim,coverage,mutants`` on commit 53681b4 with the new bench) gives
-the figures of release 1.4.1, and the release run gave the same (run release-1.4.1). The earlier
-releases are given for comparison.
+pass on the RTL of release 1.5. Run rec6 (the whole sign-off of configuration vfb_143 on commit
+5ec34be) gives its figures. The earlier releases are given for comparison.
 
 ======================  ===========  ===========  ===========  ===========  =====================
 RTL and bench           run          lines        branches     mutants,     mutants, control
@@ -523,13 +616,18 @@ release 1.4             rec5         824 of 828   308 of 311   26 of 30     17 o
                                      (99.5%)      (99.0%)
 release 1.4.1 (new      fn-141       824 of 828   308 of 311   26 of 30     18 of 20
 bench)                               (99.5%)      (99.0%)
+release 1.5             rec6         824 of 828   308 of 311   26 of 30     18 of 20
+                                     (99.5%)      (99.0%)
 ======================  ===========  ===========  ===========  ===========  =====================
 
 In rec2 and rec4 two mutants of each draw were proved equivalent and replaced. In verif-function,
-rec5 and fn-141 one of the whole draw and two of the control draw were. Two roles take fewer lines
+rec5, fn-141 and rec6 one of the whole draw and two of the control draw were. Two roles take fewer lines
 and branches than three, and the gather gate's flag adds two lines. The bench also passes on the
 synthesized and the final netlist from three random starts and from all ones (gatesim, 24 of 24
-in fn-141). The draw of fn-141 is that of rec5, since the RTL did not change.
+in fn-141 and in rec6). The draw of fn-141 is that of rec5, since the RTL did not change. The RTL
+of release 1.5 gives a new draw. Its six survivors are 14, 20, 21 and 91 as below, 10 (bit 3 of
+the far line's range-interpolation product in bank 2, of the kind of 29) and 110 (the parameter
+load's ``~param_load`` term stuck at 1, which holds the load one cycle longer as 111 does).
 
 The uncovered code is the saturation of the recursive average (four lines and two branches of
 ``vfb_lane.sv``), which the specification shows can never act, and the hold of a bank parameter
@@ -577,7 +675,10 @@ survivors.
 Known weaknesses
 ----------------
 
-Release 1.4.1 closes eight weaknesses that release 1.4 listed: the STATUS clear against a new
+Release 1.5's tests reach three cases that no run reached before: a prior framing error at each
+edge around a train start, an error on a restart's answer while the train waits, and cells clamped
+to either edge of the window with a record that the edge changes. Release 1.4.1 closed eight
+weaknesses that release 1.4 listed: the STATUS clear against a new
 error in the same cycle, the reciprocal read cycle, reset_crossing at one phase of clk_ring, the
 netlist runs without a check inside the netlist, the tag 1 flush term seen only by an assertion,
 the release about one word early, the flush after a side fetch (mutant 99) and the runs without
@@ -598,8 +699,12 @@ a sign change of c (see design review V1 to V8). What is left:
   (``bank_release_centre``) are caught only by assertions in the RTL runs (release_monotone and
   the release check). In every run the bench's own checks pass, because the register stages
   between the report and the loader hide both at the ports.
-* A prior framing error while a train waits for its first beat is tried only by a probe outside
-  the committed bench, which the RTL passed. restart_side tries it between sweeps.
+* The ring's race at a core reset that falls at a clk_ring edge is shown only by the sign-off's
+  crossing check, because a simulation without delays cannot reach a setup and hold window.
+  reset_crossing keeps its resets 0.5 ns away from the deciding edges.
+* A prior framing error inside a line while a train waits for its first beat is tried only by a
+  probe outside the committed bench, which the RTL passed. answer_tlast tries an error on the
+  answer while the train waits, and restart_side one between sweeps.
 * The netlist's register check does not read a domain while its reset is asserted or during the
   two synchronizer edges after it, and reads a clock gate only at its enable.
 * Most sign changes of c still come from the random, commit, reset_crossing, ring_phase and
@@ -679,8 +784,9 @@ In both configurations the sign-off runs the bench at the period of the design's
 ``design.json`` (8.0 ns). Only the power workload of the grade's configuration runs at 7.0 ns.
 The own check ``check-bench-four-state`` runs all twelve runs at the layout's grade instead
 (``+period_ns=7.0``), in four states on the RTL and on the final netlist, and all 24 pass. In
-reset_crossing at 7.0 ns, 37 commits were refused and repeated, COMMITTED was required set 52
-times and clear 70 times, none had two outcomes, and 56 offsets saw three phases and 5 saw four.
+reset_crossing at 7.0 ns (run own-15), 24 commits were refused and repeated, COMMITTED was
+required set 63 times and clear 71 times, none had two outcomes, and 64 offsets saw three phases
+and 3 saw four.
 
 Equivalence
 -----------
@@ -705,8 +811,9 @@ final netlist against the RTL  ``make equiv``    equivalent, with a proof certif
 =============================  ================  ===========================================================
 
 The sign-off figures are those of rec5 on release 1.4 (rec2 on release 1.1 had 16,836 of 17,401
-and 565 of 54,809). On the layout of rec5, ``make equiv`` found the final netlist equivalent to
-the RTL in 37 s (run equiv-a1). The fold of ``make equiv`` first shows that each copy has its
+and 565 of 54,809). On release 1.5's layout (rec6) the rtl check left 559 of 44,357 compare points
+to simulation, and ``make equiv`` found the final netlist equivalent to the RTL in 60 s (run
+equiv-15). On the layout of rec5 it took 37 s (run equiv-a1). The fold of ``make equiv`` first shows that each copy has its
 register's cell type and that every input but the scan input comes from the same net through
 buffers or inverter pairs, and stops otherwise (seen to stop when one copy's D input was moved to
 another register's output). On release 1.0.1's netlist, with the copies left in, the comparison found no relation within its 18-minute

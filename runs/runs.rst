@@ -180,6 +180,21 @@ release-      2df2bdd   clean clone,         +0.464      0       +0.091      non
 1.4.1                   make release         (+1.464                                             checks, record 19/19; own
                                              at 8.0)                                             10/10; layout byte-identical
                                                                                                  to rec5; 59 min
+fl-15         c7c4660   make all (flow),     +0.486      0       +0.090      none        0       77,169 cells, 69.0% placed;
+                        release 1.5's RTL                                                        die 4,273,354 µm²
+cross-15      24c1195,  --only crossings     n/a         n/a     n/a         n/a         n/a     new entry: FAIL on the old
+              c7c4660   on old and new                                                           ring's netlist, PASS on the
+                        netlists                                                                 new
+rec6          5ec34be   sign-off vfb_143     +0.487      0       +0.090      none        0       SIGNOFF PASS, 30 checks;
+                                                                                                 38.91 mW; mutants 26/30,
+                                                                                                 18/20
+rec6          5ec34be   sign-off vfb         +1.487      0       +0.090      none        0       SIGNOFF PASS, 30 checks;
+                                                                                                 35.40 mW at 8.0 ns
+own-15        5ec34be   own checks           n/a         n/a     n/a         n/a         n/a     10 of 10 PASS; 24 of 24
+                                                                                                 four-state runs at 7.0 ns
+gf-15         5ec34be   make gate-faults     n/a         n/a     n/a         n/a         n/a     44 of 47 caught, same three
+                                                                                                 not
+equiv-15      5ec34be   make equiv           n/a         n/a     n/a         n/a         n/a     EQUIVALENT, 60 s
 ============  ========  ===================  ==========  ======  ==========  ==========  ======  ==========================
 
 A clean clone of commit 8ee10ca ran the CI command ``bash .ci/run`` (``make ci``) in 13 minutes:
@@ -228,4 +243,8 @@ configurations, its first run's drop failure, the SRAM offsets per macro and the
 both configurations from a clean clone of 61ae9ba, and ``density-1.4.rst`` and ``drc-extra-1.4.rst``
 the kit's density deck and extra rules on its GDS. ``release-1.4.1.rst`` records the release run of release
 1.4.1 from a clean clone of 2df2bdd, with the new bench; ``signoff.csv`` gained the two prior lead
-figures of both configurations (run rec-141).
+figures of both configurations (run rec-141). ``rec6.rst`` records release 1.5's layout (run fl-15),
+its whole sign-off by both configurations, the crossing entry on the old and the new netlist
+(cross-15), the own checks (own-15), the planted gate faults (gf-15) and ``make equiv``
+(equiv-15); ``signoff.csv`` holds rec6's rows for vfb_143 and vfb, and ``base-1.5.digest`` its
+base layers.

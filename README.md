@@ -8,7 +8,8 @@ earlier, interpolates it bilinearly and averages it recursively with the new amp
 returns the eight updated bytes as one 64-bit record and streams the largest with its hypothesis
 index and a saturation flag, at one cell per clock and a fixed latency of 14 cycles. It holds eight
 512x64 window banks, a 512x32 reciprocal table and a 256x32 sine/cosine table. From release 1.4
-each bank reads only the two window lines that its hypothesis needs in a sweep.
+each bank reads only the two window lines that its hypothesis needs in a sweep. Release 1.5 mends
+four defects of the RTL on a new layout.
 
 ![Placed layout: banks in mirrored pairs along the south edge, tables in the west](runs/placed.png)
 
@@ -18,55 +19,94 @@ clock offset), `interface.rst` (ports, streams, registers, resets), `integration
 
 ## Targets and results
 
-The layout's figures are from run `rec5` on commit 961e8c6 (record `runs/rec5.rst`), the whole
-sign-off of release 1.4's layout by both configurations: `signoff/vfb_143.toml` with the grade's
-locked limits (clk at 7.0 ns) and `signoff/vfb.toml` with the specification's (clk at 8.0 ns).
-Release 1.4.1 keeps that RTL and layout and grows the bench. Its bench, coverage, mutant and
-planted-fault figures are from run `fn-141` (the sign-off's function checks) and the own checks
-`side-141`, `4s-141` and `gf-141`, all on commit 53681b4, and run `release-1.4.1` on commit 2df2bdd
-rebuilt the layout byte for byte from a clean clone and gave the same figures with the new
-bench. Figures are the sign-off command's, or the own checks' where the source says so. Timing is at the
-slow corner (1.08 V, 125 C) with 5% OCV and the stated uncertainty, hold also at the fast corner, on
-parasitics extracted from the routed layout. The design has one level, so its timing is flat.
+The layout's figures are from run `rec6` on commit 5ec34be (record `runs/rec6.rst`), the whole
+sign-off of release 1.5's layout by both configurations: `signoff/vfb_143.toml` with the grade's
+locked limits (clk at 7.0 ns) and `signoff/vfb.toml` with the specification's (clk at 8.0 ns). The
+own checks are from run `own-15` and the planted clock-gate faults from `gf-15`, on the same
+layout and commit. Figures are the sign-off command's, or the own checks' where the
+source says so. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the stated
+uncertainty, hold also at the fast corner, on parasitics extracted from the routed layout. The
+design has one level, so its timing is flat.
 
 | target | required | 143 MHz grade (vfb_143) | 125 MHz (vfb) | source |
 |---|---|---|---|---|
-| core clock | 7.0 ns or 8.0 ns, setup uncertainty 240 ps | setup slack +0.464 ns (prior_tvalid to prior_tready) | setup slack +1.464 ns | slack |
+| core clock | 7.0 ns or 8.0 ns, setup uncertainty 240 ps | setup slack +0.487 ns (a window bank's read to its capture register) | setup slack +1.487 ns | slack |
 | ring clock | 25 MHz, asynchronous | met in both modes | same | slack |
-| hold | uncertainty 50 ps, slow and fast | +0.091 ns (fast) | +0.091 ns | slack |
-| SRAM clock offset | 0.9 to 1.2 ns at slow, at least 0.42 ns at fast, nine macros, both modes (specification, SRAM clock offset) | 1.111 to 1.171 ns; 0.450 to 0.488 ns | same layout | own check-sram-offset |
-| hold cells at SRAM inputs | fewer than release 1.2's (1,647 on release 1.2's layout by the offset check) | 94: 71 at the sine/cosine table, 23 at the offset macros (release 1.3: 65) | same | own check-sram-offset |
+| hold | uncertainty 50 ps, slow and fast | +0.090 ns (fast) | +0.090 ns | slack |
+| SRAM clock offset | 0.9 to 1.2 ns at slow, at least 0.42 ns at fast, nine macros, both modes (specification, SRAM clock offset) | 1.024 to 1.166 ns; 0.457 to 0.497 ns | same layout | own check-sram-offset |
+| hold cells at SRAM inputs | fewer than release 1.2's (1,647 on release 1.2's layout by the offset check) | 64, all at the sine/cosine table, none at the offset macros (release 1.4: 94) | same | own check-sram-offset |
 | clock gates | enable setup and hold at every gate, both modes and corners | 101 gates, every enable met | same | slack |
 | port budgets | in 3.2 ns; out 3.6 ns records, 4.0 ns detections and others; 18 ns ring | met | met | sdc, slack |
-| port registers | within the skew bound of the mean arrival | 0.140 ns of 0.5 ns, 196 port registers | same | clocks |
-| modes | func, and scan shift at 25 MHz | both timed; shift setup slack +3.956 ns | shift +4.956 ns | slack |
+| port registers | within the skew bound of the mean arrival | 0.202 ns of 0.5 ns, 196 port registers | same | clocks |
+| modes | func, and scan shift at 25 MHz | both timed; shift setup slack +3.737 ns | shift +4.737 ns | slack |
 | throughput | one cell per cycle | 1000 beats per 1000 cycles | same | bench workload, goals |
 | latency | constant, at most 16 cycles | 14 in every run; 14 on the final netlist | same | bench, goals, own check-latency |
 | fanout | at most 24 per signal net | at most 8 | same | electrical |
-| clock slew | 150 ps at typical; 0.2 ns at the SRAM clock pins | 77.7 ps; 0.122 ns at slow | same | clocks, own check-clock-slew |
-| outline | about 3:2; die at most 4,900,000 um2 (limits), at most 4,500,000 um2 for release 1.4 | core 2,513.28 x 1,678.32 um (1.50), die 4,288,603 um2 | same | placement, goals |
-| utilization | 62% | 61.9% at the floorplan; 70.1% placed | same | floorplan log, placement |
-| synthesized area | at most 1,409,000 um2 for release 1.4 (specification, Floorplan) | 1,280,073 um2, -20.7% against release 1.3's 1,614,527 (run area-trial) | same | synthesis report, make area-breakdown |
+| clock slew | 150 ps at typical; 0.2 ns at the SRAM clock pins | 77.2 ps; 0.121 ns at slow | same | clocks, own check-clock-slew |
+| outline | about 3:2; die at most 4,900,000 um2 (limits), at most 4,500,000 um2 from release 1.4 | core 2,509.92 x 1,674.54 um (1.50), die 4,273,354 um2 | same | placement, goals |
+| utilization | 62% | 61.9% at the floorplan; 69.0% placed | same | floorplan log, placement |
+| synthesized area | at most 1,409,000 um2 from release 1.4 (specification, Floorplan) | 1,273,029 um2 (release 1.4: 1,280,073) | same | synthesis report |
 | spare cells | groups on a grid of about 150 um over the free rows (specification, Spare cells) | 154 groups, 2,772 cells | same | floorplan and place logs |
 | pins | north and west edges in the stated order | 83 of 83 items pass | same | own check-floorplan-final |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | met; no TopMetal2 shape | same | routing, own check-topmetal2 |
-| IR drop | at most 3% per rail | VDD 0.061%, VSS 0.055% at 38.86 mW | VDD 0.053%, VSS 0.048% at 35.32 mW | ir, fed at the assumed TopMetal2 crossings |
+| IR drop | at most 3% per rail | VDD 0.077%, VSS 0.075% at 38.91 mW | VDD 0.067%, VSS 0.066% at 35.40 mW | ir, fed at the assumed TopMetal2 crossings |
 | DRC, LVS | clean, no waiver | clean | clean | drc, lvs |
-| extra DRC rules | clean on the released GDS | clean, 862 rules, 0 markers | same GDS | drc with the kit's extra rules, run drc-extra-1.4 |
-| density | run on the released GDS as a record, fill left to the chip | run: minimums of Activ (34.68%), Metal1 to Metal5, TopMetal1 and TopMetal2 fail without fill, no maximum | same GDS | drc with density rules, run density-1.4 |
+| extra DRC rules | clean on the released GDS | not yet run on release 1.5's GDS; release 1.4's was clean (run drc-extra-1.4) | same GDS | drc with the kit's extra rules, run drc-extra-1.4 |
+| density | run on the released GDS as a record, fill left to the chip | not yet run on release 1.5's GDS; on release 1.4's the minimums fail without fill (run density-1.4) | same GDS | drc with density rules, run density-1.4 |
 | antennas | the kit's ratios | met | same | antenna |
-| equivalence | final netlist equal to the RTL | full proof against the RTL (`make equiv`, 37 s, with the 12 register copies folded first); full proof against the synthesized netlist (equiv); the synthesized netlist against the RTL leaves 557 of 44,381 compare points to random runs of 20,000 cycles (rtl), so that comparison is not a full proof | same | make equiv, equiv, rtl |
-| scan | eight chains | 13,884 flops shift through all chains; the 154 spare flip-flops are on none | same | own check-scan |
-| size | about 103,000 synthesized cells planned (specification), the sign-off's basis 190,000 | 77,538 synthesized (LANES = 8) | same | size |
-| coverage, mutants | the sign-off's bars | 99.5% of lines, 99.0% of branches; 26 of 30 and 18 of 20 (mutant 99 of release 1.4 now caught) | same | coverage, mutants |
-| planted faults | each caught | 3 of 3 (the saturation flag's) caught by the golden run; the own clock-gate, release and side-push faults 44 of 47 (three listed in `doc/verification.rst`) | same | faults, make gate-faults |
-| sign of c | a change between consecutive sweeps in every bank, and in every bank in each reset, framing and ring run | 8 of 8 banks, both ways, 25 to 45 changes a bank; 2 to 16 in each bank in those runs | same RTL | own check-side-sign |
-| flush after a side fetch | one and two cycles after, in every bank | 16 and 8 over the eight banks (2 and 1 in each) | same RTL | own check-side-sign |
+| equivalence | final netlist equal to the RTL | full proof against the RTL (`make equiv`, 60 s, run equiv-15); full proof against the synthesized netlist (equiv); the synthesized netlist against the RTL leaves 559 of 44,357 compare points to random runs of 20,000 cycles (rtl), so that comparison is not a full proof | same | make equiv, equiv, rtl |
+| scan | eight chains | 13,876 flops shift through all chains; the 154 spare flip-flops are on none | same | own check-scan |
+| size | about 103,000 synthesized cells planned (specification), the sign-off's basis 190,000 | 77,169 synthesized (LANES = 8) | same | size |
+| coverage, mutants | the sign-off's bars | 99.5% of lines, 99.0% of branches; 26 of 30 and 18 of 20 | same | coverage, mutants |
+| planted faults | each caught | 3 of 3 (the saturation flag's) caught by the golden run; the own clock-gate, release and side-push faults 44 of 47 (three listed in `doc/verification.rst`); each of release 1.5's four tests fails on the RTL before its change | same | faults, make gate-faults, bench |
+| sign of c | a change between consecutive sweeps in every bank, and in every bank in each reset, framing and ring run | 8 of 8 banks, both ways, at least 25 changes a bank | same RTL | own check-side-sign |
+| flush after a side fetch | one and two cycles after, in every bank | 16 and 16 over the eight banks | same RTL | own check-side-sign |
 | release report | never above the side role's lowest word still to read, no margin (microarchitecture, Progress reports) | 0 firings in 12 runs | same RTL | own check-side-sign |
 | bench at the grade | every run on the RTL and the final netlist, four states | 12 of 12 on each at 7.0 ns, every netlist register known from its reset end or first load | 12 of 12 on each at 8.0 ns (sign-off, two states) | own check-bench-four-state, bench, gatesim |
 | interface cycles | reciprocal read, table write landing, STATUS clear against a new error (interface, Register ring) | checked exactly in every run: 17 reads at edge 4 and 17 at edge 9; clears at -2 to +2 edges for each flag | same | bench |
 | prior lead | measured | 2,052 beats (line a + 2 during sweep a) with both streams without bubbles | same | bench figure |
-| power | at most 52 mW at the workload (specification, Power); at most 45.91 mW at 7.0 ns for release 1.4 | 38.86 mW at 7.0 ns | 35.32 mW at 8.0 ns | power, goals |
+| restart protocol | one request at a time, line held while prior_restart is high, every train on its own lines (interface, Prior stream) | held in every run; prior framing errors at each edge from five before to one after a train start, with map stores 1,100 to 1,600 and 8 to 20 cycles late | same | bench (restart_error and its monitor) |
+| answer TLAST | the answer's TLAST checked like every kept beat | PFRAME at its exact edge, the waiting sweep discarded | same | bench (answer_tlast) |
+| angular clamp | one line each way, pa = 64 takes line a + 1 alone (interface, Arithmetic) | 8,226 cells at each edge against the model | same | bench (clamp_edges), model tests |
+| core reset against a ring write | acknowledge and request decided by one register; refused from the third clk_ring edge after rst_n falls (interface, Writes at a core reset) | every place of E tried in reset_crossing at 8.0 and 7.0 ns; the crossing check takes rst_n into the ring's copy as a synchroniser | same | bench, crossings |
+| power | at most 52 mW at the workload (specification, Power); at most 45.91 mW at 7.0 ns from release 1.4 | 38.91 mW at 7.0 ns | 35.40 mW at 8.0 ns | power, goals |
+
+## Release 1.5: four RTL defects mended, one new layout
+
+Release 1.5 mends four faults of the RTL against the interface specification and lays the block
+out again with the same flow, at the same targets as release 1.4 (latency 14, die at most
+4,500,000 um2, at most 45.91 mW at the workload at 7.0 ns, the SRAM clock offsets in their
+window).
+
+- A prior framing error whose effect arrived in the cycle of a train start let the train start
+  and discard its sweep at once, so the next train raised a second restart over the pending one and
+  changed prior_restart_line while prior_restart was high. The sequencer now holds such a start
+  back one cycle, and an error while no train runs only sets PFRAME. The loader asserts one
+  request at a time. Test: restart_error (errors at each edge from five before to one after the
+  rise, with a map store 1,100 to 1,600 cycles late and one 8 to 20 cycles late) and a restart
+  monitor in every run.
+- The answer to a restart was stored without its TLAST check. It is now checked like every kept
+  beat. Test: answer_tlast.
+- The ring's copy of the core reset was asserted asynchronously and used as data by the
+  registers of the request and of the acknowledge, which a reset at the edge of byte 0 could set
+  apart (a write acknowledged and never performed). The copy is now asserted through its
+  synchronizer, so both read one register. The refusal window moves to the third clk_ring edge
+  after rst_n falls, and the minimum core reset becomes 12 clk cycles, which the ring's request
+  after an acknowledge needs at 143 MHz. Test: the sign-off's crossing check with an entry that
+  takes rst_n into that copy as a synchroniser (it failed on the old netlist, run cross-15), and
+  reset_crossing at each clk_ring edge of the answer.
+- The angular shift was clamped to 63/64 of a line towards line a + 1. It is now clamped at one
+  line, where line a + 1 is taken alone. The reference model, the golden cases and the bench's
+  model follow. Test: clamp_edges, 8,226 cells at each edge of the window.
+
+Each test failed on the RTL before its change and passes after it (`doc/verification.rst`,
+Testbench). The documents also close twelve items where the interface was silent or wrong,
+among them prior_tready's input path and the bytes of a refused ring frame.
+
+No script or patch of an earlier change in metal is left in the tree: release 1.2.1's change
+(`eco/`, `tools/eco.mk`, `signoff/vfb_eco1.toml`) was folded into the RTL for release 1.3 and
+runs at its own commit, 8ae3782. The routed ECO stage `flow/eco.tcl` is part of the flow and ran
+on this layout.
 
 ## Release 1.4.1: a stronger bench for the two read roles
 
@@ -96,8 +136,8 @@ locked files beside it, ran `make release` (run `release-1.4.1`, record `runs/re
 SIGNOFF PASS vfb_143 and SIGNOFF PASS vfb with the new bench; all ten own checks and the views'
 check passed. A first release run on f5e0d04 failed only its record check, because the two new
 prior lead figures were not yet in `runs/signoff.csv`; they were recorded (run `rec-141`) and the
-release run was made again. Commits after 2df2bdd change only run records, the README and the
-notes.
+release run was made again. Commits from 2df2bdd up to 24c1195 change only run records, the README
+and the notes.
 
 ## Release 1.4: two read roles per bank
 
@@ -163,35 +203,35 @@ record `runs/release-1.1.rst`): 109 clock gates took the power at the workload f
 ## Status
 
 Closed: the RTL at full size with LANES = 8, gated for power, with the saturation flag and two read
-roles per bank; the reference model and golden cases; the bench (twelve runs, each also passing
-four-state on the RTL and the final netlist at 7.0 ns, with the netlist's registers checked), the
-bank checks of the release report and the flushes after a side fetch; the constraints of both grades and
-both modes; the flow from synthesis to GDS with scan, register copies from placed timing (12 on
-this layout), gate placement, spare cells, the clock tree with the SRAM clock offset, routing and
-the routed ECO with the offset trim; the whole sign-off of one layout at 7.0 ns and at 8.0 ns (run
-rec5, release-1.4 from a clean clone, and release-1.4.1 with the new bench); the hand-off views
-and the integration notes.
+roles per bank, and release 1.5's four mended defects; the reference model and golden cases; the
+bench (twelve runs, each also passing four-state on the RTL and the final netlist at 7.0 ns, with
+the netlist's registers checked, and a restart protocol monitor in every run), the bank checks of
+the release report and the flushes after a side fetch; the constraints of both grades and both
+modes; the flow from synthesis to GDS with scan, register copies from placed timing, gate
+placement, spare cells, the clock tree with the SRAM clock offset, routing and the routed ECO
+with the offset trim; the whole sign-off of release 1.5's layout at 7.0 ns and at 8.0 ns (run
+rec6); the hand-off views and the integration notes.
 
 Open:
 
-- After the tree, on the placement estimate, four of the nine offsets read 1.203 to 1.239 ns at
-  the slow corner, over the window's 1.2 ns (`make sram-offset-cts` fails there). The tree aims
-  high on purpose, because routing takes 0.01 to 0.13 ns off, and on the final layout all nine lie
+- After the tree, on the placement estimate, four of the nine offsets read up to 1.206 ns at the
+  slow corner, over the window's 1.2 ns (`make sram-offset-cts` fails there). The tree aims high
+  on purpose, because routing takes 0.01 to 0.13 ns off, and on the final layout all nine lie
   within the window after the routed ECO stage.
-- Density: the block has no fill, so the kit's density minimums fail on it, Activ's too from
-  release 1.4 (34.68% against 35%); the chip's fill must add what the integration notes list.
-- Six mutants survive (14, 20, 21, 29, 91 and 111); `doc/verification.rst` gives the reason for
-  each (mutant 91 was run on its own, run m91-141), and the bench's known weaknesses: a
-  sine/cosine write landing inside a sweep's read span is accepted with either value; the flush
-  terms of the tag 0 parameter gate and of the geometry gate's SRAM enables are caught by no run,
-  and geo_done, a falling release report and a release from the centre role only by assertions in
-  the RTL runs; a prior framing error while a train waits is tried only by a probe outside the
-  bench.
+- Density: the block has no fill, so the kit's density minimums fail on it, Activ's among them;
+  the chip's fill must add what the integration notes list.
+- Six mutants survive (10, 14, 20, 21, 91 and 110 of release 1.5's draw); `doc/verification.rst`
+  gives the reason for each, and the bench's known weaknesses: a sine/cosine write landing inside
+  a sweep's read span is accepted with either value; the flush terms of the tag 0 parameter gate
+  and of the geometry gate's SRAM enables are caught by no run, and geo_done, a falling release
+  report and a release from the centre role only by assertions in the RTL runs; a prior framing
+  error inside a line while a train waits is tried only by a probe outside the bench; the ring's
+  race at a core reset is shown by the crossing check's structure, not by a simulation.
 - The drop figure assumes the chip's TopMetal2 feed at a 100 um pitch; wider pitches were not run
-  on release 1.4's layout.
+  on release 1.5's layout.
 - The equivalence checker proves a final netlist only with each register copy folded into its
   register after a structural check of the copy. The sign-off's comparison of the synthesized
-  netlist with the RTL rests on simulation for 557 compare points.
+  netlist with the RTL rests on simulation for 559 compare points.
 - The sign-off runs the bench at design.json's 8.0 ns in both configurations; only the grade's
   power workload and the own four-state check run it at 7.0 ns.
 
@@ -229,7 +269,7 @@ bench. The IHP SG13G2 kit is read from `$PDK_ROOT` and the flow platform from `$
 | `make sram-offset-cts` | the SRAM clock offset on the database after the tree |
 | `make gate-faults` | the bench on a copy of the RTL for each planted clock-gate enable or release fault (`tests/gate_faults`) |
 | `make spare-probes` | the scan and floorplan checks on probe layouts with an unstitched flip-flop and with spares |
-| `make base-digest-check` | the base-layer digest of the rebuilt layout against `runs/base-1.4.digest` |
+| `make base-digest-check` | the base-layer digest of the rebuilt layout against `runs/base-1.5.digest` |
 | `make power-breakdown POWER_RUN=...` | a power check's per-instance table split by cell class, unit and register group |
 | `make branches-cts`, `make branches-final` | each clock branch's latency, skew to the free clock and hold buffers |
 
