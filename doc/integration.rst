@@ -289,11 +289,14 @@ reads two lines a bank and is built anew again: its outline is 156.48 µm narrow
 lower than release 1.3's, and its pins keep their order and edges but not their positions. A chip
 that takes release 1.4 takes all its layers, its new abstract and its new pin positions from
 ``vfb_pins.csv``. The spare groups stand on a grid of the same pitch over the new outline (154
-groups), and a later change is made on release 1.4's base, whose digest (``runs/base-1.4.digest``)
-the rebuilt base must match before the change. Release 1.4.1 keeps release 1.4's layout and views
-byte for byte. It grows the bench and states the cycles at which table writes land and STATUS
-clears act (interface specification, Register ring), which the block already met. Releases 1.3
-and 1.2.1 stay buildable from their own commits (0d18870 and 8ae3782).
+groups). Release 1.4.1 keeps release 1.4's layout and views byte for byte. It grows the bench and
+states the cycles at which table writes land and STATUS clears act (interface specification,
+Register ring), which the block already met. Release 1.5 changes the RTL and is built anew: its
+outline is 3.36 µm narrower and 3.78 µm lower than release 1.4's, so a chip takes all its layers,
+its abstract and its pin positions again. A later change is made on release 1.5's base, whose
+digest (``runs/base-1.5.digest``) the rebuilt base must match before the change. The minimum
+core reset is 12 clk cycles from release 1.5 (Clocks and resets). Releases 1.4.1, 1.3 and 1.2.1
+stay buildable from their own commits (2df2bdd, 0d18870 and 8ae3782).
 
 Views
 -----
