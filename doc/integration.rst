@@ -224,9 +224,9 @@ Fill and density
 The block carries filler cells in every free site but no metal or front-end fill. Without fill
 the global minimums cannot pass on the block, and TopMetal2's 25% needs shapes on a layer that the
 block leaves to the chip. The kit's density deck therefore runs on the released GDS as a record for
-the chip's fill, and the kit's extra DRC rules must be clean on the same GDS. On release 1.4's GDS
-both ran through the sign-off command's drc check, each in a run of its own (runs density-1.4 and
-drc-extra-1.4). The figures below come from ``flow/density.py`` on that GDS, which counts the
+the chip's fill, and the kit's extra DRC rules must be clean on the same GDS. On release 1.5's GDS
+both ran through the sign-off command's drc check, each in a run of its own (runs density-1.5 and
+drc-extra-1.5). The figures below come from ``flow/density.py`` on that GDS, which counts the
 layers as the deck does (drawn and filler shapes, less slits, over the die outline); on release
 1.0.1's GDS it agreed with every figure that the deck reported (run density-1). Windows are 800 x
 800 µm, stepped by 400 µm from the lower-left corner, with a row and a column ending on the top and
@@ -235,21 +235,22 @@ right edges, 24 in all.
 ==========  ========  ===============  ====================  ===================  ==================
 layer       whole     global limits    lowest window         highest window       window limits
 ==========  ========  ===============  ====================  ===================  ==================
-Activ       34.68%    35% to 55%       32.79%                36.65%               25% to 65%
-GatPoly     21.48%    at least 15%     19.90%                22.90%               none
-Metal1      30.89%    35% to 60%       28.73%                33.73%               25% to 75%
-Metal2      19.17%    35% to 60%       9.41%                 31.82%               25% to 75%
-Metal3      22.16%    35% to 60%       13.83%                33.10%               25% to 75%
-Metal4      23.65%    35% to 60%       8.53%                 41.17%               25% to 75%
-Metal5      10.53%    35% to 60%       3.43%                 17.22%               25% to 75%
-TopMetal1   9.43%     25% to 70%       9.17%                 10.50%               none
+Activ       34.71%    35% to 55%       32.79%                36.67%               25% to 65%
+GatPoly     21.44%    at least 15%     19.91%                22.88%               none
+Metal1      30.96%    35% to 60%       28.70%                33.85%               25% to 75%
+Metal2      19.21%    35% to 60%       9.41%                 31.63%               25% to 75%
+Metal3      22.44%    35% to 60%       14.13%                33.16%               25% to 75%
+Metal4      23.78%    35% to 60%       8.75%                 41.09%               25% to 75%
+Metal5      10.71%    35% to 60%       3.15%                 17.80%               25% to 75%
+TopMetal1   9.44%     25% to 70%       9.17%                 10.50%               none
 TopMetal2   0%        25% to 70%       0%                    0%                   none
 ==========  ========  ===============  ====================  ===================  ==================
 
 The deck failed the global minimum of Activ (AFil.g), Metal1 to Metal5 (M1.j to M5.j), TopMetal1
 (TM1.c) and TopMetal2 (TM2.c), and the window minimum of Metal2 in 18 windows, Metal3 in 17, Metal4
-in 12 and Metal5 in 24 (run density-1.4). Release 1.3 met the Activ minimum at 35.09%, and release
-1.4's smaller die, with the same macros and fewer standard cells, comes to 34.68%. The lowest windows
+in 12 and Metal5 in 24 (run density-1.5, as on release 1.4's GDS). Release 1.3 met the Activ
+minimum at 35.09%, and the smaller die of releases 1.4 and 1.5, with the same macros and fewer
+standard cells, comes to 34.68% and 34.71%. The lowest windows
 of Metal2 to Metal4 lie in the logic above the banks, and those of Metal5 over the banks along the
 south edge, where Metal5 carries little more than the grid. The chip's fill must therefore bring the
 block's area to these minimums on Activ, Metal1 to Metal5 and TopMetal1, as it does for its own
@@ -258,8 +259,8 @@ outline, so that fill must run on the merged layout with the block's GDS in plac
 block's own wires, not on the abstract. Fill on TopMetal2 over the block is the chip's own, under the
 spacing rule above. Fill adds capacitance to the block's wires that its timing views do not hold. At
 7.0 ns the room for it is the sign-off's setup slack at the slow corner and hold slack at the fast
-corner, +0.464 ns and +0.091 ns on release 1.4's layout (run rec5; the flow's own figures are
-+0.464 ns and +0.091 ns). At 8.0 ns every setup path has 1.0 ns more.
+corner, +0.487 ns and +0.090 ns on release 1.5's layout (run rec6; the flow's own figures are
++0.486 ns and +0.090 ns). At 8.0 ns every setup path has 1.0 ns more.
 
 Scan
 ----

@@ -195,6 +195,13 @@ own-15        5ec34be   own checks           n/a         n/a     n/a         n/a
 gf-15         5ec34be   make gate-faults     n/a         n/a     n/a         n/a         n/a     44 of 47 caught, same three
                                                                                                  not
 equiv-15      5ec34be   make equiv           n/a         n/a     n/a         n/a         n/a     EQUIVALENT, 60 s
+density-1.5   fl-15     DRC, density rules   n/a         n/a     n/a         n/a         12      minimums fail without fill,
+              layout                                                                     rules   Activ 34.71%; no maximum;
+                                                                                                 30 min
+release-1.5   dbb0344   clean clone,         +0.487      0       +0.090      none        0       both SIGNOFF PASS, 31
+                        make release         (+1.487                                             checks, record 19/19; own
+                                             at 8.0)                                             10/10; layout byte-identical
+                                                                                                 to fl-15; 93 min
 ============  ========  ===================  ==========  ======  ==========  ==========  ======  ==========================
 
 A clean clone of commit 8ee10ca ran the CI command ``bash .ci/run`` (``make ci``) in 13 minutes:
@@ -247,4 +254,6 @@ figures of both configurations (run rec-141). ``rec6.rst`` records release 1.5's
 its whole sign-off by both configurations, the crossing entry on the old and the new netlist
 (cross-15), the own checks (own-15), the planted gate faults (gf-15) and ``make equiv``
 (equiv-15); ``signoff.csv`` holds rec6's rows for vfb_143 and vfb, and ``base-1.5.digest`` its
-base layers.
+base layers. ``release-1.5.rst`` records the release run of release 1.5 from a clean clone of
+dbb0344, and ``density-1.5.rst`` and ``drc-extra-1.5.rst`` the kit's density deck and extra rules
+on its GDS.

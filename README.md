@@ -23,7 +23,8 @@ The layout's figures are from run `rec6` on commit 5ec34be (record `runs/rec6.rs
 sign-off of release 1.5's layout by both configurations: `signoff/vfb_143.toml` with the grade's
 locked limits (clk at 7.0 ns) and `signoff/vfb.toml` with the specification's (clk at 8.0 ns). The
 own checks are from run `own-15` and the planted clock-gate faults from `gf-15`, on the same
-layout and commit. Figures are the sign-off command's, or the own checks' where the
+layout and commit. Run `release-1.5` on commit dbb0344 rebuilt the layout byte for byte from a
+clean clone and gave the same figures. Figures are the sign-off command's, or the own checks' where the
 source says so. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the stated
 uncertainty, hold also at the fast corner, on parasitics extracted from the routed layout. The
 design has one level, so its timing is flat.
@@ -102,6 +103,13 @@ window).
 Each test failed on the RTL before its change and passes after it (`doc/verification.rst`,
 Testbench). The documents also close twelve items where the interface was silent or wrong,
 among them prior_tready's input path and the bytes of a refused ring frame.
+
+**Release 1.5 is commit dbb0344.** A clean clone of that commit, with an empty build folder and
+the locked files beside it, ran `make release` (run `release-1.5`, record `runs/release-1.5.rst`,
+93 minutes): SIGNOFF PASS vfb_143 and SIGNOFF PASS vfb, 31 checks each with the record of rec6;
+all ten own checks and the views' check passed; the final DEF and GDS are byte-identical to rec6's
+layout, matching `runs/base-1.5.digest` (13 of 13). Commits after dbb0344 change only run
+records, the README and the notes.
 
 No script or patch of an earlier change in metal is left in the tree: release 1.2.1's change
 (`eco/`, `tools/eco.mk`, `signoff/vfb_eco1.toml`) was folded into the RTL for release 1.3 and
@@ -210,7 +218,7 @@ the release report and the flushes after a side fetch; the constraints of both g
 modes; the flow from synthesis to GDS with scan, register copies from placed timing, gate
 placement, spare cells, the clock tree with the SRAM clock offset, routing and the routed ECO
 with the offset trim; the whole sign-off of release 1.5's layout at 7.0 ns and at 8.0 ns (run
-rec6); the hand-off views and the integration notes.
+rec6, and release-1.5 from a clean clone); the hand-off views and the integration notes.
 
 Open:
 
