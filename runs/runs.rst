@@ -198,6 +198,8 @@ equiv-15      5ec34be   make equiv           n/a         n/a     n/a         n/a
 density-1.5   fl-15     DRC, density rules   n/a         n/a     n/a         n/a         12      minimums fail without fill,
               layout                                                                     rules   Activ 34.71%; no maximum;
                                                                                                  30 min
+drc-extra-    fl-15     DRC, extra rules     n/a         n/a     n/a         n/a         0       87 min, clean, 862 rules
+1.5           layout
 release-1.5   dbb0344   clean clone,         +0.487      0       +0.090      none        0       both SIGNOFF PASS, 31
                         make release         (+1.487                                             checks, record 19/19; own
                                              at 8.0)                                             10/10; layout byte-identical
@@ -220,7 +222,9 @@ A clean clone of commit 6a72c4f (release 1.4's scripts and records), with an emp
 14 passed, 0 failed`` in 11 minutes, with the sign of c in every bank as a new step (run ``ci-8``). A clean clone of commit
 acb27bf (release 1.4.1's bench, checks and records), with an empty HOME, gave ``ci: 14 passed, 0
 failed`` in 10 minutes, with the bank checks and the netlist's register check inside the existing
-steps (run ``ci-9``).
+steps (run ``ci-9``). A clean clone of commit dbb0344 (release 1.5), with an empty HOME, gave ``ci: 14
+passed, 0 failed`` in 16 minutes, with release 1.5's bench and layout in the existing steps, on a
+machine shared with the extra-rule run (run ``ci-10``).
 
 Records: ``place-1.rst`` (trial synthesis and first placement), ``vfb-1.rst`` (routing and the first
 whole sign-off), ``vfb-2.rst`` (setup lost to slow long nets), ``vfb-3.rst`` (the passing run, with

@@ -52,8 +52,8 @@ design has one level, so its timing is flat.
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | met; no TopMetal2 shape | same | routing, own check-topmetal2 |
 | IR drop | at most 3% per rail | VDD 0.077%, VSS 0.075% at 38.91 mW | VDD 0.067%, VSS 0.066% at 35.40 mW | ir, fed at the assumed TopMetal2 crossings |
 | DRC, LVS | clean, no waiver | clean | clean | drc, lvs |
-| extra DRC rules | clean on the released GDS | not yet run on release 1.5's GDS; release 1.4's was clean (run drc-extra-1.4) | same GDS | drc with the kit's extra rules, run drc-extra-1.4 |
-| density | run on the released GDS as a record, fill left to the chip | not yet run on release 1.5's GDS; on release 1.4's the minimums fail without fill (run density-1.4) | same GDS | drc with density rules, run density-1.4 |
+| extra DRC rules | clean on the released GDS | clean, 862 rules, 0 markers | same GDS | drc with the kit's extra rules, run drc-extra-1.5 |
+| density | run on the released GDS as a record, fill left to the chip | run: minimums of Activ (34.71%), Metal1 to Metal5, TopMetal1 and TopMetal2 fail without fill, no maximum | same GDS | drc with density rules, run density-1.5 |
 | antennas | the kit's ratios | met | same | antenna |
 | equivalence | final netlist equal to the RTL | full proof against the RTL (`make equiv`, 60 s, run equiv-15); full proof against the synthesized netlist (equiv); the synthesized netlist against the RTL leaves 559 of 44,357 compare points to random runs of 20,000 cycles (rtl), so that comparison is not a full proof | same | make equiv, equiv, rtl |
 | scan | eight chains | 13,876 flops shift through all chains; the 154 spare flip-flops are on none | same | own check-scan |
@@ -108,8 +108,11 @@ among them prior_tready's input path and the bytes of a refused ring frame.
 the locked files beside it, ran `make release` (run `release-1.5`, record `runs/release-1.5.rst`,
 93 minutes): SIGNOFF PASS vfb_143 and SIGNOFF PASS vfb, 31 checks each with the record of rec6;
 all ten own checks and the views' check passed; the final DEF and GDS are byte-identical to rec6's
-layout, matching `runs/base-1.5.digest` (13 of 13). Commits after dbb0344 change only run
-records, the README and the notes.
+layout, matching `runs/base-1.5.digest` (13 of 13). The kit's extra DRC rules are clean on its
+GDS (run `drc-extra-1.5`, 862 rules, 0 markers), and its density deck is recorded for the chip's
+fill (run `density-1.5`). The CI command on a clean clone of dbb0344 with an empty HOME gave `ci:
+14 passed, 0 failed` (run `ci-10`). Commits after dbb0344 change only run records, the README and
+the notes.
 
 No script or patch of an earlier change in metal is left in the tree: release 1.2.1's change
 (`eco/`, `tools/eco.mk`, `signoff/vfb_eco1.toml`) was folded into the RTL for release 1.3 and
